@@ -1,0 +1,144 @@
+=========================
+Maxixe-TNR design review
+=========================
+
+The plan was reviewed twice, each time by reviewers who had no part in it
+and had only the requirements and the plan. They worked concrete cases
+through it and reported faults they could show, and the plan was corrected
+for every finding below. Findings 1 to 9 come from the first review and 10
+to 14 from the second. Runs are named by their testbench plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 10 32 24
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - An input gap after beat 100 at ``LANES`` = 2, with ``advance``
+       formed from the output skids alone, puts a bubble into column x+1
+       of pixel 201, or its state leaves 14 to 16 cycles after acceptance.
+     - serious
+     - ``advance`` is formed from all four skids, so a line holds no
+       bubble and a gap stops the pipeline. The line's tail flushes after
+       its last beat. A causal window was not taken, because the lockstep
+       pipeline keeps the centred column at no cost.
+     - ``+test=workload``, ``+test=backpressure`` (gaps before and after
+       a line's last beat), ``+test=throughput``
+   * - 2
+     - Back-to-back frames with a new weight table. The last pixels of the
+       old frame read the new table, a width written during row 0 reaches
+       the smoother a row late, and a table written across a frame start
+       is torn.
+     - serious
+     - Commit bit. A token travels with the frame's first beat and each
+       active copy loads when the token reaches its stage. Shadow writes
+       are refused while a commit is pending.
+     - ``+test=apb`` (back-to-back commits, refused writes),
+       ``+test=model +case=back_to_back``
+   * - 3
+     - From idle the first beat leaves the skid into a stage whose clock
+       is still stopped, or every stage slips one cycle (14 cycles at
+       ``LANES`` = 1).
+     - serious
+     - The input TREADYs stay low until the root gates are open.
+     - ``+test=throughput`` and ``+test=workload``, both starting from
+       idle
+   * - 4
+     - After an odd number of accesses both toggles are 1. ``rst_n``
+       alone replays the last write, ``presetn`` alone invents an access
+       from reset address words.
+     - serious
+     - In its own reset each side loads its record from the other side's
+       synchronized toggle, and the bridge sends nothing.
+     - ``+test=reset_traffic``, ``+test=reset_min``
+   * - 5
+     - W = 2,048 then 256 back to back. The drain's 1,024 beats and the
+       new row 0 both need the filtered stream, and row 2 would overwrite
+       row 0 in the ring.
+     - serious
+     - The new frame's row 1 waits for the drain. The line bound holds
+       for equal widths, and the wait after a decrease is specified.
+     - ``+test=sizes`` (wait printed and bounded),
+       ``+test=model +case=width_decrease``
+   * - 6
+     - At W = 2,048 and H = 72 the horizontal search needs 66,560 cycles
+       and the next band starts after 64,512, so a line waits over 2,000
+       cycles.
+     - serious
+     - W and H from 128. The horizontal search uses both ports of both
+       column macros.
+     - ``+test=throughput``, minimum-size frames back to back
+   * - 7
+     - The split leaves no margin at ``LANES`` = 1, where the second pixel
+       trails one cycle and the wake-up slip adds another.
+     - serious at ``LANES`` = 1
+     - The wait for column x+1 takes no stage of its own, because the next
+       unit is one stage behind. The state leaves in 12 cycles at
+       ``LANES`` = 2 and 13 at ``LANES`` = 1, and the split is given for
+       both.
+     - ``+test=throughput`` at ``LANES`` = 1, outside the signed-off
+       build
+   * - 8
+     - H = 256, static scene, flat profiles. Shift 0 sums 256 terms and
+       shift 32 only 224, so 32 wins.
+     - minor
+     - Every shift sums entries 32 to N-33 of the current frame.
+     - ``+test=matcher``, ``+test=model
+       +case=matcher_static,matcher_shift``
+   * - 9
+     - Idle power is estimated at 11 to 13% of sustained power, and the
+       lockstep pipeline clocks less in the sustained run's gaps.
+     - minor (risk)
+     - Skid data registers load through their own gates, the always-on
+       part stays small, and both figures are measured from the first
+       placement.
+     - ``+test=workload`` and ``+test=idle``, power from the first
+       placement
+   * - 10
+     - Reads stream from a line memory with ``advance`` high, high, low,
+       high, and the single capture register overwrites the word that the
+       stall left unconsumed.
+     - serious
+     - A hold register after each capture register keeps the unconsumed
+       word.
+     - ``+test=backpressure`` (short stalls at every phase of a line),
+       ``+test=workload``
+   * - 11
+     - At W = 2,048, while the drain runs, ten beats of the next frame's
+       row 0 enter and a five-cycle input gap follows. The drain term
+       raises ``advance`` without input and puts bubbles inside row 0.
+     - serious
+     - The tail and drain terms raise ``advance`` without input only
+       while the newest beat in the pipeline is a line's last. A gap inside
+       a line stops everything.
+     - ``+test=backpressure`` (gaps inside row 0 while the drain runs)
+   * - 12
+     - Back-to-back frames with a kernel commit. The new kernel is loaded
+       while the old frame's last row is still being smoothed in the drain.
+     - serious
+     - The smoother's coefficients and sizes load only after the drain's
+       last beat has passed the kernel, and the commit stays pending until
+       then.
+     - ``+test=apb`` (a new kernel with every frame),
+       ``+test=model +case=back_to_back``
+   * - 13
+     - The first frame's shift is computed from profile memory that was
+       never written, and likewise after a size change.
+     - serious
+     - Each frame's profile set carries a valid flag and its sizes. A
+       missing or differently sized previous set gives shift 0, 0 with the
+       normal strobe.
+     - ``+test=matcher`` (restart), ``+test=apb`` (size change),
+       ``+test=model +case=enable_commit,matcher_shift``
+   * - 14
+     - At W = 200 and H = 2,048 the next frame's horizontal search
+       overwrites a shift not yet reported.
+     - serious
+     - Frame f's horizontal result stays in its own register until f's
+       strobe. Both searches can run at once and share no working
+       registers.
+     - ``+test=model +case=narrow_tall``, ``+test=matcher``

@@ -1,0 +1,1185 @@
+=========================
+Maxixe-TNR specification
+=========================
+
+Maxixe-TNR is the motion-adaptive temporal noise filter of a radioscopy image
+processor for wheel and casting inspection. It takes corrected detector
+pixels, blends each one into a recursive per-pixel state with a weight that
+falls as local motion rises, returns the state to the frame store, smooths the
+state spatially for defect analysis, and measures the global shift between
+consecutive frames from intensity profiles. The block is one flat level,
+``maxixe_tnr``, hardened on IHP SG13G2 at 100 MHz with about 30,000 standard
+cells and seven SRAM macros.
+
+The parameter ``LANES`` (1 or 2, planned 2) sets the number of pixel lanes.
+Every stream and memory word holds two pixels whatever its value, so
+``LANES`` changes only the rate at which a beat is processed. The ports,
+registers and the rules at the block boundary are given in the Maxixe-TNR
+interface document.
+
+
+Data flow
+=========
+
+Raw beats from the offset and gain correction block and reference beats from
+the frame-store DMA enter through two-entry skid buffers and are consumed in
+pairs. In each lane the difference between the pixel and its reference state
+is scaled by a noise gain, the scaled differences are summed over a 3x3
+window, and the sum selects the weight of a first-order recursion. The new
+state leaves on the state stream to the DMA. The state, rounded to 16 bits,
+is written to two state line memories and smoothed with a symmetric 3x3
+kernel, and the smoothed pixels leave on the filtered stream to defect
+analysis. In parallel the profile unit sums the upper byte of each raw pixel
+by column and by row over a central band, and after each frame the matcher
+compares these profiles with those of the previous frame and reports the
+shift to the DMA.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 78
+
+   * - module
+     - function
+   * - ``tnr_stream_skid``
+     - two-entry skid buffer at each of the four stream ports
+   * - ``tnr_flow_ctrl``
+     - advance enable, frame, line and column counters, framing checks,
+       drain, wake-up and root clock-gate enables
+   * - ``tnr_noise_gain``
+     - difference, magnitude, gain read and gain product, one per lane
+   * - ``tnr_motion``
+     - scaled-difference line memories, 3x3 window, weight index and
+       weight read
+   * - ``tnr_recursion``
+     - recursion product, rounding and state formatting, one per lane
+   * - ``tnr_smoother``
+     - state line memories, kernel and drain
+   * - ``tnr_profile``
+     - column-profile read-modify-write and row sums
+   * - ``tnr_matcher``
+     - horizontal and vertical shift searches and the shift output
+   * - ``tnr_apb_bridge``
+     - APB slave on ``pclk`` and the request side of the crossing
+   * - ``tnr_regs``
+     - shadow and active configuration, tables and status on ``clk``
+   * - ``tnr_sram_2p``, ``tnr_sram_1p``, ``tnr_clock_gate``,
+       ``tnr_sync``, ``tnr_reset_sync``
+     - wrappers of the SRAM macros, of ``sg13g2_slgcp_1`` and of the
+       two-flop synchronizers
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - instance
+     - macro
+     - contents
+   * - ``u_sd_line0``, ``u_sd_line1``
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - scaled differences of the two previous rows, one row each
+   * - ``u_st_line0``, ``u_st_line1``
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - rounded state of the two previous rows, one row each
+   * - ``u_col_prof0``, ``u_col_prof1``
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - column profiles, frame f in macro f mod 2
+   * - ``u_row_prof``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - row profiles of the current and the previous frame
+
+A word of a 1024x32 macro holds two 16-bit entries, the entry of the even
+pixel (or column) in bits [15:0]. Word k of a line memory therefore holds
+beat k of a row. The wrappers tie ``A_DLY`` and ``B_DLY`` to 1 and hold every
+BIST input at 0.
+
+
+Formats and arithmetic
+======================
+
+.. list-table:: Formats
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - quantity
+     - format
+     - notes
+   * - pixel P, filtered pixel F
+     - u16
+     -
+   * - reference state R, state S
+     - u16.4, 20 bits
+     - R comes with a valid bit Rv
+   * - difference magnitude D
+     - u16.4, 20 bits
+     -
+   * - noise gain GAIN[i]
+     - u4.12, 16 bits
+     - 4096 is 1.0
+   * - scaled difference SD
+     - u16
+     - noise-normalised pixel units
+   * - column sum C, motion M
+     - 18 and 20 bits
+     - cannot overflow, since 9 x 65,535 < 2^20
+   * - weight WEIGHT[i], w
+     - u1.8, 9 bits
+     - 256 is 1.0, table values above 256 act as 256
+   * - recursion difference
+     - signed, 21 bits
+     -
+   * - rounded state Q
+     - u16
+     -
+   * - kernel coefficients c0, c1, c2
+     - u2.10, 12 bits
+     - 1024 is 1.0
+   * - column and row profile
+     - u16
+     - at most 256 x 255, so the sums never saturate
+   * - sum of absolute differences
+     - 27 bits
+     - at most 1,984 x 65,535
+
+In the rules below rnd(x, n) is (x + 2^(n-1)) >> n with an arithmetic shift,
+which rounds half up (towards plus infinity on a tie). Each rule is applied
+per pixel at position (x, y) of a frame of width W and height H.
+
+1. The difference magnitude is D = \|16P - R\|.
+2. The gain index is i = P[15:11], and SD = min(65535, rnd(D x GAIN[i], 16)).
+3. A pixel that takes weight 1.0 (see rule 6) has SD = 65535 instead, so its
+   neighbours see full motion.
+4. The column sum is C(y, x) = SD(y-2, x) + SD(y-1, x) + SD(y, x), and the
+   motion is M(y, x) = C(y, x-1) + C(y, x) + C(y, x+1).
+5. The weight index is min(31, M >> MOTION_SHIFT), and w = min(256,
+   WEIGHT[index]).
+6. The weight is w = 256 where Rv = 0 and for every pixel of a first frame
+   (the first frame after ENABLE rises or after a reset).
+7. The state is S = R + rnd(w x (16P - R), 8), saturated to [0, 2^20 - 1].
+   Where Rv = 0, R is taken as 0, so S = 16P.
+8. The state beat carries S with its valid bit set to 1.
+9. The rounded state is Q = min(65535, rnd(S, 4)).
+10. The filtered pixel is F(y, x) = min(65535, sum of rnd(Q(y+i, x+j) x c, 10))
+    over i, j in {-1, 0, 1}, where c is c0 for the centre, c1 for the four
+    edge neighbours and c2 for the four corners. Each product is rounded
+    separately and only the sum saturates.
+
+The reference model in the repository implements exactly these rules and is
+the judge of bit-exactness.
+
+
+Windows and edges
+=================
+
+The motion window of pixel (x, y) covers rows y-2 to y and columns x-1 to
+x+1. It ends on the current row, so the state of a pixel never waits for a
+later row. The smoothing window of F(y, x) covers rows y-1 to y+1 and is
+centred, so the smoother lags the input by one row.
+
+Both windows replicate the nearest pixel of the frame at its edges:
+
+.. list-table:: Edge replication
+   :header-rows: 1
+   :widths: 30 70
+
+   * - window
+     - replaced value
+   * - motion, column -1 and W
+     - SD(y, -1) = SD(y, 0) and SD(y, W) = SD(y, W-1), and likewise for the
+       two upper rows
+   * - motion, rows above the frame
+     - at y = 0 rows y-2 and y-1 are row 0, at y = 1 row y-2 is row 0
+   * - smoothing, columns
+     - Q(., -1) = Q(., 0) and Q(., W) = Q(., W-1)
+   * - smoothing, rows
+     - Q(-1, .) = Q(0, .) and Q(H, .) = Q(H-1, .)
+
+At rows 0 and 1 the line-memory reads of rows above the frame are replaced by
+the replica, and the memories are never read for a row of another frame. At
+the last row the drain supplies row H as a copy of row H-1.
+
+
+Frames and lines
+================
+
+The block follows its own frame, line and column counters, loaded from the
+active WIDTH and HEIGHT. A line of W pixels is W/2 beats, and a frame is H
+lines. A frame starts at a pair whose raw TUSER is 1. Inside a frame the
+counters decide where lines and the frame end, whatever the flags on the
+input say. The framing checks, the dropping of pairs before a frame start and
+the flags on the output streams are given in the Maxixe-TNR interface
+document, section Streams.
+
+CTRL.ENABLE is sampled only where a frame would start, so a frame in
+progress always completes. The next frame after ENABLE rises is a first
+frame (arithmetic rule 6), and it has no comparable previous profile set
+(section Matcher).
+
+
+Pipeline
+========
+
+One enable, ``advance``, moves every pipeline register of both lanes, every
+line-memory access, the profile unit and the smoother. There is no storage
+between stages, so a stage that cannot move stops every stage.
+
+The pipeline moves in units of ``LANES`` pixels, which is one beat at
+``LANES`` = 2 and half a beat at ``LANES`` = 1. A line of width W has W/LANES units, and pixel
+x = LANES x u + i of unit u is handled by lane i. At ``LANES`` = 1 the even
+unit takes the low pixel of a beat and the odd unit the high pixel, the input
+skids are popped with the odd unit, and every two-pixel memory word is
+written with the odd unit.
+
+Stages
+------
+
+Clock edges are counted from edge 1, which loads the raw and reference beats
+into the heads of their skid buffers. The table follows one unit with every
+stream flowing.
+
+.. list-table:: Stages
+   :header-rows: 1
+   :widths: 8 8 60 24
+
+   * - edge
+     - stage
+     - work
+     - unit
+   * - 1
+     - S1
+     - raw and reference beat in the skid heads, unit tag from the counters
+     - skids, ``tnr_flow_ctrl``
+   * - 2
+     - S2
+     - 16P - R, gain index, weight-1.0 flag
+     - ``tnr_noise_gain``
+   * - 3
+     - S3
+     - magnitude, gain read, scaled-difference line reads issued
+     - ``tnr_noise_gain``, ``tnr_motion``
+   * - 4
+     - S4
+     - two partial gain products, line words captured
+     - ``tnr_noise_gain``, ``tnr_motion``
+   * - 5
+     - S5
+     - SD, line words in the pipeline
+     - ``tnr_noise_gain``, ``tnr_motion``
+   * - 6
+     - S6
+     - column sums C, SD of row y written
+     - ``tnr_motion``
+   * - 7
+     - S7
+     - window sum M
+     - ``tnr_motion``
+   * - 8
+     - S8
+     - weight index and weight read
+     - ``tnr_motion``
+   * - 9
+     - S9
+     - two partial recursion products
+     - ``tnr_recursion``
+   * - 10
+     - S10
+     - rnd(w x (16P - R), 8), state line reads issued
+     - ``tnr_recursion``, ``tnr_smoother``
+   * - 11
+     - S11
+     - S and Q, state line words captured
+     - ``tnr_recursion``, ``tnr_smoother``
+   * - 12
+     - C12
+     - state beat into the state skid, Q of row y written, smoothing window
+     - ``tnr_smoother``
+   * - 13
+     - C13
+     - six partial kernel products per pixel
+     - ``tnr_smoother``
+   * - 14
+     - C14
+     - six rounded kernel products per pixel
+     - ``tnr_smoother``
+   * - 15
+     - C15
+     - centre-column and side-column sums
+     - ``tnr_smoother``
+   * - 16
+     - C16
+     - F, saturated
+     - ``tnr_smoother``
+   * - 17
+     -
+     - filtered beat into the filtered skid
+     - skid
+
+The window of the last pixel of unit u needs column x+1, the first pixel of
+unit u+1, which is one stage behind (S5 for the motion window, C14 for the
+smoother). Within a line it always follows without a bubble. At the line
+start the left column is the unit's own first column, and at the line end
+the right column is its own last column, which is the edge replication.
+
+.. list-table:: State latency, every stream flowing
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - event
+     - ``LANES`` = 2
+     - ``LANES`` = 1
+   * - input skids popped
+     - edge 2
+     - edge 3, with the odd unit
+   * - state beat loaded into the state skid
+     - edge 12
+     - edge 13
+   * - earliest acceptance by the DMA
+     - edge 13
+     - edge 14
+   * - state latency
+     - 12 cycles
+     - 13 cycles
+
+At ``LANES`` = 1 the second pixel of a beat trails the first by one cycle at
+every stage, and the state beat is complete with it. A pixel's state leaves
+at most 13 cycles after its raw beat is accepted, for both lane counts. The
+latency counts from a running pipeline, because the input TREADYs stay low
+until the pipeline clocks run (section Clock gating).
+
+Advance enable
+--------------
+
+``advance`` is formed in ``tnr_flow_ctrl`` from registers only::
+
+   advance = pipe_open & state_room & filt_room & (take | flush)
+   take    = raw_valid & ref_valid & enable & (in_frame | raw_user) & ~hold
+   hold    = at_line_start & (row_write_wait | (at_row_1 & drain_far))
+   flush   = flush_pending | (newest_eol & drain_busy)
+
+.. list-table:: Terms of advance
+   :header-rows: 1
+   :widths: 26 74
+
+   * - term
+     - true when
+   * - ``pipe_open``
+     - the root gates of the pipeline branches are open
+   * - ``state_room``, ``filt_room``
+     - the output skid holds at most one beat
+   * - ``raw_valid``, ``ref_valid``
+     - the input skid's head holds a beat
+   * - ``enable``
+     - CTRL.ENABLE is 1, or a frame is open
+   * - ``in_frame``, ``raw_user``
+     - a frame is open, or the raw head beat carries TUSER
+   * - ``at_line_start``, ``at_row_1``
+     - the unit at the skid head is unit 0, of row 1
+   * - ``row_write_wait``
+     - a row-profile write waits in the matcher (section Matcher)
+   * - ``drain_far``
+     - more than 7 drain units are still to be issued
+   * - ``flush_pending``
+     - the tail flush count is not zero
+   * - ``newest_eol``
+     - the last unit that left the skid head was a line's last
+   * - ``drain_busy``
+     - the drain has started and its last unit has not reached the
+       filtered skid
+
+A line's last unit sets ``newest_eol`` and loads the flush count with 15,
+the number of advances from the skid head to the filtered skid. Any other
+unit clears both, and an advance without a unit counts down. The tail of a
+line therefore flushes without input only while the newest unit in the
+pipeline is a line's last. A gap inside a line stops every stage like
+backpressure, because column x+1 of the window must be the real one. The
+drain moves the pipeline without input only under the same condition.
+
+While no frame is open, a raw beat without TUSER is popped from both input
+skids without ``advance`` and dropped.
+
+``advance`` reaches about 3,000 pipeline registers through leaf clock gates
+and the enables of all seven macros in the same cycle. It is buffered as a
+planned tree from the middle of the die (section Timing budgets).
+
+Line memories
+-------------
+
+The scaled-difference and state line memories rotate as rings of two rows.
+Row y of scaled differences is written to macro y mod 2 on port B at S6,
+and rows y-1 and y-2 are read on port A at S3. The state rows follow a slot
+pointer that toggles with every row written and carries on across frames.
+Row y is written on port B at C12, and rows y-1 and y-2 are read on port A
+at S10. Rows above the frame are never read from memory. At row 0 the
+pipeline takes SD(y-1) and SD(y-2) from SD(y), and at row 1 SD(y-2) from
+SD(y-1), and likewise for the rounded state.
+
+.. list-table:: Read and write of one macro
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - macro
+     - port A reads
+     - port B writes
+   * - scaled difference
+     - unit u+3
+     - unit u
+   * - rounded state, within a frame
+     - unit u+2
+     - unit u
+   * - rounded state, drain and next row 0
+     - drain unit d
+     - row 0 unit n, with d >= n + 2 on every edge
+   * - rounded state, drain and next row 1
+     - drain
+     - row 1, only after the drain's last read
+
+A two-port macro therefore never sees a read and a write of one address in
+the same cycle. At a line boundary the new row reads words 0 to 2 while the
+old row writes its last three, which are distinct for every legal width.
+
+Capture and hold registers
+--------------------------
+
+Every line-memory read is issued on an advancing edge, and the word is
+loaded into a capture register on the next edge whatever ``advance`` does,
+because the macro output is not relied on across a stall. The capture
+register abuts the macro pins. If that next edge does not advance, the word
+the capture register held is still owed to the stage ahead, so it is copied
+into a hold register, and the stage reads the hold register until the next
+advance. Without the hold register, ``advance`` high, high, low, high would
+overwrite the unconsumed word. At most one word is owed at a time, because a
+new read needs an advancing edge, which also empties the hold register.
+
+.. list-table:: Capture and hold
+   :header-rows: 1
+   :widths: 30 16 14 40
+
+   * - memories
+     - read issued
+     - captured
+     - taken
+   * - ``u_sd_line0``, ``u_sd_line1``
+     - edge 3
+     - edge 4
+     - into the S5 line registers at edge 5
+   * - ``u_st_line0``, ``u_st_line1``
+     - edge 10
+     - edge 11
+     - into the C12 window at edge 12
+
+Smoother and drain
+------------------
+
+The smoother works on a compute stream, C9 to C16, that runs beside S9 to
+S11. A unit of row y >= 1 outputs pixel (x, y-1) from rows y-2, y-1 and y of
+the rounded state. Units of row 0 only write their state words.
+
+After a frame's last row the smoother still owes that row. When the last
+unit of row H-1 enters C9, the drain begins at the next advance and issues
+one drain unit per advance, W/LANES units in all for the width W of the
+frame that ends. A drain unit reads rows H-1 and H-2 from the state line
+memories and takes row H-1 again as its lower row. Its output is row H-1 of
+the filtered stream, with TLAST on its last unit. The drain needs no input,
+so a frame's last row never waits for the next frame.
+
+The next frame's row 0 may enter while the drain runs. Its state words go to
+the slot that held row H-2, and each of its writes lands at least two edges
+after the drain has read that address, because the drain starts no later
+than the first unit of the new row reaches C9 and both then move on the same
+advance. Once a unit of row 0 has entered, the drain advances only with the
+input and an input gap stops both. Without that rule the drain would raise
+``advance`` in a gap and put bubbles inside row 0.
+
+The next frame's row 1 writes the slot of row H-1, which the drain still
+reads, and it needs the compute stream. Its first unit stays in the skid
+head while more than 7 drain units remain to be issued, so that it reaches
+C9 on the advance after the drain's last unit. With equal widths this wait
+is zero, because row 0 and the drain take the same number of advances.
+
+After a width decrease from W_old to W_new the first unit of row 1 waits
+exactly (W_old - W_new)/LANES cycles with every stream flowing, and the line
+period of the new frame's row 0 grows by the same amount. This is the only
+case in which the line bound does not hold.
+
+Line period
+-----------
+
+With every stream flowing, one unit leaves the skid head every cycle and the
+next line's first unit follows the previous line's last without a gap. A
+line then takes W/LANES cycles, and the tail flush overlaps the next line.
+The requirement is at most W/LANES + 50 cycles from one line's first
+accepted beat to the next line's, frame boundaries included, for
+consecutive frames of one width. Lines are longer only after a width
+decrease and where the raw input waits for a row-profile write (section
+Matcher).
+
+
+Profiles
+========
+
+The profile unit takes b = P[15:8] of both raw pixels of a beat at the skid
+head, in the cycle in which the beat is taken by ``advance``, and every beat
+exactly once. The central bands are
+
+* rows r0 to r0 + nr - 1, with nr = H >> 3 and r0 = (H - nr) >> 1, and
+* columns c0 to c0 + nc - 1, with nc = W >> 3 and c0 = (W - nc) >> 1.
+
+Both bands start at row or column 56 or later. The column profile CP[x], for
+every column x of the frame, is the sum of b over the row band. The row
+profile RP[y], for every row y, is the sum of b over the column band. Band
+edges fall on pixels, not on beats, so a beat at an odd edge (c0 = 57 for
+W = 130) adds only its pixel inside the band. The band limits load two
+cycles after the frame's first beat is taken, once the active size has
+taken the commit.
+
+Column profiles
+---------------
+
+Frame f builds its column profile in macro f mod 2 by read-modify-write,
+with port A reading and port B writing. Edges are counted from the edge that
+takes the beat.
+
+.. list-table:: Column read-modify-write
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - edge
+     - stage
+     - work
+   * - 0
+     - intake
+     - port A read of word k issued, beat registered
+   * - 1
+     - capture
+     - macro output in the capture register
+   * - 2
+     - add
+     - each half of the word plus its pixel's b
+   * - 3
+     - write
+     - port B writes word k
+
+The first band row writes b without reading, so nothing depends on the
+macro's earlier contents. Everything behind the intake moves in every cycle
+whatever ``advance`` does, so the captured word is always taken in the cycle
+after it arrives and the unit needs no hold register. Within a row port A
+reads word k + 3 while port B writes word k, and word k is read again only
+for the next row.
+
+Row profiles
+------------
+
+The row sum is cleared at the first beat of a row and accumulates the pixels
+inside the column band. When the beat holding pixel c0 + nc - 1 has been
+taken, the profile unit sends one write request with the row sum to the
+matcher, which owns ``u_row_prof``. Entry RP[y] of slot s, where s is the
+frame's parity, is bits [16 x (2s + y[0]) + 15 : 16 x (2s + y[0])] of word
+y[10:1], written with a bit mask. The band ends at least 28 beats before the
+end of a line.
+
+
+Matcher
+=======
+
+Sums and winner
+---------------
+
+For each axis, with N = W for the column profiles and N = H for the row
+profiles, cur the profile of frame f and prev that of frame f-1, the sum of
+absolute differences of shift s is
+
+SAD(s) = sum over i from 32 to N-33 of \|cur[i] - prev[i - s]\|, for s
+from -32 to +32.
+
+Every shift sums the same N - 64 terms, so a smaller overlap never wins. The
+shift with the least SAD wins. A tie goes to the shift of least magnitude,
+and between -s and +s to -s, whatever order the search visits the shifts
+in. ``shift_x`` is the winner on the column profiles and ``shift_y`` the
+winner on the row profiles. A positive shift means that the content moved
+towards higher column (or row) indices from frame f-1 to frame f, so cur[i]
+matches prev[i - s].
+
+Previous set
+------------
+
+The matcher keeps a record of the last complete profile set: a valid flag,
+its slot, and its W and H, loaded one cycle after the set's frame has ended
+at the profile stage. A reset clears the flag. Frame f has a comparable
+previous set when the flag is set, the slot differs from frame f's, W and H
+equal frame f's, and frame f is not a first frame. The same test decides
+both searches. A frame without a comparable set reports 0, 0 with the
+normal strobe, and its own set then becomes the previous set of the next
+frame. This covers the first frame after a reset or after ENABLE rises,
+whose previous set was never written, and the first frame after a size
+change, whose previous set does not match it.
+
+Horizontal search
+-----------------
+
+The horizontal search of frame f starts one cycle after the last word of
+f's row band has been written. It visits the shifts from -32 to +32. For
+each shift it streams cur from macro f mod 2 and prev from the other macro,
+both ports of each, four entries of each a cycle, and adds the four absolute
+differences into one sum. Each shift's sum is compared with the running
+minimum in the cycle after its last step. With J = ceil((W - 64)/4) steps a
+shift, an odd shift adds one priming cycle, because prev then starts one
+entry off the word grid. The result is final 65 J + 37 cycles after the
+search starts.
+
+.. list-table:: Horizontal search time
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - W
+     - 128
+     - 130
+     - 200
+     - 256
+     - 258
+     - 2,048
+   * - cycles
+     - 1,077
+     - 1,142
+     - 2,247
+     - 3,157
+     - 3,222
+     - 32,277
+
+Frame f+1 starts its row band in the prev macro of this search at least 112
+rows after frame f's band has ended, which is at least 56 W cycles at
+``LANES`` = 2. The search takes at most 16.3 W cycles, so the band and the
+search never use one column macro at the same time.
+
+Vertical search
+---------------
+
+The vertical search of frame f starts one cycle after frame f's last beat
+has passed the profile stage, or in the cycle after the previous frame's
+search issues its last step if that is later. It visits the prev rows p = 0
+to H-1 in ascending order, 65 cycles each, one shift a cycle in the order
+0, 1, ..., 32, -32, ..., -1, and adds \|cur[p + s] - prev[p]\| into the
+accumulator of shift s where 32 <= p + s <= H - 33. The 65 accumulators form
+a ring that turns once a cycle, so the accumulator of the current shift is
+always at its head. The read at the first step of row p brings prev[p] with
+it, and that read is the only read of prev[p]. The result is final 65 H + 5
+cycles after the search starts.
+
+Row-write interlock
+-------------------
+
+Frame f+1 writes its row profiles into the slot that holds frame f-1, one
+row a line. A row write waits in a single pending register. It is performed
+in a cycle in which the vertical search issues no read, at most two cycles
+after it becomes allowed. It is not allowed while a search that reads the
+written slot as prev is pending, or is running and has not yet read prev row
+r of the written row r. While a row write waits, the first beat of the next
+line is not accepted.
+
+The search retires one prev row every 65 cycles, so a wait needs lines
+shorter than 65 cycles:
+
+.. list-table:: Sizes at which the raw input waits
+   :header-rows: 1
+   :widths: 12 22 34 32
+
+   * - ``LANES``
+     - W
+     - line period without idle cycles
+     - row writes wait
+   * - 1
+     - every legal W
+     - at least 128 cycles
+     - never
+   * - 2
+     - 130 to 2,048
+     - at least 65 cycles
+     - never
+   * - 2
+     - 128
+     - 64 cycles
+     - in the frames after a searched frame of that width
+
+At W = 128 and ``LANES`` = 2 with lines following each other without an idle
+cycle, rows from about row 62 on wait 1 or 2 cycles each in the first such
+frame, and every row may wait in each later one. A waiting line takes 65 or
+66 cycles, within the line bound. With one idle cycle between lines no line
+waits. The vertical search chains its frames without a gap cycle, so its
+period is exactly 65 H and it never falls behind lines of 65 cycles or more.
+
+Both searches at once
+---------------------
+
+Frame f's vertical search and frame f+1's horizontal search can run at the
+same time. This happens for narrow, tall frames (W = 200, H = 2,048 at
+``LANES`` = 2), where frame f+1's row band ends about 115,000 cycles after
+frame f's last pixel while frame f's vertical search needs 133,125 cycles.
+The two searches share no working registers. Frame f's horizontal result
+moves into a register of its own as soon as it is final and stays there until
+frame f's strobe, and frame f+1's result waits in its search's minimum
+registers until that register is free.
+
+Strobe
+------
+
+The strobe is sent when the vertical result is final and the horizontal
+result register holds the result of the same frame. It loads ``shift_x`` and
+``shift_y`` and pulses ``shift_valid`` for one cycle. Both searches handle
+frames in order, so strobes come in frame order, one per frame.
+
+.. list-table:: Strobe time after the frame's last beat is taken at the
+   profile stage
+   :header-rows: 1
+   :widths: 64 36
+
+   * - case
+     - cycles
+   * - comparable previous set, previous search finished
+     - 65 H + 9
+   * - comparable previous set, W = 128, ``LANES`` = 2, lines without idle
+       cycles
+     - 65 H + 71
+   * - no comparable previous set
+     - 4
+
+The profile stage is the skid head, so one cycle (two at ``LANES`` = 1) is
+added from the acceptance of the last beat. ``shift_valid`` must come at
+most 70 x (W + H) cycles after the frame's last pixel is accepted, which the
+slowest case meets with at least 8,800 cycles to spare.
+
+
+Configuration
+=============
+
+The configuration is double-buffered. APB writes the shadow registers and
+then sets CTRL.COMMIT, which makes the commit pending. The flow controller
+takes the commit at the first frame start that it accepts with the commit
+pending, and a token then travels with that frame's first unit. Each active
+copy loads from the shadow on the edge that moves the token unit into the
+stage ahead of the stage that reads the copy, so the unit before it uses the
+old copy and the token unit the new one.
+
+.. list-table:: Active copies
+   :header-rows: 1
+   :widths: 34 66
+
+   * - active copy
+     - loads when
+   * - width and height of the counters, GAIN
+     - the committing frame's first unit leaves S1
+   * - WEIGHT and MOTION_SHIFT
+     - that unit moves from S6 to S7
+   * - profile width and height
+     - one cycle after the profile unit has taken that unit
+   * - KERNEL_C0, KERNEL_C1, KERNEL_C2
+     - the committing frame's row 1, unit 0, moves from C11 to C12
+
+Every output of a frame is therefore computed with that frame's
+configuration, including its last row, which the drain emits after the
+frame. The kernel loads with row 1 because the previous frame's last row is
+still being smoothed while the new frame's row 0 enters, and row 1 reaches
+C12 only after every drain unit has passed the multipliers. The commit stays
+pending until the last copy has loaded, and a commit stays pending while
+ENABLE is 0, because no frame start is accepted then. While it is pending,
+shadow writes and a second commit are refused (Maxixe-TNR interface,
+section Registers).
+
+The active copies are plain registers that drive both lanes' table read
+ports and multipliers as single-cycle paths with no logic after them.
+CTRL.ENABLE is not shadowed, and the flow controller sees a new value from
+the cycle after the write.
+
+
+Clocks and resets
+=================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 10 ns
+     - everything but the APB bridge
+   * - ``pclk``
+     - 20 ns
+     - APB bridge, asynchronous to ``clk``
+
+Crossing
+--------
+
+The bridge launches an access at the ``pclk`` edge that samples its setup
+phase. It inverts its request toggle and holds the write flag, the word
+address and the lower 16 bits of the write data until the acknowledge has
+returned. In ``tnr_regs`` the synchronized toggle differs from the request
+record while an access waits, and that difference wakes the configuration
+branch. On the first branch edge the held words are copied, and on the next
+the access is performed, the read data and error are held, and the record is
+set to the synchronized toggle. The record is the acknowledge toggle. When
+the bridge's synchronized acknowledge equals its request toggle again, it
+registers PREADY, PSLVERR and PRDATA for one cycle. The bridge launches only
+while the synchronized acknowledge equals its own toggle, so a stale
+acknowledge is never taken for a new one.
+
+.. list-table:: One access
+   :header-rows: 1
+   :widths: 56 16 28
+
+   * - step
+     - clock
+     - cycles
+   * - setup phase sampled, request launched
+     - ``pclk``
+     - 1
+   * - request synchronizer
+     - ``clk``
+     - 1 to 3
+   * - configuration branch wakes, if its gate is closed
+     - ``clk``
+     - 0 or 1
+   * - held words copied, then access performed
+     - ``clk``
+     - 2
+   * - acknowledge synchronizer
+     - ``pclk``
+     - 1 to 3
+   * - PREADY, PSLVERR and PRDATA registered
+     - ``pclk``
+     - 1
+
+From the first cycle of the setup phase to the edge that samples PREADY
+high, one access takes 6 to 9 ``pclk`` cycles, and 6 or 7 when neither
+synchronizer goes metastable. The next access can start at the setup edge
+after the completion.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the APB bridge. Each
+asserts asynchronously and releases through its own ``tnr_reset_sync`` after
+two edges of its clock. Every synchronizer of the crossing runs without
+reset, because it must follow the other side while its own side is in reset.
+Both resets must be asserted after power-up with both clocks running.
+
+.. list-table:: Minimum lengths
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - reset
+     - minimum
+     - reason
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - A request launched just before ``rst_n`` falls reaches
+       ``tnr_regs`` within 3 ``clk`` cycles, and it must arrive while the
+       domain is still in reset, so that it is refused and not performed
+       after the release. Every control register of the domain resets
+       asynchronously.
+   * - ``presetn``
+     - 4 ``pclk`` cycles, containing at least 4 ``clk`` cycles
+     - The request toggle's return to 0 needs up to 4 ``clk`` cycles to
+       reach the request record and up to 3 ``pclk`` cycles to return as
+       the acknowledge, so the link is idle at the release.
+
+Both resets together follow the longer of the two. A shorter ``presetn`` is
+still safe, and only the first access after it waits longer.
+
+The handshake survives a reset of either side by two rules. While
+``tnr_regs`` sees its own reset or the bridge's, it loads its request record
+from the synchronized request on every edge instead of performing anything.
+The bridge's reset returns the request toggle to 0, and the bridge launches
+nothing until the synchronized acknowledge equals it.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 16 84
+
+   * - reset
+     - effect
+   * - ``rst_n``
+     - The ``clk`` domain returns to its reset state: configuration,
+       status, counters, profile sets and shift. Beats in the skids and the
+       pipeline are lost, every TREADY and TVALID is low, and the next frame
+       is a first frame. The bridge keeps running, and an access that
+       reaches ``tnr_regs`` during the reset completes with PSLVERR and no
+       effect. No access is performed twice, whatever the number of
+       accesses before.
+   * - ``presetn``
+     - The ``clk`` domain, the pipeline and the configuration are not
+       touched, and frames keep flowing. The bridge holds PREADY, PSLVERR
+       and PRDATA at 0. An access whose request had already reached
+       ``tnr_regs`` is performed once, and one that had not is dropped. No
+       access is invented.
+
+The outcome of an access in each phase of a reset is given in the
+Maxixe-TNR interface document, section Where requests meet.
+
+
+Modes and test
+==============
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - mode
+     - clocks
+     - case analysis
+   * - ``func``
+     - ``clk`` 10 ns, ``pclk`` 20 ns
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - ``scan_shift``
+     - ``clk`` and ``pclk`` 40 ns, from one edge
+     - ``test_mode`` 1, ``scan_en`` 1
+
+Every flip-flop is a scan flip-flop on one of eight chains. The chains are
+balanced, so their lengths differ by at most one flop. A lockup latch is
+placed wherever a chain passes from ``clk`` flops to ``pclk`` flops or back.
+No chain ends on the first stage of a synchronizer, because that flop is the
+one allowed to go metastable in functional operation. ``scan_out`` is driven
+low outside test mode, so the chains' last flops never toggle the outputs in
+functional operation.
+
+With ``test_mode`` high the reset synchronizers pass the reset pins straight
+through and every clock gate is open. ``scan_en`` selects the scan input of
+every scan flop. Flip-flops are swapped for their scan versions after the
+floorplan and stitched by location after a first global placement.
+
+A chain holds one eighth of the flops. An early estimate was 6,700 flops,
+or about 840 a chain, but the profile unit and the matcher alone have 2,727,
+so the count and the chain length are estimates until synthesis.
+
+
+Clock gating
+============
+
+Clock gating has two levels, both built from ``tnr_clock_gate``.
+
+Root gates
+----------
+
+Root gates sit in the top beside the clock root and stop a whole branch when
+its units are idle. The enable of each root gate is one register in
+``tnr_flow_ctrl`` on the free-running clock, placed beside the gate with no
+logic after it, because the gate sits before the clock tree and its enable
+path loses the tree's insertion delay.
+
+.. list-table:: Root gates
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - gate
+     - branch
+     - open while
+   * - ``u_cg_lane``
+     - noise gain, motion, recursion, flow counters, ``u_sd_line0`` and
+       ``u_sd_line1``
+     - active
+   * - ``u_cg_smooth``
+     - smoother, ``u_st_line0`` and ``u_st_line1``
+     - active
+   * - ``u_cg_profile``
+     - profile unit, ``u_col_prof0`` and ``u_col_prof1``
+     - active
+   * - ``u_cg_match``
+     - matcher, ``u_row_prof``
+     - active, or a search runs
+   * - ``u_cg_config``
+     - active configuration and status in ``tnr_regs``
+     - active, or a search runs, or an APB request waits
+
+The block is active while ENABLE is 1 and either input offers a beat, while
+either input skid or either output skid holds a beat, while a frame is open,
+and while a tail flush, the drain, the profile unit or a row-profile write is
+busy. A further register, ``pipe_open``, loads with the enables of the lane,
+smoother and profile gates and qualifies ``advance``, the dropping of beats
+and the input TREADYs.
+
+A valid input in cycle 0 loads the enable registers at edge 1. The first
+gated edge is edge 2, TREADY is loaded at edge 2 and the first beat is
+accepted at edge 3. No beat and no configuration load meets a stopped
+branch, and the first beat after idle has the same latency as any other.
+When nothing is active the enables fall at the next edge. A beat accepted in
+the cycle in which the gates close stays in its skid, which is always
+clocked, and opens them again.
+
+With no frame in flight and APB quiet, only the skid control registers, the
+root-gate and ``pipe_open`` registers, the first-frame flag and the
+synchronizers are clocked, together with the request record of
+``tnr_regs``.
+
+Leaf gates
+----------
+
+Leaf gates apply ``advance`` to groups of pipeline registers, with one gate
+for each stage group of a unit and ``test_mode`` as the test enable. The capture
+and hold registers of the line memories have gates of their own, enabled by
+the registered read flag and by that flag with ``advance`` low. The head and
+spare data registers of each skid load through their own gates, enabled only
+when they take a beat.
+
+Idle power
+----------
+
+Standard-cell power in idle (clocks running, no frame, APB quiet) must stay
+at most 15% of the standard-cell power of the sustained run. The sustained
+run clocks little during its gaps, so the always-on part is kept small and
+the ratio is measured from the first placement on.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core holds the seven macros, 6 x 264,167 um2 for the two-port and
+263,946 um2 for the single-port macro, 1,848,949 um2 in all, and about
+0.7 mm2 of standard cells. At 52% utilization, counting both, the core needs
+2,548,949 / 0.52 = 4,901,826 um2. The die is a 3:2 rectangle, and the core
+lies 10 um inside it on every side to leave room for the pins and their
+access. A die of 1.5 h by h then gives a core of (1.5 h - 20) x (h - 20) um,
+which reaches the area at h = 1,824.4 um. The die is therefore about
+2,737 x 1,825 um and the core about 2,717 x 1,805 um, snapped to the 0.48 um
+site and the 3.78 um row.
+
+The cell area is an early estimate. It will be replaced by
+the synthesized area at RTL freeze, and the outline will be derived again
+from it by the same rule.
+
+Macros
+------
+
+Macros stay in R0 or MX, so that their Metal4 supply pins run vertically
+under the horizontal Metal5 straps of the power grid. The two rows stand
+against the north and south core edges, the outer macros against the west
+and east edges, and every macro has a 40 um halo towards the core.
+
+.. list-table:: Macro placement
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - place
+     - macros (orientation)
+     - logic beside the pin edges
+   * - north row
+     - ``u_sd_line0`` north-west, ``u_row_prof`` north centre,
+       ``u_st_line0`` north-east (R0, pins south)
+     - reference and state skids in the gaps between them, under the DMA
+       pins
+   * - south row
+     - ``u_col_prof0`` south-west, ``u_col_prof1`` south centre,
+       ``u_st_line1`` south-east (MX, pins north)
+     - APB bridge and registers in the gaps, under the APB, clock and test
+       pins
+   * - west edge, between the rows
+     - ``u_sd_line1`` (MX, pins north, facing ``u_sd_line0``)
+     - raw skid, noise gain and motion window in the band between the two
+       line memories
+
+The north row is 2,155 um wide, which leaves two gaps of 281 um, and the
+south row is 2,056 um wide, with two gaps of 330 um. Between the rows there
+are 1,034 um, of which ``u_sd_line1`` takes 385 um. The band above it, which
+faces the pins of ``u_sd_line0`` and carries the front of both lanes, gets
+three fifths of the remaining 648 um (389 um), and the band below it the rest
+(259 um). Every gap is wider than two halos.
+
+The lane pipeline runs from west to east through the middle band: motion in
+the west, recursion in the centre under the DMA pins, the smoother in the
+east between the two state line memories, and the filtered skid at the east
+pins. The profile unit and the matcher sit in the centre between the profile
+memories. The cell density outside the macros and halos is about 29%.
+
+Pins
+----
+
+Pins are placed in windows between the halos, so that every interface enters
+next to the skid that registers it.
+
+.. list-table:: Pin windows
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - window
+     - ports
+     - pins
+   * - west, above ``u_sd_line1``
+     - raw pixels in
+     - 36
+   * - north, west gap
+     - reference in
+     - 52
+   * - north, east gap
+     - state out, shift out
+     - 67
+   * - east, between ``u_st_line1`` and ``u_st_line0``
+     - filtered out
+     - 36
+   * - south, west gap
+     - APB with ``pclk`` and ``presetn``
+     - 83
+   * - south, east gap
+     - ``clk``, ``rst_n`` and the test ports
+     - 20
+
+The smallest window, 200 um in the north-west gap, takes 52 pins at a
+3.8 um pitch. The clock enters on the south side and is carried to a root in
+the middle of the die.
+
+Power grid
+----------
+
+The standard cells are fed by Metal1 rails along the rows, which climb in one
+via stack to vertical TopMetal1 straps, 4 um wide at a 75.6 um pitch. The
+TopMetal1 straps are the block's supply pins. The macros bring their supplies
+up on Metal4 only, as vertical pins, so horizontal Metal5 straps, 3 um wide
+at a 20 um pitch, cross every macro and join its pins to the TopMetal1
+straps above. The pitch puts at least two VDD straps over the 47 um band of
+the macro's periphery supply. Metal5 carries no straps over the standard
+cells, because they would sit on the rail via stacks. TopMetal2 is left to
+the chip. Signals route on Metal2 to Metal5. Static IR drop stays within 2%
+of the supply on each rail, measured from the TopMetal1 pins.
+
+
+Timing budgets
+==============
+
+The targets are a 10 ns period for ``clk`` and 20 ns for ``pclk``, 300 ps
+setup and 50 ps hold uncertainty and 5% derates on cells and nets. Setup is
+checked at the slow corner (1.08 V, 125 C), hold at the slow and the fast
+corner.
+
+.. list-table:: Budgets at the slow corner
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - path
+     - budget
+     - how it is met
+   * - macro read to capture register
+     - 7.7 ns clock to output, 8.1 ns with derate, of 9.7 ns
+     - capture registers abut the output pins with no logic between, and
+       the macro clock arrives no later than theirs
+   * - macro input hold
+     - up to 1.4 ns at slow and 0.65 ns at fast
+     - macro clocks are taken early in the tree and delay cells cover the
+       rest
+   * - ``advance`` to leaf gates and macro enables
+     - 5 ns, including the 0.85 ns enable setup
+     - a few gates from registers only, then a planned buffer tree from
+       the middle of the die, about 3 ns
+   * - root-gate enables
+     - one period less about 1.5 ns of insertion delay
+     - one register beside each gate, no logic
+   * - ports
+     - at least 4.2 ns inside the block, at the DMA ports
+     - every port is registered beside its pin
+   * - APB crossing and reset pins
+     - 10 ns maximum delay
+     - stable words behind two-flop synchronizers
+   * - arithmetic
+     - placed worst slack within 5% of the period
+     - long products are split over two stages
+
+The external part of each port's period is given with the ports in the
+Maxixe-TNR interface document.
