@@ -1,0 +1,265 @@
+module tnr_flow_ctrl #(
+  parameter int LANES       = 2,
+  parameter int FLUSH_DEPTH = 15
+) (
+  input  logic        clk,
+  input  logic        clk_lane,
+  input  logic        rst_n,
+  input  logic        s_raw_tvalid,
+  input  logic        s_ref_tvalid,
+  input  logic        s_raw_tready,
+  input  logic        s_raw_tlast,
+  input  logic        raw_valid,
+  input  logic        raw_user,
+  input  logic        raw_last,
+  input  logic        ref_valid,
+  input  logic        ref_user,
+  input  logic        ref_last,
+  input  logic        state_room,
+  input  logic        filt_room,
+  input  logic        state_out_valid,
+  input  logic        state_out_ready,
+  input  logic        state_out_end,
+  input  logic        filt_out_valid,
+  input  logic        cfg_enable,
+  input  logic [11:0] act_width,
+  input  logic [11:0] act_height,
+  input  logic        commit_pending,
+  input  logic        cfg_wake,
+  input  logic        rp_wr_wait,
+  input  logic        drain_busy,
+  input  logic        drain_far,
+  input  logic        profile_busy,
+  input  logic        matcher_busy,
+  output logic        advance,
+  output logic        input_allow,
+  output logic        input_allow_second,
+  output logic        raw_pop,
+  output logic        ref_pop,
+  output logic        tag_valid,
+  output logic        tag_sof,
+  output logic        tag_sol,
+  output logic        tag_eol,
+  output logic        tag_first_row,
+  output logic        tag_second_row,
+  output logic        tag_last_row,
+  output logic        tag_row_odd,
+  output logic        tag_first_frame,
+  output logic        tag_commit,
+  output logic [10:0] tag_unit,
+  output logic [10:0] tag_row,
+  output logic        tag_half,
+  output logic        beat_valid,
+  output logic        beat_sof,
+  output logic        beat_sol,
+  output logic [9:0]  beat_index,
+  output logic        load_flow,
+  output logic        load_gain,
+  output logic        raw_framing_err,
+  output logic        ref_framing_err,
+  output logic        ref_mismatch_err,
+  output logic        frame_done,
+  output logic        frame_active,
+  output logic        cg_lane_en,
+  output logic        cg_smooth_en,
+  output logic        cg_profile_en,
+  output logic        cg_match_en,
+  output logic        cg_config_en
+);
+
+  logic        pipe_open;
+  logic        first_pending;
+  logic        line_start_next;
+  logic        line_start_after;
+  logic        active;
+
+  logic [10:0] unit;
+  logic [10:0] row;
+  logic        in_frame;
+  logic        frame_first;
+  logic        frame_commit;
+  logic        commit_taken;
+  logic        newest_eol;
+  logic [4:0]  flush_count;
+  logic        flush_pending;
+  logic [1:0]  frames_open;
+
+  logic [10:0] last_unit;
+  logic [10:0] last_row;
+  logic        at_line_start;
+  logic        hold;
+  logic        take;
+  logic        flush;
+  logic        drop;
+  logic        beat_end;
+  logic        beat_first;
+  logic        frame_start;
+  logic        frame_taken;
+
+  // active work, sampled by the root-gate enables
+  assign active = (cfg_enable & (s_raw_tvalid | s_ref_tvalid)) | raw_valid | ref_valid | in_frame |
+                  flush_pending | drain_busy | profile_busy | rp_wr_wait | state_out_valid | filt_out_valid;
+
+  // Root-gate enables, free-running clock. The gates are open during reset, so that every
+  // branch register takes its reset on a clock edge even where the reset net never toggles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipe_open <= 1'b0;
+      cg_lane_en <= 1'b1;
+      cg_smooth_en <= 1'b1;
+      cg_profile_en <= 1'b1;
+      cg_match_en <= 1'b1;
+      cg_config_en <= 1'b1;
+    end else begin
+      pipe_open <= active;
+      cg_lane_en <= active;
+      cg_smooth_en <= active;
+      cg_profile_en <= active;
+      cg_match_en <= active | matcher_busy;
+      cg_config_en <= active | matcher_busy | cfg_wake;
+    end
+  end
+
+  // next frame after reset or enable is a first frame
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_pending <= 1'b1;
+    end else if (!cfg_enable) begin
+      first_pending <= 1'b1;
+    end else if (frame_start) begin
+      first_pending <= 1'b0;
+    end
+  end
+
+  // the next beat to arrive opens a line
+  assign line_start_after = (s_raw_tvalid & s_raw_tready) ? s_raw_tlast : line_start_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_start_next <= 1'b1;
+    end else begin
+      line_start_next <= line_start_after;
+    end
+  end
+
+  // A line's first beat is refused while a row-profile write waits, so that the wait
+  // lengthens the line and not the latency of a beat already taken. At one lane a beat
+  // is taken only when it can go straight to the skid head, for the same reason.
+  assign input_allow = cfg_enable & pipe_open & ~(rp_wr_wait & line_start_after);
+  assign input_allow_second = (LANES == 2) | (advance & take & ~unit[0]);
+
+  // unit at the skid head
+  assign last_unit = (LANES == 2) ? act_width[11:1] - 11'd1 : 11'(act_width - 12'd1);
+  assign last_row = 11'(act_height - 12'd1);
+
+  assign at_line_start = (unit == 11'd0);
+  assign tag_sof = ~in_frame;
+  assign tag_sol = at_line_start;
+  assign tag_eol = (unit == last_unit);
+  assign tag_first_row = (row == 11'd0);
+  assign tag_second_row = (row == 11'd1);
+  assign tag_last_row = (row == last_row);
+  assign tag_row_odd = row[0];
+  assign tag_unit = unit;
+  assign tag_row = row;
+  assign tag_half = (LANES == 2) ? 1'b0 : unit[0];
+  assign tag_first_frame = in_frame ? frame_first : first_pending;
+  assign tag_commit = in_frame ? frame_commit : (commit_pending & ~commit_taken);
+
+  // advance
+  assign hold = at_line_start & (rp_wr_wait | (in_frame & tag_second_row & drain_far));
+  assign take = raw_valid & ref_valid & cfg_enable & (in_frame | raw_user) & ~hold;
+  assign flush = flush_pending | (newest_eol & drain_busy);
+  assign advance = pipe_open & state_room & filt_room & (take | flush);
+  assign tag_valid = take;
+
+  assign frame_taken = advance & take;
+  assign frame_start = frame_taken & ~in_frame;
+  assign load_flow = frame_start & tag_commit;
+  assign load_gain = frame_start & tag_commit;
+
+  // beats outside a frame without TUSER are dropped
+  assign drop = pipe_open & cfg_enable & raw_valid & ref_valid & ~in_frame & ~raw_user;
+  assign beat_end = (LANES == 2) ? 1'b1 : unit[0];
+  assign raw_pop = (frame_taken & beat_end) | drop;
+  assign ref_pop = raw_pop;
+
+  // counters and frame flags
+  always_ff @(posedge clk_lane or negedge rst_n) begin
+    if (!rst_n) begin
+      unit <= 11'd0;
+      row <= 11'd0;
+      in_frame <= 1'b0;
+      frame_first <= 1'b0;
+      frame_commit <= 1'b0;
+      newest_eol <= 1'b1;
+      flush_count <= 5'd0;
+    end else if (advance && take) begin
+      if (tag_eol) begin
+        unit <= 11'd0;
+        row <= tag_last_row ? 11'd0 : row + 11'd1;
+        in_frame <= ~tag_last_row;
+        newest_eol <= 1'b1;
+        flush_count <= 5'(FLUSH_DEPTH);
+      end else begin
+        unit <= unit + 11'd1;
+        in_frame <= 1'b1;
+        newest_eol <= 1'b0;
+        flush_count <= 5'd0;
+      end
+      if (!in_frame) begin
+        frame_first <= first_pending;
+        frame_commit <= tag_commit;
+      end
+    end else if (advance && flush_count != 5'd0) begin
+      flush_count <= flush_count - 5'd1;
+    end
+  end
+
+  assign flush_pending = (flush_count != 5'd0);
+
+  // commit taken until the registers drop pending
+  always_ff @(posedge clk_lane or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_taken <= 1'b0;
+    end else if (load_flow) begin
+      commit_taken <= 1'b1;
+    end else if (!commit_pending) begin
+      commit_taken <= 1'b0;
+    end
+  end
+
+  // beat view for the profile and the framing checks, taken with the beat's last unit
+  assign beat_index = (LANES == 2) ? unit[9:0] : unit[10:1];
+  assign beat_sol = (beat_index == 10'd0);
+  assign beat_first = tag_first_row & beat_sol;
+  assign beat_sof = beat_first;
+  assign beat_valid = take & beat_end;
+
+  // framing checks at each beat's pop
+  always_ff @(posedge clk_lane or negedge rst_n) begin
+    if (!rst_n) begin
+      raw_framing_err <= 1'b0;
+      ref_framing_err <= 1'b0;
+      ref_mismatch_err <= 1'b0;
+      frame_done <= 1'b0;
+    end else begin
+      raw_framing_err <= drop | (frame_taken & beat_end & ((raw_user != beat_first) | (raw_last != tag_eol)));
+      ref_framing_err <= frame_taken & beat_end & ((ref_user != beat_first) | (ref_last != tag_eol));
+      ref_mismatch_err <= frame_taken & beat_end & ((ref_user != raw_user) | (ref_last != raw_last));
+      frame_done <= state_out_valid & state_out_ready & state_out_end;
+    end
+  end
+
+  // frames between first unit and last state beat
+  always_ff @(posedge clk_lane or negedge rst_n) begin
+    if (!rst_n) begin
+      frames_open <= 2'd0;
+    end else begin
+      frames_open <= frames_open + {1'b0, frame_start} - {1'b0, state_out_valid & state_out_ready & state_out_end};
+    end
+  end
+
+  assign frame_active = (frames_open != 2'd0);
+
+endmodule

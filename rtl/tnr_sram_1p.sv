@@ -1,0 +1,33 @@
+module tnr_sram_1p (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic        read,
+  input  logic [9:0]  addr,
+  input  logic [63:0] wdata,
+  input  logic [63:0] bit_mask,
+  output logic [63:0] rdata
+);
+
+  // BIST port parked, delay pin tied high as the macro requires
+  RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write),
+    .A_REN       (read),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (rdata),
+    .A_BM        (bit_mask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (10'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+endmodule
