@@ -38,7 +38,7 @@ to 14 from the second. Runs are named by their testbench plusargs.
        active copy loads when the token reaches its stage. Shadow writes
        are refused while a commit is pending.
      - ``+test=apb`` (back-to-back commits, refused writes),
-       ``+test=model +case=back_to_back``
+       ``+test=model`` (case back_to_back)
    * - 3
      - From idle the first beat leaves the skid into a stage whose clock
        is still stopped, or every stage slips one cycle (14 cycles at
@@ -61,9 +61,11 @@ to 14 from the second. Runs are named by their testbench plusargs.
        row 0 in the ring.
      - serious
      - The new frame's row 1 waits for the drain. The line bound holds
-       for equal widths, and the wait after a decrease is specified.
-     - ``+test=sizes`` (wait printed and bounded),
-       ``+test=model +case=width_decrease``
+       for equal widths, and the wait after a decrease, which also delays
+       the state of row 1's first beat, is specified.
+     - ``+test=sizes`` (256 to 128) and ``+test=model
+       +case=width_decrease`` (2,048 to 256), each wait printed and
+       bounded
    * - 6
      - At W = 2,048 and H = 72 the horizontal search needs 66,560 cycles
        and the next band starts after 64,512, so a line waits over 2,000
@@ -79,9 +81,10 @@ to 14 from the second. Runs are named by their testbench plusargs.
      - The wait for column x+1 takes no stage of its own, because the next
        unit is one stage behind. The state leaves in 12 cycles at
        ``LANES`` = 2 and 13 at ``LANES`` = 1, and the split is given for
-       both.
-     - ``+test=throughput`` at ``LANES`` = 1, outside the signed-off
-       build
+       both. At ``LANES`` = 1 a beat is accepted only when it goes straight
+       into the skid head.
+     - ``+test=throughput`` at ``LANES`` = 1, the built configuration,
+       and at ``LANES`` = 2 in simulation
    * - 8
      - H = 256, static scene, flat profiles. Shift 0 sums 256 terms and
        shift 32 only 224, so 32 wins.
@@ -120,25 +123,27 @@ to 14 from the second. Runs are named by their testbench plusargs.
      - Back-to-back frames with a kernel commit. The new kernel is loaded
        while the old frame's last row is still being smoothed in the drain.
      - serious
-     - The smoother's coefficients and sizes load only after the drain's
-       last beat has passed the kernel, and the commit stays pending until
-       then.
-     - ``+test=apb`` (a new kernel with every frame),
-       ``+test=model +case=back_to_back``
+     - The kernel coefficients load only with the new frame's row 1,
+       after the drain's last unit has passed the multipliers, and the
+       commit stays pending until then.
+     - ``+test=apb`` (a new kernel with every frame), ``+test=model``
+       (case back_to_back)
    * - 13
      - The first frame's shift is computed from profile memory that was
        never written, and likewise after a size change.
      - serious
-     - Each frame's profile set carries a valid flag and its sizes. A
-       missing or differently sized previous set gives shift 0, 0 with the
-       normal strobe.
+     - The last profile set is recorded with a valid flag, its slot and
+       its sizes. A missing or differently sized previous set gives shift
+       0, 0 with the normal strobe.
      - ``+test=matcher`` (restart), ``+test=apb`` (size change),
-       ``+test=model +case=enable_commit,matcher_shift``
+       ``+test=model`` (case enable_commit), ``+test=model
+       +case=matcher_shift``
    * - 14
-     - At W = 200 and H = 2,048 the next frame's horizontal search
-       overwrites a shift not yet reported.
+     - At W = 200 and H = 2,048 with ``LANES`` = 2 the next frame's
+       horizontal search overwrites a shift not yet reported.
      - serious
      - Frame f's horizontal result stays in its own register until f's
        strobe. Both searches can run at once and share no working
        registers.
-     - ``+test=model +case=narrow_tall``, ``+test=matcher``
+     - ``+test=model +case=narrow_tall`` and ``+test=matcher`` at
+       ``LANES`` = 2, the only lane count at which the searches overlap

@@ -59,8 +59,8 @@ Resets
 
 ``rst_n`` resets the core and ``presetn`` the APB bridge. Each may be
 asserted at any time, with no relation to either clock, and must stay low
-for at least its minimum length (Maxixe-TNR specification, section Clocks and
-resets). The two can be released in either order.
+for at least its minimum length (Maxixe-TNR specification, section Clocks
+and resets). The two can be released in either order.
 
 A typical start is:
 
@@ -98,13 +98,17 @@ manipulator and the conveyor move at constant speed. After a change of frame
 size the stored frame has the old size, and positions outside it are marked
 invalid in the same way. The block ignores the reference of a first frame.
 
-It takes the state back. While all four streams flow, the state beat of
-each raw beat leaves within the 13-cycle bound of the specification (section
-Stages), so the DMA can pair returned state with the reference address in a
-short queue. At most 14 reference beats are inside the block at any time:
-two in the reference skid, one in each of the ten stages up to the state
-skid, and two in the state skid. When the DMA holds ``m_state_tready`` low
-the block stops, and no state beat is lost.
+It takes the state back. While all four streams flow, the state beat of each
+raw beat leaves within the 13-cycle bound of the Maxixe-TNR specification
+(section Stages), so the DMA can pair returned state with the reference
+address in a short queue. At most 14 reference beats are inside the block at
+any time: two in the reference skid, one in each of the ten stages up to the
+state skid, and two in the state skid. The one exception to the bound
+follows a width decrease between back-to-back frames, where the first beat
+of the new frame's second row is held in the skid until the old frame's last
+filtered row has left (Maxixe-TNR specification, section Smoother and
+drain), and its state comes back that much later. When the DMA holds
+``m_state_tready`` low the block stops, and no state beat is lost.
 
 
 Test
@@ -128,14 +132,15 @@ Power
 
 The block must keep its standard-cell power in idle (clocks running, no
 frame, APB quiet) within the fraction of its sustained power that the
-specification gives (section Idle power). The sustained run applies random
-gaps and backpressure on all four streams, and the idle run has the same
-length with no frame. In idle the root clock gates stop every branch, and only
-the skid control, the wake-up logic, the synchronizers and the root-gate
-registers are clocked. A valid beat or an APB request wakes the block with no
-software action. The delivered power reports give both figures. Until the
-final netlist has been measured, the early estimate is about 2.3 mW in idle
-against 18 to 22 mW sustained, which rests on an estimated cell count.
+Maxixe-TNR specification gives (section Idle power). The sustained run
+applies random gaps and backpressure on all four streams, and the idle run
+has the same length with no frame. In idle the root clock gates stop every
+branch, and only the skid control, the wake-up logic, the synchronizers and
+the root-gate registers are clocked. A valid beat or an APB request wakes
+the block with no software action. The delivered power reports give both
+figures. Until the final netlist has been measured, the early estimate is
+about 2.3 mW in idle against 18 to 22 mW sustained, which rests on an
+estimated cell count.
 
 
 Outline, pins and supplies

@@ -75,8 +75,8 @@ logic outside the block, with 0 ns as the minimum for hold.
      - 2.0 ns
      - scan chain outputs, 0 while ``test_mode`` is 0
 
-The test ports are static in functional operation. In scan shift every
-port of the block has 10 ns of the 40 ns period outside it.
+The test ports are static in functional operation. In scan shift every port
+of the block has 10 ns of the 40 ns period outside it.
 
 .. list-table:: Streams and shift, all on ``clk``
    :header-rows: 1
@@ -257,10 +257,10 @@ ahead of the other, so the two TREADYs are not always equal.
 Both input TREADYs are low while the ``clk`` domain is in reset, between
 frames while CTRL.ENABLE is 0, and after idle until the pipeline clocks run.
 ENABLE is sampled only where a frame would start. A frame in progress always
-completes, with its state beats, its drain and its strobe, and with ENABLE at
-0 no further frame start is accepted. The first frame after ENABLE rises is a
-first frame. Within a line an input gap on either stream stops the whole
-pipeline and both output streams.
+completes, with its state beats, its drain and its strobe, and with ENABLE
+at 0 no further frame start is accepted. The first frame after ENABLE rises
+is a first frame. Within a line an input gap on either stream stops the
+whole pipeline and both output streams.
 
 The block follows its own counters from the active width and height. A frame
 starts at a pair whose raw TUSER is 1. While no frame is open, pairs without
@@ -304,8 +304,8 @@ does not need ``penable``. A read returns the value at the ``clk`` edge at
 which the access is performed, before any update at that edge, and a write
 takes effect at that edge.
 
-A refused access completes with PSLVERR at 1, changes nothing, and returns
-0 as read data. Reads of mapped addresses are refused only while the ``clk``
+A refused access completes with PSLVERR at 1, changes nothing, and returns 0
+as read data. Reads of mapped addresses are refused only while the ``clk``
 domain is in reset.
 
 
@@ -331,8 +331,9 @@ and to STATUS bits [1:0] are ignored and complete without error.
      - ID
      - [31:0]
      - RO
-     - 0x4D580102
-     - 0x4D580100 plus ``LANES`` (the reset value is for ``LANES`` = 2)
+     - 0x4D580101
+     - 0x4D580100 plus ``LANES``, the reset value being that of the built
+       ``LANES`` = 1
    * - 0x004
      - CTRL
      - [0] ENABLE
@@ -485,6 +486,8 @@ Registers and commit
      - that frame does not take the commit, the next frame start does
    * - CTRL write of ENABLE at the edge at which a frame starts
      - the flow controller sees the new value from the next cycle
+   * - CTRL.COMMIT written while ENABLE is 0
+     - pending until a frame start is accepted after ENABLE is set
    * - W1C write of a STATUS bit at the edge at which a framing check sets
        it
      - the bit stays set
@@ -541,20 +544,20 @@ the bridge does not touch the streams.
    :header-rows: 1
    :widths: 56 44
 
-   * - setup edge of the access
+   * - edge that launches the access
      - outcome
-   * - at least 4 ``clk`` cycles before ``rst_n`` falls, completed before
-     - performed, then cleared by the reset
-   * - in flight when ``rst_n`` falls
-     - PSLVERR with no effect, or its own response if it was performed
-       before the fall, and the reset clears it either way
-   * - while ``rst_n`` is low and at least 3 ``clk`` cycles before it rises
+   * - before ``rst_n`` falls
+     - completed without error if it was performed before the fall,
+       otherwise PSLVERR, and the reset clears its effect in both cases
+   * - while ``rst_n`` is low, at least 3 ``clk`` cycles before it rises
      - PSLVERR, no effect
-   * - in the last 3 ``clk`` cycles of the reset or the first ``pclk`` cycle
-       after it
+   * - from 3 ``clk`` cycles before the rise to 2 ``clk`` cycles after it
      - PSLVERR with no effect, or performed normally
-   * - 1 ``pclk`` cycle or more after ``rst_n`` rises
+   * - 2 ``clk`` cycles or more after the rise
      - performed normally
+
+An access whose setup phase starts in the first ``pclk`` cycle after
+``rst_n`` rises is therefore always performed.
 
 .. list-table:: APB access across ``presetn``
    :header-rows: 1

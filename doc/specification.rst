@@ -2,20 +2,23 @@
 Maxixe-TNR specification
 =========================
 
-Maxixe-TNR is the motion-adaptive temporal noise filter of a radioscopy image
-processor for wheel and casting inspection. It takes corrected detector
-pixels, blends each one into a recursive per-pixel state with a weight that
-falls as local motion rises, returns the state to the frame store, smooths the
-state spatially for defect analysis, and measures the global shift between
-consecutive frames from intensity profiles. The block is one flat level,
-``maxixe_tnr``, hardened on IHP SG13G2 at 100 MHz with about 30,000 standard
-cells and seven SRAM macros.
+Maxixe-TNR is the motion-adaptive temporal noise filter of a radioscopy
+image processor for wheel and casting inspection. It takes corrected
+detector pixels, blends each one into a recursive per-pixel state with a
+weight that falls as local motion rises, returns the state to the frame
+store, smooths the state spatially for defect analysis, and measures the
+global shift between consecutive frames from intensity profiles. The block
+is one flat level, ``maxixe_tnr``, hardened on IHP SG13G2 at 100 MHz with
+about 30,000 standard cells and seven SRAM macros.
 
-The parameter ``LANES`` (1 or 2, planned 2) sets the number of pixel lanes.
-Every stream and memory word holds two pixels whatever its value, so
-``LANES`` changes only the rate at which a beat is processed. The ports,
-registers and the rules at the block boundary are given in the Maxixe-TNR
-interface document.
+The parameter ``LANES`` (1 or 2) sets the number of pixel lanes. Every
+stream and memory word holds two pixels whatever its value, so ``LANES``
+changes only the rate at which a beat is processed. The built configuration
+is ``LANES`` = 1, because it comes nearest the planned size: the first
+synthesis gave 28,979 cells at ``LANES`` = 1 and 38,785 at ``LANES`` = 2.
+``LANES`` = 2 stays supported and is verified in simulation outside the
+signed-off build. The ports, registers and the rules at the block boundary
+are given in the Maxixe-TNR interface document.
 
 
 Data flow
@@ -89,8 +92,8 @@ shift to the DMA.
 
 A word of a 1024x32 macro holds two 16-bit entries, the entry of the even
 pixel (or column) in bits [15:0]. Word k of a line memory therefore holds
-beat k of a row. The wrappers tie ``A_DLY`` and ``B_DLY`` to 1 and hold every
-BIST input at 0.
+beat k of a row. The wrappers tie ``A_DLY`` and ``B_DLY`` to 1 and hold
+every BIST input at 0.
 
 
 Formats and arithmetic
@@ -193,9 +196,9 @@ Both windows replicate the nearest pixel of the frame at its edges:
    * - smoothing, rows
      - Q(-1, .) = Q(0, .) and Q(H, .) = Q(H-1, .)
 
-At rows 0 and 1 the line-memory reads of rows above the frame are replaced by
-the replica, and the memories are never read for a row of another frame. At
-the last row the drain supplies row H as a copy of row H-1.
+At rows 0 and 1 the line-memory reads of rows above the frame are replaced
+by the replica, and the memories are never read for a row of another frame.
+At the last row the drain supplies row H as a copy of row H-1.
 
 
 Frames and lines
@@ -205,8 +208,8 @@ The block follows its own frame, line and column counters, loaded from the
 active WIDTH and HEIGHT. A line of W pixels is W/2 beats, and a frame is H
 lines. A frame starts at a pair whose raw TUSER is 1. Inside a frame the
 counters decide where lines and the frame end, whatever the flags on the
-input say. The framing checks, the dropping of pairs before a frame start and
-the flags on the output streams are given in the Maxixe-TNR interface
+input say. The framing checks, the dropping of pairs before a frame start
+and the flags on the output streams are given in the Maxixe-TNR interface
 document, section Streams.
 
 CTRL.ENABLE is sampled only where a frame would start, so a frame in
@@ -223,11 +226,11 @@ line-memory access, the profile unit and the smoother. There is no storage
 between stages, so a stage that cannot move stops every stage.
 
 The pipeline moves in units of ``LANES`` pixels, which is one beat at
-``LANES`` = 2 and half a beat at ``LANES`` = 1. A line of width W has W/LANES units, and pixel
-x = LANES x u + i of unit u is handled by lane i. At ``LANES`` = 1 the even
-unit takes the low pixel of a beat and the odd unit the high pixel, the input
-skids are popped with the odd unit, and every two-pixel memory word is
-written with the odd unit.
+``LANES`` = 2 and half a beat at ``LANES`` = 1. A line of width W has
+W/LANES units, and pixel x = LANES x u + i of unit u is handled by lane i.
+At ``LANES`` = 1 the even unit takes the low pixel of a beat and the odd
+unit the high pixel, the input skids are popped with the odd unit, and every
+two-pixel memory word is written with the odd unit.
 
 Stages
 ------
@@ -340,10 +343,12 @@ the right column is its own last column, which is the edge replication.
      - 13 cycles
 
 At ``LANES`` = 1 the second pixel of a beat trails the first by one cycle at
-every stage, and the state beat is complete with it. A pixel's state leaves
-at most 13 cycles after its raw beat is accepted, for both lane counts. The
-latency counts from a running pipeline, because the input TREADYs stay low
-until the pipeline clocks run (section Clock gating).
+every stage, and the state beat is complete with it. The input skids then
+accept a beat only when it goes straight into the head, because a beat that
+waited a cycle in the spare entry would leave after 14 cycles. A pixel's
+state leaves at most 13 cycles after its raw beat is accepted, for both lane
+counts. The latency counts from a running pipeline, because the input
+TREADYs stay low until the pipeline clocks run (section Clock gating).
 
 Advance enable
 --------------
@@ -352,7 +357,8 @@ Advance enable
 
    advance = pipe_open & state_room & filt_room & (take | flush)
    take    = raw_valid & ref_valid & enable & (in_frame | raw_user) & ~hold
-   hold    = at_line_start & (row_write_wait | (at_row_1 & drain_far))
+   hold    = at_line_start & (row_write_wait
+                              | (in_frame & at_row_1 & drain_far))
    flush   = flush_pending | (newest_eol & drain_busy)
 
 .. list-table:: Terms of advance
@@ -396,16 +402,17 @@ drain moves the pipeline without input only under the same condition.
 While no frame is open, a raw beat without TUSER is popped from both input
 skids without ``advance`` and dropped.
 
-``advance`` reaches about 3,000 pipeline registers through leaf clock gates
-and the enables of all seven macros in the same cycle. It is buffered as a
-planned tree from the middle of the die (section Timing budgets).
+``advance`` reaches the pipeline registers (about 3,000 at ``LANES`` = 2)
+through leaf clock gates and the enables of all seven macros in the same
+cycle. It is buffered as a planned tree from the middle of the die (section
+Timing budgets).
 
 Line memories
 -------------
 
 The scaled-difference and state line memories rotate as rings of two rows.
-Row y of scaled differences is written to macro y mod 2 on port B at S6,
-and rows y-1 and y-2 are read on port A at S3. The state rows follow a slot
+Row y of scaled differences is written to macro y mod 2 on port B at S6, and
+rows y-1 and y-2 are read on port A at S3. The state rows follow a slot
 pointer that toggles with every row written and carries on across frames.
 Row y is written on port B at C12, and rows y-1 and y-2 are read on port A
 at S10. Rows above the frame are never read from memory. At row 0 the
@@ -497,8 +504,10 @@ is zero, because row 0 and the drain take the same number of advances.
 
 After a width decrease from W_old to W_new the first unit of row 1 waits
 exactly (W_old - W_new)/LANES cycles with every stream flowing, and the line
-period of the new frame's row 0 grows by the same amount. This is the only
-case in which the line bound does not hold.
+period of the new frame's row 0 grows by the same amount. Because that unit
+has already been accepted into the skid head, its state latency grows by the
+same amount too. This is the only case in which the line bound and the
+latency bound do not hold.
 
 Line period
 -----------
@@ -507,10 +516,9 @@ With every stream flowing, one unit leaves the skid head every cycle and the
 next line's first unit follows the previous line's last without a gap. A
 line then takes W/LANES cycles, and the tail flush overlaps the next line.
 The requirement is at most W/LANES + 50 cycles from one line's first
-accepted beat to the next line's, frame boundaries included, for
-consecutive frames of one width. Lines are longer only after a width
-decrease and where the raw input waits for a row-profile write (section
-Matcher).
+accepted beat to the next line's, frame boundaries included, for consecutive
+frames of one width. Lines are longer only after a width decrease and where
+the raw input waits for a row-profile write (section Matcher).
 
 
 Profiles
@@ -523,11 +531,11 @@ exactly once. The central bands are
 * rows r0 to r0 + nr - 1, with nr = H >> 3 and r0 = (H - nr) >> 1, and
 * columns c0 to c0 + nc - 1, with nc = W >> 3 and c0 = (W - nc) >> 1.
 
-Both bands start at row or column 56 or later. The column profile CP[x], for
-every column x of the frame, is the sum of b over the row band. The row
-profile RP[y], for every row y, is the sum of b over the column band. Band
-edges fall on pixels, not on beats, so a beat at an odd edge (c0 = 57 for
-W = 130) adds only its pixel inside the band. The band limits load two
+Both bands start at row or column 56 or later. The column profile CP[x],
+for every column x of the frame, is the sum of b over the row band. The
+row profile RP[y], for every row y, is the sum of b over the column band.
+Band edges fall on pixels, not on beats, so a beat at an odd edge (c0 = 57
+for W = 130) adds only its pixel inside the band. The band limits load two
 cycles after the frame's first beat is taken, once the active size has
 taken the commit.
 
@@ -587,16 +595,16 @@ For each axis, with N = W for the column profiles and N = H for the row
 profiles, cur the profile of frame f and prev that of frame f-1, the sum of
 absolute differences of shift s is
 
-SAD(s) = sum over i from 32 to N-33 of \|cur[i] - prev[i - s]\|, for s
-from -32 to +32.
+SAD(s) = sum over i from 32 to N-33 of \|cur[i] - prev[i - s]\|, for s from
+-32 to +32.
 
 Every shift sums the same N - 64 terms, so a smaller overlap never wins. The
 shift with the least SAD wins. A tie goes to the shift of least magnitude,
-and between -s and +s to -s, whatever order the search visits the shifts
-in. ``shift_x`` is the winner on the column profiles and ``shift_y`` the
-winner on the row profiles. A positive shift means that the content moved
-towards higher column (or row) indices from frame f-1 to frame f, so cur[i]
-matches prev[i - s].
+and between -s and +s to -s, whatever order the search visits the shifts in.
+``shift_x`` is the winner on the column profiles and ``shift_y`` the winner
+on the row profiles. A positive shift means that the content moved towards
+higher column (or row) indices from frame f-1 to frame f, so cur[i] matches
+prev[i - s].
 
 Previous set
 ------------
@@ -606,19 +614,19 @@ its slot, and its W and H, loaded one cycle after the set's frame has ended
 at the profile stage. A reset clears the flag. Frame f has a comparable
 previous set when the flag is set, the slot differs from frame f's, W and H
 equal frame f's, and frame f is not a first frame. The same test decides
-both searches. A frame without a comparable set reports 0, 0 with the
-normal strobe, and its own set then becomes the previous set of the next
-frame. This covers the first frame after a reset or after ENABLE rises,
-whose previous set was never written, and the first frame after a size
-change, whose previous set does not match it.
+both searches. A frame without a comparable set reports 0, 0 with the normal
+strobe, and its own set then becomes the previous set of the next frame.
+This covers the first frame after a reset or after ENABLE rises, whose
+previous set was never written, and the first frame after a size change,
+whose previous set does not match it.
 
 Horizontal search
 -----------------
 
-The horizontal search of frame f starts one cycle after the last word of
-f's row band has been written. It visits the shifts from -32 to +32. For
-each shift it streams cur from macro f mod 2 and prev from the other macro,
-both ports of each, four entries of each a cycle, and adds the four absolute
+The horizontal search of frame f starts one cycle after the last word of f's
+row band has been written. It visits the shifts from -32 to +32. For each
+shift it streams cur from macro f mod 2 and prev from the other macro, both
+ports of each, four entries of each a cycle, and adds the four absolute
 differences into one sum. Each shift's sum is compared with the running
 minimum in the cycle after its last step. With J = ceil((W - 64)/4) steps a
 shift, an odd shift adds one priming cycle, because prev then starts one
@@ -652,16 +660,17 @@ search never use one column macro at the same time.
 Vertical search
 ---------------
 
-The vertical search of frame f starts one cycle after frame f's last beat
-has passed the profile stage, or in the cycle after the previous frame's
-search issues its last step if that is later. It visits the prev rows p = 0
-to H-1 in ascending order, 65 cycles each, one shift a cycle in the order
-0, 1, ..., 32, -32, ..., -1, and adds \|cur[p + s] - prev[p]\| into the
-accumulator of shift s where 32 <= p + s <= H - 33. The 65 accumulators form
-a ring that turns once a cycle, so the accumulator of the current shift is
-always at its head. The read at the first step of row p brings prev[p] with
-it, and that read is the only read of prev[p]. The result is final 65 H + 5
-cycles after the search starts.
+The vertical search of frame f starts one cycle after frame f's last
+beat has passed the profile stage, or in the cycle after the previous
+frame's search issues its last step if that is later. It visits the prev
+rows p = 0 to H-1 in ascending order, 65 cycles each, one shift a cycle
+in the order 0, 1, ..., 32, -32, ..., -1, and adds \|cur[p + s] -
+prev[p]\| into the accumulator of shift s where 32 <= p + s <= H - 33.
+The 65 accumulators form a ring that turns once a cycle, so the
+accumulator of the current shift is always at its head. The read at the
+first step of row p brings prev[p] with it, and that read is the only
+read of prev[p]. The result is final 65 H + 5 cycles after the search
+starts.
 
 Row-write interlock
 -------------------
@@ -671,8 +680,10 @@ row a line. A row write waits in a single pending register. It is performed
 in a cycle in which the vertical search issues no read, at most two cycles
 after it becomes allowed. It is not allowed while a search that reads the
 written slot as prev is pending, or is running and has not yet read prev row
-r of the written row r. While a row write waits, the first beat of the next
-line is not accepted.
+r of the written row r. While a row write waits, the input skids refuse the
+next line's first beat, so the wait lengthens the line and not the latency
+of a beat already accepted. The request comes 28 beats or more before the
+line end, so the first beat of the next line is never in the skids yet.
 
 The search retires one prev row every 65 cycles, so a wait needs lines
 shorter than 65 cycles:
@@ -709,13 +720,15 @@ Both searches at once
 ---------------------
 
 Frame f's vertical search and frame f+1's horizontal search can run at the
-same time. This happens for narrow, tall frames (W = 200, H = 2,048 at
-``LANES`` = 2), where frame f+1's row band ends about 115,000 cycles after
-frame f's last pixel while frame f's vertical search needs 133,125 cycles.
-The two searches share no working registers. Frame f's horizontal result
-moves into a register of its own as soon as it is final and stays there until
-frame f's strobe, and frame f+1's result waits in its search's minimum
-registers until that register is free.
+same time. Frame f+1's row band ends 9H/16 lines after its start, and frame
+f's vertical search takes 65 H cycles, so the two overlap when a line takes
+fewer than about 115 cycles. That happens only at ``LANES`` = 2 with W up
+to 230, for example at W = 200 and H = 2,048, where frame f+1's band ends
+about 115,000 cycles after frame f's last pixel while frame f's vertical
+search needs 133,125 cycles. The two searches share no working registers.
+Frame f's horizontal result moves into a register of its own as soon as it
+is final and stays there until frame f's strobe, and frame f+1's result
+waits in its search's minimum registers until that register is free.
 
 Strobe
 ------
@@ -779,8 +792,8 @@ still being smoothed while the new frame's row 0 enters, and row 1 reaches
 C12 only after every drain unit has passed the multipliers. The commit stays
 pending until the last copy has loaded, and a commit stays pending while
 ENABLE is 0, because no frame start is accepted then. While it is pending,
-shadow writes and a second commit are refused (Maxixe-TNR interface,
-section Registers).
+shadow writes and a second commit are refused (Maxixe-TNR interface, section
+Registers).
 
 The active copies are plain registers that drive both lanes' table read
 ports and multipliers as single-cycle paths with no logic after them.
@@ -873,16 +886,21 @@ Both resets must be asserted after power-up with both clocks running.
      - A request launched just before ``rst_n`` falls reaches
        ``tnr_regs`` within 3 ``clk`` cycles, and it must arrive while the
        domain is still in reset, so that it is refused and not performed
-       after the release. Every control register of the domain resets
-       asynchronously.
+       after the release. The root gates reset open, and in 4 cycles every
+       branch register with a reset sees clock edges in reset.
    * - ``presetn``
      - 4 ``pclk`` cycles, containing at least 4 ``clk`` cycles
      - The request toggle's return to 0 needs up to 4 ``clk`` cycles to
        reach the request record and up to 3 ``pclk`` cycles to return as
        the acknowledge, so the link is idle at the release.
 
-Both resets together follow the longer of the two. A shorter ``presetn`` is
-still safe, and only the first access after it waits longer.
+During ``rst_n`` the root-gate enables are held open and ``pipe_open``
+closed, and after the release the gates close on the first edge at which
+nothing is active. Every control register of the domain resets
+asynchronously, and no register with a reset sits behind a leaf gate. Data
+registers have no reset, and no output depends on them before a valid unit
+has passed. Both resets together follow the longer of the two. A shorter
+``presetn`` is still safe, and only the first access after it waits longer.
 
 The handshake survives a reset of either side by two rules. While
 ``tnr_regs`` sees its own reset or the bridge's, it loads its request record
@@ -911,8 +929,8 @@ nothing until the synchronized acknowledge equals it.
        ``tnr_regs`` is performed once, and one that had not is dropped. No
        access is invented.
 
-The outcome of an access in each phase of a reset is given in the
-Maxixe-TNR interface document, section Where requests meet.
+The outcome of an access in each phase of a reset is given in the Maxixe-TNR
+interface document, section Where requests meet.
 
 
 Modes and test
@@ -945,9 +963,10 @@ through and every clock gate is open. ``scan_en`` selects the scan input of
 every scan flop. Flip-flops are swapped for their scan versions after the
 floorplan and stitched by location after a first global placement.
 
-A chain holds one eighth of the flops. An early estimate was 6,700 flops,
-or about 840 a chain, but the profile unit and the matcher alone have 2,727,
-so the count and the chain length are estimates until synthesis.
+A chain holds one eighth of the flops. The first synthesis, at
+``LANES`` = 2, had 7,680 flip-flops, about 960 a chain. The built
+``LANES`` = 1 has fewer, and its chain length follows from its own
+synthesis.
 
 
 Clock gating
@@ -990,10 +1009,10 @@ path loses the tree's insertion delay.
 
 The block is active while ENABLE is 1 and either input offers a beat, while
 either input skid or either output skid holds a beat, while a frame is open,
-and while a tail flush, the drain, the profile unit or a row-profile write is
-busy. A further register, ``pipe_open``, loads with the enables of the lane,
-smoother and profile gates and qualifies ``advance``, the dropping of beats
-and the input TREADYs.
+and while a tail flush, the drain, the profile unit or a row-profile write
+is busy. A further register, ``pipe_open``, loads with the enables of the
+lane, smoother and profile gates and qualifies ``advance``, the dropping of
+beats and the input TREADYs.
 
 A valid input in cycle 0 loads the enable registers at edge 1. The first
 gated edge is edge 2, TREADY is loaded at edge 2 and the first beat is
@@ -1005,18 +1024,17 @@ clocked, and opens them again.
 
 With no frame in flight and APB quiet, only the skid control registers, the
 root-gate and ``pipe_open`` registers, the first-frame flag and the
-synchronizers are clocked, together with the request record of
-``tnr_regs``.
+synchronizers are clocked, together with the request record of ``tnr_regs``.
 
 Leaf gates
 ----------
 
 Leaf gates apply ``advance`` to groups of pipeline registers, with one gate
-for each stage group of a unit and ``test_mode`` as the test enable. The capture
-and hold registers of the line memories have gates of their own, enabled by
-the registered read flag and by that flag with ``advance`` low. The head and
-spare data registers of each skid load through their own gates, enabled only
-when they take a beat.
+for each stage group of a unit and ``test_mode`` as the test enable. The
+capture and hold registers of the line memories have gates of their own,
+enabled by the registered read flag and by that flag with ``advance`` low.
+The head and spare data registers of each skid load through their own gates,
+enabled only when they take a beat.
 
 Idle power
 ----------
@@ -1043,9 +1061,10 @@ which reaches the area at h = 1,824.4 um. The die is therefore about
 2,737 x 1,825 um and the core about 2,717 x 1,805 um, snapped to the 0.48 um
 site and the 3.78 um row.
 
-The cell area is an early estimate. It will be replaced by
-the synthesized area at RTL freeze, and the outline will be derived again
-from it by the same rule.
+The cell area is an estimate. The first synthesis, at ``LANES`` = 2, gave
+671,379 um2 of standard cells, close to it, and the area of the built
+``LANES`` = 1 will replace it at RTL freeze, when the outline is derived
+again by the same rule.
 
 Macros
 ------
@@ -1081,8 +1100,8 @@ The north row is 2,155 um wide, which leaves two gaps of 281 um, and the
 south row is 2,056 um wide, with two gaps of 330 um. Between the rows there
 are 1,034 um, of which ``u_sd_line1`` takes 385 um. The band above it, which
 faces the pins of ``u_sd_line0`` and carries the front of both lanes, gets
-three fifths of the remaining 648 um (389 um), and the band below it the rest
-(259 um). Every gap is wider than two halos.
+three fifths of the remaining 648 um (389 um), and the band below it the
+rest (259 um). Every gap is wider than two halos.
 
 The lane pipeline runs from west to east through the middle band: motion in
 the west, recursion in the centre under the DMA pins, the smoother in the
@@ -1129,16 +1148,16 @@ the middle of the die.
 Power grid
 ----------
 
-The standard cells are fed by Metal1 rails along the rows, which climb in one
-via stack to vertical TopMetal1 straps, 4 um wide at a 75.6 um pitch. The
-TopMetal1 straps are the block's supply pins. The macros bring their supplies
-up on Metal4 only, as vertical pins, so horizontal Metal5 straps, 3 um wide
-at a 20 um pitch, cross every macro and join its pins to the TopMetal1
-straps above. The pitch puts at least two VDD straps over the 47 um band of
-the macro's periphery supply. Metal5 carries no straps over the standard
-cells, because they would sit on the rail via stacks. TopMetal2 is left to
-the chip. Signals route on Metal2 to Metal5. Static IR drop stays within 2%
-of the supply on each rail, measured from the TopMetal1 pins.
+The standard cells are fed by Metal1 rails along the rows, which climb in
+one via stack to vertical TopMetal1 straps, 4 um wide at a 75.6 um pitch.
+The TopMetal1 straps are the block's supply pins. The macros bring their
+supplies up on Metal4 only, as vertical pins, so horizontal Metal5 straps, 3
+um wide at a 20 um pitch, cross every macro and join its pins to the
+TopMetal1 straps above. The pitch puts at least two VDD straps over the 47
+um band of the macro's periphery supply. Metal5 carries no straps over the
+standard cells, because they would sit on the rail via stacks. TopMetal2 is
+left to the chip. Signals route on Metal2 to Metal5. Static IR drop stays
+within 2% of the supply on each rail, measured from the TopMetal1 pins.
 
 
 Timing budgets
