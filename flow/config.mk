@@ -1,0 +1,59 @@
+export DESIGN_NAME = maxixe_tnr
+export PLATFORM = ihp-sg13g2
+export FLOW_SCRIPTS := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+
+# design
+export SDC_FILE ?= $(abspath constraints/func.sdc)
+export TIMING_SDC := $(SDC_FILE)
+export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
+
+# macros
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+
+# corners
+export CORNERS = slow fast
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)outline.tcl
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.666667
+export CORE_MARGIN = 10
+export MAKE_TRACKS = $(FLOW_SCRIPTS)tracks.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)floorplan.tcl
+export MACRO_PLACE_HALO = 40 40
+
+# scan
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)scan.tcl
+
+# power grid
+export PDN_TCL = $(FLOW_SCRIPTS)pdn.tcl
+
+# placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)clock_root.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)scan_chains.tcl
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)place.tcl
+
+# clock tree
+# Clock nets keep the kit's fanout limit of 8, so leaf clusters hold eight sinks at most.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)clock_trunk.tcl
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)clock_repair.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)route_layers.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)route_fill.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,154 @@
+DESIGN := maxixe_tnr
+FLOW_DIR ?= build/flow
+FLOW_THREADS ?= 8
+RTL_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+FLOW_SDC ?= constraints/func.sdc
+
+KIT_CELLS := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KIT_TECH_LEF := $(KIT_CELLS)/lef/sg13g2_tech.lef
+SRAMS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+SYNTH_LIBS := $(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach sram,$(SRAMS),$(KIT_SRAM)/lib/$(sram)_slow_1p08V_125C.lib)
+SYNTH_LEFS := $(KIT_CELLS)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(KIT_SRAM)/lef/$(sram).lef)
+
+include tools/flow.mk
+
+FLOW_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/$(DESIGN)/base
+FLOW_REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN)/base
+FLOW_SUMS := $(FLOW_DIR)/sums
+FLOORPLAN_FILES := flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/tracks.tcl flow/scan.tcl flow/pdn.tcl
+PLACE_FILES := flow/config.mk flow/clock_root.tcl flow/scan_chains.tcl flow/place.tcl
+CTS_FILES := flow/config.mk flow/clock_trunk.tcl flow/clock_repair.tcl flow/clock_match.tcl flow/macro_clocks.tcl
+ROUTE_FILES := flow/config.mk $(wildcard flow/route*.tcl)
+FINISH_FILES := flow/config.mk
+
+# A stage is redone only when the content of its inputs changes: each sum file is rewritten only
+# when the sums of those inputs differ, and the stage's database depends on it alone.
+define update-sum
+	mkdir -p $(@D)
+	sha256sum $(1) > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+.PHONY: synth floorplan place cts route gds eco views picture flow-force
+flow-force:
+
+$(FLOW_SUMS)/synth.sum: flow-force
+	@$(call update-sum,$(RTL_FILES) $(FLOW_SDC) $(TOOL_FILES))
+
+$(FLOW_SUMS)/floorplan.sum: flow-force | $(FLOW_RESULTS)/1_synth.odb
+	@$(call update-sum,$(FLOW_RESULTS)/1_2_yosys.v $(FLOW_SDC) $(FLOORPLAN_FILES))
+
+$(FLOW_SUMS)/place.sum: flow-force | $(FLOW_RESULTS)/2_floorplan.odb
+	@$(call update-sum,$(FLOW_SUMS)/floorplan.sum $(PLACE_FILES))
+
+$(FLOW_SUMS)/cts.sum: flow-force | $(FLOW_RESULTS)/3_place.odb
+	@$(call update-sum,$(FLOW_SUMS)/place.sum $(CTS_FILES))
+
+$(FLOW_SUMS)/route.sum: flow-force | $(FLOW_RESULTS)/4_cts.odb
+	@$(call update-sum,$(FLOW_SUMS)/cts.sum $(ROUTE_FILES))
+
+$(FLOW_SUMS)/finish.sum: flow-force | $(FLOW_RESULTS)/5_route.odb
+	@$(call update-sum,$(FLOW_SUMS)/route.sum $(FINISH_FILES))
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_SUMS)/synth.sum
+	mkdir -p $(FLOW_RESULTS)
+	$(call run-synthesis,$(FLOW_RESULTS)/1_2_yosys.v,$(FLOW_REPORTS))
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_SUMS)/floorplan.sum
+	$(ORFS) do-floorplan
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_SUMS)/place.sum
+	$(ORFS) do-place
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_SUMS)/cts.sum
+	$(ORFS) do-cts
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_SUMS)/route.sum
+	$(ORFS) do-route
+
+# the final database, its reports and the merged GDS
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_SUMS)/finish.sum
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+# timing repair on the routed database, as a variant of its own
+ECO_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/$(DESIGN)/eco
+ECO_HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
+
+$(FLOW_SUMS)/eco.sum: flow-force | $(FLOW_RESULTS)/6_final.gds
+	@$(call update-sum,$(FLOW_SUMS)/finish.sum flow/eco.tcl constraints/scan_shift.sdc)
+
+# The functional round repairs setup and hold, the shift round the hold of paths between clk and
+# pclk, which functional timing leaves out.
+ECO_RUN = KIT_CELLS=$(KIT_CELLS) ECO_SLOW_LIBS='$(SLOW_VIEW_LIBS)' ECO_FAST_LIBS='$(FAST_VIEW_LIBS)' \
+	HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' \
+	$(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/eco.tcl
+
+$(ECO_RESULTS)/6_final.gds: $(FLOW_SUMS)/eco.sum
+	mkdir -p $(ECO_RESULTS)
+	ECO_DATABASE=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_RESULTS)/6_final.sdc ECO_SETUP=1 \
+	ECO_RESULT=$(ECO_RESULTS)/eco_func.odb $(ECO_RUN) > $(ECO_RESULTS)/eco_func.log 2>&1 \
+	  || { tail -30 $(ECO_RESULTS)/eco_func.log; exit 1; }
+	ECO_DATABASE=$(ECO_RESULTS)/eco_func.odb ECO_SDC=$(abspath constraints/scan_shift.sdc) ECO_SETUP=0 \
+	ECO_RESULT=$(ECO_RESULTS)/6_1_fill.odb $(ECO_RUN) > $(ECO_RESULTS)/eco_scan_shift.log 2>&1 \
+	  || { tail -30 $(ECO_RESULTS)/eco_scan_shift.log; exit 1; }
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+route: $(FLOW_RESULTS)/5_route.odb
+gds: $(FLOW_RESULTS)/6_final.gds
+eco: $(ECO_RESULTS)/6_final.gds
+
+# hand-off views
+# The timing models come from constraints without the driving cells, which would otherwise be
+# counted into every arc of the model.
+# They come from the database after the ECO rounds, or from FINAL_RESULTS.
+VIEWS_DIR := build/views
+FINAL_RESULTS ?= $(ECO_RESULTS)
+KIT_CELL_LIBS := $(KIT_CELLS)/lib
+SLOW_VIEW_LIBS := $(KIT_CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach sram,$(SRAMS),$(KIT_SRAM)/lib/$(sram)_slow_1p08V_125C.lib)
+FAST_VIEW_LIBS := $(KIT_CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach sram,$(SRAMS),$(KIT_SRAM)/lib/$(sram)_fast_1p32V_m55C.lib)
+VIEW_RUN = VIEW_DATABASE=$(FINAL_RESULTS)/6_final.odb VIEW_DIR=$(VIEWS_DIR) \
+	FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/views.tcl
+
+$(VIEWS_DIR)/maxixe_tnr.sdc: $(FLOW_SDC)
+	mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/maxixe_tnr.spef: $(FINAL_RESULTS)/6_final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_RESULTS)/6_final.spef $@
+
+$(VIEWS_DIR)/maxixe_tnr.lef $(VIEWS_DIR)/maxixe_tnr.v &: $(FINAL_RESULTS)/6_final.gds flow/views.tcl
+	mkdir -p $(VIEWS_DIR)
+	VIEW_KIND=abstract $(VIEW_RUN) > $(VIEWS_DIR)/abstract.log 2>&1 || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
+
+$(VIEWS_DIR)/maxixe_tnr_%.lib: $(VIEWS_DIR)/maxixe_tnr.spef $(VIEWS_DIR)/maxixe_tnr.sdc flow/views.tcl
+	VIEW_KIND=timing VIEW_CORNER=$* VIEW_LIBERTY='$(if $(filter slow,$*),$(SLOW_VIEW_LIBS),$(FAST_VIEW_LIBS))' \
+	  $(VIEW_RUN) > $(VIEWS_DIR)/timing_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/timing_$*.log; exit 1; }
+
+$(VIEWS_DIR)/maxixe_tnr.gds: $(FINAL_RESULTS)/6_final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+views: $(VIEWS_DIR)/maxixe_tnr.gds $(VIEWS_DIR)/maxixe_tnr.lef $(VIEWS_DIR)/maxixe_tnr.v \
+	$(VIEWS_DIR)/maxixe_tnr_slow.lib $(VIEWS_DIR)/maxixe_tnr_fast.lib \
+	$(VIEWS_DIR)/maxixe_tnr.spef $(VIEWS_DIR)/maxixe_tnr.sdc
+
+# picture of the final layout, drawn by OpenROAD itself from the DEF
+runs/layout.png: $(FINAL_RESULTS)/6_final.gds flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_TECH_LEF=$(KIT_TECH_LEF) PICTURE_LEFS='$(SYNTH_LEFS)' \
+	PICTURE_DEF=$(FINAL_RESULTS)/6_final.def PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=640 \
+	openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+
+picture: runs/layout.png

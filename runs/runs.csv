@@ -1,0 +1,12 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,commit
+grid_core_metal5,floorplan (grid failed),,,,,,,a403e50 with the flow uncommitted
+first_placement,detailed placement,1.45,0.00,-0.46,,,822673,a403e50 with the flow uncommitted
+rtl_update_placement,detailed placement,1.43,0.00,-0.50,,,825055,a403e50 with the flow and RTL uncommitted
+outline_3_2,detailed placement,1.41,0.00,-0.53,,,670343,63bf66b with the flow and RTL changes uncommitted
+grid_core_metal5_gap,floorplan,,,,,,,63bf66b with the flow and RTL changes uncommitted
+scan_stitch,detailed placement,1.41,0.00,-0.53,,,670343,63bf66b with the flow and RTL changes uncommitted
+clock_tree_stock,clock tree,1.64,0.00,0.10,,,,63bf66b with the flow and RTL changes uncommitted
+clock_tree_named_nets,clock tree,0.05,0.00,0.10,,,,63bf66b with the flow and RTL changes uncommitted
+clock_tree,clock tree,1.65,0.00,0.10,,,,63bf66b with the flow and RTL changes uncommitted
+first_route,GDS,1.74,0.00,-0.003,0,0,698789,63bf66b with the flow and RTL changes uncommitted
+first_route_eco,GDS (ECO),1.70,0.00,0.13,0,0,712159,63bf66b with the flow and RTL changes uncommitted
