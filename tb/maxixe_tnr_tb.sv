@@ -1,0 +1,1853 @@
+`timescale 1ns/1ps
+
+module maxixe_tnr_tb;
+  import maxixe_tnr_tb_pkg::*;
+
+  localparam int ERROR_LIMIT = 5;
+  localparam int APB_TIMEOUT = 400;
+  localparam int CASE_CONFIG_WORDS = 4 + 96 * 64;
+  localparam int CASE_BEATS = 1 << 20;
+
+  // minimum reset lengths: rst_n 4 clk and 2 pclk cycles, presetn 4 pclk cycles
+  localparam int CORE_RESET_CYCLES = 4;
+  localparam int CORE_RESET_PCLK_CYCLES = 2;
+  localparam int APB_RESET_CYCLES = 4;
+
+  string test_name;
+  int unsigned seed = 0;
+  real clk_period = 0;
+  real pclk_period = 0;
+
+  logic clk;
+  logic rst_n = 1'b1;
+  logic pclk;
+  logic presetn = 1'b1;
+
+  logic s_raw_tvalid = 1'b0;
+  logic s_raw_tready;
+  logic [31:0] s_raw_tdata;
+  logic s_raw_tuser;
+  logic s_raw_tlast;
+  logic s_ref_tvalid = 1'b0;
+  logic s_ref_tready;
+  logic [47:0] s_ref_tdata;
+  logic s_ref_tuser;
+  logic s_ref_tlast;
+  logic m_state_tvalid;
+  logic m_state_tready = 1'b0;
+  logic [47:0] m_state_tdata;
+  logic m_state_tuser;
+  logic m_state_tlast;
+  logic m_filt_tvalid;
+  logic m_filt_tready = 1'b0;
+  logic [31:0] m_filt_tdata;
+  logic m_filt_tuser;
+  logic m_filt_tlast;
+  logic [6:0] shift_x;
+  logic [6:0] shift_y;
+  logic shift_valid;
+  logic psel = 1'b0;
+  logic penable = 1'b0;
+  logic pwrite = 1'b0;
+  logic [11:0] paddr = '0;
+  logic [31:0] pwdata = '0;
+  logic [31:0] prdata;
+  logic pready;
+  logic pslverr;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  maxixe_tnr dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .s_raw_tvalid(s_raw_tvalid),
+    .s_raw_tready(s_raw_tready),
+    .s_raw_tdata(s_raw_tdata),
+    .s_raw_tuser(s_raw_tuser),
+    .s_raw_tlast(s_raw_tlast),
+    .s_ref_tvalid(s_ref_tvalid),
+    .s_ref_tready(s_ref_tready),
+    .s_ref_tdata(s_ref_tdata),
+    .s_ref_tuser(s_ref_tuser),
+    .s_ref_tlast(s_ref_tlast),
+    .m_state_tvalid(m_state_tvalid),
+    .m_state_tready(m_state_tready),
+    .m_state_tdata(m_state_tdata),
+    .m_state_tuser(m_state_tuser),
+    .m_state_tlast(m_state_tlast),
+    .m_filt_tvalid(m_filt_tvalid),
+    .m_filt_tready(m_filt_tready),
+    .m_filt_tdata(m_filt_tdata),
+    .m_filt_tuser(m_filt_tuser),
+    .m_filt_tlast(m_filt_tlast),
+    .shift_x(shift_x),
+    .shift_y(shift_y),
+    .shift_valid(shift_valid),
+    .pclk(pclk),
+    .presetn(presetn),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .paddr(paddr),
+    .pwdata(pwdata),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 10.0;
+    clk = 1'b0;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // the APB clock runs 0.37% slow, so that its phase against clk sweeps during a run
+  initial begin
+    pclk_period = 20.074;
+    pclk = 1'b0;
+    #(3.1);
+    forever #(pclk_period / 2.0) pclk = ~pclk;
+  end
+
+  longint cycle = 0;
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // error reporting
+  int error_count = 0;
+  string first_error;
+  bit judging = 0;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count == 1) begin
+      first_error = message;
+      $display("BENCH FAIL: %s", message);
+    end
+    $error("%s", message);
+    if (error_count >= ERROR_LIMIT) begin
+      $display("BENCH FAIL: %0d errors, the first: %s", error_count, first_error);
+      $finish;
+    end
+  endfunction
+
+  // model state of the block as the bench drives it
+  tnr_config model_shadow;
+  tnr_config model_active;
+  bit enable_on = 0;
+  bit enable_off_done = 0;
+  bit model_first = 0;
+  tnr_frame profile_previous;
+  tnr_frame last_frame;
+  int frame_number = 0;
+  int unsigned scene_seed = 0;
+  int lanes = 0;
+  int apb_count = 0;
+
+  // traffic queues
+  stream_beat raw_queue[$];
+  stream_beat ref_queue[$];
+  tnr_frame state_queue[$];
+  tnr_frame filt_queue[$];
+  tnr_frame shift_queue[$];
+  int state_beat = 0;
+  int filt_beat = 0;
+  int frames_state_done = 0;
+  int frames_issued = 0;
+
+  // stimulus settings
+  int raw_gap_pct = 0;
+  int raw_gap_max = 0;
+  int ref_gap_pct = 0;
+  int ref_gap_max = 0;
+  int state_stall_pct = 0;
+  int state_stall_max = 0;
+  int filt_stall_pct = 0;
+  int filt_stall_max = 0;
+  int state_hold = 0;
+  int filt_hold = 0;
+  bit random_idle_data = 0;
+  bit hold_enable = 0;
+
+  // measurements
+  longint raw_accept_cycles[$];
+  longint line_start_cycle = 0;
+  int line_start_width = 0;
+  int max_line_overhead = 0;
+  int max_state_latency = 0;
+  int max_shift_per_row_col = 0;
+  longint last_progress_cycle = 0;
+  longint watchdog_cycles = 0;
+  longint second_row_wait = 0;
+
+  function automatic int random_gap(int percent, int longest);
+    if (percent == 0 || $urandom_range(99) >= percent)
+      return 0;
+    return 1 + $urandom_range(longest - 1);
+  endfunction
+
+  // raw pixel driver
+  stream_beat raw_current;
+  bit raw_loaded = 0;
+  int raw_wait = 0;
+
+  function automatic void raw_accepted(stream_beat beat);
+    tnr_frame fr;
+    int beats_per_line;
+    last_progress_cycle = cycle;
+    if (beat.junk)
+      return;
+    fr = beat.frame;
+    beats_per_line = fr.width / 2;
+    if (beat.beat == 0)
+      fr.first_accept_cycle = cycle;
+    if (beat.beat == fr.width * fr.height / 2 - 1)
+      fr.last_accept_cycle = cycle;
+    raw_accept_cycles.push_back(cycle);
+    if (beat.beat % beats_per_line == 0) begin
+      if (line_start_cycle >= 0 && cycle - line_start_cycle - line_start_width / lanes > max_line_overhead)
+        max_line_overhead = int'(cycle - line_start_cycle) - line_start_width / lanes;
+      if (beat.beat == beats_per_line && fr.wider_before > 0 && line_start_cycle >= 0) begin
+        second_row_wait = cycle - line_start_cycle - fr.width / lanes;
+        $display("width %0d to %0d: the second row waited %0d cycles", fr.wider_before, fr.width, second_row_wait);
+        if (raw_gap_pct == 0 && ref_gap_pct == 0 && state_stall_pct == 0 && filt_stall_pct == 0
+            && second_row_wait > (fr.wider_before - fr.width) / lanes + 50)
+          fail($sformatf("the second row after a width decrease waited %0d cycles", second_row_wait));
+      end
+      line_start_cycle = cycle;
+      line_start_width = fr.width;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      raw_loaded = 0;
+    if (s_raw_tvalid && s_raw_tready) begin
+      raw_accepted(raw_current);
+      raw_loaded = 0;
+    end
+    if (raw_loaded && raw_wait > 0)
+      raw_wait--;
+    if (!raw_loaded && raw_queue.size() > 0) begin
+      raw_current = raw_queue.pop_front();
+      raw_loaded = 1;
+      raw_wait = raw_current.gap + random_gap(raw_gap_pct, raw_gap_max);
+    end
+    if (raw_loaded && raw_wait == 0) begin
+      s_raw_tvalid <= 1'b1;
+      s_raw_tdata <= raw_current.data[31:0];
+      s_raw_tuser <= raw_current.user;
+      s_raw_tlast <= raw_current.last;
+    end else begin
+      s_raw_tvalid <= 1'b0;
+      if (random_idle_data) begin
+        s_raw_tdata <= $urandom;
+        s_raw_tuser <= $urandom_range(1);
+        s_raw_tlast <= $urandom_range(1);
+      end
+    end
+  end
+
+  // reference driver, formed from the state that the block returned
+  stream_beat ref_current;
+  bit ref_loaded = 0;
+  bit ref_formed = 0;
+  int ref_wait = 0;
+
+  function automatic bit form_reference(stream_beat beat);
+    tnr_frame fr;
+    int i;
+    int value;
+    if (beat.junk || beat.frame == null)
+      return 1;
+    fr = beat.frame;
+    for (int half = 0; half < 2; half++) begin
+      i = 2 * beat.beat + half;
+      value = fr.ref_state[i];
+      if (fr.ref_source[i] >= 0) begin
+        if (fr.previous.received_count <= fr.ref_source[i])
+          return 0;
+        value = fr.previous.received[fr.ref_source[i]];
+      end
+      beat.data[24 * half +: 24] = {3'b000, fr.ref_valid[i], value[19:0]};
+    end
+    if (beat.beat == fr.width * fr.height / 2 - 1)
+      fr.previous = null;
+    return 1;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      ref_loaded = 0;
+    if (s_ref_tvalid && s_ref_tready) begin
+      last_progress_cycle = cycle;
+      ref_loaded = 0;
+    end
+    if (ref_loaded && ref_wait > 0)
+      ref_wait--;
+    if (!ref_loaded && ref_queue.size() > 0) begin
+      ref_current = ref_queue.pop_front();
+      ref_loaded = 1;
+      ref_formed = 0;
+      ref_wait = ref_current.gap + random_gap(ref_gap_pct, ref_gap_max);
+    end
+    if (ref_loaded && ref_wait == 0 && !ref_formed)
+      ref_formed = form_reference(ref_current);
+    if (ref_loaded && ref_wait == 0 && ref_formed) begin
+      s_ref_tvalid <= 1'b1;
+      s_ref_tdata <= ref_current.data;
+      s_ref_tuser <= ref_current.user;
+      s_ref_tlast <= ref_current.last;
+    end else begin
+      s_ref_tvalid <= 1'b0;
+      if (random_idle_data) begin
+        s_ref_tdata <= {$urandom, $urandom};
+        s_ref_tuser <= $urandom_range(1);
+        s_ref_tlast <= $urandom_range(1);
+      end
+    end
+  end
+
+  // output sinks
+  int state_stall = 0;
+  int filt_stall = 0;
+
+  function automatic void state_accepted();
+    tnr_frame fr;
+    int i;
+    int beats_per_line;
+    logic [47:0] expected;
+    bit expected_user;
+    bit expected_last;
+    last_progress_cycle = cycle;
+    if (state_queue.size() == 0) begin
+      fail($sformatf("state beat %h with no frame in flight", m_state_tdata));
+      return;
+    end
+    fr = state_queue[0];
+    beats_per_line = fr.width / 2;
+    i = 2 * state_beat;
+    expected = {4'b0001, fr.state[i + 1][19:0], 4'b0001, fr.state[i][19:0]};
+    expected_user = state_beat == 0;
+    expected_last = state_beat % beats_per_line == beats_per_line - 1;
+    if (m_state_tdata !== expected || m_state_tuser !== expected_user || m_state_tlast !== expected_last)
+      fail($sformatf("state of frame %0d row %0d beat %0d: got %h user %b last %b, expected %h user %b last %b",
+                     fr.index, state_beat / beats_per_line, state_beat % beats_per_line,
+                     m_state_tdata, m_state_tuser, m_state_tlast, expected, expected_user, expected_last));
+    fr.received[i] = m_state_tdata[19:0];
+    fr.received[i + 1] = m_state_tdata[43:24];
+    fr.received_count = i + 2;
+    if (raw_accept_cycles.size() > 0) begin
+      if (cycle - raw_accept_cycles[0] > max_state_latency)
+        max_state_latency = int'(cycle - raw_accept_cycles[0]);
+      void'(raw_accept_cycles.pop_front());
+    end
+    state_beat++;
+    if (state_beat == fr.width * fr.height / 2) begin
+      fr.state_done = 1;
+      void'(state_queue.pop_front());
+      state_beat = 0;
+      frames_state_done++;
+    end
+  endfunction
+
+  function automatic void filt_accepted();
+    tnr_frame fr;
+    int i;
+    int beats_per_line;
+    logic [31:0] expected;
+    bit expected_user;
+    bit expected_last;
+    last_progress_cycle = cycle;
+    if (filt_queue.size() == 0) begin
+      fail($sformatf("filtered beat %h with no frame in flight", m_filt_tdata));
+      return;
+    end
+    fr = filt_queue[0];
+    beats_per_line = fr.width / 2;
+    i = 2 * filt_beat;
+    expected = {fr.filt[i + 1][15:0], fr.filt[i][15:0]};
+    expected_user = filt_beat == 0;
+    expected_last = filt_beat % beats_per_line == beats_per_line - 1;
+    if (m_filt_tdata !== expected || m_filt_tuser !== expected_user || m_filt_tlast !== expected_last)
+      fail($sformatf("filtered frame %0d row %0d beat %0d: got %h user %b last %b, expected %h user %b last %b",
+                     fr.index, filt_beat / beats_per_line, filt_beat % beats_per_line,
+                     m_filt_tdata, m_filt_tuser, m_filt_tlast, expected, expected_user, expected_last));
+    filt_beat++;
+    if (filt_beat == fr.width * fr.height / 2) begin
+      fr.filt_done = 1;
+      void'(filt_queue.pop_front());
+      filt_beat = 0;
+    end
+  endfunction
+
+  function automatic bit sink_ready(ref int stall, input int hold, input int percent, input int longest);
+    if (hold > 0)
+      return 0;
+    if (stall > 0) begin
+      stall--;
+      return 0;
+    end
+    stall = random_gap(percent, longest);
+    if (stall > 0) begin
+      stall--;
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  always @(posedge clk) begin
+    if (judging && m_state_tvalid && m_state_tready)
+      state_accepted();
+    if (state_hold > 0)
+      state_hold--;
+    m_state_tready <= sink_ready(state_stall, state_hold, state_stall_pct, state_stall_max);
+  end
+
+  always @(posedge clk) begin
+    if (judging && m_filt_tvalid && m_filt_tready)
+      filt_accepted();
+    if (filt_hold > 0)
+      filt_hold--;
+    m_filt_tready <= sink_ready(filt_stall, filt_hold, filt_stall_pct, filt_stall_max);
+  end
+
+  // shift strobe
+  bit shift_before = 0;
+
+  always @(posedge clk) begin
+    tnr_frame fr;
+    int per_row_col;
+    if (judging && rst_n && shift_valid === 1'b1) begin
+      last_progress_cycle = cycle;
+      if (shift_before)
+        fail("shift_valid high for two cycles");
+      else if (shift_queue.size() == 0)
+        fail($sformatf("shift strobe (%0d, %0d) with no frame in flight", $signed(shift_x), $signed(shift_y)));
+      else begin
+        fr = shift_queue.pop_front();
+        if ($signed(shift_x) != fr.expect_shift_x || $signed(shift_y) != fr.expect_shift_y)
+          fail($sformatf("shift of frame %0d: got (%0d, %0d), expected (%0d, %0d)", fr.index,
+                         $signed(shift_x), $signed(shift_y), fr.expect_shift_x, fr.expect_shift_y));
+        if (fr.last_accept_cycle < 0)
+          fail($sformatf("shift strobe of frame %0d before its last pixel", fr.index));
+        else begin
+          per_row_col = int'((cycle - fr.last_accept_cycle + fr.width + fr.height - 1) / (fr.width + fr.height));
+          if (per_row_col > max_shift_per_row_col)
+            max_shift_per_row_col = per_row_col;
+        end
+        fr.shift_done = 1;
+      end
+    end
+    shift_before <= judging && rst_n && shift_valid === 1'b1;
+  end
+
+  // stream rules, reset behaviour and unknown outputs
+  logic state_waiting = 1'b0;
+  logic [49:0] state_held = '0;
+  logic filt_waiting = 1'b0;
+  logic [33:0] filt_held = '0;
+  logic core_running = '0;
+  bit reset_checks = 0;
+
+  always @(posedge clk) begin
+    if (judging && rst_n && core_running) begin
+      if (state_waiting && (m_state_tvalid !== 1'b1 || {m_state_tuser, m_state_tlast, m_state_tdata} !== state_held))
+        fail("m_state changed or dropped TVALID while TREADY was low");
+      if (filt_waiting && (m_filt_tvalid !== 1'b1 || {m_filt_tuser, m_filt_tlast, m_filt_tdata} !== filt_held))
+        fail("m_filt changed or dropped TVALID while TREADY was low");
+      if ($isunknown({s_raw_tready, s_ref_tready, m_state_tvalid, m_filt_tvalid, shift_valid, scan_out}))
+        fail("unknown control output after reset");
+      if (m_state_tvalid && $isunknown({m_state_tdata, m_state_tuser, m_state_tlast}))
+        fail("unknown state beat");
+      if (m_filt_tvalid && $isunknown({m_filt_tdata, m_filt_tuser, m_filt_tlast}))
+        fail("unknown filtered beat");
+      if (shift_valid && $isunknown({shift_x, shift_y}))
+        fail("unknown shift");
+      if (enable_off_done && (s_raw_tvalid && s_raw_tready || s_ref_tvalid && s_ref_tready))
+        fail("a beat was accepted with ENABLE clear");
+    end
+    if (judging && reset_checks && !rst_n)
+      if (s_raw_tready !== 1'b0 || s_ref_tready !== 1'b0 || m_state_tvalid !== 1'b0 || m_filt_tvalid !== 1'b0)
+        fail("a stream offered or accepted a beat while rst_n was low");
+    state_waiting <= m_state_tvalid === 1'b1 && m_state_tready === 1'b0;
+    state_held <= {m_state_tuser, m_state_tlast, m_state_tdata};
+    filt_waiting <= m_filt_tvalid === 1'b1 && m_filt_tready === 1'b0;
+    filt_held <= {m_filt_tuser, m_filt_tlast, m_filt_tdata};
+    core_running <= rst_n;
+  end
+
+  // watchdogs
+  always @(posedge clk) begin
+    if (judging && cycle > watchdog_cycles) begin
+      $display("BENCH FAIL: watchdog at cycle %0d in run %s", cycle, test_name);
+      $error("watchdog");
+      $finish;
+    end
+    if (judging && cycle - last_progress_cycle > 400000) begin
+      $display("BENCH FAIL: no progress for 400000 cycles in run %s", test_name);
+      $error("no progress");
+      $finish;
+    end
+  end
+
+  // APB master, driven from a module process like every pin of the block, because a class method
+  // that writes a module variable does not wake the processes sensitive to it in every simulator
+  bit apb_request = 0;
+  bit apb_request_write = 0;
+  logic [11:0] apb_request_address = '0;
+  logic [31:0] apb_request_data = '0;
+  bit apb_active = 0;
+  bit apb_finished = 0;
+  bit apb_abandoned = 0;
+  logic [31:0] apb_read_data = '0;
+  bit apb_error = 0;
+  realtime apb_finished_at = 0;
+
+  always @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      psel <= 1'b0;
+      penable <= 1'b0;
+      if (apb_active || apb_request)
+        apb_abandoned = 1;
+      apb_active = 0;
+      apb_request = 0;
+    end else if (apb_active) begin
+      if (!penable)
+        penable <= 1'b1;
+      else if (pready === 1'b1) begin
+        if ($isunknown(pslverr) || !pwrite && $isunknown(prdata))
+          fail($sformatf("unknown APB response from %h", paddr));
+        apb_read_data = prdata;
+        apb_error = pslverr;
+        apb_finished = 1;
+        apb_finished_at = $realtime;
+        apb_active = 0;
+        psel <= 1'b0;
+        penable <= 1'b0;
+      end else if ($isunknown(pready))
+        fail("pready unknown during an access");
+    end else if (apb_request) begin
+      apb_request = 0;
+      apb_active = 1;
+      psel <= 1'b1;
+      penable <= 1'b0;
+      pwrite <= apb_request_write;
+      paddr <= apb_request_address;
+      pwdata <= apb_request_data;
+    end
+  end
+
+  // APB responses
+  always @(posedge pclk) begin
+    if (judging && presetn) begin
+      if ($isunknown({pready, pslverr}))
+        fail("unknown pready or pslverr");
+      else if (pready && !(psel && penable))
+        fail("pready outside an access phase");
+      else if (pslverr && !pready)
+        fail("pslverr without pready");
+      else if (pready && pslverr && !pwrite && prdata !== 32'd0)
+        fail($sformatf("a refused read of %h returned %h", paddr, prdata));
+    end
+  end
+
+  // reset requests, picked up at a pclk edge and asserted after the requested delay
+  bit reset_request = 0;
+  bit reset_busy = 0;
+  bit reset_core = 0;
+  bit reset_apb = 0;
+  bit reset_with_access = 0;
+  real reset_delay = 0;
+  realtime reset_asserted_at = 0;
+
+  // cases of the reference model
+  logic [31:0] case_config[CASE_CONFIG_WORDS];
+  logic [47:0] case_state[CASE_BEATS];
+  logic [31:0] case_filt[CASE_BEATS];
+  logic [6:0] case_shift[128];
+
+  int motion_x = 0;
+  int motion_y = 0;
+  int scene_x = 0;
+  int scene_y = 0;
+
+  localparam longint WORKLOAD_CYCLES = 260000;
+
+  // the tasks are static methods so that each is compiled once, since module tasks are expanded
+  // at every call and the bench then takes minutes to build
+  class bench;
+
+    static function automatic void apb_post(input bit write, input int address, input logic [31:0] data);
+      apb_finished = 0;
+      apb_abandoned = 0;
+      apb_request_write = write;
+      apb_request_address = address[11:0];
+      apb_request_data = write ? data : 32'd0;
+    endfunction
+
+    static task automatic apb_wait(output logic [31:0] read_data, output bit error, output bit done);
+      int waited;
+      waited = 0;
+      done = 0;
+      error = 0;
+      read_data = '0;
+      while (!apb_finished && !apb_abandoned) begin
+        @(negedge pclk);
+        waited++;
+        if (waited > APB_TIMEOUT) begin
+          fail("an APB access never completed");
+          apb_request = 0;
+          break;
+        end
+      end
+      if (apb_finished) begin
+        read_data = apb_read_data;
+        error = apb_error;
+        done = 1;
+        apb_count++;
+        last_progress_cycle = cycle;
+      end
+    endtask
+
+    static task automatic apb_transfer(input bit write, input int address, input logic [31:0] data,
+                                       output logic [31:0] read_data, output bit error, output bit done);
+      if (!presetn) begin
+        done = 0;
+        error = 0;
+        read_data = '0;
+        return;
+      end
+      apb_post(write, address, data);
+      apb_request = 1;
+      apb_wait(read_data, error, done);
+    endtask
+
+    static task automatic apb_write(input int address, input logic [31:0] data, output bit error);
+      logic [31:0] unused;
+      bit done;
+      apb_transfer(1'b1, address, data, unused, error, done);
+      if (!done)
+        fail($sformatf("write to %h aborted", address));
+    endtask
+
+    static task automatic apb_read(input int address, output logic [31:0] data, output bit error);
+      bit done;
+      apb_transfer(1'b0, address, '0, data, error, done);
+      if (!done)
+        fail($sformatf("read of %h aborted", address));
+    endtask
+
+    static task automatic write_ok(input int address, input logic [31:0] data);
+      bit error;
+      apb_write(address, data, error);
+      if (error)
+        fail($sformatf("write of %h to %h refused", data, address));
+    endtask
+
+    static task automatic write_refused(input int address, input logic [31:0] data);
+      bit error;
+      apb_write(address, data, error);
+      if (!error)
+        fail($sformatf("write of %h to %h was not refused", data, address));
+    endtask
+
+    static task automatic read_expect(input int address, input logic [31:0] expected, input logic [31:0] mask);
+      logic [31:0] data;
+      bit error;
+      apb_read(address, data, error);
+      if (error || (data & mask) !== (expected & mask))
+        fail($sformatf("read of %h gave %h error %b, expected %h", address, data, error, expected & mask));
+    endtask
+
+    static task automatic read_status(output logic [31:0] status);
+      bit error;
+      apb_read(ADDR_STATUS, status, error);
+      if (error)
+        fail("STATUS read refused");
+    endtask
+
+    // configuration
+    static task automatic write_shadow(tnr_config cfg);
+      if (cfg.width != model_shadow.width)
+        write_ok(ADDR_WIDTH, cfg.width);
+      if (cfg.height != model_shadow.height)
+        write_ok(ADDR_HEIGHT, cfg.height);
+      if (cfg.motion_shift != model_shadow.motion_shift)
+        write_ok(ADDR_MOTION_SHIFT, cfg.motion_shift);
+      if (cfg.kernel_c0 != model_shadow.kernel_c0)
+        write_ok(ADDR_KERNEL_C0, cfg.kernel_c0);
+      if (cfg.kernel_c1 != model_shadow.kernel_c1)
+        write_ok(ADDR_KERNEL_C1, cfg.kernel_c1);
+      if (cfg.kernel_c2 != model_shadow.kernel_c2)
+        write_ok(ADDR_KERNEL_C2, cfg.kernel_c2);
+      for (int i = 0; i < 32; i++) begin
+        if (cfg.gain[i] != model_shadow.gain[i])
+          write_ok(ADDR_GAIN + 4 * i, cfg.gain[i]);
+        if (cfg.weight[i] != model_shadow.weight[i])
+          write_ok(ADDR_WEIGHT + 4 * i, cfg.weight[i]);
+      end
+      model_shadow = cfg.copy();
+    endtask
+
+    static task automatic wait_commit_clear();
+      logic [31:0] status;
+      int polls;
+      polls = 0;
+      forever begin
+        read_status(status);
+        if (!status[STATUS_COMMIT_PENDING])
+          break;
+        polls++;
+        if (polls > 20000) begin
+          fail("COMMIT_PENDING never cleared");
+          break;
+        end
+        repeat (4) @(posedge pclk);
+      end
+    endtask
+
+    static task automatic set_enable(bit on);
+      if (on)
+        enable_off_done = 0;
+      write_ok(ADDR_CTRL, {31'b0, on});
+      if (on && !enable_on) begin
+        model_first = 1;
+        profile_previous = null;
+      end
+      enable_on = on;
+      if (!on)
+        enable_off_done = 1;
+    endtask
+
+    static task automatic commit();
+      write_ok(ADDR_CTRL, {30'b0, 1'b1, enable_on});
+      model_active = model_shadow.copy();
+    endtask
+
+    // frames
+    static function automatic tnr_frame new_frame(int width, int height);
+      tnr_frame fr;
+      fr = new();
+      fr.shadow = model_shadow.copy();
+      fr.shadow.width = width;
+      fr.shadow.height = height;
+      fr.flags = 0;
+      if (width != model_active.width || height != model_active.height || frames_issued == 0)
+        fr.flags[FLAG_COMMIT] = 1;
+      fr.scene_kind = 1;
+      fr.block_log2 = 3;
+      fr.level_base = 6000;
+      fr.level_span = 50000;
+      fr.noise = 400;
+      fr.offset_x = 0;
+      fr.offset_y = 0;
+      fr.border = 0;
+      fr.ref_dx = 0;
+      fr.ref_dy = 0;
+      fr.invalid_threshold = 600;
+      fr.force_threshold = 0;
+      return fr;
+    endfunction
+
+    // configuration ahead of a frame, then its expected outputs
+    static task automatic prepare_frame(tnr_frame fr, bit displace);
+      if (fr.flags[FLAG_RESTART] && enable_on) begin
+        wait_frame_done(last_frame);
+        set_enable(0);
+      end
+      if (fr.flags[FLAG_COMMIT] || !same_config(fr.shadow, model_shadow)) begin
+        if (last_frame != null)
+          while (last_frame.first_accept_cycle < 0)
+            @(posedge clk);
+        wait_commit_clear();
+        write_shadow(fr.shadow);
+        if (fr.flags[FLAG_COMMIT])
+          commit();
+      end
+      if (!enable_on && !hold_enable)
+        set_enable(1);
+
+      fr.index = frame_number;
+      frame_number++;
+      fr.seed = scene_seed;
+      fr.active = model_active.copy();
+      fr.width = model_active.width;
+      fr.height = model_active.height;
+      fr.first = model_first;
+      model_first = 0;
+      if (displace) begin
+        fr.ref_dx = (last_frame == null) ? 0 : last_frame.expect_shift_x;
+        fr.ref_dy = (last_frame == null) ? 0 : last_frame.expect_shift_y;
+      end
+      fr.make_raw();
+      fr.make_reference(last_frame);
+    endtask
+
+    static function automatic void expect_frame(tnr_frame fr);
+      fr.compute();
+      fr.make_profiles();
+      fr.match(profile_previous);
+      fr.received = new[fr.width * fr.height];
+      profile_previous = fr;
+    endfunction
+
+    static function automatic bit same_config(tnr_config a, tnr_config b);
+      return a.width == b.width && a.height == b.height && a.motion_shift == b.motion_shift
+        && a.kernel_c0 == b.kernel_c0 && a.kernel_c1 == b.kernel_c1 && a.kernel_c2 == b.kernel_c2
+        && a.gain == b.gain && a.weight == b.weight;
+    endfunction
+
+    static function automatic void build_beats(tnr_frame fr, ref stream_beat raw_beats[$], ref stream_beat ref_beats[$]);
+      stream_beat beat;
+      int beats_per_line;
+      beats_per_line = fr.width / 2;
+      for (int k = 0; k < fr.width * fr.height / 2; k++) begin
+        beat = new();
+        beat.frame = fr;
+        beat.beat = k;
+        beat.user = k == 0;
+        beat.last = k % beats_per_line == beats_per_line - 1;
+        beat.data = {16'b0, fr.raw[2 * k + 1][15:0], fr.raw[2 * k][15:0]};
+        raw_beats.push_back(beat);
+        beat = new();
+        beat.frame = fr;
+        beat.beat = k;
+        beat.user = k == 0;
+        beat.last = k % beats_per_line == beats_per_line - 1;
+        ref_beats.push_back(beat);
+      end
+    endfunction
+
+    static function automatic void push_frame(tnr_frame fr, ref stream_beat raw_beats[$], ref stream_beat ref_beats[$]);
+      foreach (raw_beats[i])
+        raw_queue.push_back(raw_beats[i]);
+      foreach (ref_beats[i])
+        ref_queue.push_back(ref_beats[i]);
+      if (last_frame != null && last_frame.width > fr.width)
+        fr.wider_before = last_frame.width;
+      state_queue.push_back(fr);
+      filt_queue.push_back(fr);
+      shift_queue.push_back(fr);
+      last_frame = fr;
+      frames_issued++;
+    endfunction
+
+    static task automatic run_frame(tnr_frame fr);
+      stream_beat raw_beats[$];
+      stream_beat ref_beats[$];
+      prepare_frame(fr, 1);
+      expect_frame(fr);
+      build_beats(fr, raw_beats, ref_beats);
+      push_frame(fr, raw_beats, ref_beats);
+    endtask
+
+    static task automatic wait_frame_done(tnr_frame fr);
+      if (fr != null)
+        while (!(fr.filt_done && fr.shift_done && fr.state_done))
+          @(posedge clk);
+    endtask
+
+    static task automatic wait_idle();
+      while (state_queue.size() != 0 || filt_queue.size() != 0 || shift_queue.size() != 0
+             || raw_queue.size() != 0 || ref_queue.size() != 0)
+        @(posedge clk);
+      repeat (4) @(posedge clk);
+    endtask
+
+    // core reset alone: the bench drops its streams with the block
+    static function automatic void abort_traffic();
+      raw_queue.delete();
+      ref_queue.delete();
+      state_queue.delete();
+      filt_queue.delete();
+      shift_queue.delete();
+      raw_accept_cycles.delete();
+      state_beat = 0;
+      filt_beat = 0;
+      model_shadow = new();
+      model_active = new();
+      enable_on = 0;
+      enable_off_done = 1;
+      model_first = 1;
+      profile_previous = null;
+      last_frame = null;
+      line_start_cycle = -1;
+    endfunction
+
+    // resets, at their minimum length unless held longer
+    static task automatic reset_pins(bit core, bit apb, real delay);
+      reset_core = core;
+      reset_apb = apb;
+      reset_delay = delay;
+      reset_busy = 1;
+      reset_request = 1;
+      while (reset_busy)
+        @(posedge clk);
+    endtask
+
+    static task automatic core_reset();
+      reset_pins(1, 0, 0.3 * pclk_period);
+    endtask
+
+    static task automatic apb_reset();
+      reset_pins(0, 1, 0.3 * pclk_period);
+    endtask
+
+    static task automatic both_resets();
+      reset_pins(1, 1, 0.0);
+    endtask
+
+    // run start and end
+    static task automatic start_run();
+      logic [31:0] id;
+      bit error;
+      judging = 0;
+      error_count = 0;
+      apb_count = 0;
+      frame_number = 0;
+      frames_issued = 0;
+      frames_state_done = 0;
+      raw_gap_pct = 0;
+      raw_gap_max = 1;
+      ref_gap_pct = 0;
+      ref_gap_max = 1;
+      state_stall_pct = 0;
+      state_stall_max = 1;
+      filt_stall_pct = 0;
+      filt_stall_max = 1;
+      state_hold = 0;
+      filt_hold = 0;
+      state_stall = 0;
+      filt_stall = 0;
+      random_idle_data = 1;
+      hold_enable = 0;
+      line_start_cycle = -1;
+      line_start_width = 0;
+      max_line_overhead = 0;
+      max_state_latency = 0;
+      max_shift_per_row_col = 0;
+      second_row_wait = 0;
+      last_progress_cycle = 0;
+      watchdog_cycles = 3_000_000;
+      reset_checks = 1;
+      raw_loaded = 0;
+      ref_loaded = 0;
+      scene_seed = seed * 32'h9E37_79B1 + 1;
+      abort_traffic();
+
+      // both resets at their minimum length, from whatever state the block starts in
+      both_resets();
+      judging = 1;
+      last_progress_cycle = cycle;
+      apb_read(ADDR_ID, id, error);
+      if (error || id[31:4] !== ID_VALUE[31:4] || !(id[3:0] inside {4'd1, 4'd2}))
+        fail($sformatf("ID reads %h", id));
+      lanes = (id[3:0] == 4'd1) ? 1 : 2;
+    endtask
+
+    static task automatic finish_run();
+      logic [31:0] status;
+      wait_idle();
+      if (raw_accept_cycles.size() != 0)
+        fail($sformatf("%0d pairs accepted without a state beat", raw_accept_cycles.size()));
+      if (error_count == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL: %0d errors, the first: %s", error_count, first_error);
+      $finish;
+    endtask
+
+    // runs
+
+    static function automatic bit file_exists(string path);
+      int handle;
+      handle = $fopen(path, "r");
+      if (handle == 0)
+        return 0;
+      $fclose(handle);
+      return 1;
+    endfunction
+
+    static task automatic run_case(string name);
+      string folder;
+      int frames;
+      int state_words;
+      int filt_words;
+      int state_offset;
+      int filt_offset;
+      int record;
+      int beats;
+      int differences;
+      tnr_frame fr;
+      stream_beat raw_beats[$];
+      stream_beat ref_beats[$];
+      logic [47:0] state_word;
+      logic [31:0] filt_word;
+
+      folder = {"tests/cases/", name, "/"};
+      if (!file_exists({folder, "config.hex"}) || !file_exists({folder, "shift.hex"})) begin
+        fail($sformatf("case %s is missing", name));
+        return;
+      end
+      $readmemh({folder, "config.hex"}, case_config);
+      $readmemh({folder, "shift.hex"}, case_shift);
+      frames = case_config[0];
+      state_words = case_config[1];
+      filt_words = case_config[2];
+      if (frames < 1 || frames > 64 || state_words > CASE_BEATS || filt_words > CASE_BEATS) begin
+        fail($sformatf("case %s has a header the bench cannot hold", name));
+        return;
+      end
+      if (state_words > 0) begin
+        if (!file_exists({folder, "state.hex"}) || !file_exists({folder, "filt.hex"})) begin
+          fail($sformatf("case %s has no state.hex or filt.hex", name));
+          return;
+        end
+        $readmemh({folder, "state.hex"}, case_state);
+        $readmemh({folder, "filt.hex"}, case_filt);
+      end
+
+      // every case starts with a first frame
+      if (frames_issued > 0) begin
+        wait_idle();
+        set_enable(0);
+      end
+      frame_number = 0;
+      last_frame = null;
+      scene_seed = case_config[3];
+      state_offset = 0;
+      filt_offset = 0;
+
+      for (int f = 0; f < frames; f++) begin
+        record = 4 + 96 * f;
+        fr = new();
+        fr.flags = case_config[record];
+        fr.shadow.width = case_config[record + 3];
+        fr.shadow.height = case_config[record + 4];
+        fr.shadow.motion_shift = case_config[record + 5];
+        fr.shadow.kernel_c0 = case_config[record + 6];
+        fr.shadow.kernel_c1 = case_config[record + 7];
+        fr.shadow.kernel_c2 = case_config[record + 8];
+        for (int i = 0; i < 32; i++) begin
+          fr.shadow.gain[i] = case_config[record + 32 + i];
+          fr.shadow.weight[i] = case_config[record + 64 + i];
+        end
+        fr.scene_kind = case_config[record + 9];
+        fr.block_log2 = case_config[record + 10];
+        fr.level_base = case_config[record + 11];
+        fr.level_span = case_config[record + 12];
+        fr.noise = case_config[record + 13];
+        fr.offset_x = $signed(case_config[record + 14]);
+        fr.offset_y = $signed(case_config[record + 15]);
+        fr.border = case_config[record + 16];
+        fr.ref_dx = $signed(case_config[record + 17]);
+        fr.ref_dy = $signed(case_config[record + 18]);
+        fr.invalid_threshold = case_config[record + 19];
+        fr.force_threshold = case_config[record + 20];
+        prepare_frame(fr, 0);
+        expect_frame(fr);
+        if (fr.width != case_config[record + 1] || fr.height != case_config[record + 2])
+          fail($sformatf("case %s frame %0d: active size %0d x %0d, the case gives %0d x %0d", name, f,
+                         fr.width, fr.height, case_config[record + 1], case_config[record + 2]));
+
+        // the case decides, and the bench's own arithmetic must agree with it
+        if (fr.expect_shift_x != $signed(case_shift[2 * f]) || fr.expect_shift_y != $signed(case_shift[2 * f + 1]))
+          fail($sformatf("case %s frame %0d: bench model shift (%0d, %0d), case (%0d, %0d)", name, f,
+                         fr.expect_shift_x, fr.expect_shift_y, $signed(case_shift[2 * f]), $signed(case_shift[2 * f + 1])));
+        fr.expect_shift_x = $signed(case_shift[2 * f]);
+        fr.expect_shift_y = $signed(case_shift[2 * f + 1]);
+        if (fr.flags[FLAG_CHECKED]) begin
+          beats = fr.width * fr.height / 2;
+          differences = 0;
+          for (int k = 0; k < beats; k++) begin
+            state_word = {4'b0001, fr.state[2 * k + 1][19:0], 4'b0001, fr.state[2 * k][19:0]};
+            filt_word = {fr.filt[2 * k + 1][15:0], fr.filt[2 * k][15:0]};
+            if (state_word !== case_state[state_offset + k] || filt_word !== case_filt[filt_offset + k]) begin
+              if (differences == 0)
+                fail($sformatf("case %s frame %0d beat %0d: bench model state %h filtered %h, case %h %h", name, f, k,
+                               state_word, filt_word, case_state[state_offset + k], case_filt[filt_offset + k]));
+              differences++;
+            end
+            fr.state[2 * k] = case_state[state_offset + k][19:0];
+            fr.state[2 * k + 1] = case_state[state_offset + k][43:24];
+            fr.filt[2 * k] = case_filt[filt_offset + k][15:0];
+            fr.filt[2 * k + 1] = case_filt[filt_offset + k][31:16];
+          end
+          state_offset += beats;
+          filt_offset += beats;
+        end
+        raw_beats.delete();
+        ref_beats.delete();
+        build_beats(fr, raw_beats, ref_beats);
+        push_frame(fr, raw_beats, ref_beats);
+      end
+      if (state_offset != state_words || filt_offset != filt_words)
+        fail($sformatf("case %s: %0d state and %0d filtered beats checked, the header gives %0d and %0d", name,
+                       state_offset, filt_offset, state_words, filt_words));
+      wait_idle();
+    endtask
+
+    static task automatic run_model();
+      string cases;
+      string name;
+      int start;
+      if (!$value$plusargs("case=%s", cases))
+        cases = "basic,saturation,back_to_back,enable_commit";
+      start = 0;
+      for (int i = 0; i <= cases.len(); i++)
+        if (i == cases.len() || cases[i] == ",") begin
+          name = cases.substr(start, i - 1);
+          $display("case %s", name);
+          run_case(name);
+          start = i + 1;
+        end
+    endtask
+
+    // frames of the bench's own scenes
+
+    static function automatic tnr_frame moving_frame(int width, int height);
+      tnr_frame fr;
+      fr = new_frame(width, height);
+      scene_x += motion_x;
+      scene_y += motion_y;
+      fr.offset_x = scene_x;
+      fr.offset_y = scene_y;
+      return fr;
+    endfunction
+
+    static function automatic void random_tables(tnr_config cfg);
+      cfg.motion_shift = 3 + $urandom_range(7);
+      for (int i = 0; i < 32; i++) begin
+        cfg.gain[i] = 2048 + $urandom_range(8191);
+        cfg.weight[i] = (i < 2) ? 40 + $urandom_range(40) : 64 + 6 * i + $urandom_range(60);
+      end
+      cfg.weight[31] = 256 + $urandom_range(255);
+      cfg.kernel_c0 = 400 + $urandom_range(400);
+      cfg.kernel_c1 = $urandom_range(120);
+      cfg.kernel_c2 = $urandom_range(60);
+    endfunction
+
+    static task automatic run_frames(int count, int width, int height);
+      tnr_frame fr;
+      for (int n = 0; n < count; n++) begin
+        fr = moving_frame(width, height);
+        run_frame(fr);
+      end
+    endtask
+
+    // edges and sizes
+    static task automatic run_sizes();
+      tnr_frame fr;
+      motion_x = 2;
+      motion_y = -1;
+      for (int n = 0; n < 2; n++) begin
+        fr = moving_frame(128, 128);
+        fr.border = 3;
+        run_frame(fr);
+      end
+
+      // odd beats per line and an odd height
+      run_frames(2, 130, 129);
+
+      // a width decrease into the maximum height, back to back
+      run_frames(1, 256, 128);
+      fr = moving_frame(128, 2048);
+      fr.border = 3;
+      run_frame(fr);
+      wait_idle();
+    endtask
+
+    // long and short backpressure, input gaps at line and frame edges
+    static task automatic run_backpressure();
+      tnr_frame fr;
+      stream_beat raw_beats[$];
+      stream_beat ref_beats[$];
+      int beats_per_line;
+      int row;
+      motion_x = -3;
+      motion_y = 2;
+      raw_gap_pct = 3;
+      raw_gap_max = 3;
+      ref_gap_pct = 3;
+      ref_gap_max = 3;
+      run_frames(3, 128, 128);
+
+      // one output held for long while the other flows, then the other way round
+      while (frames_state_done < 1 || state_beat < 3000)
+        @(posedge clk);
+      state_hold = 3000;
+      while (frames_state_done < 2 || state_beat < 8000)
+        @(posedge clk);
+      filt_hold = 3000;
+
+      // short stalls at every phase of a line
+      while (frames_state_done < 3)
+        @(posedge clk);
+      for (int n = 0; n < 2; n++) begin
+        fr = moving_frame(128, 128);
+        prepare_frame(fr, 1);
+        expect_frame(fr);
+        raw_beats.delete();
+        ref_beats.delete();
+        build_beats(fr, raw_beats, ref_beats);
+        beats_per_line = fr.width / 2;
+        for (row = 0; row < fr.height; row++) begin
+          case (row % 4)
+            0: if (row % 8 == 0) raw_beats[row * beats_per_line + 1].gap = 1 + row % 5;
+               else ref_beats[row * beats_per_line + 1].gap = 1 + row % 5;
+            1: raw_beats[row * beats_per_line + beats_per_line - 1].gap = 1 + row % 3;
+            2: if (row + 1 < fr.height) ref_beats[(row + 1) * beats_per_line].gap = 1 + row % 4;
+            default: begin
+              raw_beats[row * beats_per_line + row % beats_per_line].gap = 2;
+              ref_beats[row * beats_per_line + (row + 7) % beats_per_line].gap = 1;
+            end
+          endcase
+        end
+
+        // gaps while the drain of the previous frame runs
+        raw_beats[0].gap = 20 + 20 * n;
+        ref_beats[1].gap = 3;
+        raw_beats[2].gap = 2;
+        push_frame(fr, raw_beats, ref_beats);
+      end
+      raw_gap_pct = 0;
+      ref_gap_pct = 0;
+      for (int k = 0; k < 3 * 64; k++) begin
+        while (state_beat % 64 != k % 64)
+          @(posedge clk);
+        if (k % 2 == 0)
+          state_hold = 1 + k % 3;
+        else
+          filt_hold = 1 + k % 3;
+        repeat (7) @(posedge clk);
+      end
+      wait_idle();
+    endtask
+
+    // malformed streams
+    static task automatic expect_flags(int expected, string what);
+      logic [31:0] status;
+      read_status(status);
+      if (status[10:8] !== expected[2:0])
+        fail($sformatf("%s: STATUS[10:8] is %b, expected %b", what, status[10:8], expected[2:0]));
+      write_ok(ADDR_STATUS, 32'h700);
+      read_status(status);
+      if (status[10:8] !== 3'b000)
+        fail($sformatf("%s: framing flags did not clear", what));
+    endtask
+
+    static function automatic stream_beat junk_beat();
+      stream_beat beat;
+      beat = new();
+      beat.junk = 1;
+      beat.data = {$urandom, $urandom};
+      beat.user = 0;
+      beat.last = $urandom_range(1);
+      return beat;
+    endfunction
+
+    static task automatic send_frame_with(tnr_frame fr, ref stream_beat raw_beats[$], ref stream_beat ref_beats[$]);
+      push_frame(fr, raw_beats, ref_beats);
+      wait_frame_done(fr);
+    endtask
+
+    static task automatic run_framing();
+      tnr_frame fr;
+      stream_beat raw_beats[$];
+      stream_beat ref_beats[$];
+      stream_beat kept[$];
+      int beats_per_line;
+      int first_pair;
+      int last_pair;
+      int original[];
+      int saved_state[];
+      bit saved_valid[];
+      int saved_source[];
+      motion_x = 1;
+      motion_y = 1;
+
+      // pairs before the first frame start are dropped
+      fr = moving_frame(128, 128);
+      prepare_frame(fr, 1);
+      expect_frame(fr);
+      build_beats(fr, raw_beats, ref_beats);
+      for (int n = 0; n < 5; n++) begin
+        raw_beats.push_front(junk_beat());
+        ref_beats.push_front(junk_beat());
+      end
+      send_frame_with(fr, raw_beats, ref_beats);
+      expect_flags(3'b001, "pairs before a frame start");
+      beats_per_line = fr.width / 2;
+
+      // raw flags in wrong places
+      fr = moving_frame(128, 128);
+      prepare_frame(fr, 1);
+      expect_frame(fr);
+      raw_beats.delete();
+      ref_beats.delete();
+      build_beats(fr, raw_beats, ref_beats);
+      raw_beats[4 * beats_per_line - 1].last = 0;
+      raw_beats[5 * beats_per_line + 10].last = 1;
+      raw_beats[40 * beats_per_line].user = 1;
+      send_frame_with(fr, raw_beats, ref_beats);
+      expect_flags(3'b101, "raw TUSER and TLAST misplaced");
+
+      // reference flags in wrong places
+      fr = moving_frame(128, 128);
+      prepare_frame(fr, 1);
+      expect_frame(fr);
+      raw_beats.delete();
+      ref_beats.delete();
+      build_beats(fr, raw_beats, ref_beats);
+      ref_beats[0].user = 0;
+      ref_beats[3 * beats_per_line - 1].last = 0;
+      ref_beats[7 * beats_per_line + 3].last = 1;
+      send_frame_with(fr, raw_beats, ref_beats);
+      expect_flags(3'b110, "reference TUSER and TLAST misplaced");
+
+      // both streams wrong in the same place
+      fr = moving_frame(128, 128);
+      prepare_frame(fr, 1);
+      expect_frame(fr);
+      raw_beats.delete();
+      ref_beats.delete();
+      build_beats(fr, raw_beats, ref_beats);
+      raw_beats[10 * beats_per_line - 1].last = 0;
+      ref_beats[10 * beats_per_line - 1].last = 0;
+      send_frame_with(fr, raw_beats, ref_beats);
+      expect_flags(3'b011, "both streams without one TLAST");
+
+      // reference misaligned by one beat over ten lines
+      fr = moving_frame(128, 128);
+      prepare_frame(fr, 1);
+      first_pair = 10 * beats_per_line + 5;
+      last_pair = 20 * beats_per_line + 7;
+      original = new[fr.width * fr.height / 2];
+      foreach (original[k])
+        original[k] = (k < first_pair || k > last_pair) ? k : (k == first_pair) ? -1 : k - 1;
+      saved_state = fr.ref_state;
+      saved_valid = fr.ref_valid;
+      saved_source = fr.ref_source;
+      foreach (original[k])
+        for (int half = 0; half < 2; half++)
+          if (original[k] < 0) begin
+            fr.ref_state[2 * k + half] = $urandom_range(20'hFFFFF);
+            fr.ref_valid[2 * k + half] = $urandom_range(1);
+            fr.ref_source[2 * k + half] = -1;
+          end else begin
+            fr.ref_state[2 * k + half] = saved_state[2 * original[k] + half];
+            fr.ref_valid[2 * k + half] = saved_valid[2 * original[k] + half];
+            fr.ref_source[2 * k + half] = saved_source[2 * original[k] + half];
+          end
+      expect_frame(fr);
+      raw_beats.delete();
+      ref_beats.delete();
+      build_beats(fr, raw_beats, ref_beats);
+      foreach (original[k]) begin
+        ref_beats[k].user = original[k] == 0;
+        ref_beats[k].last = original[k] >= 0 && original[k] % beats_per_line == beats_per_line - 1;
+      end
+      send_frame_with(fr, raw_beats, ref_beats);
+      expect_flags(3'b110, "reference one beat late");
+
+      // a clean frame, then pairs between two frames
+      run_frames(1, 128, 128);
+      wait_idle();
+      expect_flags(3'b000, "clean frame");
+      fr = moving_frame(128, 128);
+      prepare_frame(fr, 1);
+      expect_frame(fr);
+      raw_beats.delete();
+      ref_beats.delete();
+      build_beats(fr, raw_beats, ref_beats);
+      for (int n = 0; n < 3; n++) begin
+        raw_beats.push_front(junk_beat());
+        ref_beats.push_front(junk_beat());
+      end
+      send_frame_with(fr, raw_beats, ref_beats);
+      wait_idle();
+      expect_flags(3'b001, "pairs between frames");
+    endtask
+
+    // each reset alone in mid traffic
+    static task automatic make_parity(int parity);
+      logic [31:0] data;
+      bit error;
+      if (apb_count % 2 != parity)
+        apb_read(ADDR_ID, data, error);
+    endtask
+
+    static task automatic start_traffic(int count);
+      motion_x = 2;
+      motion_y = 1;
+      for (int n = 0; n < count; n++)
+        run_frame(moving_frame(128, 128));
+      while (frames_state_done == 0 && state_beat < 1500)
+        @(posedge clk);
+    endtask
+
+    static task automatic check_after_core_reset(int marked);
+      logic [31:0] data;
+      bit error;
+      bit done;
+      int tries;
+
+      // the first access has its setup phase in the first pclk cycle after rst_n rises
+      apb_post(1'b0, ADDR_GAIN + 4 * marked, 0);
+      reset_with_access = 1;
+      core_reset();
+      apb_wait(data, error, done);
+      if (!done || !error && data !== 32'd4096)
+        fail($sformatf("GAIN[%0d] reads %h error %b in the first access after rst_n", marked, data, error));
+      tries = 0;
+      do begin
+        apb_read(ADDR_GAIN + 4 * marked, data, error);
+        tries++;
+      end while (error && tries < 20);
+      if (error || data !== 32'd4096)
+        fail($sformatf("GAIN[%0d] reads %h error %b after rst_n, an access was replayed", marked, data, error));
+      read_expect(ADDR_CTRL, 0, 32'h3);
+      read_expect(ADDR_STATUS, 0, 32'h3);
+      read_expect(ADDR_WIDTH, 2048, 32'hFFF);
+      write_ok(ADDR_GAIN + 4 * (marked + 1), 32'h2222);
+      read_expect(ADDR_GAIN + 4 * (marked + 1), 32'h2222, 32'hFFFF);
+      read_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFF0);
+      model_shadow.gain[marked + 1] = 32'h2222;
+    endtask
+
+    static task automatic check_after_apb_reset(int marked, int value);
+      logic [31:0] data;
+      bit error;
+      int tries;
+      apb_read(ADDR_GAIN + 4 * marked, data, error);
+      if (error || data !== value)
+        fail($sformatf("GAIN[%0d] reads %h error %b in the first access after presetn, expected %h", marked, data, error, value));
+      write_ok(ADDR_GAIN + 4 * marked, value ^ 32'h0F0F);
+      read_expect(ADDR_GAIN + 4 * marked, value ^ 32'h0F0F, 32'hFFFF);
+      read_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFF0);
+      write_ok(ADDR_GAIN + 4 * marked, value);
+      read_expect(ADDR_GAIN + 4 * marked, value, 32'hFFFF);
+    endtask
+
+    static task automatic run_reset_traffic();
+      int first_issued;
+      int first_done;
+      for (int parity = 1; parity >= 0; parity--) begin
+        start_traffic(3);
+        write_ok(ADDR_GAIN + 4 * 3, 32'h1111);
+        read_expect(ADDR_GAIN + 4 * 3, 32'h1111, 32'hFFFF);
+        model_shadow.gain[3] = 32'h1111;
+        make_parity(parity);
+        check_after_core_reset(3);
+      end
+
+      // presetn alone, with frames flowing through it
+      first_issued = frames_issued;
+      first_done = frames_state_done;
+      start_traffic(3);
+      for (int parity = 1; parity >= 0; parity--) begin
+        write_ok(ADDR_GAIN + 4 * 9, 32'h3330 + parity);
+        model_shadow.gain[9] = 32'h3330 + parity;
+        make_parity(parity);
+        apb_reset();
+        check_after_apb_reset(9, 32'h3330 + parity);
+        repeat (500) @(posedge clk);
+      end
+      wait_idle();
+      if (frames_state_done - first_done != frames_issued - first_issued)
+        fail("frames were lost across presetn");
+    endtask
+
+    // minimum resets in every cycle of an APB transfer
+    static task automatic run_reset_min();
+      logic [31:0] data;
+      logic [31:0] previous_value;
+      logic [31:0] value;
+      bit error;
+      bit done;
+      bit read_error;
+      int marked;
+      int tries;
+      int steps;
+      steps = 64;
+      for (int mode = 0; mode < 3; mode++)
+        for (int step = 0; step < steps; step++) begin
+          marked = (mode * steps + step) % 32;
+          value = 32'h1000 + mode * 256 + step;
+          apb_read(ADDR_GAIN + 4 * marked, previous_value, read_error);
+
+          // the write and the reset start from the same pclk edge
+          @(negedge pclk);
+          apb_post(1'b1, ADDR_GAIN + 4 * marked, value);
+          reset_core = mode != 1;
+          reset_apb = mode != 0;
+          reset_delay = 1.0 + step * 3.3;
+          reset_busy = 1;
+          apb_request = 1;
+          reset_request = 1;
+          apb_wait(data, error, done);
+          while (reset_busy)
+            @(posedge clk);
+
+          // first access after the reset
+          apb_read(ADDR_GAIN + 4 * marked, data, read_error);
+          tries = 0;
+          while (read_error && tries < 20) begin
+            apb_read(ADDR_GAIN + 4 * marked, data, read_error);
+            tries++;
+          end
+          if (read_error)
+            fail($sformatf("reads still refused after reset mode %0d step %0d", mode, step));
+          else if (mode == 2 && data !== 32'd4096)
+            fail($sformatf("GAIN[%0d] reads %h after both resets at step %0d", marked, data, step));
+          else if (mode == 0 && (done && apb_finished_at < reset_asserted_at || done && error) && data !== 32'd4096)
+            fail($sformatf("GAIN[%0d] reads %h after rst_n at step %0d, the write was replayed", marked, data, step));
+          else if (mode == 0 && data !== 32'd4096 && data !== value)
+            fail($sformatf("GAIN[%0d] reads %h after rst_n at step %0d", marked, data, step));
+          else if (mode == 1 && done && !error && data !== value)
+            fail($sformatf("GAIN[%0d] reads %h after presetn at step %0d, expected %h", marked, data, step, value));
+          else if (mode == 1 && data !== previous_value && data !== value)
+            fail($sformatf("GAIN[%0d] reads %h after presetn at step %0d, invented", marked, data, step));
+
+          // the crossing is still in step
+          write_ok(ADDR_GAIN + 4 * marked, value ^ 32'h00FF);
+          read_expect(ADDR_GAIN + 4 * marked, value ^ 32'h00FF, 32'hFFFF);
+          read_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFF0);
+          model_shadow.gain[marked] = value ^ 32'h00FF;
+        end
+
+      // the core still filters after all of it
+      run_frames(2, 128, 128);
+      wait_idle();
+    endtask
+
+    // register access, refusals and the commit
+    static task automatic run_apb();
+      tnr_frame fr;
+      tnr_frame first_frame;
+      stream_beat raw_beats[$];
+      stream_beat ref_beats[$];
+      logic [31:0] data;
+      logic [31:0] status;
+      bit error;
+      int widths_refused[7] = '{0, 126, 127, 129, 2049, 2050, 4094};
+      int heights_refused[4] = '{0, 127, 2049, 4095};
+      int unmapped[6] = '{12'h02C, 12'h030, 12'h0FC, 12'h200, 12'h280, 12'hFFC};
+
+      // reset values
+      read_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFF0);
+      read_expect(ADDR_CTRL, 0, 32'h3);
+      read_expect(ADDR_STATUS, 0, 32'h703);
+      read_expect(ADDR_WIDTH, 2048, 32'hFFF);
+      read_expect(ADDR_HEIGHT, 2048, 32'hFFF);
+      read_expect(ADDR_MOTION_SHIFT, 0, 32'hF);
+      read_expect(ADDR_KERNEL_C0, 1024, 32'hFFF);
+      read_expect(ADDR_KERNEL_C1, 0, 32'hFFF);
+      read_expect(ADDR_KERNEL_C2, 0, 32'hFFF);
+      read_expect(ADDR_FRAME_COUNT, 0, 32'hFFFF);
+      read_expect(ADDR_LAST_SHIFT, 0, 32'h7F7F);
+      for (int i = 0; i < 32; i++) begin
+        read_expect(ADDR_GAIN + 4 * i, 4096, 32'hFFFF);
+        read_expect(ADDR_WEIGHT + 4 * i, 256, 32'h1FF);
+      end
+
+      // shadow registers hold what was written
+      for (int i = 0; i < 32; i++) begin
+        data = $urandom;
+        write_ok(ADDR_GAIN + 4 * i, data);
+        read_expect(ADDR_GAIN + 4 * i, data, 32'hFFFF);
+        model_shadow.gain[i] = data[15:0];
+        data = $urandom;
+        write_ok(ADDR_WEIGHT + 4 * i, data);
+        read_expect(ADDR_WEIGHT + 4 * i, data, 32'h1FF);
+        model_shadow.weight[i] = data[8:0];
+      end
+      data = $urandom;
+      write_ok(ADDR_MOTION_SHIFT, data);
+      read_expect(ADDR_MOTION_SHIFT, data, 32'hF);
+      model_shadow.motion_shift = data[3:0];
+      data = $urandom;
+      write_ok(ADDR_KERNEL_C0, data);
+      read_expect(ADDR_KERNEL_C0, data, 32'hFFF);
+      model_shadow.kernel_c0 = data[11:0];
+      data = $urandom;
+      write_ok(ADDR_KERNEL_C1, data);
+      read_expect(ADDR_KERNEL_C1, data, 32'hFFF);
+      model_shadow.kernel_c1 = data[11:0];
+      data = $urandom;
+      write_ok(ADDR_KERNEL_C2, data);
+      read_expect(ADDR_KERNEL_C2, data, 32'hFFF);
+      model_shadow.kernel_c2 = data[11:0];
+
+      // sizes outside the range are refused
+      write_ok(ADDR_WIDTH, 130);
+      write_ok(ADDR_HEIGHT, 129);
+      foreach (widths_refused[i]) begin
+        write_refused(ADDR_WIDTH, widths_refused[i]);
+        read_expect(ADDR_WIDTH, 130, 32'hFFF);
+      end
+      foreach (heights_refused[i]) begin
+        write_refused(ADDR_HEIGHT, heights_refused[i]);
+        read_expect(ADDR_HEIGHT, 129, 32'hFFF);
+      end
+      write_ok(ADDR_WIDTH, 2048);
+      write_ok(ADDR_HEIGHT, 128);
+      read_expect(ADDR_WIDTH | 2, 2048, 32'hFFF);
+      model_shadow.width = 2048;
+      model_shadow.height = 128;
+
+      // unmapped addresses
+      foreach (unmapped[i]) begin
+        apb_read(unmapped[i], data, error);
+        if (!error || data !== 0)
+          fail($sformatf("read of unmapped %h gave %h error %b", unmapped[i], data, error));
+        write_refused(unmapped[i], $urandom);
+      end
+
+      // a commit while disabled stays pending and locks the shadow
+      fr = new_frame(160, 130);
+      random_tables(fr.shadow);
+      write_shadow(fr.shadow);
+      commit();
+      read_expect(ADDR_STATUS, 1, 32'h3);
+      read_expect(ADDR_CTRL, 2, 32'h3);
+      write_refused(ADDR_GAIN, 32'h0123);
+      write_refused(ADDR_WIDTH, 256);
+      write_refused(ADDR_CTRL, 32'h3);
+      read_expect(ADDR_GAIN, fr.shadow.gain[0], 32'hFFFF);
+      read_expect(ADDR_WIDTH, 160, 32'hFFF);
+      write_ok(ADDR_CTRL, 0);
+      read_expect(ADDR_STATUS, 1, 32'h1);
+
+      // beats offered while disabled wait
+      fr.flags = 0;
+      hold_enable = 1;
+      motion_x = 3;
+      motion_y = -2;
+      fr.offset_x = 0;
+      fr.offset_y = 0;
+      prepare_frame(fr, 1);
+      expect_frame(fr);
+      build_beats(fr, raw_beats, ref_beats);
+      push_frame(fr, raw_beats, ref_beats);
+      repeat (300) @(posedge clk);
+      if (fr.first_accept_cycle >= 0)
+        fail("a frame started with ENABLE clear");
+      first_frame = fr;
+      set_enable(1);
+      model_first = 0;
+      profile_previous = first_frame;
+      hold_enable = 0;
+      while (state_beat < 200)
+        @(posedge clk);
+      read_expect(ADDR_STATUS, 2, 32'h2);
+
+      // back-to-back frames with new tables and kernel, and shadow writes refused while pending
+      for (int n = 0; n < 4; n++) begin
+        fr = moving_frame(160, 130);
+        fr.shadow = model_shadow.copy();
+        random_tables(fr.shadow);
+        if (n == 3)
+          fr.shadow.kernel_c0 = 3000;
+        fr.flags[FLAG_COMMIT] = 1;
+        run_frame(fr);
+        write_refused(ADDR_GAIN + 4 * n, 32'hBEEF);
+        write_refused(ADDR_KERNEL_C0, 32'h7);
+        read_expect(ADDR_STATUS, 1, 32'h1);
+      end
+
+      // a size change gives 0, 0, then the same size compares again
+      run_frames(2, 192, 128);
+      wait_idle();
+      read_expect(ADDR_STATUS, 0, 32'h3);
+      read_expect(ADDR_FRAME_COUNT, frames_state_done, 32'hFFFF);
+      read_expect(ADDR_LAST_SHIFT, {17'b0, last_frame.expect_shift_y[6:0], 1'b0, last_frame.expect_shift_x[6:0]}, 32'h7F7F);
+      write_ok(ADDR_STATUS, 32'h700);
+      read_expect(ADDR_STATUS, 0, 32'h703);
+    endtask
+
+    // shift search
+    static task automatic run_matcher();
+      tnr_frame fr;
+      int moves[10][2] = '{'{0, 0}, '{5, 0}, '{0, -3}, '{-32, 0}, '{0, 32}, '{32, 0},
+                           '{0, -32}, '{-7, 4}, '{13, 9}, '{-2, -21}};
+      for (int n = 0; n < 10; n++) begin
+        motion_x = moves[n][0];
+        motion_y = moves[n][1];
+        fr = moving_frame(128, 128);
+        fr.noise = 200;
+        run_frame(fr);
+
+        // the search must find a move along one axis, and diagonal moves are checked against the model only
+        if (n > 0 && (motion_x == 0 || motion_y == 0)
+            && (fr.expect_shift_x != motion_x || fr.expect_shift_y != motion_y))
+          fail($sformatf("scene of frame %0d moves (%0d, %0d), its model shift is (%0d, %0d)", fr.index,
+                         motion_x, motion_y, fr.expect_shift_x, fr.expect_shift_y));
+      end
+
+      // flat scene: every sum ties
+      for (int n = 0; n < 2; n++) begin
+        fr = moving_frame(128, 128);
+        fr.level_span = 0;
+        fr.noise = 0;
+        run_frame(fr);
+      end
+
+      // restart gives 0, 0 with the strobe
+      fr = moving_frame(128, 128);
+      fr.flags[FLAG_RESTART] = 1;
+      run_frame(fr);
+
+      // narrow and tall: each strobe carries its own horizontal shift
+      motion_y = 3;
+      for (int n = 0; n < 3; n++) begin
+        motion_x = (n % 2 == 0) ? 6 : -11;
+        fr = moving_frame(128, 256);
+        run_frame(fr);
+      end
+      wait_idle();
+    endtask
+
+    // sustained random traffic and its idle twin
+
+    static task automatic run_workload();
+      tnr_frame fr;
+      raw_gap_pct = 8;
+      raw_gap_max = 6;
+      ref_gap_pct = 8;
+      ref_gap_max = 6;
+      state_stall_pct = 8;
+      state_stall_max = 6;
+      filt_stall_pct = 8;
+      filt_stall_max = 6;
+      motion_x = 3;
+      motion_y = -2;
+      for (int n = 0; n < 8; n++) begin
+        fr = moving_frame(128, 128);
+        if (n % 3 == 2) begin
+          fr.shadow = model_shadow.copy();
+          random_tables(fr.shadow);
+          fr.flags[FLAG_COMMIT] = 1;
+        end
+        run_frame(fr);
+      end
+      wait_idle();
+      if (cycle > WORKLOAD_CYCLES)
+        fail($sformatf("the workload took %0d cycles, over its window of %0d", cycle, WORKLOAD_CYCLES));
+      while (cycle < WORKLOAD_CYCLES)
+        @(posedge clk);
+    endtask
+
+    static task automatic run_idle();
+      set_enable(1);
+      while (cycle < WORKLOAD_CYCLES)
+        @(posedge clk);
+      read_expect(ADDR_STATUS, 0, 32'h703);
+    endtask
+
+    // every stream flowing, from idle
+    static task automatic run_throughput();
+      tnr_frame fr;
+      set_enable(1);
+      repeat (500) @(posedge clk);
+      motion_x = 4;
+      motion_y = 1;
+      line_start_cycle = -1;
+      max_line_overhead = 0;
+      max_state_latency = 0;
+      max_shift_per_row_col = 0;
+      for (int n = 0; n < 5; n++) begin
+        fr = moving_frame(128, 128);
+        if (n == 0)
+          random_tables(fr.shadow);
+        run_frame(fr);
+      end
+      wait_idle();
+      $display("FIGURE line_overhead_cycles %0d", max_line_overhead);
+      $display("FIGURE state_latency_cycles %0d", max_state_latency);
+      $display("FIGURE shift_cycles_per_row_col %0d", max_shift_per_row_col);
+      if (max_line_overhead > 50)
+        fail($sformatf("line overhead %0d cycles", max_line_overhead));
+      if (max_state_latency > 13)
+        fail($sformatf("state latency %0d cycles", max_state_latency));
+      if (max_shift_per_row_col > 70)
+        fail($sformatf("shift took %0d cycles per row and column", max_shift_per_row_col));
+    endtask
+
+  endclass
+
+  // reset pins
+  initial begin
+    forever begin
+      @(posedge pclk);
+      if (reset_request) begin
+        reset_request = 0;
+        #(reset_delay);
+        reset_asserted_at = $realtime;
+        if (reset_core) begin
+          rst_n = 1'b0;
+          bench::abort_traffic();
+        end
+        if (reset_apb)
+          presetn = 1'b0;
+        fork
+          if (reset_core) begin
+            repeat (CORE_RESET_CYCLES) @(posedge clk);
+            while ($realtime < reset_asserted_at + CORE_RESET_PCLK_CYCLES * pclk_period)
+              @(posedge clk);
+
+            // an access posted now has its setup phase sampled by the first pclk edge after the release
+            if (reset_with_access) begin
+              @(negedge pclk);
+              apb_request = 1;
+              @(posedge pclk);
+            end
+            #(1.0);
+            rst_n = 1'b1;
+          end
+          if (reset_apb) begin
+            repeat (APB_RESET_CYCLES) @(posedge pclk);
+            #(1.0);
+            presetn = 1'b1;
+          end
+        join
+        reset_with_access = 0;
+        reset_busy = 0;
+      end
+    end
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    bench::start_run();
+    case (test_name)
+      "model": bench::run_model();
+      "sizes": bench::run_sizes();
+      "backpressure": bench::run_backpressure();
+      "framing": bench::run_framing();
+      "reset_traffic": bench::run_reset_traffic();
+      "reset_min": bench::run_reset_min();
+      "apb": bench::run_apb();
+      "matcher": bench::run_matcher();
+      "workload": bench::run_workload();
+      "idle": bench::run_idle();
+      "throughput": bench::run_throughput();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    bench::finish_run();
+  end
+
+endmodule
