@@ -1,5 +1,5 @@
 module maxixe_tnr #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -65,8 +65,8 @@ module maxixe_tnr #(
   logic cg_config_en;
 
   // skids
-  logic        input_allow;
-  logic        input_allow_second;
+  logic        input_allow_empty;
+  logic        input_allow_held;
   logic        raw_valid;
   logic        raw_pop;
   logic [33:0] raw_head;
@@ -107,7 +107,7 @@ module maxixe_tnr #(
   logic        beat_sol;
   logic [9:0]  beat_index;
   logic        drain_busy;
-  logic        drain_far;
+  logic        drain_far_next;
 
   // configuration
   logic             cfg_enable;
@@ -226,6 +226,7 @@ module maxixe_tnr #(
   logic        rp_wr_wait;
   logic        profile_busy;
   logic        matcher_busy;
+  logic        shift_due;
   logic        row_enable;
   logic        row_write;
   logic        row_read;
@@ -324,8 +325,8 @@ module maxixe_tnr #(
     .clk          (clk),
     .rst_n        (rst_n_sync),
     .test_mode    (test_mode),
-    .allow        (input_allow),
-    .allow_second (input_allow_second),
+    .allow_empty  (input_allow_empty),
+    .allow_held   (input_allow_held),
     .s_valid      (s_raw_tvalid),
     .s_ready      (s_raw_tready),
     .s_data       ({s_raw_tuser, s_raw_tlast, s_raw_tdata}),
@@ -340,8 +341,8 @@ module maxixe_tnr #(
     .clk          (clk),
     .rst_n        (rst_n_sync),
     .test_mode    (test_mode),
-    .allow        (input_allow),
-    .allow_second (input_allow_second),
+    .allow_empty  (input_allow_empty),
+    .allow_held   (input_allow_held),
     .s_valid      (s_ref_tvalid),
     .s_ready      (s_ref_tready),
     .s_data       ({s_ref_tuser, s_ref_tlast, s_ref_tdata[44:24], s_ref_tdata[20:0]}),
@@ -356,8 +357,8 @@ module maxixe_tnr #(
     .clk          (clk),
     .rst_n        (rst_n_sync),
     .test_mode    (test_mode),
-    .allow        (1'b1),
-    .allow_second (1'b1),
+    .allow_empty  (1'b1),
+    .allow_held   (1'b1),
     .s_valid      (state_push),
     .s_ready      (state_room),
     .s_data       ({state_end, state_user, state_last, state_data}),
@@ -376,8 +377,8 @@ module maxixe_tnr #(
     .clk          (clk),
     .rst_n        (rst_n_sync),
     .test_mode    (test_mode),
-    .allow        (1'b1),
-    .allow_second (1'b1),
+    .allow_empty  (1'b1),
+    .allow_held   (1'b1),
     .s_valid      (filt_push),
     .s_ready      (filt_room),
     .s_data       ({filt_user, filt_last, filt_data}),
@@ -400,8 +401,6 @@ module maxixe_tnr #(
     .rst_n              (rst_n_sync),
     .s_raw_tvalid       (s_raw_tvalid),
     .s_ref_tvalid       (s_ref_tvalid),
-    .s_raw_tready       (s_raw_tready),
-    .s_raw_tlast        (s_raw_tlast),
     .raw_valid          (raw_valid),
     .raw_user           (raw_head[33]),
     .raw_last           (raw_head[32]),
@@ -421,12 +420,13 @@ module maxixe_tnr #(
     .cfg_wake           (cfg_wake),
     .rp_wr_wait         (rp_wr_wait),
     .drain_busy         (drain_busy),
-    .drain_far          (drain_far),
+    .drain_far_next     (drain_far_next),
     .profile_busy       (profile_busy),
     .matcher_busy       (matcher_busy),
+    .shift_due          (shift_due),
     .advance            (advance),
-    .input_allow        (input_allow),
-    .input_allow_second (input_allow_second),
+    .input_allow_empty  (input_allow_empty),
+    .input_allow_held   (input_allow_held),
     .raw_pop            (raw_pop),
     .ref_pop            (ref_pop),
     .tag_valid          (tag_valid),
@@ -570,7 +570,7 @@ module maxixe_tnr #(
     .filt_last         (filt_last),
     .load_kernel       (load_kernel),
     .drain_busy        (drain_busy),
-    .drain_far         (drain_far)
+    .drain_far_next    (drain_far_next)
   );
 
   // line memories: port A reads, port B writes
@@ -768,6 +768,7 @@ module maxixe_tnr #(
     .shift_x      (shift_x),
     .shift_y      (shift_y),
     .shift_valid  (shift_valid),
+    .shift_due    (shift_due),
     .matcher_busy (matcher_busy)
   );
 

@@ -7,8 +7,6 @@ module tnr_flow_ctrl #(
   input  logic        rst_n,
   input  logic        s_raw_tvalid,
   input  logic        s_ref_tvalid,
-  input  logic        s_raw_tready,
-  input  logic        s_raw_tlast,
   input  logic        raw_valid,
   input  logic        raw_user,
   input  logic        raw_last,
@@ -28,12 +26,13 @@ module tnr_flow_ctrl #(
   input  logic        cfg_wake,
   input  logic        rp_wr_wait,
   input  logic        drain_busy,
-  input  logic        drain_far,
+  input  logic        drain_far_next,
   input  logic        profile_busy,
   input  logic        matcher_busy,
+  input  logic        shift_due,
   output logic        advance,
-  output logic        input_allow,
-  output logic        input_allow_second,
+  output logic        input_allow_empty,
+  output logic        input_allow_held,
   output logic        raw_pop,
   output logic        ref_pop,
   output logic        tag_valid,
@@ -69,8 +68,6 @@ module tnr_flow_ctrl #(
 
   logic        pipe_open;
   logic        first_pending;
-  logic        line_start_next;
-  logic        line_start_after;
   logic        active;
 
   logic [10:0] unit;
@@ -87,7 +84,6 @@ module tnr_flow_ctrl #(
   logic [10:0] last_unit;
   logic [10:0] last_row;
   logic        at_line_start;
-  logic        hold;
   logic        take;
   logic        flush;
   logic        drop;
@@ -96,8 +92,18 @@ module tnr_flow_ctrl #(
   logic        frame_start;
   logic        frame_taken;
 
+  logic [10:0] unit_after;
+  logic [10:0] row_after;
+  logic        in_frame_after;
+  logic [9:0]  beat_after;
+  logic [9:0]  last_beat;
+  logic        line_end_after;
+  logic        refuse_empty;
+  logic        refuse_held;
+  logic        reset_seen;
+
   // active work, sampled by the root-gate enables
-  assign active = (cfg_enable & (s_raw_tvalid | s_ref_tvalid)) | raw_valid | ref_valid | in_frame |
+  assign active = (cfg_enable & (s_raw_tvalid | s_ref_tvalid | raw_valid | ref_valid)) | in_frame |
                   flush_pending | drain_busy | profile_busy | rp_wr_wait | state_out_valid | filt_out_valid;
 
   // Root-gate enables, free-running clock. The gates are open during reset, so that every
@@ -116,7 +122,7 @@ module tnr_flow_ctrl #(
       cg_smooth_en <= active;
       cg_profile_en <= active;
       cg_match_en <= active | matcher_busy;
-      cg_config_en <= active | matcher_busy | cfg_wake;
+      cg_config_en <= active | shift_due | cfg_wake;
     end
   end
 
@@ -130,23 +136,6 @@ module tnr_flow_ctrl #(
       first_pending <= 1'b0;
     end
   end
-
-  // the next beat to arrive opens a line
-  assign line_start_after = (s_raw_tvalid & s_raw_tready) ? s_raw_tlast : line_start_next;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      line_start_next <= 1'b1;
-    end else begin
-      line_start_next <= line_start_after;
-    end
-  end
-
-  // A line's first beat is refused while a row-profile write waits, so that the wait
-  // lengthens the line and not the latency of a beat already taken. At one lane a beat
-  // is taken only when it can go straight to the skid head, for the same reason.
-  assign input_allow = cfg_enable & pipe_open & ~(rp_wr_wait & line_start_after);
-  assign input_allow_second = (LANES == 2) | (advance & take & ~unit[0]);
 
   // unit at the skid head
   assign last_unit = (LANES == 2) ? act_width[11:1] - 11'd1 : 11'(act_width - 12'd1);
@@ -167,8 +156,7 @@ module tnr_flow_ctrl #(
   assign tag_commit = in_frame ? frame_commit : (commit_pending & ~commit_taken);
 
   // advance
-  assign hold = at_line_start & (rp_wr_wait | (in_frame & tag_second_row & drain_far));
-  assign take = raw_valid & ref_valid & cfg_enable & (in_frame | raw_user) & ~hold;
+  assign take = raw_valid & ref_valid & (in_frame | (cfg_enable & raw_user));
   assign flush = flush_pending | (newest_eol & drain_busy);
   assign advance = pipe_open & state_room & filt_room & (take | flush);
   assign tag_valid = take;
@@ -184,6 +172,43 @@ module tnr_flow_ctrl #(
   assign raw_pop = (frame_taken & beat_end) | drop;
   assign ref_pop = raw_pop;
 
+  // Waits are taken at the ports, never behind them, so that the state latency of an
+  // accepted beat does not grow. TREADY is registered, so the refusal judges the beat that
+  // would arrive after this edge: at the head position with the skid empty, one beat on
+  // with one beat held.
+  assign unit_after = !frame_taken ? unit : (tag_eol ? 11'd0 : unit + 11'd1);
+  assign row_after = !(frame_taken & tag_eol) ? row : (tag_last_row ? 11'd0 : row + 11'd1);
+  assign in_frame_after = frame_taken ? ~(tag_eol & tag_last_row) : in_frame;
+  assign beat_after = (LANES == 2) ? unit_after[9:0] : unit_after[10:1];
+  assign last_beat = 10'(act_width[11:1] - 11'd1);
+  assign line_end_after = (beat_after == last_beat);
+
+  // row writes wait at a line start, the second row for the drain, frame starts for ENABLE
+  assign refuse_empty = ((beat_after == 10'd0) & rp_wr_wait) |
+                        (in_frame_after & (row_after == 11'd1) & (beat_after == 10'd0) & drain_far_next) |
+                        (~in_frame_after & ~cfg_enable);
+  assign refuse_held = ((~in_frame_after | line_end_after) & rp_wr_wait) |
+                       (in_frame_after & (row_after == 11'd0) & line_end_after & drain_far_next) |
+                       ((~in_frame_after | (line_end_after & (row_after == last_row))) & ~cfg_enable);
+
+  // At one lane a beat is taken beside a held one only when the held beat leaves on the
+  // next advance, since it would otherwise wait a cycle in the spare entry.
+  assign input_allow_empty = pipe_open & ~refuse_empty;
+  assign input_allow_held = pipe_open & ~refuse_held & ((LANES == 2) | (frame_taken & ~unit[0]));
+
+  // assertions judge nothing until this branch has seen its reset
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk_lane or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
+    end
+  end
+
   // counters and frame flags
   always_ff @(posedge clk_lane or negedge rst_n) begin
     if (!rst_n) begin
@@ -195,6 +220,10 @@ module tnr_flow_ctrl #(
       newest_eol <= 1'b1;
       flush_count <= 5'd0;
     end else if (advance && take) begin
+      // the port keeps every line start away from a waiting row write
+      if (reset_seen && at_line_start) begin
+        assert (!rp_wr_wait);
+      end
       if (tag_eol) begin
         unit <= 11'd0;
         row <= tag_last_row ? 11'd0 : row + 11'd1;

@@ -35,6 +35,7 @@ module tnr_matcher (
   output logic [6:0]  shift_x,
   output logic [6:0]  shift_y,
   output logic        shift_valid,
+  output logic        shift_due,
   output logic        matcher_busy
 );
 
@@ -178,6 +179,7 @@ module tnr_matcher (
   logic        write_blocked;
   logic        write_go;
   logic        strobe;
+  logic        reset_seen;
 
   // previous profile set
   assign pair_valid = set_valid && (set_slot != frame_slot) && (set_width == frame_width) && (set_height == frame_height) && !frame_first;
@@ -373,6 +375,7 @@ module tnr_matcher (
   // a finished horizontal result moves into its own register and waits there
   // for the strobe of its frame, while the next frame's search may start.
   assign strobe = v_finished && h_result_valid;
+  assign shift_due = strobe;
   assign h_transfer = h_finished && (!h_result_valid || strobe);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -632,19 +635,34 @@ module tnr_matcher (
 
   assign matcher_busy = h_run || hs_ren || hs_ren_delay || (h_valid_pipe != 3'b000) || h_term_valid || h_compare || h_finished || h_result_valid || v_pending || v_run || v_pipe_busy || v_finished || write_pending || row_enable || row_read_delay || shift_valid;
 
+  // assertions judge nothing until this branch has seen its reset
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
+    end
+  end
+
   // sequencing that the frame sizes guarantee
   always_ff @(posedge clk) begin
-    if (col_set_done) begin
-      assert (!h_run && !h_finished && !hs_ren_delay && !h_term_valid);
-    end
-    if (frame_last) begin
-      assert (!v_pending);
-    end
-    if (rp_wr_req) begin
-      assert (!write_pending);
-    end
-    if (v_compare_end || v_compare_first) begin
-      assert (!v_finished);
+    if (reset_seen) begin
+      if (col_set_done) begin
+        assert (!h_run && !h_finished && !hs_ren_delay && !h_term_valid);
+      end
+      if (frame_last) begin
+        assert (!v_pending);
+      end
+      if (rp_wr_req) begin
+        assert (!write_pending);
+      end
+      if (v_compare_end || v_compare_first) begin
+        assert (!v_finished);
+      end
     end
   end
 

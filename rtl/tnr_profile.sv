@@ -125,6 +125,7 @@ module tnr_profile (
   logic [15:0] row_sum;
   logic [15:0] row_add0;
   logic [15:0] row_add1;
+  logic        reset_seen;
 
   assign beat_taken = advance && tag_valid;
 
@@ -338,9 +339,22 @@ module tnr_profile (
 
   assign profile_busy = in_frame || s1_valid || s2_write || write_valid || col_set_done || rp_wr_req || frame_last || load_profile || (start_delay != 2'b00);
 
+  // assertions judge nothing until this branch has seen its reset
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
+    end
+  end
+
   // the matcher reads a column macro only while the band does not own it
   always_ff @(posedge clk) begin
-    if (column_own) begin
+    if (reset_seen && column_own) begin
       assert (!hs_ren);
     end
   end

@@ -36,7 +36,7 @@ module tnr_smoother #(
   output logic                filt_last,
   output logic                load_kernel,
   output logic                drain_busy,
-  output logic                drain_far
+  output logic                drain_far_next
 );
 
   // state stream tag, S9 to S11
@@ -71,6 +71,8 @@ module tnr_smoother #(
   logic              drain_slot;
   logic [C_BITS-1:0] normal_tag;
   logic [C_BITS-1:0] drain_tag;
+  logic              drain_far;
+  logic              reset_seen;
 
   logic              pair_end_s11;
   logic              pair_end_c16;
@@ -120,6 +122,23 @@ module tnr_smoother #(
   assign drain_remaining_next = drain_trigger ? 12'(in_unit) + 12'd1 :
                                 (drain_enter ? drain_remaining - 12'd1 : drain_remaining);
 
+  // The next frame's row 1 reaches C9 seven advances after it leaves the skid head, so
+  // its first beat may enter the skid once at most 7 drain units are left to issue.
+  assign drain_far_next = advance ? (drain_remaining_next > 12'd7) : drain_far;
+
+  // assertions judge nothing until this branch has seen its reset
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
+    end
+  end
+
   // Valid bits and drain state move with advance on the branch clock, so that the reset reaches them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -150,10 +169,7 @@ module tnr_smoother #(
       end
 
       drain_remaining <= drain_remaining_next;
-
-      // The next frame's row 1 reaches C9 seven advances after it leaves the skid head, so
-      // it may leave once at most 7 drain units are left to issue.
-      drain_far <= (drain_remaining_next > 12'd7);
+      drain_far <= drain_far_next;
 
       if (drain_trigger) begin
         drain_unit <= 11'd0;
@@ -169,9 +185,11 @@ module tnr_smoother #(
       end
 
       // two-port rules: never one address on both ports, no drain unit beside a row unit
-      assert (!(line_read_enable[0] && line_write_enable[0] && line_read_addr == line_write_addr));
-      assert (!(line_read_enable[1] && line_write_enable[1] && line_read_addr == line_write_addr));
-      assert (!(normal_enter && drain_enter));
+      if (reset_seen) begin
+        assert (!(line_read_enable[0] && line_write_enable[0] && line_read_addr == line_write_addr));
+        assert (!(line_read_enable[1] && line_write_enable[1] && line_read_addr == line_write_addr));
+        assert (!(normal_enter && drain_enter));
+      end
     end
   end
 

@@ -4,8 +4,8 @@ module tnr_stream_skid #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_mode,
-  input  logic             allow,
-  input  logic             allow_second,
+  input  logic             allow_empty,
+  input  logic             allow_held,
   input  logic             s_valid,
   output logic             s_ready,
   input  logic [WIDTH-1:0] s_data,
@@ -44,7 +44,7 @@ module tnr_stream_skid #(
     end else begin
       head_valid <= head_valid_next;
       spare_valid <= spare_valid_next;
-      s_ready <= allow & ~spare_valid_next & (~head_valid_next | allow_second);
+      s_ready <= ~spare_valid_next & (head_valid_next ? allow_held : allow_empty);
     end
   end
 
