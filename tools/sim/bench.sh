@@ -5,7 +5,8 @@ set -eu
 simulator=${1:?verilator or poppy}
 shift
 threads=4
-build=build/tb/$simulator
+lanes=${BENCH_LANES:-}
+build=build/tb/$simulator${lanes:+_lanes$lanes}
 mkdir -p "$build"
 
 json() {
@@ -13,6 +14,13 @@ json() {
 }
 
 files=$(json "' '.join(d['files'] + d['bench']['files'])")
+
+# another lane count builds a copy of the top with that default, outside the signed-off build
+if [ -n "$lanes" ]; then
+  sed "s/parameter int LANES = [0-9]*/parameter int LANES = $lanes/" rtl/maxixe_tnr.sv > "$build/maxixe_tnr.sv"
+  grep -q "parameter int LANES = $lanes" "$build/maxixe_tnr.sv"
+  files=$(echo "$files" | sed "s|rtl/maxixe_tnr.sv|$build/maxixe_tnr.sv|")
+fi
 includes=$(json "' '.join('-I' + i for i in d['bench']['inc'])")
 top=$(json "d['bench']['top']")
 period=$(json "d['clocks'][0]['period_ns']")
