@@ -6,6 +6,7 @@ include mk/ci.mk
 include tests/cases.mk
 -include mk/power.mk
 -include mk/signoff.mk
+include mk/lanes.mk
 
 .PHONY: all
 all: views
