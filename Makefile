@@ -7,6 +7,7 @@ include tests/cases.mk
 -include mk/power.mk
 -include mk/signoff.mk
 include mk/lanes.mk
+include mk/checks.mk
 
 .PHONY: all
 all: views
