@@ -16,7 +16,7 @@ define run-synthesis
 	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_TECH_LEF='$(KIT_TECH_LEF)' SYNTH_LEFS='$(SYNTH_LEFS)' \
 	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_THREADS='$(FLOW_THREADS)' \
 	SYNTH_NETLIST='$(abspath $(1))' SYNTH_STAT='$(abspath $(2))/synth_cells.txt' \
-	SYNTH_PATHS='$(abspath $(2))/synth_paths.txt' \
+	SYNTH_PATHS='$(abspath $(2))/synth_paths.txt' SYNTH_STAGES='$(abspath $(dir $(1)))/1_stages' \
 	$(SYNTH_EXE) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(2)/synth.log || true
 endef

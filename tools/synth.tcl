@@ -20,7 +20,8 @@ read_rtl -top [words SYNTH_TOP] -ignore_assertions {*}[words SYNTH_RTL]
 link_design
 read_sdc -read_dir /opt/signoff [words SYNTH_SDC]
 
-synthesize -effort [words SYNTH_EFFORT]
+# the stages give the equivalence checker its hints
+synthesize -effort [words SYNTH_EFFORT] -stages [words SYNTH_STAGES]
 
 report_results
 report_cell_usage -flat > [words SYNTH_STAT]
