@@ -1,0 +1,62 @@
+ifndef FLOW_RESULTS
+include mk/flow.mk
+endif
+include tools/equivalence.mk
+
+CI_DIR := build/ci
+CI_THREADS ?= 4
+SIGNOFF_CONFIG := signoff/maxixe_tnr.toml
+MODE_SDCS := constraints/func.sdc constraints/scan_shift.sdc
+PLACED_DB := $(FLOW_RESULTS)/3_place.odb
+PLACED_DEF := $(FLOW_RESULTS)/3_place.def
+PLACED_NETLIST := $(CI_DIR)/placed/maxixe_tnr.v
+PLACED_LIBERTY := $(SYNTH_LIBS)
+
+.PHONY: ci ci-bench ci-placed ci-equivalence ci-early ci-floorplan ci-floorplan-bad
+
+ci: ci-bench ci-placed ci-equivalence ci-early ci-floorplan ci-floorplan-bad
+
+# sources and testbench
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(CI_THREADS) --out $(CI_DIR)/signoff_bench
+
+# placed database
+# Each mode's constraints are read in a session of their own. The func session also writes the
+# netlist for equivalence, because the equivalence checker cannot open the layout database.
+$(PLACED_NETLIST): $(PLACED_DB) scripts/check_placed.tcl $(MODE_SDCS)
+	mkdir -p $(@D)
+	for mode in scan_shift func; do \
+	  PLACED_DB=$(PLACED_DB) PLACED_LIBERTY='$(PLACED_LIBERTY)' PLACED_SDC=constraints/$$mode.sdc \
+	  PLATFORM_DIR=$(KIT_CELLS) PLACED_NETLIST=$@.$$mode \
+	  $(PNR_EXE) -exit -no_init scripts/check_placed.tcl > $(@D)/$$mode.log 2>&1 \
+	    || { grep -v '^\[INFO' $(@D)/$$mode.log | tail -40; rm -f $@.$$mode; exit 1; }; \
+	done
+	mv $@.func $@
+	rm -f $@.scan_shift
+
+$(PLACED_DEF): $(PLACED_DB)
+	test -s $@
+
+ci-placed: $(PLACED_NETLIST)
+
+# equivalence of the placed netlist with the rtl
+ci-equivalence: $(PLACED_NETLIST)
+	$(call run-equivalence,$(PLACED_NETLIST),$(CI_DIR)/equivalence)
+
+# constraints on the placed layout
+ci-early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(CI_THREADS) --out $(CI_DIR)/signoff_early
+
+# floorplan and scan targets
+ci-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk --stage place \
+	  --netlist $(FLOW_RESULTS)/1_2_yosys.v --pending signoff/pending
+
+# The checker must fail on this floorplan, on the one pin that lies on the wrong edge and on nothing else.
+ci-floorplan-bad:
+	mkdir -p $(CI_DIR)
+	python3 scripts/check_floorplan.py --def tests/cases/floorplan_pin_side/maxixe_tnr.def --config flow/config.mk \
+	  --stage floorplan --checks outline,keepouts,pins,macros,layers > $(CI_DIR)/floorplan_bad.log; \
+	  test $$? -eq 1
+	grep -q '^FAIL  pins .*s_raw_tvalid (north, not west)' $(CI_DIR)/floorplan_bad.log
+	test $$(grep -c '^FAIL' $(CI_DIR)/floorplan_bad.log) -eq 1

@@ -1,0 +1,55 @@
+include = "signoff/maxixe_tnr.limits.toml"
+design = "design.json"
+
+[vars]
+results = "build/flow/results/ihp-sg13g2/maxixe_tnr/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.req_toggle", "u_regs.ack_toggle", "u_apb_bridge.u_reset_sync.stage2"]
+reason = "request and acknowledge toggles of the APB handshake, and the bridge's reset state for the register file"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.req_write", "u_apb_bridge.req_addr", "u_apb_bridge.req_wdata", "u_regs.ack_rdata", "u_regs.ack_slverr"]
+reason = "words held stable behind the request and acknowledge toggles"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["scan_shift"]
+reason = "test mode passes the reset pins around their synchronizers, and the tester holds them deasserted while shifting"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added in layout"
+
+[power]
+workload = "test=workload"
