@@ -187,6 +187,9 @@ module maxixe_tnr_tb;
   longint last_progress_cycle = 0;
   longint watchdog_cycles = 0;
   longint second_row_wait = 0;
+  int latency_bound = 0;
+  bit strobe_exact = 0;
+  longint last_strobe_cycle = -1;
 
   function automatic int random_gap(int percent, int longest);
     if (percent == 0 || $urandom_range(99) >= percent)
@@ -348,6 +351,9 @@ module maxixe_tnr_tb;
     if (raw_accept_cycles.size() > 0) begin
       if (cycle - raw_accept_cycles[0] > max_state_latency)
         max_state_latency = int'(cycle - raw_accept_cycles[0]);
+      if (latency_bound > 0 && cycle - raw_accept_cycles[0] > latency_bound)
+        fail($sformatf("state of frame %0d row %0d beat %0d left %0d cycles after its raw beat", fr.index,
+                       state_beat / beats_per_line, state_beat % beats_per_line, cycle - raw_accept_cycles[0]));
       void'(raw_accept_cycles.pop_front());
     end
     state_beat++;
@@ -422,6 +428,11 @@ module maxixe_tnr_tb;
 
   // shift strobe
   bit shift_before = 0;
+  logic [13:0] shift_held = '0;
+
+  function automatic int strobe_delay(tnr_frame fr);
+    return (fr.comparable ? 65 * fr.height + 9 : 4) + ((lanes == 1) ? 2 : 1);
+  endfunction
 
   always @(posedge clk) begin
     tnr_frame fr;
@@ -443,11 +454,29 @@ module maxixe_tnr_tb;
           per_row_col = int'((cycle - fr.last_accept_cycle + fr.width + fr.height - 1) / (fr.width + fr.height));
           if (per_row_col > max_shift_per_row_col)
             max_shift_per_row_col = per_row_col;
+
+          // with the outputs free and the previous search over, the strobe time is exact
+          if (strobe_exact && last_strobe_cycle < fr.last_accept_cycle
+              && cycle - fr.last_accept_cycle != strobe_delay(fr))
+            fail($sformatf("shift strobe of frame %0d came %0d cycles after its last pixel, expected %0d", fr.index,
+                           cycle - fr.last_accept_cycle, strobe_delay(fr)));
         end
         fr.shift_done = 1;
       end
+      last_strobe_cycle = cycle;
     end
     shift_before <= judging && rst_n && shift_valid === 1'b1;
+  end
+
+  // shift_x and shift_y hold the last strobe's values, and 0 after reset
+  always @(posedge clk) begin
+    if (judging && shift_valid !== 1'b1 && {shift_y, shift_x} !== (rst_n ? shift_held : 14'd0))
+      fail($sformatf("shift changed to (%0d, %0d) without a strobe, the last strobe gave (%0d, %0d)",
+                     $signed(shift_x), $signed(shift_y), $signed(shift_held[6:0]), $signed(shift_held[13:7])));
+    if (!rst_n)
+      shift_held <= '0;
+    else if (shift_valid === 1'b1)
+      shift_held <= {shift_y, shift_x};
   end
 
   // stream rules, reset behaviour and unknown outputs
@@ -881,6 +910,7 @@ module maxixe_tnr_tb;
       profile_previous = null;
       last_frame = null;
       line_start_cycle = -1;
+      last_strobe_cycle = -1;
     endfunction
 
     // resets, at their minimum length unless held longer
@@ -936,6 +966,8 @@ module maxixe_tnr_tb;
       max_state_latency = 0;
       max_shift_per_row_col = 0;
       second_row_wait = 0;
+      latency_bound = 0;
+      strobe_exact = 0;
       last_progress_cycle = 0;
       watchdog_cycles = 3_000_000;
       reset_checks = 1;
@@ -1102,6 +1134,7 @@ module maxixe_tnr_tb;
       int start;
       if (!$value$plusargs("case=%s", cases))
         cases = "basic,saturation,back_to_back,enable_commit";
+      strobe_exact = 1;
       start = 0;
       for (int i = 0; i <= cases.len(); i++)
         if (i == cases.len() || cases[i] == ",") begin
@@ -1147,6 +1180,7 @@ module maxixe_tnr_tb;
     // edges and sizes
     static task automatic run_sizes();
       tnr_frame fr;
+      strobe_exact = 1;
       motion_x = 2;
       motion_y = -1;
       for (int n = 0; n < 2; n++) begin
@@ -1231,6 +1265,23 @@ module maxixe_tnr_tb;
         repeat (7) @(posedge clk);
       end
       wait_idle();
+
+      // inputs pause before every line with the outputs ready, so each line's tail flushes alone
+      fr = moving_frame(128, 128);
+      prepare_frame(fr, 1);
+      expect_frame(fr);
+      raw_beats.delete();
+      ref_beats.delete();
+      build_beats(fr, raw_beats, ref_beats);
+      beats_per_line = fr.width / 2;
+      for (row = 1; row < fr.height; row++) begin
+        raw_beats[row * beats_per_line].gap = 20 + row % 7;
+        ref_beats[row * beats_per_line].gap = 20 + row % 7;
+      end
+      latency_bound = 13;
+      push_frame(fr, raw_beats, ref_beats);
+      wait_idle();
+      latency_bound = 0;
     endtask
 
     // malformed streams
@@ -1272,6 +1323,8 @@ module maxixe_tnr_tb;
       int saved_state[];
       bit saved_valid[];
       int saved_source[];
+      logic [31:0] status;
+      tnr_frame drained[3];
       motion_x = 1;
       motion_y = 1;
 
@@ -1300,6 +1353,39 @@ module maxixe_tnr_tb;
       raw_beats[40 * beats_per_line].user = 1;
       send_frame_with(fr, raw_beats, ref_beats);
       expect_flags(3'b101, "raw TUSER and TLAST misplaced");
+
+      // raw TLAST on every beat of row 0, after gaps of 31 and 32 cycles, so that the drain runs
+      // alone first and a held filtered output stops it at either phase of a beat. flags cleared
+      // in that stall must stay clear, since a beat is judged when the pipeline takes it.
+      for (int n = 0; n < 3; n++) begin
+        fr = moving_frame(128, 128);
+        prepare_frame(fr, 1);
+        expect_frame(fr);
+        raw_beats.delete();
+        ref_beats.delete();
+        build_beats(fr, raw_beats, ref_beats);
+        if (n > 0) begin
+          for (int k = 0; k < beats_per_line; k++)
+            raw_beats[k].last = 1;
+          raw_beats[0].gap = 30 + n;
+          ref_beats[0].gap = 30 + n;
+        end
+        push_frame(fr, raw_beats, ref_beats);
+        drained[n] = fr;
+      end
+      for (int n = 1; n < 3; n++) begin
+        while (drained[n].first_accept_cycle < 0)
+          @(posedge clk);
+        repeat (10) @(posedge clk);
+        filt_hold = 400;
+        repeat (40) @(posedge clk);
+        write_ok(ADDR_STATUS, 32'h700);
+        read_status(status);
+        if (status[10:8] !== 3'b000)
+          fail($sformatf("STATUS[10:8] is %b in a stall after a clear, with no beat taken", status[10:8]));
+      end
+      wait_frame_done(drained[2]);
+      expect_flags(3'b101, "raw TLAST on every beat of row 0");
 
       // reference flags in wrong places
       fr = moving_frame(128, 128);
@@ -1678,8 +1764,10 @@ module maxixe_tnr_tb;
     // shift search
     static task automatic run_matcher();
       tnr_frame fr;
+      tnr_frame tall;
       int moves[10][2] = '{'{0, 0}, '{5, 0}, '{0, -3}, '{-32, 0}, '{0, 32}, '{32, 0},
                            '{0, -32}, '{-7, 4}, '{13, 9}, '{-2, -21}};
+      strobe_exact = 1;
       for (int n = 0; n < 10; n++) begin
         motion_x = moves[n][0];
         motion_y = moves[n][1];
@@ -1713,6 +1801,25 @@ module maxixe_tnr_tb;
         motion_x = (n % 2 == 0) ? 6 : -11;
         fr = moving_frame(128, 256);
         run_frame(fr);
+      end
+
+      // a smaller frame behind a tall one has no comparable set, so its 0 is final before the
+      // tall frame's strobe. the waits keep one result waiting at most, at either lane count.
+      wait_idle();
+      motion_x = -9;
+      tall = moving_frame(128, 256);
+      run_frame(tall);
+
+      // near ties of a noisy flat scene, whose last summed row (H - 33 = 103) has bit 3 clear
+      motion_x = 0;
+      motion_y = 0;
+      for (int n = 0; n < 4; n++) begin
+        fr = moving_frame(128, 136);
+        fr.level_span = 0;
+        fr.noise = 300;
+        run_frame(fr);
+        if (n == 0)
+          wait_frame_done(tall);
       end
       wait_idle();
     endtask
@@ -1761,6 +1868,8 @@ module maxixe_tnr_tb;
       repeat (500) @(posedge clk);
       motion_x = 4;
       motion_y = 1;
+      strobe_exact = 1;
+      latency_bound = 13;
       line_start_cycle = -1;
       max_line_overhead = 0;
       max_state_latency = 0;
