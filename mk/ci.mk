@@ -16,9 +16,9 @@ PLACED_LIBERTY := $(SYNTH_LIBS)
 
 ci: ci-bench ci-placed ci-equivalence ci-early ci-floorplan ci-floorplan-bad
 
-# sources and testbench
+# sources, testbench, coverage and mutants
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(CI_THREADS) --out $(CI_DIR)/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_DIR)/signoff_bench
 
 # placed database
 # Each mode's constraints are read in a session of their own. The func session also writes the
