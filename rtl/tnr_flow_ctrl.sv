@@ -25,6 +25,7 @@ module tnr_flow_ctrl #(
   input  logic        commit_pending,
   input  logic        cfg_wake,
   input  logic        rp_wr_wait,
+  input  logic        frame_wait,
   input  logic        drain_busy,
   input  logic        drain_far_next,
   input  logic        profile_busy,
@@ -184,12 +185,13 @@ module tnr_flow_ctrl #(
   assign line_end_after = (beat_after == last_beat);
 
   // row writes wait at a line start, the second row for the drain, frame starts for ENABLE
+  // and the matcher
   assign refuse_empty = ((beat_after == 10'd0) & rp_wr_wait) |
                         (in_frame_after & (row_after == 11'd1) & (beat_after == 10'd0) & drain_far_next) |
-                        (~in_frame_after & ~cfg_enable);
+                        (~in_frame_after & (~cfg_enable | frame_wait));
   assign refuse_held = ((~in_frame_after | line_end_after) & rp_wr_wait) |
                        (in_frame_after & (row_after == 11'd0) & line_end_after & drain_far_next) |
-                       ((~in_frame_after | (line_end_after & (row_after == last_row))) & ~cfg_enable);
+                       ((~in_frame_after | (line_end_after & (row_after == last_row))) & (~cfg_enable | frame_wait));
 
   // At one lane a beat is taken beside a held one only when the held beat leaves on the
   // next advance, since it would otherwise wait a cycle in the spare entry.
@@ -220,9 +222,13 @@ module tnr_flow_ctrl #(
       newest_eol <= 1'b1;
       flush_count <= 5'd0;
     end else if (advance && take) begin
-      // the port keeps every line start away from a waiting row write
+      // the ports keep line starts away from a waiting row write and frame starts away
+      // from a matcher that still owes the frame two back
       if (reset_seen && at_line_start) begin
         assert (!rp_wr_wait);
+      end
+      if (reset_seen && !in_frame) begin
+        assert (!frame_wait);
       end
       if (tag_eol) begin
         unit <= 11'd0;

@@ -1,4 +1,6 @@
-module tnr_matcher (
+module tnr_matcher #(
+  parameter int LANES = 2
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -13,6 +15,7 @@ module tnr_matcher (
   input  logic [10:0] rp_wr_row,
   input  logic [15:0] rp_wr_data,
   output logic        rp_wr_wait,
+  output logic        frame_wait,
 
   output logic        hs_ren,
   output logic [9:0]  hs_addr_a0,
@@ -472,6 +475,15 @@ module tnr_matcher (
 
   assign rp_wr_wait = write_pending;
 
+  // next frame start
+  // a frame start waits while the search two frames back has more rows left than the fastest
+  // column band takes (72 lines of 128 pixels), because the band's end needs the registers in
+  // which the last frame's horizontal result waits for that search's strobe. the count allows
+  // 71 cycles from a row's first step to the strobe and 5 from the band's last beat.
+  localparam int WAIT_ROWS = (72 * 128 / LANES + 5 - 71) / 65;
+
+  assign frame_wait = v_run && (v_slot != frame_slot) && (v_row_last - v_row > 11'(WAIT_ROWS));
+
   // row macro port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -648,7 +660,7 @@ module tnr_matcher (
     end
   end
 
-  // sequencing that the frame sizes guarantee
+  // sequencing that the frame sizes and the frame start wait guarantee
   always_ff @(posedge clk) begin
     if (reset_seen) begin
       if (col_set_done) begin
