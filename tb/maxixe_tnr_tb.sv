@@ -201,6 +201,8 @@ module maxixe_tnr_tb;
   stream_beat raw_current;
   bit raw_loaded = 0;
   int raw_wait = 0;
+  bit raw_offered = 0;
+  longint raw_offer_cycle = 0;
 
   function automatic void raw_accepted(stream_beat beat);
     tnr_frame fr;
@@ -210,8 +212,10 @@ module maxixe_tnr_tb;
       return;
     fr = beat.frame;
     beats_per_line = fr.width / 2;
-    if (beat.beat == 0)
+    if (beat.beat == 0) begin
       fr.first_accept_cycle = cycle;
+      fr.start_wait = cycle - raw_offer_cycle - 1;
+    end
     if (beat.beat == fr.width * fr.height / 2 - 1)
       fr.last_accept_cycle = cycle;
     raw_accept_cycles.push_back(cycle);
@@ -231,11 +235,14 @@ module maxixe_tnr_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       raw_loaded = 0;
+      raw_offered = 0;
+    end
     if (s_raw_tvalid && s_raw_tready) begin
       raw_accepted(raw_current);
       raw_loaded = 0;
+      raw_offered = 0;
     end
     if (raw_loaded && raw_wait > 0)
       raw_wait--;
@@ -245,6 +252,9 @@ module maxixe_tnr_tb;
       raw_wait = raw_current.gap + random_gap(raw_gap_pct, raw_gap_max);
     end
     if (raw_loaded && raw_wait == 0) begin
+      if (!raw_offered)
+        raw_offer_cycle = cycle;
+      raw_offered = 1;
       s_raw_tvalid <= 1'b1;
       s_raw_tdata <= raw_current.data[31:0];
       s_raw_tuser <= raw_current.user;
@@ -462,6 +472,7 @@ module maxixe_tnr_tb;
                            cycle - fr.last_accept_cycle, strobe_delay(fr)));
         end
         fr.shift_done = 1;
+        fr.strobe_cycle = cycle;
       end
       last_strobe_cycle = cycle;
     end
@@ -972,6 +983,7 @@ module maxixe_tnr_tb;
       watchdog_cycles = 3_000_000;
       reset_checks = 1;
       raw_loaded = 0;
+      raw_offered = 0;
       ref_loaded = 0;
       scene_seed = seed * 32'h9E37_79B1 + 1;
       abort_traffic();
@@ -1765,8 +1777,10 @@ module maxixe_tnr_tb;
     static task automatic run_matcher();
       tnr_frame fr;
       tnr_frame tall;
+      tnr_frame decrease[5];
       int moves[10][2] = '{'{0, 0}, '{5, 0}, '{0, -3}, '{-32, 0}, '{0, 32}, '{32, 0},
                            '{0, -32}, '{-7, 4}, '{13, 9}, '{-2, -21}};
+      int decrease_moves[5][2] = '{'{3, -2}, '{-6, 5}, '{9, -7}, '{11, -3}, '{-7, 2}};
       strobe_exact = 1;
       for (int n = 0; n < 10; n++) begin
         motion_x = moves[n][0];
@@ -1822,6 +1836,26 @@ module maxixe_tnr_tb;
           wait_frame_done(tall);
       end
       wait_idle();
+
+      // two tall frames, then three short ones back to back. the second tall frame's vertical search
+      // outlasts all three short frames, so a frame start must wait for the matcher to keep every result.
+      latency_bound = 13;
+      for (int n = 0; n < 5; n++) begin
+        motion_x = decrease_moves[n][0];
+        motion_y = decrease_moves[n][1];
+        decrease[n] = moving_frame(128, (n < 2) ? 1024 : 128);
+        run_frame(decrease[n]);
+        if (decrease[n].comparable && (decrease[n].expect_shift_x == 0 || decrease[n].expect_shift_y == 0))
+          fail($sformatf("frame %0d of the height decrease expects (%0d, %0d), so a lost result could pass",
+                         decrease[n].index, decrease[n].expect_shift_x, decrease[n].expect_shift_y));
+      end
+      wait_idle();
+      latency_bound = 0;
+      foreach (decrease[n])
+        $display("frame %0d, %0d x %0d, shift (%0d, %0d): start waited %0d cycles, strobe %0d after the last pixel",
+                 decrease[n].index, decrease[n].width, decrease[n].height, decrease[n].expect_shift_x,
+                 decrease[n].expect_shift_y, decrease[n].start_wait,
+                 decrease[n].strobe_cycle - decrease[n].last_accept_cycle);
     endtask
 
     // sustained random traffic and its idle twin
