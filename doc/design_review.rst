@@ -6,7 +6,13 @@ The plan was reviewed twice, each time by reviewers who had no part in it
 and had only the requirements and the plan. They worked concrete cases
 through it and reported faults they could show, and the plan was corrected
 for every finding below. Findings 1 to 9 come from the first review and 10
-to 14 from the second. Runs are named by their testbench plusargs.
+to 14 from the second. Finding 15 was found by the testbench after the RTL
+had been written, and its fix changed the frame-start rule of the plan.
+
+Runs of the testbench are named by their plusargs and checked at the built
+``LANES`` = 1. ``make sim-lanes2`` runs ``+test=throughput``,
+``+test=matcher``, ``+test=model`` and ``+test=model +case=narrow_tall`` on
+a copy of the top with ``LANES`` = 2, outside the signed-off build.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +32,9 @@ to 14 from the second. Runs are named by their testbench plusargs.
        bubble and a gap stops the pipeline. The line's tail flushes after
        its last beat. A causal window was not taken, because the lockstep
        pipeline keeps the centred column at no cost.
-     - ``+test=workload``, ``+test=backpressure`` (gaps before and after
-       a line's last beat), ``+test=throughput``
+     - ``+test=workload``, ``+test=backpressure`` (gaps after a line
+       start and before and after a line's last beat),
+       ``+test=throughput`` (latency)
    * - 2
      - Back-to-back frames with a new weight table. The last pixels of the
        old frame read the new table, a width written during row 0 reaches
@@ -37,8 +44,8 @@ to 14 from the second. Runs are named by their testbench plusargs.
      - Commit bit. A token travels with the frame's first beat and each
        active copy loads when the token reaches its stage. Shadow writes
        are refused while a commit is pending.
-     - ``+test=apb`` (back-to-back commits, refused writes),
-       ``+test=model`` (case back_to_back)
+     - ``+test=apb`` (a commit before each of five back-to-back frames,
+       refused writes), ``+test=model`` (case back_to_back)
    * - 3
      - From idle the first beat leaves the skid into a stage whose clock
        is still stopped, or every stage slips one cycle (14 cycles at
@@ -46,7 +53,7 @@ to 14 from the second. Runs are named by their testbench plusargs.
      - serious
      - The input TREADYs stay low until the root gates are open.
      - ``+test=throughput`` and ``+test=workload``, both starting from
-       idle
+       idle with the first beat checked and counted
    * - 4
      - After an odd number of accesses both toggles are 1. ``rst_n``
        alone replays the last write, ``presetn`` alone invents an access
@@ -60,12 +67,12 @@ to 14 from the second. Runs are named by their testbench plusargs.
        new row 0 both need the filtered stream, and row 2 would overwrite
        row 0 in the ring.
      - serious
-     - The new frame's row 1 waits for the drain. The line bound holds
-       for equal widths, and the wait after a decrease, which also delays
-       the state of row 1's first beat, is specified.
-     - ``+test=sizes`` (256 to 128) and ``+test=model
-       +case=width_decrease`` (2,048 to 256), each wait printed and
-       bounded
+     - The new frame's row 1 is refused at the input ports until the drain
+       has nearly ended. The line bound holds for equal widths, the wait
+       after a decrease is specified, and the state latency bound holds in
+       every case.
+     - ``+test=model +case=width_decrease,matcher_shift`` (2,048 to 256),
+       ``+test=sizes`` (256 to 128), each wait printed and bounded
    * - 6
      - At W = 2,048 and H = 72 the horizontal search needs 66,560 cycles
        and the next band starts after 64,512, so a line waits over 2,000
@@ -83,15 +90,15 @@ to 14 from the second. Runs are named by their testbench plusargs.
        ``LANES`` = 2 and 13 at ``LANES`` = 1, and the split is given for
        both. At ``LANES`` = 1 a beat is accepted only when it goes straight
        into the skid head.
-     - ``+test=throughput`` at ``LANES`` = 1, the built configuration,
-       and at ``LANES`` = 2 in simulation
+     - ``+test=throughput`` at ``LANES`` = 1, ``make sim-lanes2`` at
+       ``LANES`` = 2
    * - 8
      - H = 256, static scene, flat profiles. Shift 0 sums 256 terms and
        shift 32 only 224, so 32 wins.
      - minor
      - Every shift sums entries 32 to N-33 of the current frame.
-     - ``+test=matcher``, ``+test=model
-       +case=matcher_static,matcher_shift``
+     - ``+test=matcher`` (static, flat and known moves), ``+test=model
+       +case=width_decrease,matcher_shift``
    * - 9
      - Idle power is estimated at 11 to 13% of sustained power, and the
        lockstep pipeline clocks less in the sustained run's gaps.
@@ -99,8 +106,8 @@ to 14 from the second. Runs are named by their testbench plusargs.
      - Skid data registers load through their own gates, the always-on
        part stays small, and both figures are measured from the first
        placement.
-     - ``+test=workload`` and ``+test=idle``, power from the first
-       placement
+     - ``+test=workload`` and ``+test=idle``, equal length, and ``make
+       power-estimate`` on the routed netlist (5.87%, an estimate)
    * - 10
      - Reads stream from a line memory with ``advance`` high, high, low,
        high, and the single capture register overwrites the word that the
@@ -108,8 +115,8 @@ to 14 from the second. Runs are named by their testbench plusargs.
      - serious
      - A hold register after each capture register keeps the unconsumed
        word.
-     - ``+test=backpressure`` (short stalls at every phase of a line),
-       ``+test=workload``
+     - ``+test=backpressure`` (stalls of 1 to 3 cycles at every phase of a
+       line), ``+test=workload``
    * - 11
      - At W = 2,048, while the drain runs, ten beats of the next frame's
        row 0 enter and a five-cycle input gap follows. The drain term
@@ -118,7 +125,8 @@ to 14 from the second. Runs are named by their testbench plusargs.
      - The tail and drain terms raise ``advance`` without input only
        while the newest beat in the pipeline is a line's last. A gap inside
        a line stops everything.
-     - ``+test=backpressure`` (gaps inside row 0 while the drain runs)
+     - ``+test=backpressure`` (gaps inside row 0 while the drain runs, at
+       W = 128)
    * - 12
      - Back-to-back frames with a kernel commit. The new kernel is loaded
        while the old frame's last row is still being smoothed in the drain.
@@ -137,7 +145,8 @@ to 14 from the second. Runs are named by their testbench plusargs.
        0, 0 with the normal strobe.
      - ``+test=matcher`` (restart), ``+test=apb`` (size change),
        ``+test=model`` (case enable_commit), ``+test=model
-       +case=matcher_shift``
+       +case=width_decrease,matcher_shift``, and the first frame of every
+       run
    * - 14
      - At W = 200 and H = 2,048 with ``LANES`` = 2 the next frame's
        horizontal search overwrites a shift not yet reported.
@@ -145,5 +154,22 @@ to 14 from the second. Runs are named by their testbench plusargs.
      - Frame f's horizontal result stays in its own register until f's
        strobe. Both searches can run at once and share no working
        registers.
-     - ``+test=model +case=narrow_tall`` and ``+test=matcher`` at
-       ``LANES`` = 2, the only lane count at which the searches overlap
+     - ``+test=matcher`` (a smaller frame after a tall one, whose result
+       waits for the tall frame's strobe), ``make sim-lanes2`` (128 x 256
+       frames and case narrow_tall, whose searches overlap)
+   * - 15
+     - W = 128 at ``LANES`` = 1, two frames of 1,024 rows followed back to
+       back by three of 128. The tall frame's vertical search takes 66,560
+       cycles and the short frames only 49,152. The second short frame's
+       column set is done while the first one's horizontal result still
+       waits in the search's minimum registers behind the tall frame's, and
+       the new search overwrites it, so a short frame reports a wrong shift.
+     - serious
+     - A frame start is refused at the input ports while the vertical
+       search of the frame two before has more than K rows left (140 at
+       ``LANES`` = 1, 69 at ``LANES`` = 2). The wait lengthens the gap
+       before the frame, and the latency of accepted beats does not change.
+       After a height decrease the shorter frame's strobe can come later
+       than 70 x (W + H) cycles, and the specification states this.
+     - ``+test=matcher`` (two frames of 128 x 1,024 followed back to back
+       by three of 128 x 128, every strobe checked in value and order)

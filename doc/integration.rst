@@ -51,7 +51,9 @@ relation, because every crossing between them goes through a toggle
 handshake with two-flop synchronizers. Both clocks must run while either
 reset is asserted, since the resets are released through synchronizers and
 the handshake state is cleared by clocking it. In scan shift the tester
-drives both clocks from one edge at the scan period.
+drives both clocks from one edge at the scan period, and ``pclk`` is delayed
+inside the block to the mean register arrival of ``clk`` (1.68 ns at the
+slow corner on the routed layout) so that the two domains meet in shift.
 
 
 Resets
@@ -94,21 +96,31 @@ the first frame whose fetch starts after the strobe. Reference pixel (x, y)
 is then the stored state at (x - ``shift_x``, y - ``shift_y``), and its
 valid bit is 0 where that position lies outside the stored frame. The shift
 is stale by one or two frames by then, which is correct because the
-manipulator and the conveyor move at constant speed. After a change of frame
-size the stored frame has the old size, and positions outside it are marked
-invalid in the same way. The block ignores the reference of a first frame.
+manipulator and the conveyor move at constant speed. After a height
+decrease the strobe of a shorter frame can come more than a frame late
+(Maxixe-TNR specification, section Strobe), and the shift applied is then
+older still. After a change of frame size the stored frame has the old
+size, and positions outside it are marked invalid in the same way. The block
+ignores the reference of a first frame.
 
-It takes the state back. While all four streams flow, the state beat of each
-raw beat leaves within the 13-cycle bound of the Maxixe-TNR specification
-(section Stages), so the DMA can pair returned state with the reference
-address in a short queue. At most 14 reference beats are inside the block at
-any time: two in the reference skid, one in each of the ten stages up to the
-state skid, and two in the state skid. The one exception to the bound
-follows a width decrease between back-to-back frames, where the first beat
-of the new frame's second row is held in the skid until the old frame's last
-filtered row has left (Maxixe-TNR specification, section Smoother and
-drain), and its state comes back that much later. When the DMA holds
-``m_state_tready`` low the block stops, and no state beat is lost.
+It takes the state back. While the outputs are ready, the state beat of
+each raw beat leaves within the 13-cycle bound of the Maxixe-TNR
+specification (section Stages), in every case, so the DMA can pair returned
+state with the reference address in a short queue. At most 14 reference
+beats are inside the block at any time: two in the reference skid, one in
+each of the ten stages up to the state skid, and two in the state skid. When
+the DMA holds ``m_state_tready`` low the block stops, and no state beat is
+lost.
+
+Every wait of the block is taken at its input ports, before a beat is
+accepted. The line period stays within W/LANES + 50 cycles for consecutive
+frames of one size. Two changes of size lengthen a frame boundary instead.
+After a width decrease the first beat of the new frame's second row waits
+until the old frame's last filtered row has left, and after a height
+decrease a frame start can wait until the matcher has caught up with the
+taller frames before it. The DMA and the correction block see both waits as
+TREADY held low, and the sizes of both waits are given in the Maxixe-TNR
+specification (sections Smoother and drain, and Frame start).
 
 
 Test
@@ -118,9 +130,10 @@ Test
 with it. ``scan_out`` then stays at 0.
 
 In test mode the reset pins reach the flops directly, every clock gate is
-open, and ``scan_en`` selects shift. The eight chains are balanced. Where a
-chain passes between ``clk`` and ``pclk`` flops it has a lockup latch, and
-the tester must drive both clocks from one edge during shift. Paths between
+open, and ``scan_en`` selects shift. The eight chains hold 844 or 845 flops
+each. Chain 0 ends with the 67 ``pclk`` flops of the APB bridge behind a
+lockup latch, the only one, and the tester must drive both clocks from one
+edge during shift. Paths between
 ``clk`` and ``pclk`` flops are timed only as asynchronous crossings, so a
 capture cycle must pulse only one of the two clocks, or the pattern
 generator must mask the flops that capture across them. The resets must stay
@@ -138,25 +151,49 @@ has the same length with no frame. In idle the root clock gates stop every
 branch, and only the skid control, the wake-up logic, the synchronizers and
 the root-gate registers are clocked. A valid beat or an APB request wakes
 the block with no software action. The delivered power reports give both
-figures. Until the final netlist has been measured, the early estimate is
-about 2.3 mW in idle against 18 to 22 mW sustained, which rests on an
-estimated cell count.
+figures.
+
+.. list-table:: Power estimate of the routed layout, typical corner
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - run
+     - standard cells
+     - macros
+     - total
+   * - workload
+     - 16.810 mW
+     - 9.714 mW
+     - 26.524 mW
+   * - idle
+     - 0.988 mW
+     - 0.005 mW
+     - 0.992 mW
+
+These are estimates from the routed layout of commit 4cd4088 at the typical
+corner (1.20 V, 25 C), with the flow's extraction and the kit's typical SRAM
+models. The idle figure is 5.87% of the workload's. The four line memories
+take 2.39 to 2.43 mW each in the workload. The figures of the signed-off
+netlist at the delivered corners will replace them.
 
 
 Outline, pins and supplies
 ==========================
 
-The outline, the macro rows and the pin windows are given in the Maxixe-TNR
-specification, section Floorplan. Raw pixels enter on the west side, the DMA
-streams and the shift leave and enter on the north side, filtered pixels
-leave on the east side, and APB, clocks, resets and test are on the south
-side. Signals use Metal2 to Metal5, and the pins lie on the die edge on
-Metal2 (north and south) and Metal3 (west and east).
+The die is a rectangle of 2,659.23 x 1,772.82 um, exactly 3:2, derived
+from the synthesized area and fixed with the RTL (Maxixe-TNR specification,
+section Floorplan). Raw pixels enter on the west side, the DMA streams and
+the shift leave and enter on the north side, filtered pixels leave on the
+east side, and APB, clocks, resets and test are on the south side. Signals
+use Metal2 to Metal5, and the pins lie on the die edge on Metal2 (north and
+south) and Metal3 (west and east).
 
-The supply pins are the vertical TopMetal1 straps of the grid, VDD and VSS
-alternating over the whole width (Maxixe-TNR specification, section Power
-grid). TopMetal2 is free over the block and belongs to the chip, whose
-horizontal TopMetal2 straps connect to the TopMetal1 pins through vias.
+The supply pins are the vertical TopMetal1 straps of the grid, 4 um wide,
+with VDD and VSS alternating every 37.8 um over the whole width (Maxixe-TNR
+specification, section Power grid). The block's own grid uses Metal1 rails
+and Metal5 straps below them. TopMetal2 is free over the block and belongs
+to the chip, whose horizontal TopMetal2 straps connect to the TopMetal1 pins
+through vias.
 
 The block's static IR drop limit holds from its TopMetal1 pins to every cell.
 The chip's own drop up to those pins adds to it, so the chip-level limit must

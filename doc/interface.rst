@@ -254,17 +254,40 @@ the pipeline takes one beat of each, and the n-th reference beat of a frame
 belongs to the n-th raw beat. Either input skid can hold up to two beats
 ahead of the other, so the two TREADYs are not always equal.
 
-Both input TREADYs are low while the ``clk`` domain is in reset, between
-frames while CTRL.ENABLE is 0, and after idle until the pipeline clocks run.
+Every wait of the block is taken at the input ports, before a beat is
+accepted, so an accepted beat is never held back by anything but the other
+input stream and the outputs. An input TREADY is low:
+
+* while the ``clk`` domain is in reset,
+* after idle until the pipeline clocks run, so TREADY rises at the second
+  edge after the cycle of the first valid input,
+* between frames while CTRL.ENABLE is 0,
+* for a frame's first beat while the vertical search of the frame two
+  before still has more than K rows to go, which happens only after a
+  height decrease (Maxixe-TNR specification, section Frame start),
+* for a line's first beat while a row-profile write waits (Maxixe-TNR
+  specification, section Row-write interlock),
+* for the first beat of a frame's row 1 while the previous frame's last
+  filtered row is still being drained (Maxixe-TNR specification, section
+  Smoother and drain),
+* while its skid holds two beats.
+
 ENABLE is sampled only where a frame would start. A frame in progress always
-completes, with its state beats, its drain and its strobe, and with ENABLE
-at 0 no further frame start is accepted. The first frame after ENABLE rises
-is a first frame. Within a line an input gap on either stream stops the
-whole pipeline and both output streams.
+completes, with its state and filtered beats, its drain and its strobe, and
+with ENABLE at 0 no further frame start is accepted and no beat is dropped.
+A beat that was accepted between frames before ENABLE fell waits in its skid
+until ENABLE is set again. A frame that starts after ENABLE has been 0 since
+the previous frame start is a first frame. Within a line an input gap on
+either stream stops the whole pipeline and both output streams.
 
 The block follows its own counters from the active width and height. A frame
-starts at a pair whose raw TUSER is 1. While no frame is open, pairs without
-raw TUSER are accepted from both inputs and dropped.
+starts at a pair whose raw TUSER is 1. While no frame is open and ENABLE is
+1, pairs without raw TUSER are accepted from both inputs and dropped.
+
+Each framing check judges a beat once, in the cycle in which the pipeline
+takes it from the skid head (at ``LANES`` = 1 with the beat's second pixel),
+and sets its STATUS bit on the next ``clk`` edge. A beat that waits in a skid
+behind a stall sets no bit until it is taken.
 
 .. list-table:: Framing checks
    :header-rows: 1
@@ -287,9 +310,10 @@ State beats leave in the order of the raw beats. The filtered stream carries
 row y of a frame while row y+1 enters, and the frame's last row after the
 frame in the drain.
 
-``shift_x`` and ``shift_y`` are registered and change only together with
-``shift_valid``. They hold their value until the next strobe and are 0 after
-reset.
+``shift_valid`` pulses once for every frame, in frame order, and
+``shift_x`` and ``shift_y`` change only together with it. They hold their
+value until the next strobe and are 0 after reset. The time of each strobe
+is given in the Maxixe-TNR specification, section Strobe.
 
 
 APB
@@ -523,14 +547,20 @@ Memories
      - row 0 writes each word at least two edges after the drain has read
        it, and the drain and row 0 then advance together
    * - drain of frame f and row 1 of frame f+1
-     - row 1's first beat waits in the skid until it reaches the smoother on
-       the advance after the drain's last unit
+     - row 1's first beat is refused at the input ports until at most 7
+       drain units are left, so it reaches the smoother on the advance after
+       the drain's last unit
    * - kernel commit and the drain of the previous frame
      - the kernel loads with the new frame's row 1, after every drain unit
        has passed the multipliers, and the commit stays pending until then
    * - horizontal search of frame f+1 and vertical search of frame f
      - run at once on separate registers, and frame f's strobe reports
        frame f's two results
+   * - start of frame f and the vertical search of frame f-2, after a
+       height decrease
+     - frame f's first beat is refused at the input ports until that
+       search has at most K rows left, so no result is overwritten and
+       every frame gets its own strobe
 
 Resets
 ------

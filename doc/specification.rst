@@ -14,11 +14,12 @@ about 30,000 standard cells and seven SRAM macros.
 The parameter ``LANES`` (1 or 2) sets the number of pixel lanes. Every
 stream and memory word holds two pixels whatever its value, so ``LANES``
 changes only the rate at which a beat is processed. The built configuration
-is ``LANES`` = 1, because it comes nearest the planned size: the first
-synthesis gave 28,979 cells at ``LANES`` = 1 and 38,785 at ``LANES`` = 2.
-``LANES`` = 2 stays supported and is verified in simulation outside the
-signed-off build. The ports, registers and the rules at the block boundary
-are given in the Maxixe-TNR interface document.
+is ``LANES`` = 1, because it comes nearest the planned 30,000 cells. The
+first synthesis of one RTL (commit 63bf66b) gave 28,979 cells with one lane
+and 38,785 with two. ``LANES`` = 2 stays supported and is tested in
+simulation outside the signed-off build (``make sim-lanes2``). The ports,
+registers and the rules at the block boundary are given in the Maxixe-TNR
+interface document.
 
 
 Data flow
@@ -156,7 +157,7 @@ per pixel at position (x, y) of a frame of width W and height H.
 5. The weight index is min(31, M >> MOTION_SHIFT), and w = min(256,
    WEIGHT[index]).
 6. The weight is w = 256 where Rv = 0 and for every pixel of a first frame
-   (the first frame after ENABLE rises or after a reset).
+   (section Frames and lines).
 7. The state is S = R + rnd(w x (16P - R), 8), saturated to [0, 2^20 - 1].
    Where Rv = 0, R is taken as 0, so S = 16P.
 8. The state beat carries S with its valid bit set to 1.
@@ -212,9 +213,14 @@ input say. The framing checks, the dropping of pairs before a frame start
 and the flags on the output streams are given in the Maxixe-TNR interface
 document, section Streams.
 
-CTRL.ENABLE is sampled only where a frame would start, so a frame in
-progress always completes. The next frame after ENABLE rises is a first
-frame (arithmetic rule 6), and it has no comparable previous profile set
+CTRL.ENABLE is sampled only where a frame would start. A frame in progress
+always completes, with its remaining input beats, the flush of its last
+line, its drain, its state and filtered beats and its shift strobe. While
+ENABLE is 0 no frame start is taken and no beat outside a frame is dropped.
+A beat that was accepted outside a frame before ENABLE fell stays in its
+skid until ENABLE is set again. A frame is a first frame (arithmetic rule
+6) if ENABLE has been 0 in any cycle since the previous frame started, or
+since the reset. A first frame has no comparable previous profile set
 (section Matcher).
 
 
@@ -356,9 +362,7 @@ Advance enable
 ``advance`` is formed in ``tnr_flow_ctrl`` from registers only::
 
    advance = pipe_open & state_room & filt_room & (take | flush)
-   take    = raw_valid & ref_valid & enable & (in_frame | raw_user) & ~hold
-   hold    = at_line_start & (row_write_wait
-                              | (in_frame & at_row_1 & drain_far))
+   take    = raw_valid & ref_valid & (in_frame | (cfg_enable & raw_user))
    flush   = flush_pending | (newest_eol & drain_busy)
 
 .. list-table:: Terms of advance
@@ -373,16 +377,12 @@ Advance enable
      - the output skid holds at most one beat
    * - ``raw_valid``, ``ref_valid``
      - the input skid's head holds a beat
-   * - ``enable``
-     - CTRL.ENABLE is 1, or a frame is open
-   * - ``in_frame``, ``raw_user``
-     - a frame is open, or the raw head beat carries TUSER
-   * - ``at_line_start``, ``at_row_1``
-     - the unit at the skid head is unit 0, of row 1
-   * - ``row_write_wait``
-     - a row-profile write waits in the matcher (section Matcher)
-   * - ``drain_far``
-     - more than 7 drain units are still to be issued
+   * - ``in_frame``
+     - a frame is open
+   * - ``cfg_enable``
+     - CTRL.ENABLE is 1
+   * - ``raw_user``
+     - the raw head beat carries TUSER
    * - ``flush_pending``
      - the tail flush count is not zero
    * - ``newest_eol``
@@ -399,13 +399,61 @@ pipeline is a line's last. A gap inside a line stops every stage like
 backpressure, because column x+1 of the window must be the real one. The
 drain moves the pipeline without input only under the same condition.
 
-While no frame is open, a raw beat without TUSER is popped from both input
-skids without ``advance`` and dropped.
+While no frame is open and ENABLE is 1, a raw beat without TUSER is popped
+from both input skids without ``advance`` and dropped.
 
-``advance`` reaches the pipeline registers (about 3,000 at ``LANES`` = 2)
-through leaf clock gates and the enables of all seven macros in the same
-cycle. It is buffered as a planned tree from the middle of the die (section
-Timing budgets).
+``advance`` reaches the pipeline registers of every lane through leaf clock
+gates (about 3,000 registers at ``LANES`` = 2) and the enables of all seven
+macros in the same cycle. It is buffered as a planned tree from the middle
+of the die (section Timing budgets).
+
+Input permission
+----------------
+
+Once a unit at the skid head is part of a frame it waits there only for the
+other input skid and for room at the outputs. Every other wait is taken at
+the input ports, before the beat is accepted, so the state latency of an
+accepted beat never grows.
+
+The input TREADYs are registers, so a refusal is decided one edge ahead,
+for the beat that would arrive after the edge. Its position follows from the
+counters and the skid's fill after the edge. The beat lands at the head
+position if the skid will be empty, and one beat further if it will hold
+one. With two beats held the skid refuses anyway.
+``tnr_flow_ctrl`` forms one permission for each case (``input_allow_empty``
+and ``input_allow_held``), and each input skid takes the one that matches
+its own fill, so the raw and reference ports may be at different beats.
+Outside a frame every arriving beat is treated as a possible frame start.
+
+.. list-table:: Refusals at the input ports
+   :header-rows: 1
+   :widths: 56 44
+
+   * - the arriving beat is refused while
+     - because
+   * - it opens a line and ``rp_wr_wait`` is high
+     - a row-profile write is pending in the matcher (section Row-write
+       interlock)
+   * - it opens row 1 of a frame and more than 7 drain units will be left
+       to issue after the edge
+     - the previous frame's drain must leave C9 first (section Smoother and
+       drain)
+   * - it lies outside the open frame and ENABLE is 0
+     - no frame starts while the block is disabled
+   * - it lies outside the open frame and ``frame_wait`` is high
+     - the matcher still owes the strobe of the frame two before (section
+       Frame start)
+   * - ``pipe_open`` is low
+     - the pipeline branches are stopped (section Clock gating)
+
+At ``LANES`` = 1 the permission for a held beat also needs the head's first
+unit to move on at the same edge (section Stages). Only the beats within two
+of a line's end are compared with the active width and height, so a size
+that loads at a frame start cannot change a refusal.
+
+``rp_wr_wait`` rises two cycles after the beat that ends a row's column band
+has been taken, at least 28 beats before the line's end, so a line's first
+beat has never been accepted when it rises.
 
 Line memories
 -------------
@@ -497,17 +545,47 @@ input and an input gap stops both. Without that rule the drain would raise
 ``advance`` in a gap and put bubbles inside row 0.
 
 The next frame's row 1 writes the slot of row H-1, which the drain still
-reads, and it needs the compute stream. Its first unit stays in the skid
-head while more than 7 drain units remain to be issued, so that it reaches
-C9 on the advance after the drain's last unit. With equal widths this wait
-is zero, because row 0 and the drain take the same number of advances.
+reads, and it needs the compute stream. A unit taken from the skid head
+reaches C9 seven advances later, so the first unit of row 1 may be taken
+once at most 7 drain units are left to issue. Its beat is refused at the
+input ports until at most 7 are left after the edge (section Input
+permission). It can never be taken early, because the count only falls, and
+it waits outside the block, so its state latency is that of any other beat.
 
-After a width decrease from W_old to W_new the first unit of row 1 waits
-exactly (W_old - W_new)/LANES cycles with every stream flowing, and the line
-period of the new frame's row 0 grows by the same amount. Because that unit
-has already been accepted into the skid head, its state latency grows by the
-same amount too. This is the only case in which the line bound and the
-latency bound do not hold.
+The refusal is decided one edge ahead. With every stream flowing, 8 drain
+units are still left one edge before the ideal acceptance, and whether the
+drain moves at the next edge is not yet known, so the beat is refused for one
+cycle. Row 0 of a frame that follows the previous frame back to back
+therefore takes one cycle more than its W/LANES whenever the drain is at
+least as long as row 0. After a width decrease from W_old to W_new the first
+beat of row 1 waits (W_old - W_new)/LANES + 1 cycles, and the period of row
+0 grows by the same amount. After a width increase the drain ends before row
+0 and costs nothing.
+
+.. list-table:: Row 0 after the drain, back to back, every stream flowing
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - case
+     - ``LANES`` = 2
+     - ``LANES`` = 1
+   * - equal widths, row 0 period beyond W/LANES
+     - 1
+     - 1
+   * - W 256 to 128, row 0 period beyond W/LANES
+     - 65
+     - 129
+   * - W 2,048 to 128, row 0 period beyond W/LANES
+     - 961
+     - 1,921
+   * - largest state latency in every case
+     - 12
+     - 13
+
+The kernel coefficients load when the committing frame's row 1, unit 0,
+moves into C12, after every drain unit has passed the multipliers (section
+Configuration). The smoother takes no size from the configuration. It
+follows the unit tags, and the drain's length is that of the last row.
 
 Line period
 -----------
@@ -517,8 +595,11 @@ next line's first unit follows the previous line's last without a gap. A
 line then takes W/LANES cycles, and the tail flush overlaps the next line.
 The requirement is at most W/LANES + 50 cycles from one line's first
 accepted beat to the next line's, frame boundaries included, for consecutive
-frames of one width. Lines are longer only after a width decrease and where
-the raw input waits for a row-profile write (section Matcher).
+frames of one size, which the one cycle at a frame boundary meets. A line
+is longer only after a width decrease, as above, where the raw input waits
+for a row-profile write (section Row-write interlock), and where a frame
+start waits for the matcher after a height decrease (section Frame start).
+The state latency bound holds in every case.
 
 
 Profiles
@@ -715,20 +796,93 @@ frame, and every row may wait in each later one. A waiting line takes 65 or
 66 cycles, within the line bound. With one idle cycle between lines no line
 waits. The vertical search chains its frames without a gap cycle, so its
 period is exactly 65 H and it never falls behind lines of 65 cycles or more.
+At the built ``LANES`` = 1 the interlock therefore never acts, and it is kept
+for ``LANES`` = 2.
 
 Both searches at once
 ---------------------
 
 Frame f's vertical search and frame f+1's horizontal search can run at the
 same time. Frame f+1's row band ends 9H/16 lines after its start, and frame
-f's vertical search takes 65 H cycles, so the two overlap when a line takes
-fewer than about 115 cycles. That happens only at ``LANES`` = 2 with W up
-to 230, for example at W = 200 and H = 2,048, where frame f+1's band ends
-about 115,000 cycles after frame f's last pixel while frame f's vertical
-search needs 133,125 cycles. The two searches share no working registers.
-Frame f's horizontal result moves into a register of its own as soon as it
-is final and stays there until frame f's strobe, and frame f+1's result
-waits in its search's minimum registers until that register is free.
+f's vertical search takes 65 H cycles, so with frames of one height the two
+overlap when a line takes fewer than about 115 cycles. That happens only at
+``LANES`` = 2 with W up to 230, for example at W = 200 and H = 2,048, where
+frame f+1's band ends about 115,000 cycles after frame f's last pixel while
+frame f's vertical search needs 133,125 cycles. After a height decrease the
+shorter frame's band can end before the taller frame's search at either lane
+count. The two searches share no working registers. Frame f's horizontal
+result moves into a register of its own as soon as it is final and stays
+there until frame f's strobe, and frame f+1's result waits in its search's
+minimum registers until that register is free.
+
+Frame start
+-----------
+
+A vertical search takes 65 H cycles of its own frame's height, so after a
+height decrease a shorter frame can end long before the strobe of the taller
+frame ahead of it. Frame f's horizontal search needs the search's minimum
+registers, where frame f-1's result waits until frame f-2's strobe has
+emptied the result register. At frame f's end the vertical job register must
+also be free, which it is once frame f-2's search has ended. Both hold when
+frame f-2's strobe comes before frame f's column set is done.
+
+The matcher therefore holds ``frame_wait`` high while the vertical search of
+the slot other than the current frame's runs with more than K rows left
+after the current one. Between two frames this is the search of frame f-2.
+While ``frame_wait`` is high, both input ports refuse frame f's first beat,
+as they refuse a line's first beat for a row-profile write, so the latency of
+accepted beats does not change. Between two frames ``frame_wait`` can only
+fall, so an accepted first beat never meets it.
+
+K assumes the fastest row band, 72 lines of 128 pixels, because a commit
+taken with the first beat can still change the frame's size after the
+acceptance. It allows 5 cycles from the band's last beat to the column set
+and 65 K + 71 cycles from the first step of a row to the strobe.
+
+.. list-table:: Frame-start limit
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - ``LANES``
+     - acceptance to column set done, 128 x 128
+     - K
+   * - 1
+     - 9,221 cycles
+     - 140
+   * - 2
+     - 4,613 cycles
+     - 69
+
+With TVALID held, a waiting first beat is accepted exactly 65 K + 70 cycles
+before the strobe of frame f-2 (9,170 cycles at ``LANES`` = 1, 4,555 at
+``LANES`` = 2). With every stream flowing the wait is
+65 (H(f-2) - K) - 60 - T cycles where that is positive, with T the number of
+cycles from the acceptance of frame f-2's last beat to the offer of frame
+f's first beat, at least W(f-1) x H(f-1) / ``LANES``. A strobe of frame f-2
+that comes late, as in the second row of the strobe table below, lengthens
+the wait by as much. Frames of one size never wait, because T then exceeds
+the expression for every legal size, so the line bound holds for them.
+
+.. list-table:: Wait of the second short frame, W = 128, back to back
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - heights
+     - ``LANES`` = 1
+     - ``LANES`` = 2
+   * - 1,024, 1,024, then 128
+     - 41,014 cycles
+     - 53,754 cycles
+   * - 2,048, 2,048, then 128
+     - 107,574 cycles
+     - 120,314 cycles
+
+No shift is lost. Frame f-2's strobe comes at least 50 cycles
+(``LANES`` = 1) or 57 cycles (``LANES`` = 2) before frame f's column set is
+done, and frame f-1's vertical job has started before frame f ends, so every
+frame gets its own strobe in frame order. Frame f writes its row profiles
+into the slot of frame f-2, and that search, with at most K rows left, has
+read each of its current rows before frame f writes it.
 
 Strobe
 ------
@@ -745,18 +899,28 @@ frames in order, so strobes come in frame order, one per frame.
 
    * - case
      - cycles
-   * - comparable previous set, previous search finished
-     - 65 H + 9
+   * - comparable previous set, previous strobe sent
+     - exactly 65 H + 9
    * - comparable previous set, W = 128, ``LANES`` = 2, lines without idle
        cycles
-     - 65 H + 71
-   * - no comparable previous set
-     - 4
+     - at most 65 H + 71
+   * - no comparable previous set, previous strobe sent
+     - exactly 4
 
-The profile stage is the skid head, so one cycle (two at ``LANES`` = 1) is
-added from the acceptance of the last beat. ``shift_valid`` must come at
-most 70 x (W + H) cycles after the frame's last pixel is accepted, which the
-slowest case meets with at least 8,800 cycles to spare.
+The first and last rows are exact for every frame whose previous strobe has
+been sent before the frame's last beat reaches the profile stage. In the
+second row the previous frame's search is still running, and the strobe
+waits for it. The profile stage is the skid head, so one cycle (two at
+``LANES`` = 1) is added from the acceptance of the last beat, and a stall of
+the outputs between that acceptance and the profile stage adds its length.
+
+``shift_valid`` must come at most 70 x (W + H) cycles after the frame's last
+pixel is accepted. For frames of one size the slowest case meets it with at
+least 8,800 cycles to spare. After a height decrease the strobe of a shorter
+frame follows that of the taller frame ahead of it and can come later: the
+first 128 x 128 frame after a 128 x 1,024 frame at ``LANES`` = 1 gets its
+strobe 50,187 cycles after its last pixel, against 17,920. This is the only
+case in which the shift bound does not hold.
 
 
 Configuration
@@ -932,6 +1096,37 @@ nothing until the synchronized acknowledge equals it.
 The outcome of an access in each phase of a reset is given in the Maxixe-TNR
 interface document, section Where requests meet.
 
+Assertions
+----------
+
+The RTL holds the rules below as assertions. Each unit that has them keeps
+a flag, ``reset_seen``, which starts at 0 in simulation and is set by the
+unit's own reset on its branch clock. The assertions judge nothing until the
+flag is set, so a random two-state start, an all-ones start or a four-state
+start at X cannot fire them before the reset has acted. The flag feeds
+nothing else, and synthesis drops it.
+
+.. list-table:: Assertions
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - fails when
+   * - ``tnr_flow_ctrl``
+     - a line's first unit is taken while ``rp_wr_wait`` is high, or a
+       frame's first unit while ``frame_wait`` is high
+   * - ``tnr_smoother``
+     - a state line memory is read and written at one address in one cycle
+       (one assertion per macro), or a drain unit and a row unit enter C9
+       together
+   * - ``tnr_profile``
+     - the matcher reads a column macro while the row band owns it
+   * - ``tnr_matcher``
+     - a horizontal search is still busy when the next column set is done,
+       a vertical job is still pending at the next frame's end, a row write
+       request arrives while one is pending, or a vertical result arrives
+       while the previous one waits for its strobe
+
 
 Modes and test
 ==============
@@ -963,10 +1158,12 @@ through and every clock gate is open. ``scan_en`` selects the scan input of
 every scan flop. Flip-flops are swapped for their scan versions after the
 floorplan and stitched by location after a first global placement.
 
-A chain holds one eighth of the flops. The first synthesis, at
-``LANES`` = 2, had 7,680 flip-flops, about 960 a chain. The built
-``LANES`` = 1 has fewer, and its chain length follows from its own
-synthesis.
+The built ``LANES`` = 1 has 6,754 flip-flops, so each chain holds 844 or
+845 (run record Scan chains stitched by location). The flops are taken in a
+serpentine over bands of seven rows from the south edge to the north. The 67
+flops of the APB bridge on ``pclk`` lie together in the south-west and close
+chain 0 behind its lockup latch, which is the only one. Each ``scan_out`` is
+driven by an AND of the chain's last flop with ``test_mode``.
 
 
 Clock gating
@@ -1002,17 +1199,30 @@ path loses the tree's insertion delay.
      - active
    * - ``u_cg_match``
      - matcher, ``u_row_prof``
-     - active, or a search runs
+     - active, or the matcher is busy
    * - ``u_cg_config``
      - active configuration and status in ``tnr_regs``
-     - active, or a search runs, or an APB request waits
+     - active, or a shift strobe is due, or an APB request waits
 
-The block is active while ENABLE is 1 and either input offers a beat, while
-either input skid or either output skid holds a beat, while a frame is open,
-and while a tail flush, the drain, the profile unit or a row-profile write
-is busy. A further register, ``pipe_open``, loads with the enables of the
+The block is active while ENABLE is 1 and either input offers a beat or
+either input skid holds one, while either output skid holds a beat, while a
+frame is open, and while a tail flush, the drain, the profile unit or a
+row-profile write is busy. A beat held in an input skid outside a frame
+while ENABLE is 0 does not count, so the branches close while it waits. A
+further register, ``pipe_open``, loads the same value as the enables of the
 lane, smoother and profile gates and qualifies ``advance``, the dropping of
-beats and the input TREADYs.
+beats and both input permissions, so nothing moves in a cycle whose branch
+edge is gated off.
+
+The matcher is busy while a search, a result, a pending row write or the
+strobe is in progress, and its branch is also open while the profile unit is
+busy, because it must see every pulse of that unit. The configuration
+branch needs an edge in every cycle in which a load strobe or a status input
+of ``tnr_regs`` is high. The load strobes come with ``advance``, and the
+status pulses follow a cycle in which the block was active, so active covers
+them. The strobe condition of the matcher, high in the cycle before
+``shift_valid``, opens the branch for exactly the edge that loads
+LAST_SHIFT, and the branch stays closed for the rest of a search.
 
 A valid input in cycle 0 loads the enable registers at edge 1. The first
 gated edge is edge 2, TREADY is loaded at edge 2 and the first beat is
@@ -1022,9 +1232,37 @@ When nothing is active the enables fall at the next edge. A beat accepted in
 the cycle in which the gates close stays in its skid, which is always
 clocked, and opens them again.
 
-With no frame in flight and APB quiet, only the skid control registers, the
-root-gate and ``pipe_open`` registers, the first-frame flag and the
-synchronizers are clocked, together with the request record of ``tnr_regs``.
+During reset the enable registers are held open (reset value 1) and
+``pipe_open`` closed, so every branch register with a reset sees clock edges
+while the reset is asserted. The reset then acts even in a simulation that
+starts with the reset net already low. After the release the gates close on
+the first edge at which nothing is active.
+
+With no frame and APB quiet, the registers below are the only ones clocked
+in the ``clk`` domain, 27 in all. The bridge on ``pclk`` changes state only
+during an access. The eight skid data gates and the five root gates receive
+the clock with their enables low.
+
+.. list-table:: Registers clocked in idle
+   :header-rows: 1
+   :widths: 30 56 14
+
+   * - unit
+     - registers
+     - count
+   * - ``tnr_stream_skid``, four
+     - head valid, spare valid and TREADY of each
+     - 12
+   * - ``tnr_flow_ctrl``
+     - five root-gate enables, ``pipe_open``, first-frame flag
+     - 7
+   * - ``tnr_regs``
+     - request and bridge-reset synchronizers, request record and its
+       error flag
+     - 6
+   * - ``tnr_reset_sync``
+     - two stages
+     - 2
 
 Leaf gates
 ----------
@@ -1042,7 +1280,15 @@ Idle power
 Standard-cell power in idle (clocks running, no frame, APB quiet) must stay
 at most 15% of the standard-cell power of the sustained run. The sustained
 run clocks little during its gaps, so the always-on part is kept small and
-the ratio is measured from the first placement on.
+the ratio is measured from the first placement on. ``make power-estimate``
+simulates the testbench's workload and idle runs, each 260,000 cycles long,
+on the routed netlist and compares the standard-cell power of the two.
+
+The routed layout of commit 4cd4088 gives 0.988 mW in idle against
+16.810 mW in the workload, 5.87% (run record Idle against sustained power,
+first estimate). This is an estimate at the typical corner with the flow's
+extraction, and the clock tree above the root and skid gates takes 0.535 mW
+of the idle figure.
 
 
 Floorplan
@@ -1051,20 +1297,43 @@ Floorplan
 Outline
 -------
 
-The core holds the seven macros, 6 x 264,167 um2 for the two-port and
-263,946 um2 for the single-port macro, 1,848,949 um2 in all, and about
-0.7 mm2 of standard cells. At 52% utilization, counting both, the core needs
-2,548,949 / 0.52 = 4,901,826 um2. The die is a 3:2 rectangle, and the core
-lies 10 um inside it on every side to leave room for the pins and their
-access. A die of 1.5 h by h then gives a core of (1.5 h - 20) x (h - 20) um,
-which reaches the area at h = 1,824.4 um. The die is therefore about
-2,737 x 1,825 um and the core about 2,717 x 1,805 um, snapped to the 0.48 um
-site and the 3.78 um row.
+The core holds the seven macros and the standard cells at 52% utilization,
+counting both. A two-port macro is 685.49 x 385.37 um (264,167 um2) and the
+single-port macro 784.48 x 336.46 um (263,946 um2), 1,848,949 um2 in all.
+The synthesized ``LANES`` = 1 design has 28,871 cells with 536,058 um2 of
+standard cells, 2,385,007 um2 with the macros (run record Outline exactly
+3:2). The core therefore needs 2,385,007 / 0.52 = 4,586,552 um2.
 
-The cell area is an estimate. The first synthesis, at ``LANES`` = 2, gave
-671,379 um2 of standard cells, close to it, and the area of the built
-``LANES`` = 1 will replace it at RTL freeze, when the outline is derived
-again by the same rule.
+A 3:2 core of that area would be 2,622.9 x 1,748.6 um. The core is built of
+whole 3.78 um rows and 0.48 um sites, so the two row counts on either side
+are tried, each with the number of sites that gives 52%:
+
+.. list-table:: Core candidates
+   :header-rows: 1
+   :widths: 16 34 20 30
+
+   * - rows
+     - core
+     - width over height
+     - result
+   * - 462
+     - 2,626.56 x 1,746.36 um
+     - 1.5040
+     -
+   * - 463
+     - 2,620.80 x 1,750.14 um
+     - 1.4975
+     - kept, nearer 3:2, 51.998% used
+
+The die is exactly 3:2 around that core. Its top and bottom margins are the
+whole rows that cover at least 10 um, three rows of 3.78 um (11.34 um), which
+makes the die 1,772.82 um high and 1.5 x 1,772.82 = 2,659.23 um wide. The
+core sits centred on the site grid between side margins of 19.20 and
+19.23 um.
+
+The synthesized area moves with each change of the RTL, so the flow derives
+the outline by this rule at every floorplan, and the outline is fixed with
+the RTL at freeze.
 
 Macros
 ------
@@ -1096,68 +1365,155 @@ and east edges, and every macro has a 40 um halo towards the core.
      - raw skid, noise gain and motion window in the band between the two
        line memories
 
-The north row is 2,155 um wide, which leaves two gaps of 281 um, and the
-south row is 2,056 um wide, with two gaps of 330 um. Between the rows there
-are 1,034 um, of which ``u_sd_line1`` takes 385 um. The band above it, which
-faces the pins of ``u_sd_line0`` and carries the front of both lanes, gets
-three fifths of the remaining 648 um (389 um), and the band below it the
-rest (259 um). Every gap is wider than two halos.
+The north row is 2,155.46 um wide, which leaves two gaps of 232.3 and
+232.6 um in the 2,620.80 um core, and the south row is 2,056.47 um wide, with
+gaps of 281.7 and 282.2 um. The centre macros are placed on the site grid
+nearest the middle. Between the rows there are 979.40 um, of which
+``u_sd_line1`` takes 385.37 um. The band above it, which faces the pins of
+``u_sd_line0`` and carries the front of the lane, gets three fifths of the
+remaining 594.03 um (356.4 um), and the band below it the rest (237.6 um).
+Every gap is wider than two halos.
 
 The lane pipeline runs from west to east through the middle band: motion in
 the west, recursion in the centre under the DMA pins, the smoother in the
 east between the two state line memories, and the filtered skid at the east
 pins. The profile unit and the matcher sit in the centre between the profile
-memories. The cell density outside the macros and halos is about 29%.
+memories. The rows left outside the macros and halos cover 2.35 mm2, which
+the synthesized cells fill to about 23%, and to 29% after the placement
+repairs.
 
 Pins
 ----
 
 Pins are placed in windows between the halos, so that every interface enters
-next to the skid that registers it.
+next to the skid that registers it. Pins on the north and south edges are on
+Metal2, and those on the west and east edges on Metal3.
 
 .. list-table:: Pin windows
    :header-rows: 1
-   :widths: 30 50 20
+   :widths: 34 40 13 13
 
    * - window
      - ports
+     - width
      - pins
    * - west, above ``u_sd_line1``
      - raw pixels in
+     - 276.4 um
      - 36
    * - north, west gap
      - reference in
+     - 152.3 um
      - 52
    * - north, east gap
      - state out, shift out
+     - 152.6 um
      - 67
    * - east, between ``u_st_line1`` and ``u_st_line0``
      - filtered out
+     - 899.4 um
      - 36
    * - south, west gap
      - APB with ``pclk`` and ``presetn``
+     - 201.7 um
      - 83
    * - south, east gap
      - ``clk``, ``rst_n`` and the test ports
+     - 202.2 um
      - 20
 
-The smallest window, 200 um in the north-west gap, takes 52 pins at a
-3.8 um pitch. The clock enters on the south side and is carried to a root in
-the middle of the die.
+The most crowded window, the north-east one, leaves 2.28 um a pin, nearly
+five Metal2 tracks of 0.48 um.
 
 Power grid
 ----------
 
-The standard cells are fed by Metal1 rails along the rows, which climb in
-one via stack to vertical TopMetal1 straps, 4 um wide at a 75.6 um pitch.
-The TopMetal1 straps are the block's supply pins. The macros bring their
-supplies up on Metal4 only, as vertical pins, so horizontal Metal5 straps, 3
-um wide at a 20 um pitch, cross every macro and join its pins to the
-TopMetal1 straps above. The pitch puts at least two VDD straps over the 47
-um band of the macro's periphery supply. Metal5 carries no straps over the
-standard cells, because they would sit on the rail via stacks. TopMetal2 is
-left to the chip. Signals route on Metal2 to Metal5. Static IR drop stays
-within 2% of the supply on each rail, measured from the TopMetal1 pins.
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 20 18 62
+
+   * - layer
+     - width
+     - placement
+   * - Metal1
+     - 0.44 um
+     - rails along every standard-cell row
+   * - Metal5, core
+     - 1.2 um
+     - horizontal straps across the core, each in the middle of the gap
+       between two rails, VDD and VSS alternating every 75.6 um
+   * - Metal5, macros
+     - 3.0 um
+     - horizontal straps at a 20 um pitch over every macro, crossing its
+       Metal4 supply pins
+   * - TopMetal1
+     - 4.0 um
+     - vertical straps over the whole die, VDD and VSS alternating every
+       37.8 um, each net every 75.6 um, which are the block's supply pins
+   * - TopMetal2
+     -
+     - none, left to the chip
+
+The rails climb in one via stack at each TopMetal1 strap of their net, and
+every stack has a Metal5 landing on its rail. A core strap therefore stays
+in the middle of the 3.34 um gap between two rails and joins only TopMetal1.
+A strap wider than 1.4 um comes too close to the landings of both
+neighbouring rails, which then lose their stacks and join nothing (run
+record Metal5 straps across the core, between the rails). The straps sit 40
+rows apart, so every one falls in a gap. The macros bring their supplies up
+on Metal4 only, as vertical pins (``VDD!`` beside the pin edge, ``VDDARRAY!``
+over the array, ``VSS!`` full height), and the macro straps join them to
+TopMetal1. Their pitch puts at least two VDD straps over the 47 um band of
+``VDD!``.
+
+Static IR drop must stay within 2% of the supply on each rail, measured from
+the TopMetal1 pins. It has not been computed with the testbench's activity
+yet.
+
+Clock tree
+----------
+
+``clk`` enters in the south-east pin window. A trunk carries it north up the
+channel between ``u_col_prof1`` and ``u_st_line1`` and along the middle row
+to a root buffer at the centre of the die, with repeaters at most 650 um
+apart (two ``sg13g2_buf_16`` and the root, also ``sg13g2_buf_16``). The
+trunk and the root are built before the clock tree and kept out of its reach.
+
+The five root gates stand in one row beside the root buffer, and each
+enable register stands in the row above its gate. The enables reset high
+and the kit has no flop with a set, so synthesis stores each enable inverted
+in a flop with a reset, and one inverter stands between the register and the
+gate. The gates, the inverters and the registers are fixed before global
+placement.
+
+Below the root the tree hangs the root gates directly on the root buffer and
+builds each branch below its own gate from buffers, with at most eight sinks
+a cluster and no padding level above a gate. Every macro clock is taken from
+its root-gated branch ahead of the leaf gates of its capture registers, so
+it arrives earlier than theirs. ``pclk`` is delayed at its port to the mean
+register arrival of ``clk``, because the tester drives both clocks from one
+edge in scan shift.
+
+.. list-table:: Clock tree of the routed layout, slow corner
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - value
+   * - levels from port to register
+     - at most 12
+   * - clock buffers and inverters
+     - 1,194
+   * - mean register clock arrival
+     - 1.678 ns
+   * - register clock skew
+     - 0.178 ns
+   * - root-gate clock arrival
+     - 0.43 to 0.76 ns
+   * - enable-register clock arrival
+     - 1.78 ns
+
+These figures come from the run record Shallow clock tree and a lean ECO.
 
 
 Timing budgets
@@ -1186,10 +1542,11 @@ corner.
    * - ``advance`` to leaf gates and macro enables
      - 5 ns, including the 0.85 ns enable setup
      - a few gates from registers only, then a planned buffer tree from
-       the middle of the die, about 3 ns
+       the middle of the die, about 3 ns (estimate)
    * - root-gate enables
-     - one period less about 1.5 ns of insertion delay
-     - one register beside each gate, no logic
+     - one period less the insertion delay that the path loses, 1.35 ns on
+       the routed layout
+     - one register and one inverter beside each gate, no other logic
    * - ports
      - at least 4.2 ns inside the block, at the DMA ports
      - every port is registered beside its pin
@@ -1202,3 +1559,9 @@ corner.
 
 The external part of each port's period is given with the ports in the
 Maxixe-TNR interface document.
+
+After its ECO rounds the routed layout of commit 4cd4088 met setup with
+1.796 ns and hold with 0.064 ns to spare at sign-off's slack check, and the
+root-gate enable paths kept 7.7 ns (run record Shallow clock tree and a lean
+ECO). Static IR drop, power with the final netlist and DRC and LVS with the
+kit's decks had not been run on that layout.
