@@ -121,8 +121,6 @@ module maxixe_tnr #(
   logic [11:0]      kernel_c0;
   logic [11:0]      kernel_c1;
   logic [11:0]      kernel_c2;
-  logic [11:0]      smooth_unused_width;
-  logic [11:0]      smooth_unused_height;
   logic [11:0]      prof_width;
   logic [11:0]      prof_height;
   logic             load_flow;
@@ -300,8 +298,6 @@ module maxixe_tnr #(
     .kernel_c0        (kernel_c0),
     .kernel_c1        (kernel_c1),
     .kernel_c2        (kernel_c2),
-    .smooth_width     (smooth_unused_width),
-    .smooth_height    (smooth_unused_height),
     .prof_width       (prof_width),
     .prof_height      (prof_height),
     .load_flow        (load_flow),

@@ -31,8 +31,6 @@ module tnr_regs #(
   output logic [11:0]       kernel_c0,
   output logic [11:0]       kernel_c1,
   output logic [11:0]       kernel_c2,
-  output logic [11:0]       smooth_width,
-  output logic [11:0]       smooth_height,
   output logic [11:0]       prof_width,
   output logic [11:0]       prof_height,
 
@@ -396,14 +394,10 @@ module tnr_regs #(
       kernel_c0 <= CENTRE_RESET;
       kernel_c1 <= '0;
       kernel_c2 <= '0;
-      smooth_width <= SIZE_RESET;
-      smooth_height <= SIZE_RESET;
     end else if (loads[KERNEL]) begin
       kernel_c0 <= c0_shadow;
       kernel_c1 <= c1_shadow;
       kernel_c2 <= c2_shadow;
-      smooth_width <= width_shadow;
-      smooth_height <= height_shadow;
     end
   end
 
