@@ -5,7 +5,7 @@ include mk/flow.mk
 include mk/ci.mk
 include tests/cases.mk
 -include mk/power.mk
--include mk/signoff.mk
+include mk/signoff.mk
 include mk/lanes.mk
 include mk/checks.mk
 
