@@ -24,7 +24,7 @@ set index 0
 while { [mean_arrival pclk] < $target - 0.1 && $index < 16 } {
   set port_net [$port getNet]
   set delay [odb::dbInst_create $block $delay_master pclk_delay_$index]
-  set delayed [odb::dbNet_create $block pclk_delay_$index]
+  set delayed [odb::dbNet_create $block pclk_delay_net_$index]
   $delayed setSigType CLOCK
   foreach iterm [$port_net getITerms] {
     $iterm disconnect

@@ -1,6 +1,8 @@
 # clock trunk from the south pin to the root
 # clk enters in the south channel, runs north up the channel to the row of the root, then along it to
 # the middle of the die. Its repeaters stand at most trunk_step apart.
+# Strong repeaters far apart keep the trunk to three stages, since each stage of the trunk adds to
+# the latency of every register and to the time that the root-gate enables lose.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -9,7 +11,7 @@ set core [$block getCoreArea]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
-set trunk_step [expr {250 * $dbu}]
+set trunk_step [expr {650 * $dbu}]
 
 set port [$block findBTerm clk]
 set pin_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
@@ -50,7 +52,7 @@ for { set index 0 } { $index < $count } { incr index } {
 set clock_net [$port getNet]
 set loads [$clock_net getITerms]
 set root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] clock_root]
-set root_net [odb::dbNet_create $block clock_root]
+set root_net [odb::dbNet_create $block clock_root_net]
 $root_net setSigType CLOCK
 foreach iterm $loads {
   $iterm disconnect
@@ -62,9 +64,9 @@ place_cell $root $centre_x $root_y
 set driven $clock_net
 set index 0
 foreach spot $spots {
-  set repeater [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] clock_trunk_$index]
+  set repeater [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] clock_trunk_$index]
   [$repeater findITerm A] connect $driven
-  set driven [odb::dbNet_create $block clock_trunk_$index]
+  set driven [odb::dbNet_create $block clock_trunk_net_$index]
   $driven setSigType CLOCK
   [$repeater findITerm X] connect $driven
   place_cell $repeater {*}$spot

@@ -45,10 +45,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)place.tcl
 
 # clock tree
-# Clock nets keep the kit's fanout limit of 8, so leaf clusters hold eight sinks at most.
+# Clock nets keep the kit's fanout limit of 8, so leaf clusters hold eight sinks at most. No buffer
+# distance is given: a fixed one made the builder use inverter pairs and pad every branch to 36 levels.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)clock_trunk.tcl
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)clock_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1
@@ -57,3 +57,9 @@ export HOLD_SLACK_MARGIN = 0.1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)route_layers.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)route_fill.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# eco
+# The routed database is repaired only where hold fails by the extracted wires, with a margin that
+# covers the difference from sign-off's own extraction. The flow's larger margin is spent before
+# routing, where a hold buffer costs no rerouting.
+export ECO_HOLD_SLACK_MARGIN = 0.03

@@ -77,7 +77,7 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_SUMS)/finish.sum
 
 # timing repair on the routed database, as a variant of its own
 ECO_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/$(DESIGN)/eco
-ECO_HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
+ECO_HOLD_MARGIN := $(shell sed -n 's/^export ECO_HOLD_SLACK_MARGIN = //p' flow/config.mk)
 
 $(FLOW_SUMS)/eco.sum: flow-force | $(FLOW_RESULTS)/6_final.gds
 	@$(call update-sum,$(FLOW_SUMS)/finish.sum flow/eco.tcl constraints/scan_shift.sdc)

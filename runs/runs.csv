@@ -10,3 +10,8 @@ clock_tree_named_nets,clock tree,0.05,0.00,0.10,,,,63bf66b with the flow and RTL
 clock_tree,clock tree,1.65,0.00,0.10,,,,63bf66b with the flow and RTL changes uncommitted
 first_route,GDS,1.74,0.00,-0.003,0,0,698789,63bf66b with the flow and RTL changes uncommitted
 first_route_eco,GDS (ECO),1.70,0.00,0.13,0,0,712159,63bf66b with the flow and RTL changes uncommitted
+tree_no_distance,clock tree,1.34,0.00,0.10,,,,7d385b3 with the flow changes uncommitted
+tree_skew_bound,clock tree,1.36,0.00,0.10,,,,7d385b3 with the flow changes uncommitted
+tree_trunk_400,clock tree,1.63,0.00,0.10,,,,7d385b3 with the flow changes uncommitted
+shallow_clock_tree,clock tree,1.70,0.00,0.10,,,,7d385b3 with the flow changes uncommitted
+shallow_clock_tree_eco,GDS (ECO),1.80,0.00,0.064,0,0,694291,7d385b3 with the flow changes uncommitted

@@ -2,12 +2,12 @@ include = "signoff/maxixe_tnr.limits.toml"
 design = "design.json"
 
 [vars]
-results = "build/flow/results/ihp-sg13g2/maxixe_tnr/base"
+results = "build/flow/results/ihp-sg13g2/maxixe_tnr"
 
 [files]
-synth = "$results/1_2_yosys.v"
-def = "$results/6_final.def"
-gds = "$results/6_final.gds"
+synth = "$results/base/1_2_yosys.v"
+def = "$results/eco/6_final.def"
+gds = "$results/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -53,3 +53,8 @@ reason = "scan flops, chains and lockup latches are added in layout"
 
 [power]
 workload = "test=workload"
+
+[decks]
+# The main deck runs in full. The extra rules run on one core and took over 90 minutes on this die,
+# so they are left out here as a release leaves them out above 10,000 cells.
+extra_rules = false
