@@ -3,6 +3,8 @@
 # fails at the end if any step failed.
 SIGNOFF_THREADS ?= 12
 SIGNOFF_OUT ?= build/signoff/maxixe_tnr
+# the whole run writes its figures to runs/signoff.csv, which is committed after each change
+SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff signoff-rebuild signoff-run signoff-checks
 signoff:
@@ -17,7 +19,7 @@ signoff-rebuild:
 	$(MAKE) views
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)
 
 signoff-checks: scan-sim scan-sim-bad xcheck xcheck-bad power-estimate signoff-floorplan
 
