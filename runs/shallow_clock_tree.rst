@@ -150,12 +150,14 @@ Deck                               Result
 =================================  ================================================
 LVS                                pass, 11 of 11 items (SRAMs compared at their pins)
 DRC, front end, back end, wells    no marker
-DRC, extra rules                   EXTRA_RULES_RESULT
+DRC, extra rules                   no marker in four of six parts, two stopped
 Antenna, strict copy               no marker in any of the 31 rules (19 minutes)
 =================================  ================================================
 
 Not checked
 -----------
 
-Idle and sustained power were not measured with the testbench's activity on this layout, so the
-saving of the shorter always-on branch stands only as the estimate above.
+Two of the six parts of the kit's extra DRC rules had not ended after 92 minutes on one thread
+each, and the run was stopped, so sign-off's drc item has no verdict on this layout. Idle and
+sustained power were not measured with the testbench's activity, so the saving of the shorter
+always-on branch stands only as the estimate above.
