@@ -47,8 +47,8 @@ module tnr_motion #(
   localparam int T_ODD = 12;
   localparam int T_COMMIT = 11;
 
-  logic [TAG_BITS-1:0] tag [2:8];
-  logic                valid [2:8];
+  logic [TAG_BITS-1:0] tag [8:0];
+  logic                valid [8:0];
 
   logic [9:0]  word_s2;
   logic        need_previous;

@@ -56,10 +56,10 @@ module tnr_smoother #(
   localparam int C_SLOT = 12;
   localparam int C_TOKEN = 11;
 
-  logic [S_BITS-1:0] state_tag [9:11];
-  logic              state_valid [9:11];
-  logic [C_BITS-1:0] compute_tag [9:16];
-  logic              compute_valid [9:16];
+  logic [S_BITS-1:0] state_tag [11:0];
+  logic              state_valid [11:0];
+  logic [C_BITS-1:0] compute_tag [16:0];
+  logic              compute_valid [16:0];
 
   logic              slot_next;
   logic              normal_enter;
