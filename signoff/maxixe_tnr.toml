@@ -51,6 +51,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added in layout"
 
+[[allow]]
+what = "latch"
+names = ["scan_chain0_lockup"]
+reason = "lockup latch where chain 0 passes from the clk flops to the pclk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["penable", "paddr[0]", "paddr[1]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]", "s_ref_tdata[21]", "s_ref_tdata[22]", "s_ref_tdata[23]", "s_ref_tdata[45]", "s_ref_tdata[46]", "s_ref_tdata[47]"]
+reason = "the APB bridge starts each access in the setup phase and ends it with PREADY, registers are word aligned and at most 16 bits wide, and the reference format's zero fields carry nothing (interface document, sections APB and Streams)"
+
 [power]
 workload = "test=workload"
 
