@@ -16,3 +16,4 @@ tree_trunk_400,clock tree,1.63,0.00,0.10,,,,7d385b3 with the flow changes uncomm
 shallow_clock_tree,clock tree,1.70,0.00,0.10,,,,7d385b3 with the flow changes uncommitted
 shallow_clock_tree_eco,GDS (ECO),1.80,0.00,0.064,0,0,694291,7d385b3 with the flow changes uncommitted
 signoff_first,whole sign-off,1.466,0.00,0.052,0,0,699277,84ad2e1
+signoff_second,whole sign-off (PASS),1.466,0.00,0.052,0,0,699277,4eda9be
