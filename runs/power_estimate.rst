@@ -74,3 +74,21 @@ Not checked
 
 The slow and fast corners, the RTL and bench changes made after 7d385b3, and the sign-off
 command's own power check were not run. Static IR drop has not yet been computed from this activity.
+
+On the signed-off layout
+------------------------
+
+``make signoff-checks`` repeated the estimate on the layout rebuilt from a clean clone of commit
+4eda9be, the build of the second whole sign-off run, with the bench of that commit:
+
+.. code-block:: text
+
+   run        annotated   std cells mW  macros mW   total mW
+   workload      100.0%         17.123      9.714     26.837
+   idle          100.0%          1.037      0.005      1.042
+   idle over workload, standard cells: 6.06% (limit 15%)
+   POWER PASS
+
+It is still an estimate at the typical corner with the kit's typical SRAM models. The earlier 5.87%
+came from the layout of commit 4cd4088, and both the RTL and the clock tree have changed since; the
+difference was not analysed further.
