@@ -98,3 +98,7 @@ max = 13
 [[goal]]
 figure = "bench_shift_cycles_per_row_col"   # last pixel to shift strobe, over width + height
 max = 70
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze: 2,659.23 x 1,772.82 um, 3:2, 52% at floorplan
+max = 4714400
