@@ -9,6 +9,17 @@ for every finding below. Findings 1 to 9 come from the first review and 10
 to 14 from the second. Finding 15 was found by the testbench after the RTL
 had been written, and its fix changed the frame-start rule of the plan.
 
+The vertical search was then redesigned, because after a height decrease
+the shift strobe of a short frame still missed 70 x (W + H) and a frame
+start could wait over 100,000 cycles. The search now runs during its own
+frame, one pair of current rows every two lines, and both searches of a frame
+end before its last beat (Maxixe-TNR specification, sections Vertical
+search, Row-profile port and Strobe). This replaced the fixes of findings
+14 and 15. A third review, by a reviewer with only the requirements, the
+specification and the plan, checked the new search and gave findings 16 to
+20. It reproduced the sums of the plan's ring against a direct sum at every
+height from 128 to 2,048 and found the search itself sound.
+
 Runs of the testbench are named by their plusargs and checked at the built
 ``LANES`` = 1. ``make sim-lanes2`` runs ``+test=throughput``,
 ``+test=matcher``, ``+test=model`` and ``+test=model +case=narrow_tall`` on
@@ -153,7 +164,7 @@ a copy of the top with ``LANES`` = 2, outside the signed-off build.
      - serious
      - Frame f's horizontal result stays in its own register until f's
        strobe. Both searches can run at once and share no working
-       registers.
+       registers. Replaced by the redesign: no search outlives its frame.
      - ``+test=matcher`` (a smaller frame after a tall one, whose result
        waits for the tall frame's strobe), ``make sim-lanes2`` (128 x 256
        frames and case narrow_tall, whose searches overlap)
@@ -171,5 +182,58 @@ a copy of the top with ``LANES`` = 2, outside the signed-off build.
        before the frame, and the latency of accepted beats does not change.
        After a height decrease the shorter frame's strobe can come later
        than 70 x (W + H) cycles, and the specification states this.
+       Replaced by the redesign, which needs no frame-start wait and meets
+       the strobe bound at every height change.
      - ``+test=matcher`` (two frames of 128 x 1,024 followed back to back
        by three of 128 x 128, every strobe checked in value and order)
+   * - 16
+     - The test for a comparable previous set had no stated time. Taken at
+       a frame's first beat with frames back to back, the record still
+       holds frame f-2's set and every frame reports 0, 0. Taken at the
+       strobe, it holds frame f's own set.
+     - serious (text)
+     - The specification states when the test is made (at the horizontal
+       search's start, at each vertical pair and at the frame's end) and
+       that its inputs are stable from the frame's third cycle to the
+       frame's end. The first-frame flag is taken with the frame's first
+       beat.
+     - ``+test=matcher``, ``+test=apb`` (size change), ``+test=model``
+       (cases back_to_back and enable_commit)
+   * - 17
+     - 128 x 128 at ``LANES`` = 2 with the filtered output held for 18,000
+       cycles around the last raw beat. The strobe follows the last beat
+       through the profile stage and comes 18,003 cycles after the last
+       pixel, over 17,920, although both results were final 2,036 cycles
+       before.
+     - minor
+     - None. The strobe reports a frame once it has passed the profile
+       stage. The bound holds with the outputs ready, and an output stall
+       that holds the frame's last beat adds its length, as the
+       specification (section Strobe) states.
+     - strobe bound checked in every run, including the runs with
+       backpressure
+   * - 18
+     - The specification gave the vertical result as final 39 or 40 cycles
+       after the last pair's request. A write can only come with the
+       pair's own request, so 40 never occurs.
+     - minor (text)
+     - The specification gives 39 cycles and states how a step and a write
+       share the port.
+     - exact strobe time in every run whose outputs never stall
+   * - 19
+     - After a width decrease from 2,048 to 128 the 112 rows before the
+       next band take 60,928 cycles, not the 56 W cycles stated.
+     - minor (text)
+     - The argument now rests on frame f's own lines after its band, at
+       least 56, against a search of at most 16.3 W cycles.
+     - ``+test=model +case=width_decrease,matcher_shift``
+   * - 20
+     - The specification said that ``advance`` reaches all seven macro
+       enables. Read literally, an output stall during a pair would drop the
+       row write and the search reads.
+     - minor (text)
+     - The specification states that the row-profile writes and the
+       matcher's reads follow their own schedule whatever ``advance``
+       does.
+     - ``+test=backpressure``, ``+test=workload`` (stalls during frames,
+       shifts checked)

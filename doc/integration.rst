@@ -114,13 +114,13 @@ lost.
 
 Every wait of the block is taken at its input ports, before a beat is
 accepted. The line period stays within W/LANES + 50 cycles for consecutive
-frames of one size. Two changes of size lengthen a frame boundary instead.
-After a width decrease the first beat of the new frame's second row waits
-until the old frame's last filtered row has left, and after a height
-decrease a frame start can wait until the matcher has caught up with the
-taller frames before it. The DMA and the correction block see both waits as
-TREADY held low, and the sizes of both waits are given in the Maxixe-TNR
-specification (sections Smoother and drain, and Frame start).
+frames of one size. Only a width decrease lengthens a frame boundary: the
+first beat of the new frame's second row waits until the old frame's last
+filtered row has left. The DMA and the correction block see the wait as
+TREADY held low, and its size is given in the Maxixe-TNR specification
+(section Smoother and drain). A height change costs nothing, and the shift
+strobe comes a few cycles after each frame's last pixel whatever the sizes
+of the frames around it.
 
 
 Test

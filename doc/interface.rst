@@ -262,11 +262,6 @@ input stream and the outputs. An input TREADY is low:
 * after idle until the pipeline clocks run, so TREADY rises at the second
   edge after the cycle of the first valid input,
 * between frames while CTRL.ENABLE is 0,
-* for a frame's first beat while the vertical search of the frame two
-  before still has more than K rows to go, which happens only after a
-  height decrease (Maxixe-TNR specification, section Frame start),
-* for a line's first beat while a row-profile write waits (Maxixe-TNR
-  specification, section Row-write interlock),
 * for the first beat of a frame's row 1 while the previous frame's last
   filtered row is still being drained (Maxixe-TNR specification, section
   Smoother and drain),
@@ -538,11 +533,12 @@ Memories
        cycle
      - never happen, because a column word is written a fixed number of
        cycles after it is read and read again only a line later
-   * - row-profile write of frame f+1 and the vertical search of frame f
-       on ``u_row_prof``
-     - the write goes only in a cycle without a search read and never to
-       an entry of frame f-1 that the search has still to read, and while
-       it waits the next line's first beat is not accepted
+   * - row-profile write and vertical search read on ``u_row_prof`` in one
+       cycle
+     - the write goes in the cycle after its request and the search read
+       waits one cycle. A frame's search reads only the previous frame's
+       slot and ends at least 31 lines before the frame does, so no write
+       meets an entry that a search still needs
    * - drain of frame f and row 0 of frame f+1 on the state line memories
      - row 0 writes each word at least two edges after the drain has read
        it, and the drain and row 0 then advance together
@@ -553,14 +549,9 @@ Memories
    * - kernel commit and the drain of the previous frame
      - the kernel loads with the new frame's row 1, after every drain unit
        has passed the multipliers, and the commit stays pending until then
-   * - horizontal search of frame f+1 and vertical search of frame f
-     - run at once on separate registers, and frame f's strobe reports
-       frame f's two results
-   * - start of frame f and the vertical search of frame f-2, after a
-       height decrease
-     - frame f's first beat is refused at the input ports until that
-       search has at most K rows left, so no result is overwritten and
-       every frame gets its own strobe
+   * - searches of frame f and of frame f+1
+     - never overlap, because both searches of a frame end before its last
+       beat, so every frame gets its own strobe in frame order
 
 Resets
 ------

@@ -403,8 +403,11 @@ While no frame is open and ENABLE is 1, a raw beat without TUSER is popped
 from both input skids without ``advance`` and dropped.
 
 ``advance`` reaches the pipeline registers of every lane through leaf clock
-gates (about 3,000 registers at ``LANES`` = 2) and the enables of all seven
-macros in the same cycle. It is buffered as a planned tree from the middle
+gates (about 3,000 registers at ``LANES`` = 2), the enables of the four
+line memories and the intake reads of the column-profile macros in the same
+cycle. The row-profile writes and the matcher's reads of all three profile
+macros follow their own schedule, set by beats that ``advance`` has already
+taken, so a stall never drops one. It is buffered as a planned tree from the middle
 of the die (section Timing budgets).
 
 Input permission
@@ -431,18 +434,12 @@ Outside a frame every arriving beat is treated as a possible frame start.
 
    * - the arriving beat is refused while
      - because
-   * - it opens a line and ``rp_wr_wait`` is high
-     - a row-profile write is pending in the matcher (section Row-write
-       interlock)
    * - it opens row 1 of a frame and more than 7 drain units will be left
        to issue after the edge
      - the previous frame's drain must leave C9 first (section Smoother and
        drain)
    * - it lies outside the open frame and ENABLE is 0
      - no frame starts while the block is disabled
-   * - it lies outside the open frame and ``frame_wait`` is high
-     - the matcher still owes the strobe of the frame two before (section
-       Frame start)
    * - ``pipe_open`` is low
      - the pipeline branches are stopped (section Clock gating)
 
@@ -451,9 +448,6 @@ unit to move on at the same edge (section Stages). Only the beats within two
 of a line's end are compared with the active width and height, so a size
 that loads at a frame start cannot change a refusal.
 
-``rp_wr_wait`` rises two cycles after the beat that ends a row's column band
-has been taken, at least 28 beats before the line's end, so a line's first
-beat has never been accepted when it rises.
 
 Line memories
 -------------
@@ -596,10 +590,9 @@ line then takes W/LANES cycles, and the tail flush overlaps the next line.
 The requirement is at most W/LANES + 50 cycles from one line's first
 accepted beat to the next line's, frame boundaries included, for consecutive
 frames of one size, which the one cycle at a frame boundary meets. A line
-is longer only after a width decrease, as above, where the raw input waits
-for a row-profile write (section Row-write interlock), and where a frame
-start waits for the matcher after a height decrease (section Frame start).
-The state latency bound holds in every case.
+is longer only after a width decrease, as above. The matcher never makes the
+input wait (section Row-profile port). The state latency bound holds in
+every case.
 
 
 Profiles
@@ -695,7 +688,12 @@ its slot, and its W and H, loaded one cycle after the set's frame has ended
 at the profile stage. A reset clears the flag. Frame f has a comparable
 previous set when the flag is set, the slot differs from frame f's, W and H
 equal frame f's, and frame f is not a first frame. The same test decides
-both searches. A frame without a comparable set reports 0, 0 with the normal
+both searches. It is made only inside frame f, at the start of the
+horizontal search, at the start of each vertical pair and in the cycle after
+frame f's last beat has passed the profile stage. By the first of these the
+record holds frame f-1's set, frame f's slot and first-frame flag have been
+taken with its first beat and its sizes two cycles later, and all of them
+hold until the record loads frame f's set at the last of these points. A frame without a comparable set reports 0, 0 with the normal
 strobe, and its own set then becomes the previous set of the next frame.
 This covers the first frame after a reset or after ENABLE rises, whose
 previous set was never written, and the first frame after a size change,
@@ -733,194 +731,107 @@ search starts.
      - 3,222
      - 32,277
 
-Frame f+1 starts its row band in the prev macro of this search at least 112
-rows after frame f's band has ended, which is at least 56 W cycles at
-``LANES`` = 2. The search takes at most 16.3 W cycles, so the band and the
-search never use one column macro at the same time.
+Frame f+1 starts its row band in the prev macro of this search only after
+frame f has ended, and frame f's search has ended before that (below), so
+the band and the search never use one column macro at the same time.
+
+The result stays in the search's minimum registers until the frame's strobe.
+The band ends after row r0 + nr - 1, which leaves H - r0 - nr lines of the
+frame, at least 56 for every legal H. A line takes at least
+W/2 cycles, so at least 28 W cycles remain against at most 16.3 W for the
+search, and the horizontal result of every frame is final before its last
+beat.
 
 Vertical search
 ---------------
 
-The vertical search of frame f starts one cycle after frame f's last
-beat has passed the profile stage, or in the cycle after the previous
-frame's search issues its last step if that is later. It visits the prev
-rows p = 0 to H-1 in ascending order, 65 cycles each, one shift a cycle
-in the order 0, 1, ..., 32, -32, ..., -1, and adds \|cur[p + s] -
-prev[p]\| into the accumulator of shift s where 32 <= p + s <= H - 33.
-The 65 accumulators form a ring that turns once a cycle, so the
-accumulator of the current shift is always at its head. The read at the
-first step of row p brings prev[p] with it, and that read is the only
-read of prev[p]. The result is final 65 H + 5 cycles after the search
-starts.
+The vertical search of frame f runs while frame f arrives. It takes the
+current rows in pairs, rows 2j and 2j + 1, and sums each pair against the 66
+previous rows 2j - 32 to 2j + 33. Pair j starts in the cycle after the
+row-profile write request of its upper row r = 2j + 1, for every odd r from
+33 to H - 32, when frame f has a comparable previous set. The two current
+entries are taken from the write requests of rows 2j and 2j + 1, so the
+search reads only the previous slot of ``u_row_prof``. The upper row counts
+only if r is at most H - 33, which leaves out row H - 32 of the last pair
+when H is odd.
 
-Row-write interlock
--------------------
+A pair takes 33 steps. Step t reads word k = j - 16 + t, which holds prev[2k]
+and prev[2k + 1] in the previous slot. With d = j - k the four differences
+of a step go to three shifts.
 
-Frame f+1 writes its row profiles into the slot that holds frame f-1, one
-row a line. A row write waits in a single pending register. It is performed
-in a cycle in which the vertical search issues no read, at most two cycles
-after it becomes allowed. It is not allowed while a search that reads the
-written slot as prev is pending, or is running and has not yet read prev row
-r of the written row r. While a row write waits, the input skids refuse the
-next line's first beat, so the wait lengthens the line and not the latency
-of a beat already accepted. The request comes 28 beats or more before the
-line end, so the first beat of the next line is never in the skids yet.
-
-The search retires one prev row every 65 cycles, so a wait needs lines
-shorter than 65 cycles:
-
-.. list-table:: Sizes at which the raw input waits
+.. list-table:: Terms of one step
    :header-rows: 1
-   :widths: 12 22 34 32
+   :widths: 60 20 20
 
-   * - ``LANES``
-     - W
-     - line period without idle cycles
-     - row writes wait
-   * - 1
-     - every legal W
-     - at least 128 cycles
-     - never
-   * - 2
-     - 130 to 2,048
-     - at least 65 cycles
-     - never
-   * - 2
-     - 128
-     - 64 cycles
-     - in the frames after a searched frame of that width
+   * - term
+     - shift
+     - ring position
+   * - \|cur[2j + 1] - prev[2k]\|
+     - 2d + 1
+     - 0
+   * - \|cur[2j] - prev[2k]\| + \|cur[2j + 1] - prev[2k + 1]\|
+     - 2d
+     - 1
+   * - \|cur[2j] - prev[2k + 1]\|
+     - 2d - 1
+     - 2
 
-At W = 128 and ``LANES`` = 2 with lines following each other without an idle
-cycle, rows from about row 62 on wait 1 or 2 cycles each in the first such
-frame, and every row may wait in each later one. A waiting line takes 65 or
-66 cycles, within the line bound. With one idle cycle between lines no line
-waits. The vertical search chains its frames without a gap cycle, so its
-period is exactly 65 H and it never falls behind lines of 65 cycles or more.
-At the built ``LANES`` = 1 the interlock therefore never acts, and it is kept
-for ``LANES`` = 2.
+The 65 accumulators and one spare entry form a ring of 66, in which entry n
+holds shift 33 - n. The ring turns by two entries each step, and the terms
+are added at head positions 0, 1 and 2, which hold entries 2t, 2t + 1 and
+2t + 2 in step t. An odd shift therefore takes its two terms in two
+consecutive steps, first at position 2 and then at position 0. Shift 33 in
+step 0 and shift -33 in step 32 fall on the spare entry 0, which takes part
+in no comparison, and so does prev[H] when H is odd. After 33 steps the ring
+stands as before. In the first pair of a frame (j = 16) positions 1 and 2
+read as 0, which clears each accumulator at its first term.
 
-Both searches at once
----------------------
+Pairs j = 16 to (H - 33) >> 1 cover the current rows 32 to H - 33, each
+against every previous row that a shift from -32 to +32 reaches, so the sums
+are exactly those of section Sums and winner. In the last pair each sum is
+final when it leaves the head, and the running minimum takes the two entries
+that leave positions 0 and 1 one cycle after each step. The vertical result
+is final 39 cycles after the last pair's request.
 
-Frame f's vertical search and frame f+1's horizontal search can run at the
-same time. Frame f+1's row band ends 9H/16 lines after its start, and frame
-f's vertical search takes 65 H cycles, so with frames of one height the two
-overlap when a line takes fewer than about 115 cycles. That happens only at
-``LANES`` = 2 with W up to 230, for example at W = 200 and H = 2,048, where
-frame f+1's band ends about 115,000 cycles after frame f's last pixel while
-frame f's vertical search needs 133,125 cycles. After a height decrease the
-shorter frame's band can end before the taller frame's search at either lane
-count. The two searches share no working registers. Frame f's horizontal
-result moves into a register of its own as soon as it is final and stays
-there until frame f's strobe, and frame f+1's result waits in its search's
-minimum registers until that register is free.
+Row-profile port
+----------------
 
-Frame start
------------
+``u_row_prof`` has one port, and its enable follows the matcher's own
+schedule whatever ``advance`` does. A row write request in cycle R puts the
+write on the port in cycle R + 1. A search step is issued only in a cycle
+without a request and reaches the port one cycle later, so it never meets a
+write. A pair's first step is issued in the cycle after its own request.
+Requests come one line apart, at least 64 cycles, and a pair ends 39 cycles
+after its request, so a write never waits and each pair has ended before the
+next row's request. The raw input never waits for the matcher.
 
-A vertical search takes 65 H cycles of its own frame's height, so after a
-height decrease a shorter frame can end long before the strobe of the taller
-frame ahead of it. Frame f's horizontal search needs the search's minimum
-registers, where frame f-1's result waits until frame f-2's strobe has
-emptied the result register. At frame f's end the vertical job register must
-also be free, which it is once frame f-2's search has ended. Both hold when
-frame f-2's strobe comes before frame f's column set is done.
-
-The matcher therefore holds ``frame_wait`` high while the vertical search of
-the slot other than the current frame's runs with more than K rows left
-after the current one. Between two frames this is the search of frame f-2.
-While ``frame_wait`` is high, both input ports refuse frame f's first beat,
-as they refuse a line's first beat for a row-profile write, so the latency of
-accepted beats does not change. Between two frames ``frame_wait`` can only
-fall, so an accepted first beat never meets it.
-
-K assumes the fastest row band, 72 lines of 128 pixels, because a commit
-taken with the first beat can still change the frame's size after the
-acceptance. It allows 5 cycles from the band's last beat to the column set
-and 65 K + 71 cycles from the first step of a row to the strobe.
-
-.. list-table:: Frame-start limit
-   :header-rows: 1
-   :widths: 20 50 30
-
-   * - ``LANES``
-     - acceptance to column set done, 128 x 128
-     - K
-   * - 1
-     - 9,221 cycles
-     - 140
-   * - 2
-     - 4,613 cycles
-     - 69
-
-With TVALID held, a waiting first beat is accepted exactly 65 K + 70 cycles
-before the strobe of frame f-2 (9,170 cycles at ``LANES`` = 1, 4,555 at
-``LANES`` = 2). With every stream flowing the wait is
-65 (H(f-2) - K) - 60 - T cycles where that is positive, with T the number of
-cycles from the acceptance of frame f-2's last beat to the offer of frame
-f's first beat, at least W(f-1) x H(f-1) / ``LANES``. A strobe of frame f-2
-that comes late, as in the second row of the strobe table below, lengthens
-the wait by as much. Frames of one size never wait, because T then exceeds
-the expression for every legal size, so the line bound holds for them.
-
-.. list-table:: Wait of the second short frame, W = 128, back to back
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - heights
-     - ``LANES`` = 1
-     - ``LANES`` = 2
-   * - 1,024, 1,024, then 128
-     - 41,014 cycles
-     - 53,754 cycles
-   * - 2,048, 2,048, then 128
-     - 107,574 cycles
-     - 120,314 cycles
-
-No shift is lost. Frame f-2's strobe comes at least 50 cycles
-(``LANES`` = 1) or 57 cycles (``LANES`` = 2) before frame f's column set is
-done, and frame f-1's vertical job has started before frame f ends, so every
-frame gets its own strobe in frame order. Frame f writes its row profiles
-into the slot of frame f-2, and that search, with at most K rows left, has
-read each of its current rows before frame f writes it.
+Frame f writes its own slot with a bit mask while its search reads the slot
+of frame f-1. The last pair's request comes during row H - 33 or H - 32, so
+the search of frame f has ended at least 31 lines before frame f's last
+beat, and frame f+1 writes the slot of frame f-1 only after that. No write
+meets a search that still needs the entry, whatever the sizes of the frames
+before and after.
 
 Strobe
 ------
 
-The strobe is sent when the vertical result is final and the horizontal
-result register holds the result of the same frame. It loads ``shift_x`` and
-``shift_y`` and pulses ``shift_valid`` for one cycle. Both searches handle
-frames in order, so strobes come in frame order, one per frame.
+Both results of frame f are final before its last beat reaches the profile
+stage. The matcher sends the strobe once that beat has passed and both
+results are final. It loads ``shift_x`` and ``shift_y`` and pulses
+``shift_valid`` for one cycle, exactly 3 cycles after the cycle in which the
+frame's last beat is taken at the profile stage. A frame without a
+comparable previous set gets 0, 0 at the same time. Strobes therefore come
+in frame order, one per frame, and no frame's strobe depends on another
+frame's size.
 
-.. list-table:: Strobe time after the frame's last beat is taken at the
-   profile stage
-   :header-rows: 1
-   :widths: 64 36
-
-   * - case
-     - cycles
-   * - comparable previous set, previous strobe sent
-     - exactly 65 H + 9
-   * - comparable previous set, W = 128, ``LANES`` = 2, lines without idle
-       cycles
-     - at most 65 H + 71
-   * - no comparable previous set, previous strobe sent
-     - exactly 4
-
-The first and last rows are exact for every frame whose previous strobe has
-been sent before the frame's last beat reaches the profile stage. In the
-second row the previous frame's search is still running, and the strobe
-waits for it. The profile stage is the skid head, so one cycle (two at
-``LANES`` = 1) is added from the acceptance of the last beat, and a stall of
-the outputs between that acceptance and the profile stage adds its length.
-
-``shift_valid`` must come at most 70 x (W + H) cycles after the frame's last
-pixel is accepted. For frames of one size the slowest case meets it with at
-least 8,800 cycles to spare. After a height decrease the strobe of a shorter
-frame follows that of the taller frame ahead of it and can come later: the
-first 128 x 128 frame after a 128 x 1,024 frame at ``LANES`` = 1 gets its
-strobe 50,187 cycles after its last pixel, against 17,920. This is the only
-case in which the shift bound does not hold.
+The profile stage is the skid head, so one cycle (two at ``LANES`` = 1) is
+added from the acceptance of the last beat, and a stall of the outputs
+between that acceptance and the profile stage adds its length. With the
+outputs ready, ``shift_valid`` comes 4 cycles (``LANES`` = 2) or 5 cycles
+(``LANES`` = 1) after the frame's last pixel is accepted, against the bound
+of 70 x (W + H), at least 17,920 cycles. That includes the frames after a
+height or width change, such as 128 x 128 frames back to back after a
+2,048 x 2,048 frame.
 
 
 Configuration
@@ -1112,9 +1023,6 @@ nothing else, and synthesis drops it.
 
    * - unit
      - fails when
-   * - ``tnr_flow_ctrl``
-     - a line's first unit is taken while ``rp_wr_wait`` is high, or a
-       frame's first unit while ``frame_wait`` is high
    * - ``tnr_smoother``
      - a state line memory is read and written at one address in one cycle
        (one assertion per macro), or a drain unit and a row unit enter C9
@@ -1123,9 +1031,9 @@ nothing else, and synthesis drops it.
      - the matcher reads a column macro while the row band owns it
    * - ``tnr_matcher``
      - a horizontal search is still busy when the next column set is done,
-       a vertical job is still pending at the next frame's end, a row write
-       request arrives while one is pending, or a vertical result arrives
-       while the previous one waits for its strobe
+       a row write request arrives while a vertical pair is still in
+       progress, or a frame ends at the profile stage while the previous
+       frame's strobe is still due
 
 
 Modes and test
@@ -1206,16 +1114,15 @@ path loses the tree's insertion delay.
 
 The block is active while ENABLE is 1 and either input offers a beat or
 either input skid holds one, while either output skid holds a beat, while a
-frame is open, and while a tail flush, the drain, the profile unit or a
-row-profile write is busy. A beat held in an input skid outside a frame
+frame is open, and while a tail flush, the drain or the profile unit is busy. A beat held in an input skid outside a frame
 while ENABLE is 0 does not count, so the branches close while it waits. A
 further register, ``pipe_open``, loads the same value as the enables of the
 lane, smoother and profile gates and qualifies ``advance``, the dropping of
 beats and both input permissions, so nothing moves in a cycle whose branch
 edge is gated off.
 
-The matcher is busy while a search, a result, a pending row write or the
-strobe is in progress, and its branch is also open while the profile unit is
+The matcher is busy while a search, a result, a row write or the strobe is
+in progress, and its branch is also open while the profile unit is
 busy, because it must see every pulse of that unit. The configuration
 branch needs an edge in every cycle in which a load strobe or a status input
 of ``tnr_regs`` is high. The load strobes come with ``advance``, and the
