@@ -221,8 +221,6 @@ module maxixe_tnr #(
   logic        rp_wr_req;
   logic [10:0] rp_wr_row;
   logic [15:0] rp_wr_data;
-  logic        rp_wr_wait;
-  logic        frame_wait;
   logic        profile_busy;
   logic        matcher_busy;
   logic        shift_due;
@@ -415,8 +413,6 @@ module maxixe_tnr #(
     .act_height         (act_height),
     .commit_pending     (commit_pending),
     .cfg_wake           (cfg_wake),
-    .rp_wr_wait         (rp_wr_wait),
-    .frame_wait         (frame_wait),
     .drain_busy         (drain_busy),
     .drain_far_next     (drain_far_next),
     .profile_busy       (profile_busy),
@@ -733,9 +729,7 @@ module maxixe_tnr #(
     .b_rdata  (col1_b_rdata)
   );
 
-  tnr_matcher #(
-    .LANES (LANES)
-  ) u_matcher (
+  tnr_matcher u_matcher (
     .clk          (clk_match),
     .rst_n        (rst_n_sync),
     .test_mode    (test_mode),
@@ -748,8 +742,6 @@ module maxixe_tnr #(
     .rp_wr_req    (rp_wr_req),
     .rp_wr_row    (rp_wr_row),
     .rp_wr_data   (rp_wr_data),
-    .rp_wr_wait   (rp_wr_wait),
-    .frame_wait   (frame_wait),
     .hs_ren       (hs_ren),
     .hs_addr_a0   (hs_addr_a0),
     .hs_addr_b0   (hs_addr_b0),

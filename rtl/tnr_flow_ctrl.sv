@@ -24,8 +24,6 @@ module tnr_flow_ctrl #(
   input  logic [11:0] act_height,
   input  logic        commit_pending,
   input  logic        cfg_wake,
-  input  logic        rp_wr_wait,
-  input  logic        frame_wait,
   input  logic        drain_busy,
   input  logic        drain_far_next,
   input  logic        profile_busy,
@@ -101,11 +99,10 @@ module tnr_flow_ctrl #(
   logic        line_end_after;
   logic        refuse_empty;
   logic        refuse_held;
-  logic        reset_seen;
 
   // active work, sampled by the root-gate enables
   assign active = (cfg_enable & (s_raw_tvalid | s_ref_tvalid | raw_valid | ref_valid)) | in_frame |
-                  flush_pending | drain_busy | profile_busy | rp_wr_wait | state_out_valid | filt_out_valid;
+                  flush_pending | drain_busy | profile_busy | state_out_valid | filt_out_valid;
 
   // Root-gate enables, free-running clock. The gates are open during reset, so that every
   // branch register takes its reset on a clock edge even where the reset net never toggles.
@@ -184,32 +181,16 @@ module tnr_flow_ctrl #(
   assign last_beat = 10'(act_width[11:1] - 11'd1);
   assign line_end_after = (beat_after == last_beat);
 
-  // row writes wait at a line start, the second row for the drain, frame starts for ENABLE
-  // and the matcher
-  assign refuse_empty = ((beat_after == 10'd0) & rp_wr_wait) |
-                        (in_frame_after & (row_after == 11'd1) & (beat_after == 10'd0) & drain_far_next) |
-                        (~in_frame_after & (~cfg_enable | frame_wait));
-  assign refuse_held = ((~in_frame_after | line_end_after) & rp_wr_wait) |
-                       (in_frame_after & (row_after == 11'd0) & line_end_after & drain_far_next) |
-                       ((~in_frame_after | (line_end_after & (row_after == last_row))) & (~cfg_enable | frame_wait));
+  // the second row waits for the drain, frame starts for ENABLE
+  assign refuse_empty = (in_frame_after & (row_after == 11'd1) & (beat_after == 10'd0) & drain_far_next) |
+                        (~in_frame_after & ~cfg_enable);
+  assign refuse_held = (in_frame_after & (row_after == 11'd0) & line_end_after & drain_far_next) |
+                       ((~in_frame_after | (line_end_after & (row_after == last_row))) & ~cfg_enable);
 
   // At one lane a beat is taken beside a held one only when the held beat leaves on the
   // next advance, since it would otherwise wait a cycle in the spare entry.
   assign input_allow_empty = pipe_open & ~refuse_empty;
   assign input_allow_held = pipe_open & ~refuse_held & ((LANES == 2) | (frame_taken & ~unit[0]));
-
-  // assertions judge nothing until this branch has seen its reset
-  initial begin
-    reset_seen = 1'b0;
-  end
-
-  always @(posedge clk_lane or negedge rst_n) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end else begin
-      reset_seen <= reset_seen;
-    end
-  end
 
   // counters and frame flags
   always_ff @(posedge clk_lane or negedge rst_n) begin
@@ -222,14 +203,6 @@ module tnr_flow_ctrl #(
       newest_eol <= 1'b1;
       flush_count <= 5'd0;
     end else if (advance && take) begin
-      // the ports keep line starts away from a waiting row write and frame starts away
-      // from a matcher that still owes the frame two back
-      if (reset_seen && at_line_start) begin
-        assert (!rp_wr_wait);
-      end
-      if (reset_seen && !in_frame) begin
-        assert (!frame_wait);
-      end
       if (tag_eol) begin
         unit <= 11'd0;
         row <= tag_last_row ? 11'd0 : row + 11'd1;

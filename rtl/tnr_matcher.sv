@@ -1,6 +1,4 @@
-module tnr_matcher #(
-  parameter int LANES = 2
-) (
+module tnr_matcher (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -14,8 +12,6 @@ module tnr_matcher #(
   input  logic        rp_wr_req,
   input  logic [10:0] rp_wr_row,
   input  logic [15:0] rp_wr_data,
-  output logic        rp_wr_wait,
-  output logic        frame_wait,
 
   output logic        hs_ren,
   output logic [9:0]  hs_addr_a0,
@@ -114,75 +110,56 @@ module tnr_matcher #(
   logic [6:0]  h_compare_shift;
   logic [26:0] h_best_sum;
   logic [6:0]  h_best_shift;
-  logic        h_result_valid;
-  logic [6:0]  h_result;
-  logic        h_transfer;
 
-  logic        v_pending;
-  logic        v_pending_slot;
-  logic [11:0] v_pending_height;
-  logic        v_pending_pair;
-  logic        v_run;
-  logic        v_slot;
-  logic [10:0] v_row_last;
-  logic [10:0] v_index_last;
-  logic [10:0] v_row;
-  logic [6:0]  v_step;
-  logic [6:0]  v_shift;
-  logic [12:0] v_index;
-  logic        v_in_range;
-  logic        v_step_zero;
-  logic        v_last_step;
-  logic        v_need_read;
-  logic        v_pipe_busy;
-  logic        v_start;
-  logic        v_start_zero;
-  logic        v_finished;
-
-  logic [2:0]  v_valid_pipe;
-  logic [2:0]  v_zero_pipe;
-  logic [2:0]  v_half_pipe;
-  logic [2:0]  v_range_pipe;
-  logic [2:0]  v_slot_pipe;
-  logic [2:0]  v_first_pipe;
-  logic [2:0]  v_last_pipe;
-  logic [2:0]  v_end_pipe;
-  logic        row_read_delay;
-
-  logic        v_capture_clk;
-  logic [63:0] row_capture;
-  logic [15:0] v_cur_entry;
-  logic [15:0] v_prev_fresh;
-  logic [15:0] v_prev_entry;
-  logic [15:0] v_prev_hold;
-
-  logic [15:0] v_term;
-  logic        v_term_valid;
-  logic        v_term_zero;
-  logic        v_term_first;
-  logic        v_term_last;
-  logic        v_term_end;
-  logic [6:0]  v_add_step;
-  logic [6:0]  v_add_step_next;
-  logic [6:0]  v_add_shift;
-  logic        v_ring_clk;
-  logic [26:0] ring [65];
-  logic [26:0] ring_sum;
-  logic        v_compare;
-  logic        v_compare_first;
-  logic        v_compare_end;
-  logic [6:0]  v_compare_shift;
-  logic [26:0] v_best_sum;
-  logic [6:0]  v_best_shift;
-
-  logic        write_pending;
-  logic        write_slot;
-  logic [10:0] write_row;
-  logic [15:0] write_data;
-  logic        write_blocked;
-  logic        write_go;
+  logic        frame_done;
   logic        strobe;
   logic        reset_seen;
+
+  logic [15:0] cur_low;
+  logic [15:0] cur_high;
+  logic        pair_start;
+  logic        v_run;
+  logic        v_slot;
+  logic        v_first;
+  logic        v_last;
+  logic        v_high;
+  logic [5:0]  v_step;
+  logic [9:0]  v_word;
+  logic        v_issue;
+  logic [2:0]  v_valid_pipe;
+  logic [2:0]  v_zero_pipe;
+  logic        row_read_delay;
+  logic        v_capture_clk;
+  logic [63:0] row_capture;
+  logic [15:0] prev_even;
+  logic [15:0] prev_odd;
+
+  logic        v_term_valid;
+  logic        v_term_zero;
+  logic [15:0] v_term_up;
+  logic [16:0] v_term_mid;
+  logic [15:0] v_term_down;
+  logic        v_ring_clk;
+  logic [26:0] ring [65:0];
+  logic [5:0]  v_add_step;
+  logic [5:0]  v_term_step;
+  logic        v_compare;
+  logic        v_compare_zero;
+  logic        v_compare_end;
+  logic [5:0]  v_compare_step;
+  logic [6:0]  v_shift_up;
+  logic [6:0]  v_shift_mid;
+  logic        v_up_wins;
+  logic [26:0] v_pick_sum;
+  logic [6:0]  v_pick_shift;
+  logic        v_pick_wins;
+  logic [26:0] v_best_sum;
+  logic [6:0]  v_best_shift;
+  logic        v_finished;
+  logic        v_busy;
+
+  logic [15:0] write_data;
+  logic [1:0]  write_lane;
 
   // previous profile set
   assign pair_valid = set_valid && (set_slot != frame_slot) && (set_width == frame_width) && (set_height == frame_height) && !frame_first;
@@ -369,122 +346,55 @@ module tnr_matcher #(
       end
       if ((col_set_done && !pair_valid) || h_compare_end) begin
         h_finished <= 1'b1;
-      end else if (h_transfer) begin
+      end else if (strobe) begin
         h_finished <= 1'b0;
       end
     end
   end
 
-  // a finished horizontal result moves into its own register and waits there
-  // for the strobe of its frame, while the next frame's search may start.
-  assign strobe = v_finished && h_result_valid;
-  assign shift_due = strobe;
-  assign h_transfer = h_finished && (!h_result_valid || strobe);
+  // vertical search: one pair of current rows at a time
+  // pair j starts on the request of its upper row 2j + 1 and compares both
+  // rows with previous rows 2j - 32 to 2j + 33, one macro word a step.
+  assign pair_start = rp_wr_req && rp_wr_row[0] && (rp_wr_row >= 11'd33) && ((12'(rp_wr_row) + 12'd32) <= frame_height) && pair_valid;
+  assign v_issue = v_run && !rp_wr_req;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      h_result_valid <= 1'b0;
-      h_result <= 7'd0;
-    end else begin
-      h_result_valid <= h_transfer || (h_result_valid && !strobe);
-      if (h_transfer) begin
-        h_result <= h_best_shift;
-      end
+  always_ff @(posedge clk) begin
+    if (rp_wr_req && !rp_wr_row[0]) begin
+      cur_low <= rp_wr_data;
+    end
+    if (rp_wr_req && rp_wr_row[0]) begin
+      cur_high <= rp_wr_data;
     end
   end
-
-  // vertical search: job queue
-  // a valid job follows the previous one without a gap cycle, so the search
-  // period is exactly 65 x H and never falls behind lines of 65 cycles.
-  assign v_pipe_busy = (v_valid_pipe != 3'b000) || v_term_valid || v_compare;
-  assign v_last_step = v_run && (v_step == 7'd64) && (v_row == v_row_last);
-  assign v_start = v_pending && v_pending_pair && (!v_run || v_last_step);
-  assign v_start_zero = v_pending && !v_pending_pair && !v_run && !v_pipe_busy && !v_finished;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      v_pending <= 1'b0;
-      v_pending_slot <= 1'b0;
-      v_pending_height <= 12'd0;
-      v_pending_pair <= 1'b0;
-    end else if (frame_last) begin
-      v_pending <= 1'b1;
-      v_pending_slot <= frame_slot;
-      v_pending_height <= frame_height;
-      v_pending_pair <= pair_valid;
-    end else if (v_start || v_start_zero) begin
-      v_pending <= 1'b0;
-    end
-  end
-
-  // one previous row every 65 cycles, shifts in the order 0 to 32, -32 to -1
-  assign v_shift = (v_step <= 7'd32) ? v_step : v_step - 7'd65;
-  assign v_index = {2'b00, v_row} + {{6{v_shift[6]}}, v_shift};
-  assign v_in_range = !v_index[12] && (v_index[11:0] >= 12'd32) && (v_index[11:0] <= {1'b0, v_index_last});
-  assign v_step_zero = v_step == 7'd0;
-  assign v_need_read = v_run && (v_step_zero || (v_in_range && (!v_index[0] || (v_step == 7'd33))));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       v_run <= 1'b0;
       v_slot <= 1'b0;
-      v_row_last <= 11'd0;
-      v_index_last <= 11'd0;
-      v_row <= 11'd0;
-      v_step <= 7'd0;
-    end else if (v_start) begin
+      v_first <= 1'b0;
+      v_last <= 1'b0;
+      v_high <= 1'b0;
+      v_step <= 6'd0;
+      v_word <= 10'd0;
+    end else if (pair_start) begin
       v_run <= 1'b1;
-      v_slot <= v_pending_slot;
-      v_row_last <= 11'(v_pending_height - 12'd1);
-      v_index_last <= 11'(v_pending_height - 12'd33);
-      v_row <= 11'd0;
-      v_step <= 7'd0;
-    end else if (v_run) begin
-      if (v_step == 7'd64) begin
-        v_step <= 7'd0;
-        v_row <= v_row + 11'd1;
-        if (v_row == v_row_last) begin
-          v_run <= 1'b0;
-        end
-      end else begin
-        v_step <= v_step + 7'd1;
+      v_slot <= frame_slot;
+      v_first <= rp_wr_row == 11'd33;
+      v_last <= (12'(rp_wr_row) + 12'd33) >= frame_height;
+      v_high <= (12'(rp_wr_row) + 12'd33) <= frame_height;
+      v_step <= 6'd0;
+      v_word <= rp_wr_row[10:1] - 10'd16;
+    end else if (v_issue) begin
+      v_step <= v_step + 6'd1;
+      v_word <= v_word + 10'd1;
+      if (v_step == 6'd32) begin
+        v_run <= 1'b0;
       end
     end
   end
 
-  // row writes go in cycles without a search read, and never to an entry of
-  // the previous frame that a pending or running search has still to read.
-  assign write_blocked = (v_pending && v_pending_pair && (write_slot != v_pending_slot)) || (v_run && (write_slot != v_slot) && ((write_row > v_row) || ((write_row == v_row) && v_step_zero)));
-  assign write_go = write_pending && !write_blocked && !v_need_read;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_pending <= 1'b0;
-      write_slot <= 1'b0;
-      write_row <= 11'd0;
-      write_data <= 16'd0;
-    end else if (rp_wr_req) begin
-      write_pending <= 1'b1;
-      write_slot <= frame_slot;
-      write_row <= rp_wr_row;
-      write_data <= rp_wr_data;
-    end else if (write_go) begin
-      write_pending <= 1'b0;
-    end
-  end
-
-  assign rp_wr_wait = write_pending;
-
-  // next frame start
-  // a frame start waits while the search two frames back has more rows left than the fastest
-  // column band takes (72 lines of 128 pixels), because the band's end needs the registers in
-  // which the last frame's horizontal result waits for that search's strobe. the count allows
-  // 71 cycles from a row's first step to the strobe and 5 from the band's last beat.
-  localparam int WAIT_ROWS = (72 * 128 / LANES + 5 - 71) / 65;
-
-  assign frame_wait = v_run && (v_slot != frame_slot) && (v_row_last - v_row > 11'(WAIT_ROWS));
-
-  // row macro port
+  // row macro port: a row write goes in the cycle after its request and the
+  // search step of that cycle waits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_enable <= 1'b0;
@@ -492,14 +402,18 @@ module tnr_matcher #(
       row_write <= 1'b0;
       row_addr <= 10'd0;
       row_read_delay <= 1'b0;
+      write_data <= 16'd0;
+      write_lane <= 2'd0;
     end else begin
-      row_enable <= v_need_read || write_go;
-      row_read <= v_need_read;
-      row_write <= write_go;
-      if (v_need_read) begin
-        row_addr <= v_index[10:1];
-      end else if (write_go) begin
-        row_addr <= write_row[10:1];
+      row_enable <= v_issue || rp_wr_req;
+      row_read <= v_issue;
+      row_write <= rp_wr_req;
+      if (rp_wr_req) begin
+        row_addr <= rp_wr_row[10:1];
+        write_data <= rp_wr_data;
+        write_lane <= {frame_slot, rp_wr_row[0]};
+      end else if (v_issue) begin
+        row_addr <= v_word;
       end
       row_read_delay <= row_read;
     end
@@ -508,28 +422,16 @@ module tnr_matcher #(
   assign row_wdata = {4{write_data}};
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane_mask
-    assign row_bit_mask[16 * lane +: 16] = {16{{write_slot, write_row[0]} == 2'(lane)}};
+    assign row_bit_mask[16 * lane +: 16] = {16{write_lane == 2'(lane)}};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       v_valid_pipe <= 3'b000;
       v_zero_pipe <= 3'b000;
-      v_half_pipe <= 3'b000;
-      v_range_pipe <= 3'b000;
-      v_slot_pipe <= 3'b000;
-      v_first_pipe <= 3'b000;
-      v_last_pipe <= 3'b000;
-      v_end_pipe <= 3'b000;
     end else begin
-      v_valid_pipe <= {v_valid_pipe[1:0], v_run};
-      v_zero_pipe <= {v_zero_pipe[1:0], v_step_zero};
-      v_half_pipe <= {v_half_pipe[1:0], v_index[0]};
-      v_range_pipe <= {v_range_pipe[1:0], v_in_range};
-      v_slot_pipe <= {v_slot_pipe[1:0], v_slot};
-      v_first_pipe <= {v_first_pipe[1:0], v_row == 11'd0};
-      v_last_pipe <= {v_last_pipe[1:0], v_row == v_row_last};
-      v_end_pipe <= {v_end_pipe[1:0], (v_row == v_row_last) && (v_step == 7'd64)};
+      v_valid_pipe <= {v_valid_pipe[1:0], v_issue};
+      v_zero_pipe <= {v_zero_pipe[1:0], v_step == 6'd0};
     end
   end
 
@@ -545,52 +447,36 @@ module tnr_matcher #(
     row_capture <= row_rdata;
   end
 
-  // a word holds rows 2k and 2k+1 of both slots, so the read at step 0 of
-  // row p brings the previous entry along with the current one.
-  assign v_cur_entry = row_capture[16 * {v_slot_pipe[2], v_half_pipe[2]} +: 16];
-  assign v_prev_fresh = row_capture[16 * {!v_slot_pipe[2], v_half_pipe[2]} +: 16];
-  assign v_prev_entry = v_zero_pipe[2] ? v_prev_fresh : v_prev_hold;
+  // four differences a step, for shifts 2d + 1, 2d and 2d - 1
+  assign prev_even = v_slot ? row_capture[15:0] : row_capture[47:32];
+  assign prev_odd = v_slot ? row_capture[31:16] : row_capture[63:48];
 
   always_ff @(posedge clk) begin
-    if (v_valid_pipe[2] && v_zero_pipe[2]) begin
-      v_prev_hold <= v_prev_fresh;
-    end
-    v_term <= v_range_pipe[2] ? distance(v_cur_entry, v_prev_entry) : 16'd0;
+    v_term_up <= v_high ? distance(cur_high, prev_even) : 16'd0;
+    v_term_mid <= 17'(distance(cur_low, prev_even)) + (v_high ? 17'(distance(cur_high, prev_odd)) : 17'd0);
+    v_term_down <= distance(cur_low, prev_odd);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       v_term_valid <= 1'b0;
       v_term_zero <= 1'b0;
-      v_term_first <= 1'b0;
-      v_term_last <= 1'b0;
-      v_term_end <= 1'b0;
-      v_add_step <= 7'd0;
-      v_compare <= 1'b0;
-      v_compare_first <= 1'b0;
-      v_compare_end <= 1'b0;
-      v_compare_shift <= 7'd0;
+      v_add_step <= 6'd0;
     end else begin
       v_term_valid <= v_valid_pipe[2];
       v_term_zero <= v_zero_pipe[2];
-      v_term_first <= v_first_pipe[2];
-      v_term_last <= v_last_pipe[2];
-      v_term_end <= v_end_pipe[2];
       if (v_term_valid) begin
-        v_add_step <= v_add_step_next + 7'd1;
+        v_add_step <= v_term_step + 6'd1;
       end
-      v_compare <= v_term_valid && v_term_last;
-      v_compare_first <= v_term_valid && v_term_last && v_term_zero;
-      v_compare_end <= v_term_valid && v_term_end;
-      v_compare_shift <= v_add_shift;
     end
   end
 
-  // 65 accumulators in a ring that turns once per previous row
-  assign v_add_step_next = v_term_zero ? 7'd0 : v_add_step;
-  assign v_add_shift = (v_add_step_next <= 7'd32) ? v_add_step_next : v_add_step_next - 7'd65;
-  assign ring_sum = (v_term_first ? 27'd0 : ring[0]) + 27'(v_term);
+  assign v_term_step = v_term_zero ? 6'd0 : v_add_step;
 
+  // 65 accumulators and a spare in a ring of 66 that turns two entries a
+  // step. position 2 feeds position 0 of the next step, so an odd shift
+  // takes its two terms in consecutive steps. the first pair of a frame
+  // clears each sum at its first term.
   tnr_clock_gate u_ring_gate (
     .clk         (clk),
     .enable      (v_term_valid),
@@ -599,16 +485,42 @@ module tnr_matcher #(
   );
 
   always_ff @(posedge v_ring_clk) begin
-    for (int k = 0; k < 64; k++) begin
-      ring[k] <= ring[k + 1];
+    for (int k = 1; k < 64; k++) begin
+      ring[k] <= ring[k + 2];
     end
-    ring[64] <= ring_sum;
+    ring[64] <= ring[0] + 27'(v_term_up);
+    ring[65] <= (v_first ? 27'd0 : ring[1]) + 27'(v_term_mid);
+    ring[0] <= (v_first ? 27'd0 : ring[2]) + 27'(v_term_down);
   end
 
-  // running minimum over the last row's finished sums
+  // running minimum over the last pair's finished sums, two a step
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      v_compare <= 1'b0;
+      v_compare_zero <= 1'b0;
+      v_compare_end <= 1'b0;
+      v_compare_step <= 6'd0;
+    end else begin
+      v_compare <= v_term_valid && v_last;
+      v_compare_zero <= v_term_valid && v_last && v_term_zero;
+      v_compare_end <= v_term_valid && v_last && (v_term_step == 6'd32);
+      v_compare_step <= v_term_step;
+    end
+  end
+
+  assign v_shift_up = 7'd33 - {v_compare_step, 1'b0};
+  assign v_shift_mid = 7'd32 - {v_compare_step, 1'b0};
+  assign v_up_wins = better(ring[64], v_shift_up, ring[65], v_shift_mid);
+  assign v_pick_sum = v_up_wins ? ring[64] : ring[65];
+  assign v_pick_shift = v_up_wins ? v_shift_up : v_shift_mid;
+  assign v_pick_wins = v_compare_zero || better(v_pick_sum, v_pick_shift, v_best_sum, v_best_shift);
+
+  // the spare entry leaves at step 0, where only shift 32 is compared
   always_ff @(posedge clk) begin
-    if (v_compare && (v_compare_first || better(ring[64], v_compare_shift, v_best_sum, v_best_shift))) begin
-      v_best_sum <= ring[64];
+    if (v_compare && v_compare_zero) begin
+      v_best_sum <= ring[65];
+    end else if (v_compare && v_pick_wins) begin
+      v_best_sum <= v_pick_sum;
     end
   end
 
@@ -617,12 +529,14 @@ module tnr_matcher #(
       v_best_shift <= 7'd0;
       v_finished <= 1'b0;
     end else begin
-      if (v_start_zero) begin
+      if (frame_last && !pair_valid) begin
         v_best_shift <= 7'd0;
-      end else if (v_compare && (v_compare_first || better(ring[64], v_compare_shift, v_best_sum, v_best_shift))) begin
-        v_best_shift <= v_compare_shift;
+      end else if (v_compare && v_compare_zero) begin
+        v_best_shift <= v_shift_mid;
+      end else if (v_compare && v_pick_wins) begin
+        v_best_shift <= v_pick_shift;
       end
-      if (v_start_zero || v_compare_end) begin
+      if ((frame_last && !pair_valid) || v_compare_end) begin
         v_finished <= 1'b1;
       end else if (strobe) begin
         v_finished <= 1'b0;
@@ -630,22 +544,32 @@ module tnr_matcher #(
     end
   end
 
-  // shift strobe
+  // shift strobe once the frame has passed the profile stage
+  assign strobe = frame_done && h_finished && v_finished;
+  assign shift_due = strobe;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      frame_done <= 1'b0;
       shift_x <= 7'd0;
       shift_y <= 7'd0;
       shift_valid <= 1'b0;
     end else begin
+      if (frame_last) begin
+        frame_done <= 1'b1;
+      end else if (strobe) begin
+        frame_done <= 1'b0;
+      end
       shift_valid <= strobe;
       if (strobe) begin
-        shift_x <= h_result;
+        shift_x <= h_best_shift;
         shift_y <= v_best_shift;
       end
     end
   end
 
-  assign matcher_busy = h_run || hs_ren || hs_ren_delay || (h_valid_pipe != 3'b000) || h_term_valid || h_compare || h_finished || h_result_valid || v_pending || v_run || v_pipe_busy || v_finished || write_pending || row_enable || row_read_delay || shift_valid;
+  assign v_busy = v_run || (v_valid_pipe != 3'b000) || v_term_valid || v_compare;
+  assign matcher_busy = h_run || hs_ren || hs_ren_delay || (h_valid_pipe != 3'b000) || h_term_valid || h_compare || h_finished || v_busy || v_finished || frame_done || row_enable || row_read_delay || shift_valid;
 
   // assertions judge nothing until this branch has seen its reset
   initial begin
@@ -660,19 +584,19 @@ module tnr_matcher #(
     end
   end
 
-  // sequencing that the frame sizes and the frame start wait guarantee
+  // sequencing that the line period and the frame sizes guarantee
   always_ff @(posedge clk) begin
     if (reset_seen) begin
       if (col_set_done) begin
         assert (!h_run && !h_finished && !hs_ren_delay && !h_term_valid);
       end
-      if (frame_last) begin
-        assert (!v_pending);
-      end
       if (rp_wr_req) begin
-        assert (!write_pending);
+        assert (!v_busy);
       end
-      if (v_compare_end || v_compare_first) begin
+      if (frame_last) begin
+        assert (!frame_done && h_finished && (v_finished || !pair_valid));
+      end
+      if (v_compare_end) begin
         assert (!v_finished);
       end
     end
