@@ -6,7 +6,7 @@ SIGNOFF_OUT ?= build/signoff/maxixe_tnr
 # the whole run writes its figures to runs/signoff.csv, which is committed after each change
 SIGNOFF_FLAGS ?= --record
 
-.PHONY: signoff signoff-rebuild signoff-run signoff-checks
+.PHONY: signoff signoff-rebuild signoff-run signoff-checks signoff-extra
 signoff:
 	status=0; \
 	$(MAKE) signoff-rebuild || status=1; \
@@ -26,3 +26,8 @@ signoff-checks: scan-sim scan-sim-bad xcheck xcheck-bad power-estimate signoff-f
 signoff-floorplan:
 	python3 scripts/check_floorplan.py --def $(FINAL_RESULTS)/6_final.def --config flow/config.mk \
 	  --stage route --netlist $(FLOW_RESULTS)/1_2_yosys.v
+
+# the kit's extra DRC rules on the final layout, apart from the whole run because they take hours
+SIGNOFF_EXTRA_OUT ?= build/signoff/maxixe_tnr_extra
+signoff-extra:
+	signoff run signoff/maxixe_tnr_extra.toml --only drc -j 4 --out $(SIGNOFF_EXTRA_OUT)
