@@ -1204,43 +1204,68 @@ Floorplan
 Outline
 -------
 
-The core holds the seven macros and the standard cells at 52% utilization,
-counting both. A two-port macro is 685.49 x 385.37 um (264,167 um2) and the
-single-port macro 784.48 x 336.46 um (263,946 um2), 1,848,949 um2 in all.
-The synthesized ``LANES`` = 1 design has 28,871 cells with 536,058 um2 of
-standard cells, 2,385,007 um2 with the macros (run record Outline exactly
-3:2). The core therefore needs 2,385,007 / 0.52 = 4,586,552 um2.
+The outline was derived once, from the synthesized area at RTL freeze, and
+is fixed from then on. The core held the seven macros and the standard cells
+at 52% utilization, counting both. A two-port macro is 685.49 x 385.37 um
+(264,167 um2) and the single-port macro 784.48 x 336.46 um (263,946 um2),
+1,848,950 um2 in all. At freeze the synthesized ``LANES`` = 1 design had
+28,702 standard cells with 535,963 um2, 2,384,913 um2 with the macros (run
+record Outline frozen). The core therefore needed
+2,384,913 / 0.52 = 4,586,371 um2.
 
-A 3:2 core of that area would be 2,622.9 x 1,748.6 um. The core is built of
-whole 3.78 um rows and 0.48 um sites, so the two row counts on either side
-are tried, each with the number of sites that gives 52%:
+A 3:2 core of that area would be 2,622.9 x 1,748.6 um, or 462.6 rows of
+3.78 um. The core is built of whole rows and whole 0.48 um sites, so the two
+row counts on either side were tried, each with the number of sites that
+comes nearest 52%:
 
-.. list-table:: Core candidates
+.. list-table:: Core candidates at freeze
    :header-rows: 1
-   :widths: 16 34 20 30
+   :widths: 12 12 30 18 28
 
    * - rows
+     - sites
      - core
      - width over height
      - result
    * - 462
-     - 2,626.56 x 1,746.36 um
-     - 1.5040
-     -
+     - 5,471
+     - 2,626.08 x 1,746.36 um
+     - 1.5037
+     - 52.003% used
    * - 463
+     - 5,460
      - 2,620.80 x 1,750.14 um
      - 1.4975
-     - kept, nearer 3:2, 51.998% used
+     - kept, nearer 3:2, 51.996% used
 
 The die is exactly 3:2 around that core. Its top and bottom margins are the
 whole rows that cover at least 10 um, three rows of 3.78 um (11.34 um), which
-makes the die 1,772.82 um high and 1.5 x 1,772.82 = 2,659.23 um wide. The
-core sits centred on the site grid between side margins of 19.20 and
-19.23 um.
+makes the die 1,750.14 + 2 x 11.34 = 1,772.82 um high and
+1.5 x 1,772.82 = 2,659.23 um wide, 4,714,336 um2. The 38.43 um left beside
+the core are split on the site grid, 40 sites (19.20 um) on the west side
+and 19.23 um on the east side.
 
-The synthesized area moves with each change of the RTL, so the flow derives
-the outline by this rule at every floorplan, and the outline is fixed with
-the RTL at freeze.
+.. list-table:: Frozen outline
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - box
+     - lower left (um)
+     - upper right (um)
+   * - die
+     - 0, 0
+     - 2,659.23, 1,772.82
+   * - core
+     - 19.20, 11.34
+     - 2,640.00, 1,761.48
+
+The flow sets both boxes as they stand, so a change of the RTL moves the
+utilization and never the outline. The floorplan check holds the placed and
+the routed layout to these boxes, within half the manufacturing grid
+(0.0025 um), and the die area to the locked limit of 4,714,400 um2. It
+also requires the synthesized cells and macros to fill 50 to 54% of the
+core, because a design that has drifted further no longer suits this
+outline and the outline must then be derived again.
 
 Macros
 ------

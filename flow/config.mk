@@ -20,10 +20,10 @@ export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ
 export CORNERS = slow fast
 
 # floorplan
-export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)outline.tcl
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.666667
-export CORE_MARGIN = 10
+# The outline was frozen with the RTL, so that a new synthesis cannot move it. The core is whole
+# rows and sites, and the die is exactly 3:2 around it.
+export DIE_AREA = 0 0 2659.23 1772.82
+export CORE_AREA = 19.20 11.34 2640.00 1761.48
 export MAKE_TRACKS = $(FLOW_SCRIPTS)tracks.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

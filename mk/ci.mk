@@ -12,9 +12,9 @@ PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 PLACED_NETLIST := $(CI_DIR)/placed/maxixe_tnr.v
 PLACED_LIBERTY := $(SYNTH_LIBS)
 
-.PHONY: ci ci-bench ci-placed ci-equivalence ci-early ci-floorplan ci-floorplan-bad
+.PHONY: ci ci-bench ci-placed ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-floorplan-die
 
-ci: ci-bench ci-placed ci-equivalence ci-early ci-floorplan ci-floorplan-bad
+ci: ci-bench ci-placed ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-floorplan-die
 
 # sources, testbench, coverage and mutants
 ci-bench:
@@ -60,3 +60,16 @@ ci-floorplan-bad:
 	  test $$? -eq 1
 	grep -q '^FAIL  pins .*s_raw_tvalid (north, not west)' $(CI_DIR)/floorplan_bad.log
 	test $$(grep -c '^FAIL' $(CI_DIR)/floorplan_bad.log) -eq 1
+
+# The checker must fail on this floorplan, on its die, core and die area, which are those of an
+# earlier synthesis, and on nothing else. It is written by tests/gen_floorplan_case.py --side west,
+# which leaves every pin on its own edge.
+ci-floorplan-die:
+	mkdir -p $(CI_DIR)
+	python3 scripts/check_floorplan.py --def tests/cases/floorplan_die_size/maxixe_tnr.def --config flow/config.mk \
+	  --stage floorplan --checks outline,die,keepouts,pins,macros,layers > $(CI_DIR)/floorplan_die.log; \
+	  test $$? -eq 1
+	grep -q '^FAIL  die  *die 0.00 0.00 2712.00 1808.00 um' $(CI_DIR)/floorplan_die.log
+	grep -q '^FAIL  die  *core rows ' $(CI_DIR)/floorplan_die.log
+	grep -q '^FAIL  die  *die area 4,903,296 um2' $(CI_DIR)/floorplan_die.log
+	test $$(grep -c '^FAIL' $(CI_DIR)/floorplan_die.log) -eq 3

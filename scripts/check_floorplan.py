@@ -3,6 +3,7 @@ import argparse
 import os
 import re
 import sys
+import tomllib
 
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SIGNAL_CUTS = ["Cont", "Via1", "Via2", "Via3", "Via4"]
@@ -15,6 +16,14 @@ UTILIZATION_TOLERANCE = 2.0
 HALO_UM = 40.0
 CHAINS = 8
 EDGE_TOLERANCE_UM = 1.0
+
+# outline frozen with the RTL, left, bottom, right and top in um
+FROZEN_DIE = (0.0, 0.0, 2659.23, 1772.82)
+FROZEN_CORE = (19.20, 11.34, 2640.00, 1761.48)
+# half the kit's manufacturing grid of 0.005 um
+GRID_TOLERANCE_UM = 0.0025
+DIE_AREA_GOAL = "die_area_um2"
+LIMITS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "maxixe_tnr.limits.toml")
 
 SRAM_2P = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 SRAM_1P = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
@@ -480,6 +489,43 @@ def check_outline(report, design, settings):
             report.item("outline", abs(ratio / TARGET_RATIO - 1) <= RATIO_TOLERANCE, f"{key} width over height {ratio:.3f}")
 
 
+def read_die_limit(path):
+    try:
+        with open(path, "rb") as handle:
+            limits = tomllib.load(handle)
+    except OSError as error:
+        raise CannotRun(f"cannot read {path}: {error.strerror}")
+    except tomllib.TOMLDecodeError as error:
+        raise CannotRun(f"cannot parse {path}: {error}")
+    bounds = [goal["max"] for goal in limits.get("goal", []) if goal.get("figure") == DIE_AREA_GOAL and "max" in goal]
+    if len(bounds) != 1:
+        raise CannotRun(f"{path} has {len(bounds)} upper bounds on {DIE_AREA_GOAL}, not one")
+    return float(bounds[0])
+
+
+def same_box(box, frozen):
+    return all(abs(value - wanted) <= GRID_TOLERANCE_UM for value, wanted in zip(box, frozen))
+
+
+def box_text(box):
+    return " ".join(f"{value:.2f}" for value in box)
+
+
+def check_die(report, design, settings, limit):
+    die, core = design.die, design.core()
+    report.item("die", same_box(die, FROZEN_DIE),
+                f"die {box_text(die)} um, {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} "
+                f"(frozen {box_text(FROZEN_DIE)})")
+    report.item("die", same_box(core, FROZEN_CORE),
+                f"core rows {box_text(core)} um, {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} "
+                f"(frozen {box_text(FROZEN_CORE)})")
+    report.item("die", area(die) <= limit, f"die area {area(die):,.0f} um2 (at most {limit:,.0f})")
+    for key, frozen in (("DIE_AREA", FROZEN_DIE), ("CORE_AREA", FROZEN_CORE)):
+        numbers = [float(word) for word in settings.get(key, "").split()]
+        report.item("die", len(numbers) == 4 and same_box(numbers, frozen),
+                    f"{key} is {settings.get(key) or 'not set'}")
+
+
 def check_utilization(report, design, library, settings, netlist, top):
     core = design.core()
     macro_area = sum(area(design.box(name)) for name, entry in design.components.items()
@@ -737,7 +783,8 @@ def main():
     parser.add_argument("--netlist", help="synthesized netlist, for the utilization at the floorplan")
     parser.add_argument("--top", default="maxixe_tnr")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF files, after the kit's")
-    parser.add_argument("--checks", default="outline,utilization,keepouts,pins,macros,layers,chains")
+    parser.add_argument("--checks", default="outline,die,utilization,keepouts,pins,macros,layers,chains")
+    parser.add_argument("--limits", default=LIMITS, help="the locked limits, for the die area")
     parser.add_argument("--pending", help="open items, as rows keyed check_floorplan/CHECK")
     parser.add_argument("--sync-stage", default=r"u_\w*sync\w*[./]stage1\b",
                         help="regular expression for the first stage of a synchronizer")
@@ -758,11 +805,13 @@ def main():
         settings = read_settings(args.config, os.path.join(platform, "config.mk"))
         design = Def(args.def_file, library)
         checks = args.checks.split(",")
-        unknown = set(checks) - {"outline", "utilization", "keepouts", "pins", "macros", "layers", "chains"}
+        unknown = set(checks) - {"outline", "die", "utilization", "keepouts", "pins", "macros", "layers", "chains"}
         if unknown:
             raise CannotRun(f"unknown checks: {', '.join(sorted(unknown))}")
         if "outline" in checks:
             check_outline(report, design, settings)
+        if "die" in checks:
+            check_die(report, design, settings, read_die_limit(args.limits))
         if "utilization" in checks:
             check_utilization(report, design, library, settings, args.netlist, args.top)
         if "keepouts" in checks:
