@@ -1,8 +1,17 @@
 # The built configuration has one lane. Two lanes stay supported and are tested here, in a copy of
-# the top with LANES = 2: the throughput figures, the matcher, and a narrow tall case in which a
-# frame's vertical search overlaps the next frame's horizontal search.
-LANES2_RUNS := +test=throughput +test=matcher +test=model +test=model:+case=narrow_tall
+# the top with LANES = 2: the throughput figures, the matcher, backpressure, the model's cases with
+# the input pause during a drain at full width, and the narrow tall case.
+LANES2_RUNS := +test=throughput +test=matcher +test=backpressure +test=model \
+	+test=model:+case=width_decrease,matcher_shift +test=model:+case=narrow_tall
 
-.PHONY: sim-lanes2
+.PHONY: sim-lanes2 sim-matcher
 sim-lanes2:
 	BENCH_LANES=2 tools/sim/bench.sh verilator $(LANES2_RUNS)
+
+# The full-height search of a 2,048 x 2,048 frame takes millions of cycles, too many for the listed
+# runs, which the netlist and mutant checks repeat. It runs here at both lane counts.
+sim-matcher:
+	status=0; \
+	tools/sim/bench.sh verilator +test=matcher_long || status=1; \
+	BENCH_LANES=2 tools/sim/bench.sh verilator +test=matcher_long || status=1; \
+	exit $$status

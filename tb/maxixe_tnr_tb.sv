@@ -181,6 +181,8 @@ module maxixe_tnr_tb;
   longint raw_accept_cycles[$];
   longint line_start_cycle = 0;
   int line_start_width = 0;
+  int line_start_frame = 0;
+  int line_start_row = 0;
   int max_line_overhead = 0;
   int max_state_latency = 0;
   int max_shift_per_row_col = 0;
@@ -188,8 +190,19 @@ module maxixe_tnr_tb;
   longint watchdog_cycles = 0;
   longint second_row_wait = 0;
   int latency_bound = 0;
+  int latency_exempt = 0;
   bit strobe_exact = 0;
-  longint last_strobe_cycle = -1;
+  bit strobe_print = 0;
+  bit case_pause = 0;
+  int lines_checked = 0;
+  int lines_disturbed = 0;
+  int max_checked_overhead = 0;
+
+  // last cycle with an input gap, output backpressure or ENABLE clear, and the last cycle that
+  // stops the pipeline inside a line. both load with a nonblocking assignment, so a process at
+  // the same edge sees the cycles before it only.
+  longint last_disturbed_cycle = -1;
+  longint last_stall_cycle = -1;
 
   function automatic int random_gap(int percent, int longest);
     if (percent == 0 || $urandom_range(99) >= percent)
@@ -197,12 +210,76 @@ module maxixe_tnr_tb;
     return 1 + $urandom_range(longest - 1);
   endfunction
 
+  // next beat of a stream queue, made here for a whole-frame entry
+  function automatic stream_beat take_beat(ref stream_beat queue[$], input bit raw);
+    stream_beat entry;
+    stream_beat beat;
+    int beats_per_line;
+    if (!queue[0].whole_frame)
+      return queue.pop_front();
+    entry = queue[0];
+    beats_per_line = entry.frame.width / 2;
+    beat = new();
+    beat.frame = entry.frame;
+    beat.beat = entry.beat;
+    beat.user = beat.beat == 0;
+    beat.last = beat.beat % beats_per_line == beats_per_line - 1;
+    if (raw)
+      beat.data = {16'b0, entry.frame.raw[2 * beat.beat + 1][15:0], entry.frame.raw[2 * beat.beat][15:0]};
+    entry.beat++;
+    if (entry.beat == entry.frame.width * entry.frame.height / 2)
+      void'(queue.pop_front());
+    return beat;
+  endfunction
+
+  function automatic bit ends_line(stream_beat beat);
+    return !beat.junk && beat.frame != null && beat.beat % (beat.frame.width / 2) == beat.frame.width / 2 - 1;
+  endfunction
+
   // raw pixel driver
   stream_beat raw_current;
   bit raw_loaded = 0;
   int raw_wait = 0;
-  bit raw_offered = 0;
-  longint raw_offer_cycle = 0;
+  bit raw_offer_frame = 0;
+  bit raw_mid_line = 0;
+
+  // line period from this line's first accepted beat, checked where no stream was disturbed
+  function automatic void line_period(tnr_frame fr, int row);
+    int overhead;
+    int bound;
+    bit clean;
+    if (line_start_cycle < 0)
+      return;
+    overhead = int'(cycle - line_start_cycle) - line_start_width / lanes;
+    if (overhead > max_line_overhead)
+      max_line_overhead = overhead;
+    clean = last_disturbed_cycle < line_start_cycle;
+    if (clean)
+      lines_checked++;
+    else
+      lines_disturbed++;
+
+    // after a width decrease the second row waits for the drain of the wider row
+    if (row == 1 && fr.wider_before > 0) begin
+      second_row_wait = cycle - line_start_cycle - fr.width / lanes;
+      bound = (fr.wider_before - fr.width) / lanes + 1;
+      if (clean)
+        $display("width %0d to %0d: the second row waited %0d cycles", fr.wider_before, fr.width, second_row_wait);
+      else
+        $display("width %0d to %0d: the second row waited %0d cycles, with a gap or backpressure", fr.wider_before,
+                 fr.width, second_row_wait);
+      if (clean && second_row_wait > bound)
+        fail($sformatf("the second row of frame %0d after a width decrease from %0d to %0d waited %0d cycles, over (W_old - W_new) / LANES + 1 = %0d",
+                       fr.index, fr.wider_before, fr.width, second_row_wait, bound));
+      return;
+    end
+    if (clean && overhead > max_checked_overhead)
+      max_checked_overhead = overhead;
+    if (clean && overhead > 50)
+      fail($sformatf("line period of frame %0d row %0d (W = %0d) took %0d cycles without a gap or backpressure, over W / LANES + 50 = %0d",
+                     line_start_frame, line_start_row, line_start_width, cycle - line_start_cycle,
+                     line_start_width / lanes + 50));
+  endfunction
 
   function automatic void raw_accepted(stream_beat beat);
     tnr_frame fr;
@@ -212,55 +289,46 @@ module maxixe_tnr_tb;
       return;
     fr = beat.frame;
     beats_per_line = fr.width / 2;
-    if (beat.beat == 0) begin
+    if (beat.beat == 0)
       fr.first_accept_cycle = cycle;
-      fr.start_wait = cycle - raw_offer_cycle - 1;
-    end
     if (beat.beat == fr.width * fr.height / 2 - 1)
       fr.last_accept_cycle = cycle;
     raw_accept_cycles.push_back(cycle);
     if (beat.beat % beats_per_line == 0) begin
-      if (line_start_cycle >= 0 && cycle - line_start_cycle - line_start_width / lanes > max_line_overhead)
-        max_line_overhead = int'(cycle - line_start_cycle) - line_start_width / lanes;
-      if (beat.beat == beats_per_line && fr.wider_before > 0 && line_start_cycle >= 0) begin
-        second_row_wait = cycle - line_start_cycle - fr.width / lanes;
-        $display("width %0d to %0d: the second row waited %0d cycles", fr.wider_before, fr.width, second_row_wait);
-        if (raw_gap_pct == 0 && ref_gap_pct == 0 && state_stall_pct == 0 && filt_stall_pct == 0
-            && second_row_wait > (fr.wider_before - fr.width) / lanes + 50)
-          fail($sformatf("the second row after a width decrease waited %0d cycles", second_row_wait));
-      end
+      line_period(fr, beat.beat / beats_per_line);
       line_start_cycle = cycle;
       line_start_width = fr.width;
+      line_start_frame = fr.index;
+      line_start_row = beat.beat / beats_per_line;
     end
   endfunction
 
   always @(posedge clk) begin
     if (!rst_n) begin
       raw_loaded = 0;
-      raw_offered = 0;
+      raw_mid_line <= 1'b0;
     end
     if (s_raw_tvalid && s_raw_tready) begin
       raw_accepted(raw_current);
+      raw_mid_line <= !raw_current.junk && !ends_line(raw_current);
       raw_loaded = 0;
-      raw_offered = 0;
     end
     if (raw_loaded && raw_wait > 0)
       raw_wait--;
     if (!raw_loaded && raw_queue.size() > 0) begin
-      raw_current = raw_queue.pop_front();
+      raw_current = take_beat(raw_queue, 1);
       raw_loaded = 1;
       raw_wait = raw_current.gap + random_gap(raw_gap_pct, raw_gap_max);
     end
     if (raw_loaded && raw_wait == 0) begin
-      if (!raw_offered)
-        raw_offer_cycle = cycle;
-      raw_offered = 1;
       s_raw_tvalid <= 1'b1;
+      raw_offer_frame <= !raw_current.junk;
       s_raw_tdata <= raw_current.data[31:0];
       s_raw_tuser <= raw_current.user;
       s_raw_tlast <= raw_current.last;
     end else begin
       s_raw_tvalid <= 1'b0;
+      raw_offer_frame <= 1'b0;
       if (random_idle_data) begin
         s_raw_tdata <= $urandom;
         s_raw_tuser <= $urandom_range(1);
@@ -274,6 +342,8 @@ module maxixe_tnr_tb;
   bit ref_loaded = 0;
   bit ref_formed = 0;
   int ref_wait = 0;
+  bit ref_offer_frame = 0;
+  bit ref_mid_line = 0;
 
   function automatic bit form_reference(stream_beat beat);
     tnr_frame fr;
@@ -298,16 +368,22 @@ module maxixe_tnr_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       ref_loaded = 0;
+      ref_mid_line <= 1'b0;
+    end
     if (s_ref_tvalid && s_ref_tready) begin
       last_progress_cycle = cycle;
+      if (!ref_current.junk && ref_current.frame != null
+          && ref_current.beat == ref_current.frame.width * ref_current.frame.height / 2 - 1)
+        ref_current.frame.last_ref_accept_cycle = cycle;
+      ref_mid_line <= !ref_current.junk && !ends_line(ref_current);
       ref_loaded = 0;
     end
     if (ref_loaded && ref_wait > 0)
       ref_wait--;
     if (!ref_loaded && ref_queue.size() > 0) begin
-      ref_current = ref_queue.pop_front();
+      ref_current = take_beat(ref_queue, 0);
       ref_loaded = 1;
       ref_formed = 0;
       ref_wait = ref_current.gap + random_gap(ref_gap_pct, ref_gap_max);
@@ -316,11 +392,13 @@ module maxixe_tnr_tb;
       ref_formed = form_reference(ref_current);
     if (ref_loaded && ref_wait == 0 && ref_formed) begin
       s_ref_tvalid <= 1'b1;
+      ref_offer_frame <= !ref_current.junk;
       s_ref_tdata <= ref_current.data;
       s_ref_tuser <= ref_current.user;
       s_ref_tlast <= ref_current.last;
     end else begin
       s_ref_tvalid <= 1'b0;
+      ref_offer_frame <= 1'b0;
       if (random_idle_data) begin
         s_ref_tdata <= {$urandom, $urandom};
         s_ref_tuser <= $urandom_range(1);
@@ -361,7 +439,11 @@ module maxixe_tnr_tb;
     if (raw_accept_cycles.size() > 0) begin
       if (cycle - raw_accept_cycles[0] > max_state_latency)
         max_state_latency = int'(cycle - raw_accept_cycles[0]);
-      if (latency_bound > 0 && cycle - raw_accept_cycles[0] > latency_bound)
+
+      // a gap inside a line or backpressure stops the pipeline with the beat in it
+      if (latency_bound > 0 && last_stall_cycle >= raw_accept_cycles[0])
+        latency_exempt++;
+      else if (latency_bound > 0 && cycle - raw_accept_cycles[0] > latency_bound)
         fail($sformatf("state of frame %0d row %0d beat %0d left %0d cycles after its raw beat", fr.index,
                        state_beat / beats_per_line, state_beat % beats_per_line, cycle - raw_accept_cycles[0]));
       void'(raw_accept_cycles.pop_front());
@@ -436,16 +518,33 @@ module maxixe_tnr_tb;
     m_filt_tready <= sink_ready(filt_stall, filt_hold, filt_stall_pct, filt_stall_max);
   end
 
+  // stream disturbances
+  always @(posedge clk) begin
+    bit raw_gap;
+    bit ref_gap;
+    bit backpressure;
+    raw_gap = s_raw_tvalid !== 1'b1 || !raw_offer_frame;
+    ref_gap = s_ref_tvalid !== 1'b1 || !ref_offer_frame;
+    backpressure = m_state_tvalid === 1'b1 && m_state_tready !== 1'b1 || m_filt_tvalid === 1'b1 && m_filt_tready !== 1'b1;
+    if (raw_gap || ref_gap || backpressure || !enable_on)
+      last_disturbed_cycle <= cycle;
+    if (raw_gap && raw_mid_line || ref_gap && ref_mid_line || backpressure)
+      last_stall_cycle <= cycle;
+  end
+
   // shift strobe
   bit shift_before = 0;
   logic [13:0] shift_held = '0;
 
-  function automatic int strobe_delay(tnr_frame fr);
-    return (fr.comparable ? 65 * fr.height + 9 : 4) + ((lanes == 1) ? 2 : 1);
+  // with the outputs ready, 3 cycles after the last beat is taken at the skid head
+  function automatic int strobe_delay();
+    return (lanes == 1) ? 5 : 4;
   endfunction
 
   always @(posedge clk) begin
     tnr_frame fr;
+    longint last_pixel;
+    longint delay;
     int per_row_col;
     if (judging && rst_n && shift_valid === 1'b1) begin
       last_progress_cycle = cycle;
@@ -458,23 +557,27 @@ module maxixe_tnr_tb;
         if ($signed(shift_x) != fr.expect_shift_x || $signed(shift_y) != fr.expect_shift_y)
           fail($sformatf("shift of frame %0d: got (%0d, %0d), expected (%0d, %0d)", fr.index,
                          $signed(shift_x), $signed(shift_y), fr.expect_shift_x, fr.expect_shift_y));
-        if (fr.last_accept_cycle < 0)
+        last_pixel = fr.last_pixel_cycle();
+        if (last_pixel < 0)
           fail($sformatf("shift strobe of frame %0d before its last pixel", fr.index));
         else begin
-          per_row_col = int'((cycle - fr.last_accept_cycle + fr.width + fr.height - 1) / (fr.width + fr.height));
+          delay = cycle - last_pixel;
+          per_row_col = int'((delay + fr.width + fr.height - 1) / (fr.width + fr.height));
           if (per_row_col > max_shift_per_row_col)
             max_shift_per_row_col = per_row_col;
-
-          // with the outputs free and the previous search over, the strobe time is exact
-          if (strobe_exact && last_strobe_cycle < fr.last_accept_cycle
-              && cycle - fr.last_accept_cycle != strobe_delay(fr))
+          if (strobe_print)
+            $display("frame %0d, %0d x %0d, shift (%0d, %0d): strobe %0d cycles after its last pixel", fr.index,
+                     fr.width, fr.height, $signed(shift_x), $signed(shift_y), delay);
+          if (delay > 70 * (fr.width + fr.height))
+            fail($sformatf("shift strobe of frame %0d (%0d x %0d) came %0d cycles after its last pixel, over 70 x (W + H) = %0d",
+                           fr.index, fr.width, fr.height, delay, 70 * (fr.width + fr.height)));
+          if (strobe_exact && delay != strobe_delay())
             fail($sformatf("shift strobe of frame %0d came %0d cycles after its last pixel, expected %0d", fr.index,
-                           cycle - fr.last_accept_cycle, strobe_delay(fr)));
+                           delay, strobe_delay()));
         end
         fr.shift_done = 1;
         fr.strobe_cycle = cycle;
       end
-      last_strobe_cycle = cycle;
     end
     shift_before <= judging && rst_n && shift_valid === 1'b1;
   end
@@ -867,6 +970,18 @@ module maxixe_tnr_tb;
       end
     endfunction
 
+    static function automatic void whole_frame(tnr_frame fr, ref stream_beat raw_beats[$], ref stream_beat ref_beats[$]);
+      stream_beat entry;
+      entry = new();
+      entry.frame = fr;
+      entry.whole_frame = 1;
+      raw_beats.push_back(entry);
+      entry = new();
+      entry.frame = fr;
+      entry.whole_frame = 1;
+      ref_beats.push_back(entry);
+    endfunction
+
     static function automatic void push_frame(tnr_frame fr, ref stream_beat raw_beats[$], ref stream_beat ref_beats[$]);
       foreach (raw_beats[i])
         raw_queue.push_back(raw_beats[i]);
@@ -886,7 +1001,7 @@ module maxixe_tnr_tb;
       stream_beat ref_beats[$];
       prepare_frame(fr, 1);
       expect_frame(fr);
-      build_beats(fr, raw_beats, ref_beats);
+      whole_frame(fr, raw_beats, ref_beats);
       push_frame(fr, raw_beats, ref_beats);
     endtask
 
@@ -921,7 +1036,6 @@ module maxixe_tnr_tb;
       profile_previous = null;
       last_frame = null;
       line_start_cycle = -1;
-      last_strobe_cycle = -1;
     endfunction
 
     // resets, at their minimum length unless held longer
@@ -978,12 +1092,17 @@ module maxixe_tnr_tb;
       max_shift_per_row_col = 0;
       second_row_wait = 0;
       latency_bound = 0;
+      latency_exempt = 0;
       strobe_exact = 0;
+      strobe_print = 0;
+      case_pause = 0;
+      lines_checked = 0;
+      lines_disturbed = 0;
+      max_checked_overhead = 0;
       last_progress_cycle = 0;
       watchdog_cycles = 3_000_000;
       reset_checks = 1;
       raw_loaded = 0;
-      raw_offered = 0;
       ref_loaded = 0;
       scene_seed = seed * 32'h9E37_79B1 + 1;
       abort_traffic();
@@ -1003,6 +1122,8 @@ module maxixe_tnr_tb;
       wait_idle();
       if (raw_accept_cycles.size() != 0)
         fail($sformatf("%0d pairs accepted without a state beat", raw_accept_cycles.size()));
+      $display("line periods: %0d checked, largest %0d cycles beyond W / LANES, %0d with a gap or backpressure",
+               lines_checked, max_checked_overhead, lines_disturbed);
       if (error_count == 0)
         $display("BENCH PASS");
       else
@@ -1023,6 +1144,8 @@ module maxixe_tnr_tb;
 
     static task automatic run_case(string name);
       string folder;
+      int pauses;
+      int held;
       int frames;
       int state_words;
       int filt_words;
@@ -1070,6 +1193,8 @@ module maxixe_tnr_tb;
       scene_seed = case_config[3];
       state_offset = 0;
       filt_offset = 0;
+      pauses = 0;
+      held = latency_exempt;
 
       for (int f = 0; f < frames; f++) begin
         record = 4 + 96 * f;
@@ -1131,13 +1256,26 @@ module maxixe_tnr_tb;
         end
         raw_beats.delete();
         ref_beats.delete();
-        build_beats(fr, raw_beats, ref_beats);
+
+        // a frame that follows one of its own width enters during that frame's drain. its raw
+        // input pauses after ten beats and its reference input after forty, and the drain must
+        // stop with them.
+        if (case_pause && last_frame != null && last_frame.width == fr.width) begin
+          build_beats(fr, raw_beats, ref_beats);
+          raw_beats[10].gap = 5;
+          ref_beats[40].gap = 3;
+          pauses++;
+        end else
+          whole_frame(fr, raw_beats, ref_beats);
         push_frame(fr, raw_beats, ref_beats);
       end
       if (state_offset != state_words || filt_offset != filt_words)
         fail($sformatf("case %s: %0d state and %0d filtered beats checked, the header gives %0d and %0d", name,
                        state_offset, filt_offset, state_words, filt_words));
       wait_idle();
+      if (case_pause)
+        $display("case %s: %0d frames paused in row 0, %0d state beats held by a gap inside a line", name, pauses,
+                 latency_exempt - held);
     endtask
 
     static task automatic run_model();
@@ -1147,6 +1285,8 @@ module maxixe_tnr_tb;
       if (!$value$plusargs("case=%s", cases))
         cases = "basic,saturation,back_to_back,enable_commit";
       strobe_exact = 1;
+      latency_bound = 13;
+      case_pause = 1;
       start = 0;
       for (int i = 0; i <= cases.len(); i++)
         if (i == cases.len() || cases[i] == ",") begin
@@ -1198,6 +1338,8 @@ module maxixe_tnr_tb;
       for (int n = 0; n < 2; n++) begin
         fr = moving_frame(128, 128);
         fr.border = 3;
+        if (n == 0)
+          random_tables(fr.shadow);
         run_frame(fr);
       end
 
@@ -1225,7 +1367,12 @@ module maxixe_tnr_tb;
       raw_gap_max = 3;
       ref_gap_pct = 3;
       ref_gap_max = 3;
-      run_frames(3, 128, 128);
+
+      // weights below 1.0, so that a wrong motion window shows in the state
+      fr = moving_frame(128, 128);
+      random_tables(fr.shadow);
+      run_frame(fr);
+      run_frames(2, 128, 128);
 
       // one output held for long while the other flows, then the other way round
       while (frames_state_done < 1 || state_beat < 3000)
@@ -1293,6 +1440,8 @@ module maxixe_tnr_tb;
       latency_bound = 13;
       push_frame(fr, raw_beats, ref_beats);
       wait_idle();
+      if (latency_exempt != 0)
+        fail($sformatf("%0d state beats were held inside a line in a frame that pauses only between lines", latency_exempt));
       latency_bound = 0;
     endtask
 
@@ -1776,11 +1925,10 @@ module maxixe_tnr_tb;
     // shift search
     static task automatic run_matcher();
       tnr_frame fr;
-      tnr_frame tall;
-      tnr_frame decrease[5];
+      int height_sizes[7] = '{2048, 2048, 128, 128, 128, 1024, 1024};
+      int height_moves[7][2] = '{'{4, -3}, '{-6, 5}, '{9, -7}, '{11, -3}, '{-7, 2}, '{5, 8}, '{-10, -4}};
       int moves[10][2] = '{'{0, 0}, '{5, 0}, '{0, -3}, '{-32, 0}, '{0, 32}, '{32, 0},
                            '{0, -32}, '{-7, 4}, '{13, 9}, '{-2, -21}};
-      int decrease_moves[5][2] = '{'{3, -2}, '{-6, 5}, '{9, -7}, '{11, -3}, '{-7, 2}};
       strobe_exact = 1;
       for (int n = 0; n < 10; n++) begin
         motion_x = moves[n][0];
@@ -1817,12 +1965,10 @@ module maxixe_tnr_tb;
         run_frame(fr);
       end
 
-      // a smaller frame behind a tall one has no comparable set, so its 0 is final before the
-      // tall frame's strobe. the waits keep one result waiting at most, at either lane count.
-      wait_idle();
+      // a smaller frame right behind a tall one reports its own 0, 0
       motion_x = -9;
-      tall = moving_frame(128, 256);
-      run_frame(tall);
+      fr = moving_frame(128, 256);
+      run_frame(fr);
 
       // near ties of a noisy flat scene, whose last summed row (H - 33 = 103) has bit 3 clear
       motion_x = 0;
@@ -1832,30 +1978,37 @@ module maxixe_tnr_tb;
         fr.level_span = 0;
         fr.noise = 300;
         run_frame(fr);
-        if (n == 0)
-          wait_frame_done(tall);
       end
-      wait_idle();
 
-      // two tall frames, then three short ones back to back. the second tall frame's vertical search
-      // outlasts all three short frames, so a frame start must wait for the matcher to keep every result.
+      // a height decrease and an increase, back to back: two frames of 128 x 2,048, the second
+      // searched over its full height, three of 128 x 128, then two of 128 x 1,024
       latency_bound = 13;
-      for (int n = 0; n < 5; n++) begin
-        motion_x = decrease_moves[n][0];
-        motion_y = decrease_moves[n][1];
-        decrease[n] = moving_frame(128, (n < 2) ? 1024 : 128);
-        run_frame(decrease[n]);
-        if (decrease[n].comparable && (decrease[n].expect_shift_x == 0 || decrease[n].expect_shift_y == 0))
-          fail($sformatf("frame %0d of the height decrease expects (%0d, %0d), so a lost result could pass",
-                         decrease[n].index, decrease[n].expect_shift_x, decrease[n].expect_shift_y));
+      strobe_print = 1;
+      for (int n = 0; n < 7; n++) begin
+        motion_x = height_moves[n][0];
+        motion_y = height_moves[n][1];
+        fr = moving_frame(128, height_sizes[n]);
+        run_frame(fr);
+        if (fr.comparable && (fr.expect_shift_x == 0 || fr.expect_shift_y == 0))
+          fail($sformatf("frame %0d of the height changes expects (%0d, %0d), so a lost result could pass",
+                         fr.index, fr.expect_shift_x, fr.expect_shift_y));
+        if (fr.comparable != (n != 0 && height_sizes[n] == height_sizes[n - 1]))
+          fail($sformatf("frame %0d of the height changes: comparable previous set %0b, the sequence gives %0b",
+                         fr.index, fr.comparable, n != 0 && height_sizes[n] == height_sizes[n - 1]));
       end
       wait_idle();
       latency_bound = 0;
-      foreach (decrease[n])
-        $display("frame %0d, %0d x %0d, shift (%0d, %0d): start waited %0d cycles, strobe %0d after the last pixel",
-                 decrease[n].index, decrease[n].width, decrease[n].height, decrease[n].expect_shift_x,
-                 decrease[n].expect_shift_y, decrease[n].start_wait,
-                 decrease[n].strobe_cycle - decrease[n].last_accept_cycle);
+    endtask
+
+    // the full-height search of a 2,048 x 2,048 frame, then short frames. the frames and their
+    // shifts come from the reference model's case, and every stream flows.
+    static task automatic run_matcher_long();
+      watchdog_cycles = 10_000_000;
+      strobe_exact = 1;
+      strobe_print = 1;
+      latency_bound = 13;
+      run_case("height_decrease");
+      latency_bound = 0;
     endtask
 
     // sustained random traffic and its idle twin
@@ -1985,6 +2138,7 @@ module maxixe_tnr_tb;
       "reset_min": bench::run_reset_min();
       "apb": bench::run_apb();
       "matcher": bench::run_matcher();
+      "matcher_long": bench::run_matcher_long();
       "workload": bench::run_workload();
       "idle": bench::run_idle();
       "throughput": bench::run_throughput();

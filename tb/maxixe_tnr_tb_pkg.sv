@@ -151,7 +151,7 @@ package maxixe_tnr_tb_pkg;
     tnr_frame previous;
     longint first_accept_cycle;
     longint last_accept_cycle;
-    longint start_wait;
+    longint last_ref_accept_cycle;
     longint strobe_cycle;
     bit state_done;
     bit filt_done;
@@ -167,12 +167,19 @@ package maxixe_tnr_tb_pkg;
       previous = null;
       first_accept_cycle = -1;
       last_accept_cycle = -1;
-      start_wait = -1;
+      last_ref_accept_cycle = -1;
       strobe_cycle = -1;
       state_done = 0;
       filt_done = 0;
       shift_done = 0;
       wider_before = 0;
+    endfunction
+
+    // the later of the raw and reference acceptance of the frame's last beat
+    function longint last_pixel_cycle();
+      if (last_accept_cycle < 0 || last_ref_accept_cycle < 0)
+        return -1;
+      return (last_accept_cycle > last_ref_accept_cycle) ? last_accept_cycle : last_ref_accept_cycle;
     endfunction
 
     function int pixel(int x, int y);
@@ -374,10 +381,12 @@ package maxixe_tnr_tb_pkg;
     endfunction
   endclass
 
-  // one stream beat; data is formed when the beat is offered
+  // one stream beat; data is formed when the beat is offered. a whole-frame entry stands for
+  // every beat of its frame from beat on, so that large frames hold no beat objects in the queues.
   class stream_beat;
     tnr_frame frame;
     int beat;
+    bit whole_frame;
     bit junk;
     bit user;
     bit last;
@@ -388,6 +397,7 @@ package maxixe_tnr_tb_pkg;
     function new();
       frame = null;
       beat = 0;
+      whole_frame = 0;
       junk = 0;
       user = 0;
       last = 0;

@@ -159,7 +159,7 @@ def case_width_decrease():
     narrow.width = 256
     frames = [
         frame_record(wide, commit=True, checked=False, border=3),
-        frame_record(wide, ox=5, oy=1, border=3, shift=(5, 1), expect=(5, 1)),
+        frame_record(wide, ox=5, oy=-1, border=1, shift=(5, -1), expect=(5, -1)),
         frame_record(narrow, commit=True, ox=10, oy=2, border=3, expect=(0, 0)),
     ]
     return 0x2048_0256, frames
@@ -234,6 +234,21 @@ def case_narrow_tall():
     return 0x0200_2048, frames
 
 
+def case_height_decrease():
+    tall = Config(2048, 2048, 6, 512, 96, 32, typical_gains(), typical_weights())
+    short = tall.copy()
+    short.width = 128
+    short.height = 128
+    frames = [
+        frame_record(tall, commit=True, checked=False, noise=300),
+        frame_record(tall, checked=False, noise=300, ox=7, oy=-5, expect=(7, -5)),
+        frame_record(short, commit=True, noise=300, ox=4, oy=-1, expect=(0, 0)),
+        frame_record(short, checked=False, noise=300, ox=-2, oy=5, expect=(-6, 6)),
+        frame_record(short, noise=300, ox=9, oy=2, expect=(11, -3)),
+    ]
+    return 0x2048_0128, frames
+
+
 CASES = {
     "basic": case_basic,
     "saturation": case_saturation,
@@ -244,6 +259,7 @@ CASES = {
     "matcher_static": case_matcher_static,
     "matcher_shift": case_matcher_shift,
     "narrow_tall": case_narrow_tall,
+    "height_decrease": case_height_decrease,
 }
 
 
