@@ -22,8 +22,10 @@ height from 128 to 2,048 and found the search itself sound.
 
 Runs of the testbench are named by their plusargs and checked at the built
 ``LANES`` = 1. ``make sim-lanes2`` runs ``+test=throughput``,
-``+test=matcher``, ``+test=model`` and ``+test=model +case=narrow_tall`` on
-a copy of the top with ``LANES`` = 2, outside the signed-off build.
+``+test=matcher``, ``+test=backpressure``, the model runs and case
+narrow_tall on a copy of the top with ``LANES`` = 2, outside the signed-off
+build, and ``make sim-matcher`` runs ``+test=matcher_long`` at both lane
+counts.
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +139,9 @@ a copy of the top with ``LANES`` = 2, outside the signed-off build.
        while the newest beat in the pipeline is a line's last. A gap inside
        a line stops everything.
      - ``+test=backpressure`` (gaps inside row 0 while the drain runs, at
-       W = 128)
+       W = 128), ``+test=model +case=width_decrease,matcher_shift`` (at
+       W = 2,048 the raw input pauses after the tenth beat of row 0 while
+       the drain runs), at both lane counts
    * - 12
      - Back-to-back frames with a kernel commit. The new kernel is loaded
        while the old frame's last row is still being smoothed in the drain.
@@ -184,8 +188,10 @@ a copy of the top with ``LANES`` = 2, outside the signed-off build.
        than 70 x (W + H) cycles, and the specification states this.
        Replaced by the redesign, which needs no frame-start wait and meets
        the strobe bound at every height change.
-     - ``+test=matcher`` (two frames of 128 x 1,024 followed back to back
-       by three of 128 x 128, every strobe checked in value and order)
+     - ``+test=matcher`` (two frames of 128 x 2,048 followed back to back
+       by three of 128 x 128, then a height increase), ``+test=matcher_long``
+       (two frames of 2,048 x 2,048 then three of 128 x 128), every strobe
+       checked in value, order and time, at both lane counts
    * - 16
      - The test for a comparable previous set had no stated time. Taken at
        a frame's first beat with frames back to back, the record still

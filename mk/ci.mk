@@ -12,13 +12,18 @@ PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 PLACED_NETLIST := $(CI_DIR)/placed/maxixe_tnr.v
 PLACED_LIBERTY := $(SYNTH_LIBS)
 
-.PHONY: ci ci-bench ci-placed ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-floorplan-die
+.PHONY: ci ci-bench ci-sim ci-placed ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-floorplan-die
 
-ci: ci-bench ci-placed ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-floorplan-die
+ci: ci-bench ci-sim ci-placed ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-floorplan-die
 
 # sources, testbench, coverage and mutants
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_DIR)/signoff_bench
+
+# two lanes and the full-height search, one after the other because both build the two-lane copy
+ci-sim:
+	$(MAKE) sim-lanes2
+	$(MAKE) sim-matcher
 
 # placed database
 # Each mode's constraints are read in a session of their own. The func session also writes the
