@@ -888,6 +888,7 @@ module maxixe_tnr_tb;
         fr.flags[FLAG_COMMIT] = 1;
       fr.scene_kind = 1;
       fr.block_log2 = 3;
+      fr.period = 0;
       fr.level_base = 6000;
       fr.level_span = 50000;
       fr.noise = 400;
@@ -1212,6 +1213,7 @@ module maxixe_tnr_tb;
         end
         fr.scene_kind = case_config[record + 9];
         fr.block_log2 = case_config[record + 10];
+        fr.period = case_config[record + 21];
         fr.level_base = case_config[record + 11];
         fr.level_span = case_config[record + 12];
         fr.noise = case_config[record + 13];
@@ -1307,6 +1309,24 @@ module maxixe_tnr_tb;
       fr.offset_x = scene_x;
       fr.offset_y = scene_y;
       return fr;
+    endfunction
+
+    // the sums of -s and +s must tie below every other sum
+    static function automatic void check_tie(string axis, int frame_index, input int current[], input int previous[],
+                                             int length, int s);
+      longint tie;
+      longint sad;
+      tie = shift_sad(current, previous, length, s);
+      sad = shift_sad(current, previous, length, -s);
+      if (sad != tie)
+        fail($sformatf("frame %0d: %s sums of -%0d and +%0d are %0d and %0d, not a tie", frame_index, axis, s, s,
+                       sad, tie));
+      for (int t = -32; t <= 32; t++) begin
+        sad = shift_sad(current, previous, length, t);
+        if (t != s && t != -s && sad <= tie)
+          fail($sformatf("frame %0d: %s sum of shift %0d is %0d, not above the tie of -%0d and +%0d at %0d",
+                         frame_index, axis, t, sad, s, s, tie));
+      end
     endfunction
 
     static function automatic void random_tables(tnr_config cfg);
@@ -1929,6 +1949,8 @@ module maxixe_tnr_tb;
       int height_moves[7][2] = '{'{4, -3}, '{-6, 5}, '{9, -7}, '{11, -3}, '{-7, 2}, '{5, 8}, '{-10, -4}};
       int moves[10][2] = '{'{0, 0}, '{5, 0}, '{0, -3}, '{-32, 0}, '{0, 32}, '{32, 0},
                            '{0, -32}, '{-7, 4}, '{13, 9}, '{-2, -21}};
+      int tie_moves[3] = '{12, 19, 32};
+      tnr_frame earlier;
       strobe_exact = 1;
       for (int n = 0; n < 10; n++) begin
         motion_x = moves[n][0];
@@ -1980,10 +2002,34 @@ module maxixe_tnr_tb;
         run_frame(fr);
       end
 
+      // ties between -s and +s: a scene that repeats every 2s pixels on both axes, then the same
+      // scene moved by (s, s). with s above 10 the tie of -3s and +3s lies outside the search.
+      strobe_print = 1;
+      foreach (tie_moves[n]) begin
+        for (int k = 0; k < 2; k++) begin
+          motion_x = k * tie_moves[n];
+          motion_y = k * tie_moves[n];
+          fr = moving_frame(128, 128);
+          fr.scene_kind = 2;
+          fr.block_log2 = 0;
+          fr.period = 2 * tie_moves[n];
+          fr.noise = 0;
+          run_frame(fr);
+          if (k == 0)
+            earlier = fr;
+        end
+        check_tie("column", fr.index, fr.col_profile, earlier.col_profile, fr.width, tie_moves[n]);
+        check_tie("row", fr.index, fr.row_profile, earlier.row_profile, fr.height, tie_moves[n]);
+        if (!fr.comparable || fr.expect_shift_x != -tie_moves[n] || fr.expect_shift_y != -tie_moves[n])
+          fail($sformatf("frame %0d ties -%0d and +%0d, but its model shift is (%0d, %0d)", fr.index,
+                         tie_moves[n], tie_moves[n], fr.expect_shift_x, fr.expect_shift_y));
+        $display("frame %0d, period %0d moved by (%0d, %0d): expected shift (%0d, %0d)", fr.index, fr.period,
+                 tie_moves[n], tie_moves[n], fr.expect_shift_x, fr.expect_shift_y);
+      end
+
       // a height decrease and an increase, back to back: two frames of 128 x 2,048, the second
       // searched over its full height, three of 128 x 128, then two of 128 x 1,024
       latency_bound = 13;
-      strobe_print = 1;
       for (int n = 0; n < 7; n++) begin
         motion_x = height_moves[n][0];
         motion_y = height_moves[n][1];

@@ -54,6 +54,14 @@ package maxixe_tnr_tb_pkg;
     return (value < 0) ? -value : value;
   endfunction
 
+  function automatic longint shift_sad(input int current[], input int previous[], input int length, input int s);
+    longint sad;
+    sad = 0;
+    for (int i = 32; i <= length - 33; i++)
+      sad += iabs(current[i] - previous[i - s]);
+    return sad;
+  endfunction
+
   function automatic int best_shift(input int current[], input int previous[], input int length);
     longint sad;
     longint best_sad;
@@ -61,9 +69,7 @@ package maxixe_tnr_tb_pkg;
     best = 0;
     best_sad = -1;
     for (int s = -32; s <= 32; s++) begin
-      sad = 0;
-      for (int i = 32; i <= length - 33; i++)
-        sad += iabs(current[i] - previous[i - s]);
+      sad = shift_sad(current, previous, length, s);
       if (best_sad < 0 || sad < best_sad
           || (sad == best_sad && (iabs(s) < iabs(best) || (iabs(s) == iabs(best) && s < best)))) begin
         best_sad = sad;
@@ -121,6 +127,7 @@ package maxixe_tnr_tb_pkg;
     tnr_config active;
     int scene_kind;
     int block_log2;
+    int period;
     int level_base;
     int level_span;
     int noise;
@@ -195,6 +202,10 @@ package maxixe_tnr_tb_pkg;
       longint n;
       u = x - offset_x + 8192;
       v = y - offset_y + 8192;
+      if (scene_kind == 2) begin
+        u = u % period;
+        v = v % period;
+      end
       bx = u >> block_log2;
       by = v >> block_log2;
       if (scene_kind == 0) begin

@@ -51,6 +51,10 @@ def scene(seed, frame, record, width, height):
     y = np.arange(height, dtype=np.uint32)[:, None]
     u = x - unsigned(record["ox"]) + np.uint32(OFFSET_BIAS)
     v = y - unsigned(record["oy"]) + np.uint32(OFFSET_BIAS)
+    if record["kind"] == 2:
+        period = np.uint32(record["period"])
+        u = u % period
+        v = v % period
     block = np.uint32(record["block"])
     bx = u >> block
     by = v >> block
@@ -118,7 +122,7 @@ def typical_weights(floor=24, step=12):
 def frame_record(config, **fields):
     record = {
         "config": config, "commit": False, "restart": False, "checked": True,
-        "kind": 1, "block": 3, "base": 8000, "span": 40000, "noise": 400,
+        "kind": 1, "block": 3, "period": 0, "base": 8000, "span": 40000, "noise": 400,
         "ox": 0, "oy": 0, "border": 0, "shift": None, "invalid": 300, "force": 0, "expect": None,
     }
     for key, value in fields.items():
@@ -272,7 +276,8 @@ def config_words(seed, frames, shifts_used, state_count, filtered_count):
         body = [flags, size[0], size[1], config.width, config.height, config.motion_shift,
                 config.c0, config.c1, config.c2, record["kind"], record["block"], record["base"],
                 record["span"], record["noise"], record["ox"] & MASK, record["oy"] & MASK,
-                record["border"], shift[0] & MASK, shift[1] & MASK, record["invalid"], record["force"]]
+                record["border"], shift[0] & MASK, shift[1] & MASK, record["invalid"], record["force"],
+                record["period"]]
         body += [0] * (32 - len(body))
         body += config.gains + config.weights
         if len(body) != RECORD_WORDS:
