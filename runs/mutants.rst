@@ -11,6 +11,9 @@ Run                           All modules          Control logic        RTL and 
 first, after the bench        21 of 30 (70%)       13 of 20 (65%)       4cd4088
 after better tests            26 of 30 (87%)       15 of 20 (75%)       4cd4088, bench of 0d9b099
 with the frame-start hold     passed               passed               e5ef895, bench of c459f63
+vertical search in the frame  25 of 30 (83%)       15 of 20 (75%)       83ffe2d, bench of 310b26d
+with the tie frames           25 of 30 (83%)       15 of 20 (75%)       83ffe2d, bench of 54f5147
+and patience 4                26 of 30 (87%)       15 of 20 (75%)       83ffe2d, bench of 54f5147
 ============================  ===================  ===================  ==========================
 
 Cause and fix
@@ -25,14 +28,32 @@ whose H - 33 has no zero in its low bits: the matcher run now has 128 x 136 fram
 The strobe time is now checked against the specification's table, which caught a mutant of the
 horizontal result's valid bit.
 
+After the vertical search redesign
+----------------------------------
+
+The rewritten matcher brought new mutants into the draw. The first run on it caught 25 of the 30
+drawn over all modules, under the bar of 85%. One survivor was a real gap: bit 4 of the magnitude
+stuck in the vertical search's equality test, which breaks the rule that -s wins a tie with +s for
+every |s| below 16. No run had an exact tie at the least sum. The matcher run now has a periodic
+scene moved by (s, s) at s = 12, 19 and 32, whose -s and +s sums tie, and the mutant fails there::
+
+   BENCH FAIL: shift of frame 22: got (-12, 12), expected (-12, -12)
+
+The same run still caught only 25 of 30, because ``u_profile.write_valid`` without its reset,
+which only moves the column macro's pins while it is idle, now counted as a survivor. The check
+sets such a mutant aside and redraws it, and it had done so in the run before, but this time its
+analysis did not end within the default time. With ``patience = 4`` in the sign-off
+configuration the analysis ends, the mutant is set aside, and the check passes at 26 of 30 and
+15 of 20.
+
 Survivors left
 --------------
 
-``u_profile.s1_valid`` and ``u_profile.write_valid`` without their reset, and
-``u_flow_ctrl.cg_config_en`` without its reset, cannot show at the ports: each loads its reset value
-on the first clock edge of a reset that lasts at least four cycles with the branch gates open.
-``u_profile.in_frame`` feeds only the profile's busy flag, which the flow controller's own frame flag
-covers. The matcher's ``write_blocked`` mutants act only at two lanes with W = 128, where row
-writes can wait (specification, section Row-write interlock), and are exercised by
-``make sim-lanes2``, which the mutant check does not run. The term ``v_valid_pipe != 0`` is
-redundant with ``v_run``, and a stuck ``h_shift`` bit is masked by valid bits while no search runs.
+The survivors of the last run and the reason that no allowed input shows each of them are listed
+in the testbench README, section Surviving mutants. ``u_profile.s1_valid``,
+``u_matcher.v_compare_zero`` and ``u_flow_ctrl.cg_config_en`` without their reset load their reset
+values on the first clock edge of a reset of at least four cycles. The band limits and the
+profile's height loaded one cycle off are read only from row 33 on. ``u_profile.in_frame`` feeds
+only the profile's busy flag. ``v_compare_end`` inverted, or raised at every pair, lets the vertical
+result's flag rise early, while the strobe also waits for the frame's end, which comes at least 31
+lines after the last pair. A stuck ``h_shift`` bit is masked by valid bits while no search runs.
