@@ -14,7 +14,11 @@ PLACED_LIBERTY := $(SYNTH_LIBS)
 
 .PHONY: ci ci-bench ci-sim ci-placed ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-floorplan-die
 
-ci: ci-bench ci-sim ci-placed ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-floorplan-die
+# The mutant check runs first, without the flow beside it, because one of its proofs ends close
+# to its fixed limit of processor time.
+ci:
+	$(MAKE) ci-bench
+	$(MAKE) ci-sim ci-placed ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-floorplan-die
 
 # sources, testbench, coverage and mutants
 ci-bench:

@@ -13,7 +13,8 @@ after better tests            26 of 30 (87%)       15 of 20 (75%)       4cd4088,
 with the frame-start hold     passed               passed               e5ef895, bench of c459f63
 vertical search in the frame  25 of 30 (83%)       15 of 20 (75%)       83ffe2d, bench of 310b26d
 with the tie frames           25 of 30 (83%)       15 of 20 (75%)       83ffe2d, bench of 54f5147
-and patience 4                26 of 30 (87%)       15 of 20 (75%)       83ffe2d, bench of 54f5147
+same, proof of one ended      26 of 30 (87%)       15 of 20 (75%)       83ffe2d, bench of 54f5147
+whole run of 4c547d8          25 of 30 (83%)       15 of 20 (75%)       4c547d8
 ============================  ===================  ===================  ==========================
 
 Cause and fix
@@ -41,10 +42,14 @@ scene moved by (s, s) at s = 12, 19 and 32, whose -s and +s sums tie, and the mu
 
 The same run still caught only 25 of 30, because ``u_profile.write_valid`` without its reset,
 which only moves the column macro's pins while it is idle, now counted as a survivor. The check
-sets such a mutant aside and redraws it, and it had done so in the run before, but this time its
-analysis did not end within the default time. With ``patience = 4`` in the sign-off
-configuration the analysis ends, the mutant is set aside, and the check passes at 26 of 30 and
-15 of 20.
+sets such a mutant aside and redraws it once its analysis (a property proof with a limit of 14 s
+of processor time) shows that nothing else changes. That proof ended in 10.3 s in one run and was
+cut at the limit in others, whatever else the machine was running, so the figure over all modules
+is 26 of 30 when it ends and 25 of 30 when it doesn't. A run with ``patience = 4`` passed at 26 of
+30, but its proof had the same limit, so the setting was not the cause and was taken out again.
+The four other survivors cannot be told from the design by any input that the specification
+allows (below), so the figure over all modules stands exactly at the bar and depends on that
+proof.
 
 Survivors left
 --------------

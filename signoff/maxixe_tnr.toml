@@ -1,8 +1,5 @@
 include = "signoff/maxixe_tnr.limits.toml"
 design = "design.json"
-# The mutant check's analysis of a survivor that only moves a RAM's idle pins did not end within
-# the default time on this design, which then counts it as a survivor.
-patience = 4
 
 [vars]
 results = "build/flow/results/ihp-sg13g2/maxixe_tnr"
