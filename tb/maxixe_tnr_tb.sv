@@ -19,9 +19,11 @@ module maxixe_tnr_tb;
   real pclk_period = 0;
 
   logic clk;
-  logic rst_n = 1'b1;
   logic pclk;
-  logic presetn = 1'b1;
+
+  // power-on reset, no falling edge
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
 
   logic s_raw_tvalid = 1'b0;
   logic s_raw_tready;
@@ -1108,7 +1110,8 @@ module maxixe_tnr_tb;
       scene_seed = seed * 32'h9E37_79B1 + 1;
       abort_traffic();
 
-      // both resets at their minimum length, from whatever state the block starts in
+      // Power-on reset. The pins are low from time 0, so the reset process only holds them from
+      // the first pclk edge for their minimum lengths and releases them as it does a later reset.
       both_resets();
       judging = 1;
       last_progress_cycle = cycle;
