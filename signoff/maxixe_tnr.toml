@@ -1,5 +1,8 @@
 include = "signoff/maxixe_tnr.limits.toml"
 design = "design.json"
+# The mutant check's analysis that sets aside a survivor touching only a RAM's idle pins ended in
+# the runs with more time or a lighter machine and was cut in the others.
+patience = 4
 
 [vars]
 results = "build/flow/results/ihp-sg13g2/maxixe_tnr"
