@@ -13,7 +13,7 @@ after better tests            26 of 30 (87%)       15 of 20 (75%)       4cd4088,
 with the frame-start hold     passed               passed               e5ef895, bench of c459f63
 vertical search in the frame  25 of 30 (83%)       15 of 20 (75%)       83ffe2d, bench of 310b26d
 with the tie frames           25 of 30 (83%)       15 of 20 (75%)       83ffe2d, bench of 54f5147
-same, with patience 4         26 of 30 (87%)       15 of 20 (75%)       83ffe2d, bench of 54f5147
+same, check alone             26 of 30 (87%)       15 of 20 (75%)       83ffe2d, bench of 54f5147
 whole run of 4c547d8          25 of 30 (83%)       15 of 20 (75%)       4c547d8
 ============================  ===================  ===================  ==========================
 
@@ -44,14 +44,14 @@ The same run still caught only 25 of 30, because ``u_profile.write_valid`` witho
 which only moves the column macro's pins while it is idle, now counted as a survivor. The check
 sets such a mutant aside and redraws it once its analysis shows that nothing else changes. The
 analysis ends in a property proof with a limit of 14 s of processor time. In two runs (the first
-one after the redesign, at six jobs, and one with ``patience = 4``) the proof's model was small and
-it ended in 10.3 s. In the two others (eight jobs, and the whole run of 4c547d8 at twelve jobs, both
-at the default patience) the same proof was cut at its limit with a much larger model, so the
-figure over all modules was 25 of 30. The proof's own limit does not follow patience, but an
-earlier step with a limit in wall time may, which would explain both passes. The cause is not
-established. The configuration keeps ``patience = 4`` and CI runs the mutant check alone. The four
-other survivors cannot be told from the design by any input that the specification allows
-(below), so the figure over all modules stands exactly at the bar and depends on that analysis.
+one after the redesign, six jobs, default patience, and a run of the mutant check alone, ten
+jobs, ``patience = 4``) the proof's model was small and it ended in 10.3 s. In two others (eight
+jobs at the default patience, and the whole run of 4c547d8, twelve jobs with ``patience = 4``)
+the same proof met a much larger model and was cut at its limit, so the figure over all modules
+was 25 of 30. Neither patience nor the number of jobs explains the difference, and its cause is
+not known. The four other survivors cannot be told from the design by any input that the
+specification allows (below), so the figure over all modules stands exactly at the bar and
+depends on that analysis. CI runs the mutant check alone before the flow.
 
 Survivors left
 --------------

@@ -92,3 +92,22 @@ On the signed-off layout
 It is still an estimate at the typical corner with the kit's typical SRAM models. The earlier 5.87%
 came from the layout of commit 4cd4088, and both the RTL and the clock tree have changed since; the
 difference was not analysed further.
+
+With the vertical search inside its frame
+-----------------------------------------
+
+``make signoff`` repeated the estimate on the layout rebuilt from a clean clone of commit ef131bb,
+the build of the fourth whole sign-off run:
+
+.. code-block:: text
+
+   run        annotated   std cells mW  macros mW   total mW
+   workload      100.0%         15.362      9.652     25.014
+   idle          100.0%          0.957      0.005      0.962
+   idle over workload, standard cells: 6.23% (limit 15%)
+   POWER PASS
+
+Against the second run's layout, idle power fell from 1.037 to 0.957 mW and the workload's
+standard-cell power from 17.123 to 15.362 mW, so the ratio rose from 6.06% to 6.23%. The causes of
+the two changes were not analysed. It is still an estimate at the typical corner with the kit's
+typical SRAM models.

@@ -1,7 +1,6 @@
 include = "signoff/maxixe_tnr.limits.toml"
 design = "design.json"
-# The mutant check's analysis that sets aside a survivor touching only a RAM's idle pins ended in
-# the runs with more time or a lighter machine and was cut in the others.
+# four times each tool's time-out, for a design of this size
 patience = 4
 
 [vars]

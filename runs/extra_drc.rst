@@ -1,0 +1,34 @@
+The kit's extra DRC rules
+=========================
+
+The whole sign-off run leaves the kit's extra DRC rules out, as a release does above 10,000 cells,
+because two of their six parts had not ended after 92 minutes on this die. They were run once on
+the layout of commit 83ffe2d (the frozen outline with the new vertical search), from a
+configuration of their own (``make signoff-extra``, ``--only drc``, ``patience = 8``) in a folder
+of their own, beside the rest of the work. The DEF of that layout is the same file, byte for byte,
+as the one that the later clean rebuilds produced, so the result holds for the final layout. The
+GDS files differ only in their time stamps.
+
+The deck runs in six parts, each on one core over the whole die (flat mode).
+
+=====  ==============================================  ==========  ========
+part   rules                                           minutes     markers
+=====  ==============================================  ==========  ========
+0      194 front-end rules (wells, active, gate, ...)  104         0
+1      LU.a                                            12          0
+2      LU.d                                            10          0
+3      LU.d1                                           10          0
+4      LU.c, LU.c1                                     over 174  not ended
+5      93 rules (metal slits and others)               5           0
+=====  ==============================================  ==========  ========
+
+Part 4, the latch-up rules LU.c and LU.c1, had not ended after 2 hours 54 minutes, when this
+record was written, and the session's time did not allow it to be waited for. It reports nothing
+before it ends, so how far it got is not known. The extra rules are therefore not completed on this
+layout. The other five parts found no marker.
+
+An earlier run on the signed-off layout of 4eda9be, started at the same time, gave the same result
+for parts 0, 1, 2, 3 and 5 (0 markers, part 0 in 104 minutes), and was stopped after its part 4 had
+run for 2 hours 42 minutes, so that the final sign-off run had the machine to itself.
+
+The density rules were not run, and the layout has no metal fill.
