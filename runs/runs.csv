@@ -17,5 +17,6 @@ shallow_clock_tree,clock tree,1.70,0.00,0.10,,,,7d385b3 with the flow changes un
 shallow_clock_tree_eco,GDS (ECO),1.80,0.00,0.064,0,0,694291,7d385b3 with the flow changes uncommitted
 signoff_first,whole sign-off,1.466,0.00,0.052,0,0,699277,84ad2e1
 signoff_second,whole sign-off (PASS),1.466,0.00,0.052,0,0,699277,4eda9be
-matcher_layout,GDS (ECO),1.577,0.00,0.064,0,0,700530,764f8b5 with the bench uncommitted
-signoff_third,whole sign-off (FAIL: mutants),1.577,0.00,0.064,0,0,700530,4c547d8
+matcher_layout,GDS (ECO),1.577,0.00,0.064,0,0,700525,764f8b5 with the bench uncommitted
+signoff_third,whole sign-off (FAIL: mutants),1.577,0.00,0.064,0,0,700525,4c547d8
+signoff_fourth,whole sign-off (PASS),1.577,0.00,0.064,0,0,700525,ef131bb

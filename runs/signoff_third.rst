@@ -19,7 +19,7 @@ inside its frame, the frozen outline, the bench with the bound checks and the ti
    SIGNOFF FAIL maxixe_tnr (not signed off): 28 passed; failed: mutants
 
 Setup slack is +1.577 ns at the slow corner and hold slack +0.064 ns at the fast corner, with
-700,530 um2 of placed cells, 29.84 mW on the workload, a static drop of 0.04% and the die area at
+700,525 um2 of placed cells, 29.84 mW on the workload, a static drop of 0.04% and the die area at
 4,714,336 um2 (goal at most 4,714,400). The project's own checks passed on the same build: scan
 shift through eight chains of 844 or 845 flops, the four-state check, idle power at 6.23% of
 sustained, and the floorplan check, die included.
