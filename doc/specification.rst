@@ -693,11 +693,12 @@ horizontal search, at the start of each vertical pair and in the cycle after
 frame f's last beat has passed the profile stage. By the first of these the
 record holds frame f-1's set, frame f's slot and first-frame flag have been
 taken with its first beat and its sizes two cycles later, and all of them
-hold until the record loads frame f's set at the last of these points. A frame without a comparable set reports 0, 0 with the normal
-strobe, and its own set then becomes the previous set of the next frame.
-This covers the first frame after a reset or after ENABLE rises, whose
-previous set was never written, and the first frame after a size change,
-whose previous set does not match it.
+hold until the record loads frame f's set at the last of these points. A
+frame without a comparable set reports 0, 0 with the normal strobe, and its
+own set then becomes the previous set of the next frame. This covers the
+first frame after a reset or after ENABLE rises, whose previous set was
+never written, and the first frame after a size change, whose previous set
+does not match it.
 
 Horizontal search
 -----------------
@@ -737,10 +738,9 @@ the band and the search never use one column macro at the same time.
 
 The result stays in the search's minimum registers until the frame's strobe.
 The band ends after row r0 + nr - 1, which leaves H - r0 - nr lines of the
-frame, at least 56 for every legal H. A line takes at least
-W/2 cycles, so at least 28 W cycles remain against at most 16.3 W for the
-search, and the horizontal result of every frame is final before its last
-beat.
+frame, at least 56 for every legal H. A line takes at least W/2 cycles, so
+at least 28 W cycles remain against at most 16.3 W for the search, and the
+horizontal result of every frame is final before its last beat.
 
 Vertical search
 ---------------
