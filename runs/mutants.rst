@@ -43,15 +43,17 @@ scene moved by (s, s) at s = 12, 19 and 32, whose -s and +s sums tie, and the mu
 The same run still caught only 25 of 30, because ``u_profile.write_valid`` without its reset,
 which only moves the column macro's pins while it is idle, now counted as a survivor. The check
 sets such a mutant aside and redraws it once its analysis shows that nothing else changes. The
-analysis ends in a property proof with a limit of 14 s of processor time. In two runs (the first
-one after the redesign, six jobs, default patience, and a run of the mutant check alone, ten
-jobs, ``patience = 4``) the proof's model was small and it ended in 10.3 s. In two others (eight
-jobs at the default patience, and the whole run of 4c547d8, twelve jobs with ``patience = 4``)
-the same proof met a much larger model and was cut at its limit, so the figure over all modules
-was 25 of 30. Neither patience nor the number of jobs explains the difference, and its cause is
-not known. The four other survivors cannot be told from the design by any input that the
-specification allows (below), so the figure over all modules stands exactly at the bar and
-depends on that analysis. CI runs the mutant check alone before the flow.
+analysis ends in a property proof with a limit of 14 s of processor time. Over the eight runs of
+the check on the redesigned RTL, the proof's model was small and the proof ended in about 10 s in
+six, which then reached 26 of 30: the first run after the redesign, a run of the check alone with
+``patience = 4``, the fourth whole run, CI on a clean clone, and two runs of the check alone at
+six and twelve jobs on the final commit. In the other two (eight jobs at the default patience,
+and the third whole run at twelve jobs with ``patience = 4``) the same proof met a much larger
+model and was cut at its limit, so the figure over all modules was 25 of 30. Neither patience nor
+the number of jobs explains the difference, and its cause is not known. The four other survivors
+cannot be told from the design by any input that the specification allows (below), so the figure
+over all modules stands exactly at the bar and depends on that analysis. CI runs the mutant check
+alone before the flow.
 
 Survivors left
 --------------
