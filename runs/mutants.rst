@@ -45,9 +45,10 @@ which only moves the column macro's pins while it is idle, now counted as a surv
 sets such a mutant aside and redraws it once its analysis shows that nothing else changes. The
 analysis ends in a property proof with a limit of 14 s of processor time. Over the eight runs of
 the check on the redesigned RTL, the proof's model was small and the proof ended in about 10 s in
-six, which then reached 26 of 30: the first run after the redesign, a run of the check alone with
-``patience = 4``, the fourth whole run, CI on a clean clone, and two runs of the check alone at
-six and twelve jobs on the final commit. In the other two (eight jobs at the default patience,
+six: the first run after the redesign (25 of 30, with the tie mutant still alive), and five with
+the tie frames, which reached 26 of 30 (a run of the check alone with ``patience = 4``, the fourth
+whole run, CI on a clean clone, and two runs of the check alone at six and twelve jobs on the
+final commit). In the other two (eight jobs at the default patience,
 and the third whole run at twelve jobs with ``patience = 4``) the same proof met a much larger
 model and was cut at its limit, so the figure over all modules was 25 of 30. Neither patience nor
 the number of jobs explains the difference, and its cause is not known. The four other survivors
