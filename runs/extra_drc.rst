@@ -6,10 +6,17 @@ because two of their six parts had not ended after 92 minutes on this die. They 
 the layout of commit 83ffe2d (the frozen outline with the new vertical search), from a
 configuration of their own (``make signoff-extra``, ``--only drc``, ``patience = 8``) in a folder
 of their own, beside the rest of the work. The DEF of that layout is the same file, byte for byte,
-as the one that the later clean rebuilds produced, so the result holds for the final layout. The
-GDS files differ only in their time stamps.
+as the one that the clean rebuilds of the third and fourth whole runs produced, so the result holds
+for the final layout. The GDS files differ only in their time stamps.
 
-The deck runs in six parts, each on one core over the whole die (flat mode).
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 16568 s
+         note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_2P_1024x32_c2_bm_bist (the kit's)
+         note: density was not checked
+
+The run checks the main deck as the whole run does, and the extra rules in six parts, each on one
+core over the whole die (flat mode). No part found a marker.
 
 =====  ==============================================  ==========  ========
 part   rules                                           minutes     markers
@@ -18,17 +25,16 @@ part   rules                                           minutes     markers
 1      LU.a                                            12          0
 2      LU.d                                            10          0
 3      LU.d1                                           10          0
-4      LU.c, LU.c1                                     over 174  not ended
+4      LU.c, LU.c1                                     271         0
 5      93 rules (metal slits and others)               5           0
 =====  ==============================================  ==========  ========
 
-Part 4, the latch-up rules LU.c and LU.c1, had not ended after 2 hours 54 minutes, when this
-record was written, and the session's time did not allow it to be waited for. It reports nothing
-before it ends, so how far it got is not known. The extra rules are therefore not completed on this
-layout. The other five parts found no marker.
+Part 4, the latch-up rules LU.c and LU.c1, took 4 hours 31 minutes on its own and set the run's
+length of 4 hours 36 minutes. A run of the extra rules therefore fits into a working session only
+when it starts at its beginning.
 
 An earlier run on the signed-off layout of 4eda9be, started at the same time, gave the same result
 for parts 0, 1, 2, 3 and 5 (0 markers, part 0 in 104 minutes), and was stopped after its part 4 had
-run for 2 hours 42 minutes, so that the final sign-off run had the machine to itself.
+run for 2 hours 42 minutes, so that the fourth whole run had the machine nearly to itself.
 
 The density rules were not run, and the layout has no metal fill.

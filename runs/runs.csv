@@ -20,3 +20,4 @@ signoff_second,whole sign-off (PASS),1.466,0.00,0.052,0,0,699277,4eda9be
 matcher_layout,GDS (ECO),1.577,0.00,0.064,0,0,700525,764f8b5 with the bench uncommitted
 signoff_third,whole sign-off (FAIL: mutants),1.577,0.00,0.064,0,0,700525,4c547d8
 signoff_fourth,whole sign-off (PASS),1.577,0.00,0.064,0,0,700525,ef131bb
+extra_drc,DRC with the kit's extra rules (PASS),,,,,0,,83ffe2d (same DEF as ef131bb)
