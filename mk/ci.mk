@@ -21,8 +21,11 @@ ci:
 	$(MAKE) ci-sim ci-placed ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-floorplan-die
 
 # sources, testbench, coverage and mutants
+# The mutant check runs in a call of its own: its set-aside analysis ended in each of three such
+# calls, and in two of five that ran it beside the bench and coverage.
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_DIR)/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(CI_THREADS) --out $(CI_DIR)/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(CI_THREADS) --out $(CI_DIR)/signoff_mutants
 
 # two lanes and the full-height search, one after the other because both build the two-lane copy
 ci-sim:

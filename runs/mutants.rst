@@ -17,6 +17,8 @@ same, check alone             26 of 30 (87%)       15 of 20 (75%)       83ffe2d,
 whole run of 4c547d8          25 of 30 (83%)       15 of 20 (75%)       4c547d8
 whole run of ef131bb          26 of 30 (87%)       15 of 20 (75%)       ef131bb
 CI, clean clone of c2e04db    25 of 30 (83%)       15 of 20 (75%)       c2e04db
+CI, clean clone of 904a599    25 of 30 (83%)       15 of 20 (75%)       904a599
+CI, check in its own call     26 of 30 (87%)       15 of 20 (75%)       904a599, CI of this commit
 ============================  ===================  ===================  ==========================
 
 Cause and fix
@@ -42,23 +44,25 @@ scene moved by (s, s) at s = 12, 19 and 32, whose -s and +s sums tie, and the mu
 
    BENCH FAIL: shift of frame 22: got (-12, 12), expected (-12, -12)
 
-The same run still caught only 25 of 30, because ``u_profile.write_valid`` without its reset,
-which only moves the column macro's pins while it is idle, now counted as a survivor. The check
-sets such a mutant aside and redraws it once its analysis shows that nothing else changes. The
-analysis ends in a property proof with a limit of 14 s of processor time. Over nine runs of the
-check on the redesigned RTL, the proof ended in about 10 s in six: the first run after the
-redesign (25 of 30, with the tie mutant still alive), and five with the tie frames, which reached
-26 of 30 (a run of the check alone with ``patience = 4``, the fourth whole run, CI on a clean
-clone of c99fe46, and two runs of the check alone at six and twelve jobs). In the other three (the
-check at eight jobs and the default patience, the third whole run, and CI on a clean clone of
-c2e04db, both with ``patience = 4``) the same proof started from a different model of the same
-netlist and was cut at its limit, so the figure over all modules was 25 of 30 and the check
-failed. The netlists, the mutated design and the model that the proof's input is cut from were
-the same files in passing and failing runs, so the difference arises inside the check, and
-neither patience nor the number of jobs explains it. The four other survivors cannot be told
-from the design by any input that the specification allows (below), so the figure over all
-modules stands exactly at the bar, and a run of the check, CI included, fails about one time in
-three.
+The same run still caught only 25 of 30, because ``u_profile.write_valid`` without its reset, which
+only moves the column macro's pins while it is idle, now counted as a survivor. The check sets such
+a mutant aside and redraws it once its analysis shows that nothing else changes. The analysis ends
+in a property proof with a limit of 14 s of processor time. Over ten runs of the check on the
+redesigned RTL, the proof ended in about 10 s in six: the first run after the redesign (25 of 30,
+with the tie mutant still alive), and five with the tie frames, which reached 26 of 30 (a run of the
+check alone with ``patience = 4``, the fourth whole run, CI on a clean clone of c99fe46, and two
+runs of the check alone at six and twelve jobs). In the other three (the check at eight jobs and the
+default patience, the third whole run, and CI on a clean clone of c2e04db, both with ``patience =
+4``) the same proof started from a different model of the same netlist and was cut at its limit, so
+the figure over all modules was 25 of 30 and the check failed. CI on a clean clone of 904a599 failed
+the same way. Every failure came from a call that ran the mutant check together with other checks,
+and every call of the mutant check alone passed (four of four, the last one CI's, which now calls it
+on its own). The netlists, the mutated design and the model that the proof's input is cut from were
+the same files in passing and failing runs, so the difference arises inside the check, and neither
+patience nor the number of jobs explains it. The four other survivors cannot be told from the design
+by any input that the specification allows (below), so the figure over all modules stands exactly at
+the bar, and a run of the check beside others fails about one time in two. Whether a call of its own
+always passes is not known.
 
 Survivors left
 --------------
