@@ -14,15 +14,14 @@ PLACED_LIBERTY := $(SYNTH_LIBS)
 
 .PHONY: ci ci-bench ci-sim ci-placed ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-floorplan-die
 
-# The mutant check runs first, without the flow beside it, because one of its proofs ends close
-# to its fixed limit of processor time.
+# the sign-off checks of the sources first, then the rest side by side
 ci:
 	$(MAKE) ci-bench
 	$(MAKE) ci-sim ci-placed ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-floorplan-die
 
 # sources, testbench, coverage and mutants
-# The mutant check runs in a call of its own: its set-aside analysis ended in each of three such
-# calls, and in two of five that ran it beside the bench and coverage.
+# The mutant check gets a call of its own, without other checks or the flow beside it: its
+# set-aside analysis of one survivor was cut only in calls that ran other checks too.
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(CI_THREADS) --out $(CI_DIR)/signoff_bench
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(CI_THREADS) --out $(CI_DIR)/signoff_mutants
