@@ -8,10 +8,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid, with its supply pins on TopMetal1
-# The rails climb straight to TopMetal1. Metal5 straps run along the rails, so each one lies in the
-# middle of the 3.34 um gap between two rails and at most 1.4 um wide: a wider strap comes too close
-# to the via stacks of both neighbouring rails, which then join nothing (PDN-0178). The offset
-# centres the first strap in a gap, and the pitch is a whole number of rows.
+# The rails climb straight to TopMetal1. Metal5 straps run along the rails, each one inside the
+# 3.34 um gap between two rails and at most 1.4 um wide: a wider strap comes too close to the via
+# stacks of both neighbouring rails, which then join nothing (PDN-0178). With this offset the upper
+# edge of each strap lies on the middle of its gap, 0.47 um above the rail below, and the pitch is a
+# whole number of rows, so every strap falls in a gap.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 1.2 -pitch 151.2 -offset 20.19
