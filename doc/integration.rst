@@ -493,18 +493,22 @@ the Maxixe-TNR interface document (section Streams).
 
 .. list-table:: Frames back to back, every stream flowing, ``LANES`` = 1 (Maxixe-TNR specification, section Smoother and drain)
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 22 30 24 24
 
    * - width of the next frame
      - wait of the first beat of its row 1
+     - raw beats held at one every two cycles
      - row 0 beyond W/LANES
    * - equal
      - 1 cycle
+     - 1
      - 1 cycle
    * - smaller, W_old to W_new
      - W_old - W_new + 1 cycles (1,921 from 2,048 to 128)
-     - the same
+     - (W_old - W_new)/2 + 1 (961 from 2,048 to 128)
+     - the same as the wait
    * - larger
+     - none
      - none
      - none
 
@@ -512,8 +516,25 @@ A change of height adds no wait, whatever the widths.
 
 After a width decrease the filtered stream must still carry the old, longer
 last row, which the drain reads from the same line memories that the new
-frame's row 1 writes. The state latency is not affected, because the refused beat waits outside
-the block.
+frame's row 1 writes. The state latency is not affected, because the refused
+beat waits outside the block. The wait misses the line bound of W/LANES + 50
+cycles (Maxixe-TNR specification, section Line period) whenever
+W_old - W_new is 50 or more. From 2,048 to 128 the narrower frame's row 0
+takes 2,049 cycles against 178. The testbench run ``+test=matcher_long`` of
+``make sim-matcher`` measured the wait of 1,921 cycles.
+
+The correction block must absorb this stall. The built block takes at most
+one raw beat every two cycles, so a source that delivers at that rate must
+hold the beats that it makes during the refusal. That is
+(W_old - W_new + 1)/2 rounded up, or (W_old - W_new)/2 + 1 because widths
+are even, and a buffer of 961 raw beats covers 2,048 to 128. The block never
+takes beats faster than that rate, so the buffer empties only in the
+source's own blanking. Blanking ahead of the narrower frame serves as well,
+because the drain needs no input. Every cycle by which the narrower frame's
+first beat comes later than back to back shortens the wait by one, and
+W_old - W_new + 1 cycles (1,921 from 2,048 to 128) avoid it. No listed run
+checks that case. The DMA sees the same refusal on ``s_ref_tready`` and
+only has to wait.
 
 The shift strobe of a frame pulses for one cycle, 3 cycles after the frame's
 last beat is taken at the profile stage, which is the skid head. With the
@@ -765,6 +786,9 @@ Not run and open points
 * The proof of the netlist against the RTL rests 203 of 22,579 compare
   points, bits of the noise-gain product, on 20,000 random cycles.
 * After a width decrease the second row of the narrower frame waits for the
-  drain of the wider row, and an output stall that holds a frame's last beat
-  delays its strobe (section Streams at the ports). Both are accepted in the
-  specification.
+  drain of the wider row, and the narrower frame's row 0 misses the line
+  bound of the specification. From 2,048 to 128 it takes 2,049 cycles
+  against 178 at ``LANES`` = 1 (section Changes of frame size), and 1,025
+  against 114 at ``LANES`` = 2.
+* An output stall that holds a frame's last beat delays its strobe (section
+  Streams at the ports), which the specification accepts.

@@ -546,6 +546,11 @@ input ports until at most 7 are left after the edge (section Input
 permission). It can never be taken early, because the count only falls, and
 it waits outside the block, so its state latency is that of any other beat.
 
+The kernel coefficients load when the committing frame's row 1, unit 0,
+moves into C12, after every drain unit has passed the multipliers (section
+Configuration). The smoother takes no size from the configuration. It
+follows the unit tags, and the drain's length is that of the last row.
+
 The refusal is decided one edge ahead. With every stream flowing, 8 drain
 units are still left one edge before the ideal acceptance, and whether the
 drain moves at the next edge is not yet known, so the beat is refused for one
@@ -555,6 +560,12 @@ least as long as row 0. After a width decrease from W_old to W_new the first
 beat of row 1 waits (W_old - W_new)/LANES + 1 cycles, and the period of row
 0 grows by the same amount. After a width increase the drain ends before row
 0 and costs nothing.
+
+The wait after a width decrease misses the line bound of W/LANES + 50
+cycles (section Line period), which makes no exception for a change of
+frame size. It is missed whenever W_old - W_new is 50 or more at
+``LANES`` = 1, or 100 or more at ``LANES`` = 2. Legal widths are even, 128
+to 2,048, so 2,048 to 128 is the worst case, shown in the table below.
 
 .. list-table:: Row 0 after the drain, back to back, every stream flowing
    :header-rows: 1
@@ -576,10 +587,54 @@ beat of row 1 waits (W_old - W_new)/LANES + 1 cycles, and the period of row
      - 12
      - 13
 
-The kernel coefficients load when the committing frame's row 1, unit 0,
-moves into C12, after every drain unit has passed the multipliers (section
-Configuration). The smoother takes no size from the configuration. It
-follows the unit tags, and the drain's length is that of the last row.
+From 2,048 to 128 the row 0 period is 2,049 cycles against a bound of 178
+at ``LANES`` = 1, and 1,025 cycles against 114 at ``LANES`` = 2. The
+testbench run ``+test=matcher_long`` of ``make sim-matcher`` measured these
+waits, 1,921 and 961 cycles.
+
+The wait follows from the order of the filtered stream, not from the
+schedule of the refusal. The old frame's last row leaves before the new
+frame's row 0, which the units of row 1 produce. The compute stream carries
+one unit per advance, and the filtered stream follows it. Units of row 0
+use no compute stream, so the drain of W_old/LANES units runs during row 0
+of W_new/LANES units and still owes (W_old - W_new)/LANES units when row 1
+could enter. From the drain's start to the end of row 1 the compute stream
+must carry W_old/LANES + W_new/LANES units, while rows 0 and 1 arrive in
+2 W_new/LANES cycles without a wait. The filtered stream therefore lags the
+input by (W_old - W_new)/LANES units more than usual, and that lag must be
+stored somewhere.
+
+The block has no storage for it. The smoother of row y reads rows y-1 and
+y-2 from the state line memories and takes row y from the pipeline, with no
+storage between stages, so its output cannot fall behind the input by more
+than the pipeline's few units. A smoother that ran behind the input would
+have to keep the rows that it still owes. The state line memories are a
+ring of two rows. Row 0 writes the slot of row H-2 behind the drain's reads,
+row 1 writes the slot of row H-1, and row 0 must stay in memory because the
+smoother units of rows 1 and 2 read it. Row 2 writes the slot of row 0 at
+the unit that the smoother has just read (section Line memories), so a
+smoother that still owed units of row 1 would lose row 0 under those writes.
+In the two-row ring the wait can only move to row 2. A buffer on the
+filtered stream outside the block does not help either, because the wait is
+at the block's input.
+
+Storage for the lag would remove the wait. The smoother would then run up to
+(W_old - W_new)/LANES units behind the input on an enable of its own and
+read all three rows from memory. It moves no faster than the input, one
+unit a cycle, so it catches up only in input gaps, and until then the state
+memories must hold the lag and two rows of the new width, about
+W_old + W_new pixels (2,180 from 2,048 to 128). A ring of rows holds one
+row per slot. A third state line (one more 1024x32 two-port macro, beyond
+the seven macros and the outline frozen at RTL freeze) therefore covers, as
+a ring of three rows, a lag of up to about one row of the new width, which
+is W_old up to about 2 W_new. A longer lag needs the state memories addressed as one
+ring of pixels rather than of rows. At ``LANES`` = 2 the three row reads of
+every unit take three read ports, which is what the third macro adds. At
+``LANES`` = 1 the two present macros hold 4,096 pixels, enough for the
+worst lag, and three word reads every two cycles fit their two read ports,
+but the smoother, its addressing and the flow control would all change, and
+such a design was not worked out. The RTL is frozen, so the wait stands as
+a miss of the line bound.
 
 Line period
 -----------
@@ -588,11 +643,13 @@ With every stream flowing, one unit leaves the skid head every cycle and the
 next line's first unit follows the previous line's last without a gap. A
 line then takes W/LANES cycles, and the tail flush overlaps the next line.
 The requirement is at most W/LANES + 50 cycles from one line's first
-accepted beat to the next line's, frame boundaries included, for consecutive
-frames of one size, which the one cycle at a frame boundary meets. A line
-is longer only after a width decrease, as above. The matcher never makes the
-input wait (section Row-profile port). The state latency bound holds in
-every case.
+accepted beat to the next line's, frame boundaries included. Frames of one
+size meet it with 1 cycle beyond W/LANES, at row 0 of a frame that follows
+back to back. After a width decrease the bound is missed at row 0 (section
+Smoother and drain). From 2,048 to 128, the worst case, row 0 takes 1,921
+cycles beyond W/LANES at ``LANES`` = 1 and 961 at ``LANES`` = 2. The matcher
+never makes the input wait (section Row-profile port). The state latency
+bound holds in every case.
 
 
 Profiles

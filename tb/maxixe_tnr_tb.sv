@@ -191,6 +191,7 @@ module maxixe_tnr_tb;
   longint last_progress_cycle = 0;
   longint watchdog_cycles = 0;
   longint second_row_wait = 0;
+  longint max_second_row_wait = -1;
   int latency_bound = 0;
   int latency_exempt = 0;
   bit strobe_exact = 0;
@@ -270,6 +271,8 @@ module maxixe_tnr_tb;
       else
         $display("width %0d to %0d: the second row waited %0d cycles, with a gap or backpressure", fr.wider_before,
                  fr.width, second_row_wait);
+      if (clean && second_row_wait > max_second_row_wait)
+        max_second_row_wait = second_row_wait;
       if (clean && second_row_wait > bound)
         fail($sformatf("the second row of frame %0d after a width decrease from %0d to %0d waited %0d cycles, over (W_old - W_new) / LANES + 1 = %0d",
                        fr.index, fr.wider_before, fr.width, second_row_wait, bound));
@@ -1194,6 +1197,7 @@ module maxixe_tnr_tb;
       max_state_latency = 0;
       max_shift_per_row_col = 0;
       second_row_wait = 0;
+      max_second_row_wait = -1;
       latency_bound = 0;
       latency_exempt = 0;
       strobe_exact = 0;
@@ -1228,6 +1232,10 @@ module maxixe_tnr_tb;
         fail($sformatf("%0d pairs accepted without a state beat", raw_accept_cycles.size()));
       $display("line periods: %0d checked, largest %0d cycles beyond W / LANES, %0d with a gap or backpressure",
                lines_checked, max_checked_overhead, lines_disturbed);
+
+      // largest clean wait after a width decrease
+      if (max_second_row_wait >= 0)
+        $display("FIGURE width_decrease_wait_cycles %0d", max_second_row_wait);
       if (error_count == 0)
         $display("BENCH PASS");
       else
