@@ -19,7 +19,9 @@ if { $::env(VIEW_KIND) eq "constraints" } {
       read_liberty -corner $corner $library
     }
   }
-  read_spef $::env(VIEW_DIR)/maxixe_tnr.spef
+  foreach corner $corners {
+    read_spef -corner $corner $::env(VIEW_DIR)/maxixe_tnr_$corner.spef
+  }
   set ::clock_tree_built 1
 
   # The clock ports keep no driving cell. The integrator's tree drives them, and a cell there would
@@ -92,14 +94,16 @@ if { $::env(VIEW_KIND) eq "constraints" } {
   exit
 }
 
-# one corner a session
+# one mode and corner a session
 # With both corners loaded the fast model takes the slow clock to output, which hides hold at the top.
 foreach library $::env(VIEW_LIBERTY) {
   read_liberty $library
 }
 
 # The models are written without the drivers, which would otherwise be counted into every arc.
-set constraints [open $::env(VIEW_DIR)/maxixe_tnr_func.sdc]
+set mode $::env(VIEW_MODE)
+set corner $::env(VIEW_CORNER)
+set constraints [open $::env(VIEW_DIR)/maxixe_tnr_$mode.sdc]
 set model_sdc [file tempfile model_sdc_file]
 foreach line [split [read $constraints] \n] {
   if { ![string match "set_driving_cell *" $line] } {
@@ -110,6 +114,5 @@ close $constraints
 close $model_sdc
 read_sdc $model_sdc_file
 file delete $model_sdc_file
-read_spef $::env(VIEW_DIR)/maxixe_tnr.spef
-write_timing_model -library_name maxixe_tnr_$::env(VIEW_CORNER) \
-  $::env(VIEW_DIR)/maxixe_tnr_$::env(VIEW_CORNER).lib
+read_spef $::env(VIEW_DIR)/maxixe_tnr_$corner.spef
+write_timing_model -library_name maxixe_tnr_${mode}_$corner $::env(VIEW_MODEL)

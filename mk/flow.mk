@@ -121,30 +121,54 @@ FAST_VIEW_LIBS := $(KIT_CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 VIEW_RUN = VIEW_DATABASE=$(FINAL_RESULTS)/6_final.odb VIEW_DIR=$(VIEWS_DIR) \
 	FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/views.tcl
 
-$(VIEWS_DIR)/maxixe_tnr.spef: $(FINAL_RESULTS)/6_final.gds
+# parasitics of each corner
+# OpenROAD extracts them with the kit's rules, as sign-off does, because the layout program's own
+# extraction of the same layout gives other values. Sign-off scales the capacitance by corner.
+VIEW_CORNERS := slow typ fast
+VIEW_CAP_FACTOR_slow := 1.12
+VIEW_CAP_FACTOR_typ := 1.0
+VIEW_CAP_FACTOR_fast := 0.88
+KIT_RCX_RULES := $(KIT_CELLS)/rcx_patterns.rules
+
+$(VIEWS_DIR)/maxixe_tnr_%.spef: $(FINAL_RESULTS)/6_final.gds flow/parasitics.tcl
 	mkdir -p $(VIEWS_DIR)
-	cp $(FINAL_RESULTS)/6_final.spef $@
+	PARASITICS_LEFS='$(KIT_TECH_LEF) $(SYNTH_LEFS)' PARASITICS_DEF=$(FINAL_RESULTS)/6_final.def \
+	PARASITICS_RULES=$(KIT_RCX_RULES) PARASITICS_CAP_FACTOR=$(VIEW_CAP_FACTOR_$*) PARASITICS_SPEF=$@ \
+	  openroad -exit -no_init -no_splash -threads 1 flow/parasitics.tcl > $(VIEWS_DIR)/parasitics_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/parasitics_$*.log; rm -f $@; exit 1; }
+
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/maxixe_tnr_$(corner).spef)
 
 $(VIEWS_DIR)/maxixe_tnr.lef $(VIEWS_DIR)/maxixe_tnr.v &: $(FINAL_RESULTS)/6_final.gds flow/views.tcl
 	mkdir -p $(VIEWS_DIR)
 	VIEW_KIND=abstract $(VIEW_RUN) > $(VIEWS_DIR)/abstract.log 2>&1 || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
 
 # one file a mode, with every port delay as a number
-$(VIEWS_DIR)/maxixe_tnr_%.sdc: constraints/%.sdc $(VIEWS_DIR)/maxixe_tnr.spef flow/views.tcl
+$(VIEWS_DIR)/maxixe_tnr_%.sdc: constraints/%.sdc $(VIEW_SPEFS) flow/views.tcl
 	VIEW_KIND=constraints VIEW_MODE=$* VIEW_SDC=$(abspath $<) VIEW_LIBERTY_SLOW='$(SLOW_VIEW_LIBS)' \
 	  VIEW_LIBERTY_TYP='$(TYP_VIEW_LIBS)' VIEW_LIBERTY_FAST='$(FAST_VIEW_LIBS)' \
 	  $(VIEW_RUN) > $(VIEWS_DIR)/constraints_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/constraints_$*.log; exit 1; }
 
-$(VIEWS_DIR)/maxixe_tnr_%.lib: $(VIEWS_DIR)/maxixe_tnr.spef $(VIEWS_DIR)/maxixe_tnr_func.sdc flow/views.tcl
-	VIEW_KIND=timing VIEW_CORNER=$* VIEW_LIBERTY='$(if $(filter slow,$*),$(SLOW_VIEW_LIBS),$(FAST_VIEW_LIBS))' \
-	  $(VIEW_RUN) > $(VIEWS_DIR)/timing_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/timing_$*.log; exit 1; }
+# timing models of each mode at slow and fast, from that corner's parasitics
+# $(1) mode, $(2) corner, $(3) Liberty of the corner
+define timing-model
+$(VIEWS_DIR)/maxixe_tnr_$(1)_$(2).lib: $(VIEWS_DIR)/maxixe_tnr_$(2).spef $(VIEWS_DIR)/maxixe_tnr_$(1).sdc flow/views.tcl \
+	scripts/bound_model.py
+	VIEW_KIND=timing VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIBERTY='$(3)' VIEW_MODEL=$$@.written \
+	  $$(VIEW_RUN) > $(VIEWS_DIR)/timing_$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS_DIR)/timing_$(1)_$(2).log; exit 1; }
+	python3 scripts/bound_model.py --sdc $(VIEWS_DIR)/maxixe_tnr_$(1).sdc --model $$@.written --out $$@
+	rm $$@.written
+endef
+VIEW_MODES := func scan_shift
+$(foreach mode,$(VIEW_MODES),$(eval $(call timing-model,$(mode),slow,$(SLOW_VIEW_LIBS))))
+$(foreach mode,$(VIEW_MODES),$(eval $(call timing-model,$(mode),fast,$(FAST_VIEW_LIBS))))
+VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/maxixe_tnr_$(mode)_slow.lib $(VIEWS_DIR)/maxixe_tnr_$(mode)_fast.lib)
 
 $(VIEWS_DIR)/maxixe_tnr.gds: $(FINAL_RESULTS)/6_final.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-views: $(VIEWS_DIR)/maxixe_tnr.gds $(VIEWS_DIR)/maxixe_tnr.lef $(VIEWS_DIR)/maxixe_tnr.v \
-	$(VIEWS_DIR)/maxixe_tnr_slow.lib $(VIEWS_DIR)/maxixe_tnr_fast.lib $(VIEWS_DIR)/maxixe_tnr.spef \
+views: $(VIEWS_DIR)/maxixe_tnr.gds $(VIEWS_DIR)/maxixe_tnr.lef $(VIEWS_DIR)/maxixe_tnr.v $(VIEW_SPEFS) $(VIEW_MODELS) \
 	$(VIEWS_DIR)/maxixe_tnr_func.sdc $(VIEWS_DIR)/maxixe_tnr_scan_shift.sdc
 
 # hand-off timing against the sign-off run
@@ -160,8 +184,8 @@ HANDOFF_TIMER ?= sta
 HANDOFF_TIMING = python3 scripts/check_handoff_timing.py --views $(VIEWS_DIR) --signoff $(HANDOFF_SIGNOFF) \
 	--timer $(HANDOFF_TIMER) --layout-timer $(PNR_EXE) --jobs 4 \
 	--liberty 'slow=$(SLOW_VIEW_LIBS)' --liberty 'typ=$(TYP_VIEW_LIBS)' --liberty 'fast=$(FAST_VIEW_LIBS)' \
-	--readback-tolerance 0.001 --pin-tolerance 0.010 --handoff-tolerance 0.200 \
-	--conversion-tolerance 0.001 --model-tolerance 0.003 --top-tolerance 0.025
+	--readback-tolerance 0.001 --pin-tolerance 0.010 --extraction-tolerance 0.001 --handoff-tolerance 0.040 \
+	--conversion-tolerance 0.001 --model-tolerance 0.003 --top-setup 0.050 0.002 --top-hold 0.250 0.010
 
 check-handoff-timing:
 	mkdir -p $(HANDOFF_TIMING_DIR)
@@ -187,10 +211,21 @@ check-handoff-timing-bad:
 	  ^FAIL .*unparsed.sdc. command [0-9]*: unparsed line: set_clock_latency)
 	$(call handoff-timing-bad-run,missing_port,--models --sdc func=$(HANDOFF_TIMING_BAD)/missing_port.sdc,\
 	  ^FAIL func slow: the hand-off constraints have no max input delay on s_raw_tlast (missing port))
-	$(call handoff-timing-bad-run,arrival,--models slow --sdc func=$(HANDOFF_TIMING_BAD)/arrival.sdc,\
-	  ^FAIL clock-port delays slow: .* tolerance 0.001)
-	$(call handoff-timing-bad-run,wrong_corner,--models slow --model slow=$(VIEWS_DIR)/maxixe_tnr_fast.lib,\
-	  ^FAIL model slow: .* tolerance 0.003)
+	$(call handoff-timing-bad-run,arrival,--models func_slow --sdc func=$(HANDOFF_TIMING_BAD)/arrival.sdc,\
+	  ^FAIL clock-port delays func slow: .* tolerance 0.001)
+	$(call handoff-timing-bad-run,wrong_corner,--models func_slow --model func_slow=$(VIEWS_DIR)/maxixe_tnr_func_fast.lib,\
+	  ^FAIL model func slow: .* tolerance 0.003)
+	mkdir -p $(HANDOFF_TIMING_BAD)/nominal
+	cp $(FINAL_RESULTS)/6_final.spef $(HANDOFF_TIMING_BAD)/nominal/maxixe_tnr_slow.spef
+	cp $(VIEWS_DIR)/maxixe_tnr_func.sdc $(HANDOFF_TIMING_BAD)/nominal/
+	VIEW_KIND=timing VIEW_MODE=func VIEW_CORNER=slow VIEW_LIBERTY='$(SLOW_VIEW_LIBS)' VIEW_DATABASE=$(FINAL_RESULTS)/6_final.odb \
+	  VIEW_DIR=$(HANDOFF_TIMING_BAD)/nominal VIEW_MODEL=$(HANDOFF_TIMING_BAD)/nominal/maxixe_tnr_func_slow.lib \
+	  $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/views.tcl > $(HANDOFF_TIMING_BAD)/nominal_model.log 2>&1 \
+	  || { tail -20 $(HANDOFF_TIMING_BAD)/nominal_model.log; exit 1; }
+	$(call handoff-timing-bad-run,nominal,--models func_slow --spef slow=$(HANDOFF_TIMING_BAD)/nominal/maxixe_tnr_slow.spef \
+	  --model func_slow=$(HANDOFF_TIMING_BAD)/nominal/maxixe_tnr_func_slow.lib,\
+	  ^FAIL func slow: shift_x\[[0-9]*\] setup: .* with the hand-off parasitics against .* tolerance 0.001)
+	grep -q '^FAIL model in a top func slow: .* at most 0.002 more and 0.05 less)$$' $(HANDOFF_TIMING_BAD)/nominal.log
 
 # picture of the final layout, drawn by OpenROAD itself from the DEF
 runs/layout.png: $(FINAL_RESULTS)/6_final.gds flow/picture.tcl

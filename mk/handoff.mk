@@ -11,10 +11,15 @@ HANDOFF_CHECK = python3 scripts/check_handoff_layout.py --spec doc/specification
 	--tech-lef $(KIT_TECH_LEF) $(foreach lef,$(KIT_TECH_LEF) $(SYNTH_LEFS),--lef $(lef)) \
 	$(foreach library,$(SLOW_VIEW_LIBS),--liberty $(library)) --timer $(PNR_EXE)
 
+# every check with the slow parasitics, and the typical and fast parasitics against the netlist
 check-handoff-layout:
 	mkdir -p $(HANDOFF_DIR)
 	$(HANDOFF_CHECK) --lef-view $(VIEWS_DIR)/maxixe_tnr.lef --netlist $(VIEWS_DIR)/maxixe_tnr.v \
-	  --spef $(VIEWS_DIR)/maxixe_tnr.spef --timer-log $(HANDOFF_DIR)/timer.log
+	  --spef $(VIEWS_DIR)/maxixe_tnr_slow.spef --timer-log $(HANDOFF_DIR)/timer_slow.log
+	for corner in typ fast; do \
+	  $(HANDOFF_CHECK) --checks netlist,parasitics --lef-view $(VIEWS_DIR)/maxixe_tnr.lef --netlist $(VIEWS_DIR)/maxixe_tnr.v \
+	    --spef $(VIEWS_DIR)/maxixe_tnr_$$corner.spef --timer-log $(HANDOFF_DIR)/timer_$$corner.log || exit 1; \
+	done
 
 # broken copies of the views, each of which must fail its own items and nothing else
 HANDOFF_BAD_DIR := $(HANDOFF_DIR)/bad
@@ -28,7 +33,7 @@ handoff-bad-run = $(HANDOFF_CHECK) --checks $(2) $(3) > $(HANDOFF_BAD_DIR)/$(1).
 check-handoff-layout-bad:
 	mkdir -p $(HANDOFF_BAD_DIR)
 	python3 tests/cases/handoff_layout/make_bad_views.py --lef $(VIEWS_DIR)/maxixe_tnr.lef \
-	  --spef $(VIEWS_DIR)/maxixe_tnr.spef --out $(HANDOFF_BAD_DIR) --pin $(HANDOFF_BAD_PIN) --supply $(HANDOFF_BAD_SUPPLY)
+	  --spef $(VIEWS_DIR)/maxixe_tnr_slow.spef --out $(HANDOFF_BAD_DIR) --pin $(HANDOFF_BAD_PIN) --supply $(HANDOFF_BAD_SUPPLY)
 
 	$(call handoff-bad-run,pin_side,sides,--lef-view $(HANDOFF_BAD_DIR)/pin_side.lef)
 	grep -q '^FAIL  sides .* pins on the wrong side: $(HANDOFF_BAD_PIN) (east, not west)$$' $(HANDOFF_BAD_DIR)/pin_side.log

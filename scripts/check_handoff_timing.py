@@ -12,6 +12,7 @@ CHECKS = {'max': 'setup', 'min': 'hold'}
 SESSION = Path(__file__).with_name('check_handoff_timing.tcl')
 BLOCK = 'maxixe_tnr'
 WRAPPER = 'maxixe_tnr_top'
+INSTANCE = 'u_block'
 
 DELAY = re.compile(r'set_(input|output)_delay (\S+) -clock \[get_clocks \{([^}]+)\}\] -(min|max) -add_delay'
                    r'(?: -reference_pin \[get_pins \{([^}]+)\}\])? \[get_ports \{([^}]+)\}\]$')
@@ -109,7 +110,9 @@ def port_delays(text):
 
 
 def clock_port_sdc(sdc, corner, top, drivers):
-    """The constraints with every port delay counted from its clock port, as the header says."""
+    """The constraints with every port delay counted from its clock port, as the header says.
+
+    In a top the model instance is not derated, while the drivers at its inputs keep the derates."""
     lines = []
     for kind, item in sdc['commands']:
         if kind == 'other':
@@ -126,6 +129,8 @@ def clock_port_sdc(sdc, corner, top, drivers):
             value = value + arrival if direction == 'input' else value - arrival
         lines.append(f'set_{direction}_delay {value:.6f} -clock [get_clocks {{{clock}}}] -{side} -add_delay '
                      f'[get_ports {{{port}}}]')
+    if top == WRAPPER:
+        lines += [f'set_timing_derate -{side} 1.0 -cell_delay [get_cells {{{INSTANCE}}}]' for side in ('early', 'late')]
     return '\n'.join(lines) + '\n'
 
 
@@ -144,7 +149,7 @@ def wrapper(netlist):
             declarations.append(f' {direction} {width + " " if width else ""}{name.strip()};')
     connections = ',\n'.join(f'  .{name}({name})' for name in names)
     return (f'module {WRAPPER} ({", ".join(names)});\n' + '\n'.join(declarations) +
-            f'\n {BLOCK} u_block (\n{connections});\nendmodule\n')
+            f'\n {BLOCK} {INSTANCE} (\n{connections});\nendmodule\n')
 
 
 def read_result(path):
@@ -238,8 +243,12 @@ def extreme(differences):
     return f'{difference:+.4f} {port} {CHECKS[side]}'
 
 
-def compare(failures, label, reference, other, tolerance, ports, skip=()):
-    """Worst slack of every port in two sessions; both must time the same ports."""
+def both(tolerance):
+    return {side: (tolerance, tolerance) for side in CHECKS}
+
+
+def compare(failures, label, reference, other, bounds, ports, skip=()):
+    """Worst slack of every port in two sessions, which may differ by (below, above) for each side."""
     differences = []
     for (side, port), slack in sorted(reference['worst'].items()):
         if port not in ports or port in skip:
@@ -255,8 +264,10 @@ def compare(failures, label, reference, other, tolerance, ports, skip=()):
         if slack is None:
             continue
         differences.append((found - slack, port, side))
-        if abs(found - slack) > tolerance:
-            failures.add(f'{where}: {found:.4f} ns against {slack:.4f} ({found - slack:+.4f}, tolerance {tolerance})')
+        below, above = bounds[side]
+        if found - slack > above or slack - found > below:
+            limit = f'tolerance {above}' if above == below else f'at most {above} more and {below} less'
+            failures.add(f'{where}: {found:.4f} ns against {slack:.4f} ({found - slack:+.4f}, {limit})')
     return differences
 
 
@@ -271,15 +282,19 @@ def main():
     parser.add_argument('--liberty', action='append', default=[], metavar='CORNER=FILES')
     parser.add_argument('--modes', nargs='+', default=['func', 'scan_shift'])
     parser.add_argument('--corners', nargs='+', default=list(CORNERS))
-    parser.add_argument('--models', nargs='*', default=['slow', 'fast'])
+    parser.add_argument('--models', nargs='*', default=[f'{mode}_{corner}' for mode in ('func', 'scan_shift')
+                                                         for corner in ('slow', 'fast')])
     parser.add_argument('--sdc', action='append', default=[], metavar='MODE=FILE')
-    parser.add_argument('--model', action='append', default=[], metavar='CORNER=FILE')
+    parser.add_argument('--spef', action='append', default=[], metavar='CORNER=FILE')
+    parser.add_argument('--model', action='append', default=[], metavar='MODE_CORNER=FILE')
     parser.add_argument('--readback-tolerance', type=float, required=True)
     parser.add_argument('--pin-tolerance', type=float, required=True)
+    parser.add_argument('--extraction-tolerance', type=float, required=True)
     parser.add_argument('--handoff-tolerance', type=float, required=True)
     parser.add_argument('--conversion-tolerance', type=float, required=True)
     parser.add_argument('--model-tolerance', type=float, required=True)
-    parser.add_argument('--top-tolerance', type=float, required=True)
+    parser.add_argument('--top-setup', type=float, nargs=2, required=True, metavar=('LESS', 'MORE'))
+    parser.add_argument('--top-hold', type=float, nargs=2, required=True, metavar=('LESS', 'MORE'))
     options = parser.parse_args()
 
     failures = Failures()
@@ -289,14 +304,19 @@ def main():
         liberty[corner] = files.split()
     sdc_files = {mode: options.views / f'{BLOCK}_{mode}.sdc' for mode in options.modes}
     sdc_files.update({mode: Path(file) for mode, file in (item.split('=', 1) for item in options.sdc)})
-    model_files = {corner: options.views / f'{BLOCK}_{corner}.lib' for corner in options.models}
-    model_files.update({corner: Path(file) for corner, file in (item.split('=', 1) for item in options.model)})
+    model_files = {model: options.views / f'{BLOCK}_{model}.lib' for model in options.models}
+    model_files.update({model: Path(file) for model, file in (item.split('=', 1) for item in options.model)})
     netlist = options.views / f'{BLOCK}.v'
-    spef = options.views / f'{BLOCK}.spef'
-    for path in [netlist, spef, *model_files.values(), *[file for files in liberty.values() for file in files]]:
+    spef = {corner: options.views / f'{BLOCK}_{corner}.spef' for corner in options.corners}
+    spef.update({corner: Path(file) for corner, file in (item.split('=', 1) for item in options.spef)})
+    for path in [netlist, *spef.values(), *model_files.values(), *[file for files in liberty.values() for file in files]]:
         readable(path)
-    if options.models and 'func' not in options.modes:
-        raise SystemExit('the timing models are checked against the func constraints')
+    model_views = {}
+    for model in options.models:
+        mode, _, corner = model.rpartition('_')
+        if mode not in options.modes or corner not in options.corners:
+            raise SystemExit(f'the model {model} needs the readback of mode {mode} at the {corner} corner')
+        model_views[model] = (mode, corner)
     options.work.mkdir(parents=True, exist_ok=True)
     timer = Timer(options.work, options.jobs)
     sdcs = {mode: read_sdc(sdc_files[mode], failures) for mode in options.modes}
@@ -336,7 +356,7 @@ def main():
             own_spef = readable(options.signoff / 'parasitics' / f'{folder.name}.spef')
             run = {}
             for kind, parasitics, constraints in (('signoff', own_spef, with_drivers), ('ideal', own_spef, sdc_files[mode]),
-                                                  ('handoff', spef, sdc_files[mode])):
+                                                  ('handoff', spef[corner], sdc_files[mode])):
                 run[kind] = timer.run(options.timer, f'{mode}_{corner}_{kind}', liberty[corner], netlist, BLOCK,
                                       parasitics, constraints, signoff['pairs'], sorted(set(ours + theirs)))
             readbacks.append((mode, corner, signoff, run))
@@ -344,21 +364,22 @@ def main():
 
     # timing models: conversion to the clock ports, the model in its own timer, the model as a top reads it
     models = []
-    for corner in options.models:
-        wrapper_file = options.work / f'{WRAPPER}.v'
-        wrapper_file.write_text(wrapper(netlist))
+    wrapper_file = options.work / f'{WRAPPER}.v'
+    wrapper_file.write_text(wrapper(netlist))
+    for model, (mode, corner) in model_views.items():
         run = {}
         for kind, top, drivers in (('flat', BLOCK, True), ('flat_ideal', BLOCK, False), ('model_ideal', WRAPPER, False),
                                    ('model', WRAPPER, True)):
-            constraints = options.work / f'{kind}_{corner}.sdc'
-            constraints.write_text(clock_port_sdc(sdcs['func'], corner, top, drivers))
+            constraints = options.work / f'{kind}_{model}.sdc'
+            constraints.write_text(clock_port_sdc(sdcs[mode], corner, top, drivers))
             program = options.layout_timer if kind.endswith('ideal') else options.timer
             if top == BLOCK:
-                run[kind] = timer.run(program, f'{kind}_{corner}', liberty[corner], netlist, BLOCK, spef, constraints)
+                run[kind] = timer.run(program, f'{kind}_{model}', liberty[corner], netlist, BLOCK, spef[corner],
+                                      constraints)
             else:
-                run[kind] = timer.run(program, f'{kind}_{corner}', [liberty[corner][0], model_files[corner]],
+                run[kind] = timer.run(program, f'{kind}_{model}', [liberty[corner][0], model_files[model]],
                                       wrapper_file, WRAPPER, None, constraints)
-        models.append((corner, run))
+        models.append((model, mode, corner, run))
 
     readback_rows = []
     handoff = {}
@@ -411,6 +432,10 @@ def main():
                 failures.add(f'{where}: {found["signoff"]:.4f} ns under sign-off conditions against sign-off '
                              f'{reference:.4f}, {residual:+.4f} beyond the reference-pin gap (tolerance '
                              f'{options.readback_tolerance})')
+            if abs(found['handoff'] - found['ideal']) > options.extraction_tolerance:
+                failures.add(f'{where}: {found["handoff"]:.4f} ns with the hand-off parasitics against '
+                             f'{found["ideal"]:.4f} with sign-off\'s ({found["handoff"] - found["ideal"]:+.4f}, tolerance '
+                             f'{options.extraction_tolerance})')
             if abs(found['handoff'] - reference) > options.handoff_tolerance:
                 failures.add(f'{where}: {found["handoff"]:.4f} ns as handed off against sign-off {reference:.4f} '
                              f'({found["handoff"] - reference:+.4f}, tolerance {options.handoff_tolerance})')
@@ -428,20 +453,23 @@ def main():
                              f'state {stated[0]:.4f}/{stated[1]:.4f}')
 
     model_rows = []
-    for corner, run in models:
+    for model, mode, corner, run in models:
         results = {kind: future.result() for kind, future in run.items()}
-        flat = handoff.get(('func', corner))
-        if flat is None:
-            raise SystemExit(f'the models at {corner} need the readback of func at {corner}')
+        flat = handoff[(mode, corner)]
         ports = set(flat['ports'])
-        skip = sdcs['func']['unlatched']
-        conversion = compare(failures, f'clock-port delays {corner}', flat, results['flat'], options.conversion_tolerance, ports)
-        model = compare(failures, f'model {corner}', results['flat_ideal'], results['model_ideal'],
-                        options.model_tolerance, ports, skip)
-        top = compare(failures, f'model in a top {corner}', flat, results['model'], options.top_tolerance, ports, skip)
-        unlatched = [(results['model']['worst'][('max', port)] - flat['worst'][('max', port)], port, 'max') for port in sorted(skip)
-                     if flat['worst'].get(('max', port)) is not None and results['model']['worst'].get(('max', port)) is not None]
-        model_rows.append([corner, len(model), extreme(conversion), extreme(model), extreme(top), extreme(unlatched)])
+        skip = sdcs[mode]['unlatched']
+        label = f'{mode} {corner}'
+        conversion = compare(failures, f'clock-port delays {label}', flat, results['flat'],
+                             both(options.conversion_tolerance), ports)
+        own = compare(failures, f'model {label}', results['flat_ideal'], results['model_ideal'],
+                      both(options.model_tolerance), ports, skip)
+        top = compare(failures, f'model in a top {label}', results['flat'], results['model'],
+                      {'max': tuple(options.top_setup), 'min': tuple(options.top_hold)}, ports, skip)
+        unlatched = [(results['model']['worst'][('max', port)] - results['flat']['worst'][('max', port)], port, 'max')
+                     for port in sorted(skip) if results['flat']['worst'].get(('max', port)) is not None
+                     and results['model']['worst'].get(('max', port)) is not None]
+        model_rows.append([mode, corner, len(own), extreme(conversion), extreme(own), extreme(top),
+                           extreme([item for item in top if item[0] > 0]), extreme(unlatched)])
 
     print()
     print('readback, worst difference in ns')
@@ -451,10 +479,10 @@ def main():
         print(f'{row[0]:<11}{row[1]:<7}{row[2]:>7}{row[3]:>7}  ' + ''.join(f'{column:<32}' for column in row[4:]))
     print()
     print('timing models, worst difference in ns')
-    print(f'{"corner":<7}{"checks":>7}  {"clock-port delays, flat":<34}{"model, own timer":<34}{"model in a top":<34}'
-          f'{"latency-free bounds":<34}')
+    print(f'{"mode":<11}{"corner":<7}{"checks":>7}  {"clock-port delays, flat":<32}{"model, own timer":<32}'
+          f'{"model in a top":<32}{"most slack in a top":<32}{"latency-free bounds":<32}')
     for row in model_rows:
-        print(f'{row[0]:<7}{row[1]:>7}  ' + ''.join(f'{column:<34}' for column in row[2:]))
+        print(f'{row[0]:<11}{row[1]:<7}{row[2]:>7}  ' + ''.join(f'{column:<32}' for column in row[3:]))
     print()
     if failures.count:
         print(f'check-handoff-timing: {failures.count} failures')
