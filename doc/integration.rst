@@ -639,19 +639,20 @@ Timing views
      - outline, 294 signal pins, VDD and VSS pins on TopMetal1,
        obstructions over the whole outline on Metal1 to TopMetal1, none
        on TopMetal2
-   * - ``maxixe_tnr_slow.lib``
+   * - ``maxixe_tnr_func_slow.lib``, ``maxixe_tnr_scan_shift_slow.lib``
      - slow, 1.08 V, 125 C
-     - timing model of the functional mode
-   * - ``maxixe_tnr_fast.lib``
+     - timing model of the functional and of the scan shift mode
+   * - ``maxixe_tnr_func_fast.lib``, ``maxixe_tnr_scan_shift_fast.lib``
      - fast, 1.32 V, -40 C (SRAM model at -55 C)
-     - timing model of the functional mode
+     - timing model of the functional and of the scan shift mode
    * - ``maxixe_tnr.v``
      -
      - routed netlist without fill cells, with the SRAM macros as
        instances, the clock tree, the scan chains and the hold buffers
-   * - ``maxixe_tnr.spef``
-     - nominal RC
-     - parasitics of the routed netlist
+   * - ``maxixe_tnr_slow.spef``, ``maxixe_tnr_typ.spef``,
+       ``maxixe_tnr_fast.spef``
+     - slow, typical, fast
+     - parasitics of the routed netlist at each corner
    * - ``maxixe_tnr_func.sdc``, ``maxixe_tnr_scan_shift.sdc``
      - all corners
      - constraints of each mode as plain SDC
@@ -664,12 +665,31 @@ Liberty models
 
 Each Liberty model gives setup, hold and clock-to-output arcs referred to
 the ``clk`` and ``pclk`` pins, the minimum and maximum clock tree path from
-each clock pin, and the pin capacitances. The models were written from the
-routed layout with ``maxixe_tnr.spef`` and the functional constraints
-without their driving cells, so the chip's drivers and loads apply through
-the model's tables. They leave out path exceptions that name an end or
-through point, which can make an arc tighter than the block's sign-off
-timing. There is no model of scan shift, which is timed flat.
+each clock pin, and the pin capacitances, for one mode at one corner. Each
+was written from the routed layout with that corner's SPEF and the mode's
+hand-off SDC without its driving cells, so the chip's drivers and loads
+apply through the model's tables. They leave out path exceptions that name
+an end or through point, which can make an arc tighter than the block's
+sign-off timing. The scan shift models time the shift paths at 40 ns with
+``scan_en`` and ``test_mode`` at 1, which is what the chip's test timing
+needs of ``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode``.
+
+The models carry the block's on-chip variation. Every arc holds the 5%
+early and late derates of the block's constraints, the clock-to-output and
+clock tree arcs as a pair of an early and a late arc, of which a timer takes
+the earlier for hold and the later for setup. The chip must apply no derate
+to a model instance, or the block is derated twice.
+
+A data input's capacitance is that of the whole net behind the pin, up to
+0.165 pF (``s_raw_tdata[12]``, whose input buffer stands far from the pin).
+A chip driver that sees it lumped is slower than into the block's RC net,
+which is pessimistic for setup and optimistic for hold. For hold the models
+therefore give every data input a capacitance of 0 (the lower end of its
+capacitance range), so that the chip's driver is timed unloaded. This
+costs up to 0.194 ns of hold slack at the slow corner and 0.050 ns at the
+fast corner on the inputs behind the longest nets, and up to 0.032 ns of
+setup slack at the slow corner, against the flat block with the same
+drivers.
 
 The hand-off SDC refers its port delays to the reference pin, and the
 Liberty arcs to the clock pin. Sign-off counts a ``-max`` delay from the
@@ -678,49 +698,54 @@ for inputs and outputs alike, and the SDC states both arrivals at every
 corner in its first lines. Referred to the edge at the block's clock pin, an
 input's delay becomes its budget plus that arrival, and an output's delay
 its budget less that arrival. For example, the reference pin of ``clk``
-arrives at 1.624 ns (early) and 1.795 ns (late) at the slow corner, so a raw
-input may arrive 4.0 + 1.795 = 5.795 ns after the ``clk`` edge at the pin,
-and a state output must be at its pin 5.5 - 1.795 = 3.705 ns before the
-next edge at the pin. ``make check-handoff-timing`` does this conversion
-and finds each model within 2 ps of the flat block at its corner (run
-record Hand-off constraints and timing views).
+arrives at 1.693 ns (early) and 1.872 ns (late) at the slow corner, so a raw
+input may arrive 4.0 + 1.872 = 5.872 ns after the ``clk`` edge at the pin,
+and a state output must be at its pin 5.5 - 1.872 = 3.628 ns before the
+next edge at the pin.
 
-The clock-to-output arcs of the models carry no on-chip variation derate,
-while their setup and hold arcs do. The chip must apply the block's 5%
-derates to the model, or its outputs read 0.11 to 0.16 ns optimistic at the
-slow corner. The reset inputs are bounded in the block's constraints by a
-maximum delay of 10 ns to their synchronizers with the clock latency
-ignored, which a model cannot express. Their recovery arcs count from the
-clock pin and read 0.79 to 1.84 ns more slack than that bound, so the chip
-must hold ``rst_n`` and ``presetn`` to the bound itself or time them flat.
+``make check-handoff-timing`` does this conversion and times each model in a
+top without derates against the flat block with the block's derates, at the
+model's own mode and corner. No port reads more than 2 ps more setup slack
+through a model. For hold, ``scan_out`` in scan shift reads up to 7.6 ps more
+at the slow corner and 1.9 ps more at the fast corner, because the layout
+program that writes the models computes a slower slew on the gate in front
+of each scan output than the sign-off timer does. Every other port reads at
+most 2 ps more (run record Timing views by corner).
+
+The reset inputs are bounded in the block's constraints by a maximum delay
+of 10 ns to their synchronizers with the clock latency ignored, which a
+model cannot express. Their recovery arcs count from the clock pin and read
+0.71 to 1.89 ns more slack than that bound, so the chip must hold ``rst_n``
+and ``presetn`` to the bound itself or time them flat.
 
 The hand-off SDC drives every data input with ``sg13g2_buf_4`` and loads
 every output with 20 fF, as sign-off did. Its clock ports have no driving
 cell, because the chip's tree drives them and the stated arrivals and the
 models take them as ideal, while sign-off drove them with ``sg13g2_buf_4``
-too (up to 5.5 ps on the functional ports). A weaker driver or a heavier
-load at the chip slows the ports and must be timed at the chip.
+too (up to 5.5 ps on the functional ports and 35 ps on ``scan_out[0]`` in
+scan shift, which ends on a ``pclk`` register). A weaker driver or a
+heavier load at the chip slows the ports and must be timed at the chip.
 
 Flat timing
 -----------
 
 To time the block flat, read ``maxixe_tnr.v`` with the kit's cell and SRAM
-Liberty files of the corner, ``maxixe_tnr.spef`` (under the instance's path
-at the chip), and the hand-off SDC of the mode, with propagated clocks. The
-SPEF has no net for the 128 unused ``B_DOUT`` outputs of the four line
-memories, which drive no load.
+Liberty files of the corner, the SPEF of that corner (under the instance's
+path at the chip), and the hand-off SDC of the mode, with propagated clocks.
+The SPEF has no net for the 128 unused ``B_DOUT`` outputs of the four line
+memories and for 25 input bits that drive no load (2 of ``paddr``,
+``penable``, 16 of ``pwdata`` and 6 of ``s_ref_tdata``).
 
-``maxixe_tnr.spef`` is the flow's extraction with the kit's nominal RC rules,
-one corner for all. Its wire capacitance is 299.3 pF. The sign-off run made
-an extraction of its own and scaled the capacitance by 1.12 at the slow
-corner (324.6 pF) and by 0.88 at the fast corner (255.1 pF). Flat timing with
-the delivered SPEF, like the two Liberty models, therefore sees less wire
-capacitance than sign-off at the slow corner and more at the fast corner.
-On the long port nets behind ``shift_x`` and ``shift_y`` this gives up to
-0.156 ns more setup slack at the slow corner than sign-off saw, and up to
-0.062 ns less at the fast corner (run record Hand-off constraints and timing
-views). The block's margins over that difference are the sign-off slacks,
-+1.577 ns setup at the slow corner and +0.064 ns hold at the fast corner.
+Each SPEF was extracted with the kit's RC rules, as sign-off extracts, and
+the capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast
+corner, as sign-off scales it: 324.6 pF of wire at slow, 289.8 pF at
+typical and 255.1 pF at fast. With sign-off's drivers on the clock ports,
+flat timing with them reads every port slack of the sign-off run to within
+0.1 ps once the gap between the stated reference pin and sign-off's own is
+taken off, which is at most 2.8 ps. With the ideal clock ports of the
+hand-off SDC the ports move as stated above (run record Timing views by
+corner). The block's margins are the sign-off slacks, +1.577 ns
+setup at the slow corner and +0.064 ns hold at the fast corner.
 
 Power
 -----

@@ -174,3 +174,6 @@ arcs of the models, and the exceptions other than the reset bounds, are not comp
 files keep the constraints' exceptions without their written reasons, which the timer does not
 write back. The check reads OpenSTA 3.1.0 (``sta``), and a chip timer that reads output delays as
 the layout program does will find output slacks up to 0.15 ns apart from these.
+
+The views were later made for each corner and mode, with the derates in the models' arcs (run record
+Timing views by corner).
