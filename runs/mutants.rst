@@ -26,6 +26,12 @@ release bars, final build     26 of 30 (87%)       15 of 20 (75%)       2d525a6
 clean checkout, four runs     25 of 30 (83%)       15 of 20 (75%)       2d525a6
 CI, clean clone               25 of 30 (83%)       15 of 20 (75%)       4fe2586, item pending
 CI, clean clone               25 of 30 (83%)       15 of 20 (75%)       f44133e, item pending
+check alone, patience 1       25 of 30 (83%)       15 of 20 (75%)       77577cd, clean clone
+check alone, patience 4       25 of 30 (83%)       15 of 20 (75%)       77577cd, clean clone
+check alone, patience 16      25 of 30 (83%)       15 of 20 (75%)       77577cd, clean clone
+check alone, patience 12      25 of 30 (83%)       15 of 20 (75%)       77577cd, clean clone
+same, second clone            25 of 30 (83%)       15 of 20 (75%)       77577cd, clean clone
+same, third clone             26 of 30 (87%)       15 of 20 (75%)       77577cd, clean clone
 ============================  ===================  ===================  ==========================
 
 Cause and fix
@@ -87,6 +93,50 @@ figure over all modules is therefore listed in ``signoff/pending`` as a fault of
 command, and CI holds the check's own output to at least 25 caught with every survivor one of the
 five explained below (``scripts/check_mutant_survivors.py``, seen failing on a table with an
 unlisted survivor in ``make ci``).
+
+Patience and the analysis's time limit
+--------------------------------------
+
+The sign-off command's help says that this analysis may not finish on a large design, and that
+``patience`` multiplies every tool's time-out. The set-aside analysis of survivor 25 ends in a
+property proof whose command line (``mutants/proofs/spread25.log.cmd``) sets its processor time
+with ``prlimit --cpu``. It was read in calls of the check alone on clean clones of 77577cd, the
+three at patience 1, 4 and 16 side by side at four jobs each, and three at patience 12 side by
+side at three jobs each:
+
+========  ===================  ========================  ========================================
+patience  set-aside analysis   proof that no output      survivor 25
+                               changes
+========  ===================  ========================  ========================================
+1         14 s                 20 s                      cut, 25 of 30
+4         14 s                 20 s                      cut, 25 of 30
+12        14 s                 20 s                      cut twice (25 of 30), set aside once in
+                                                         11.70 s (26 of 30)
+16        14 s                 20 s                      cut, 25 of 30
+========  ===================  ========================  ========================================
+
+Patience does not reach either limit. The analysis's input was captured while the checks ran: it
+was the same file in all four captured calls, cut and passing (``spread25.blif``, MD5
+80b46adf9a70a45676d2b6304e484fc1). The earlier reading in this record, that a cut proof started from
+a different model, was therefore wrong, and the progress lines in a cut proof's log are only what
+it printed before it was stopped. Run by hand with a limit of 1,800 s, the captured file was proved
+in 9.53 and 11.70 s of processor time on a machine with little else running, and in 20.26 s while
+three other mutant checks and two simulations ran. The proof thus needs 10 to 20 s of processor
+time, depending on the load beside it, against a fixed limit of 14 s.
+
+With a margin of two on the longest time, the proof would need about 41 s. If the limit followed
+patience from its 14 s at 4, patience 12 would have given 42 s, so 12 was the setting tried on the
+three clean clones above. It left the limit at 14 s, and one call of three set the survivor aside.
+The configuration keeps ``patience = 4``, and the item stays in ``signoff/pending`` as a fault of
+the command with these figures. In the failing calls the limit was 14 s of processor time.
+
+A whole run ends SIGNOFF OPEN when the proof is cut. When it is not, the check passes, and the
+sign-off command only prints a note that nothing fails under the pending row, as in a whole run
+of a clean checkout of 77577cd that ended SIGNOFF PASS:
+
+.. code-block:: text
+
+   note: nothing fails under the pending row maxixe_tnr:mutants:all in signoff 1.6d: remove the row if its fault is mended
 
 Survivors left
 --------------
