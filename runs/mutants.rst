@@ -119,7 +119,10 @@ Patience does not reach either limit. The analysis's input was captured while th
 was the same file in all four captured calls, cut and passing (``spread25.blif``, MD5
 80b46adf9a70a45676d2b6304e484fc1). The earlier reading in this record, that a cut proof started from
 a different model, was therefore wrong, and the progress lines in a cut proof's log are only what
-it printed before it was stopped. Run by hand with a limit of 1,800 s, the captured file was proved
+it printed before it was stopped. So was the reading of the release runs of 2d525a6 (run record
+Release 1.0): there too the set-aside analysis ran first and was cut at 14 s, and the proof under
+20 s that followed, with its empty log, is the check's sequential proof that the mutant changes no
+output, which cannot succeed for a mutant that moves the RAM's pins. Run by hand with a limit of 1,800 s, the captured file was proved
 in 9.53 and 11.70 s of processor time on a machine with little else running, and in 20.26 s while
 three other mutant checks and two simulations ran. The proof thus needs 10 to 20 s of processor
 time, depending on the load beside it, against a fixed limit of 14 s.

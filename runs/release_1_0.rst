@@ -96,3 +96,6 @@ same checksums. CI holds the check's own output to at least 25 caught with every
 the testbench README explains (``scripts/check_mutant_survivors.py``, seen failing on a table with
 an unlisted survivor). Nothing in the design, the bench or the mutant draw was changed for it.
 
+A later reading of these runs' logs corrected the paragraph above: the set-aside analysis did run
+in the failing runs and was cut at its limit of 14 s of processor time, before the sequential proof
+(run record Mutant runs, section Patience and the analysis's time limit).
