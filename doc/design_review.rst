@@ -81,9 +81,10 @@ counts.
        row 0 in the ring.
      - serious
      - The new frame's row 1 is refused at the input ports until the drain
-       has nearly ended. The line bound holds for equal widths, the wait
-       after a decrease is specified, and the state latency bound holds in
-       every case.
+       has nearly ended. The line bound holds for equal widths and the
+       state latency bound in every case. The wait after a decrease misses
+       the line bound (1,921 cycles from 2,048 to 128 at one lane) and is
+       listed as a miss (specification, section Smoother and drain).
      - ``+test=model +case=width_decrease,matcher_shift`` (2,048 to 256),
        ``+test=sizes`` (256 to 128), each wait printed and bounded
    * - 6

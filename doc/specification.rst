@@ -1592,3 +1592,22 @@ register in the matcher, and the worst hold path ends on an address pin of
 passed static IR drop, power, and DRC and LVS with the kit's main decks, and
 the kit's extra DRC rules ran apart on the same layout with no marker (run
 record The kit's extra DRC rules).
+
+At the slow corner the clock is limited by the reads of the column-profile
+macros into the matcher's capture registers. On the worst of them
+(``u_col_prof1`` A_DOUT[3] into ``u_matcher.capture_a1[3]``) the macro clock
+arrives at 1.771 ns, the macro's clock to output takes 7.865 ns with the
+late derate (7.49 ns in its Liberty), and the capture register's clock
+arrives at 1.795 ns early, only 24 ps after the macro's. With the setup time
+of 0.325 ns, the 0.3 ns uncertainty and 0.044 ns of reconvergence credit the
+path needs 8.42 ns, which a faster grade would have to beat. The other
+column-profile reads need 8.41 ns, the matcher's vertical term 8.40 ns
+(``u_matcher.v_slot`` through 44 gates of select and sum into
+``v_term_mid``, launched 0.2 ns later in the tree than it is captured), the
+noise-gain product 8.31 ns, and the profile unit's and the smoother's macro
+reads 8.29 to 8.30 ns. A faster clock would therefore
+take both a macro clock that arrives earlier than the capture registers'
+(each 0.1 ns of lead gives the macro reads 0.1 ns) and a pipeline cut in
+the vertical term and in the noise-gain product, because the arithmetic
+sits within 0.11 ns of the macro reads (release 1.0.1 whole run, run record
+Release 1.0.1).
