@@ -32,6 +32,8 @@ check alone, patience 16      25 of 30 (83%)       15 of 20 (75%)       77577cd,
 check alone, patience 12      25 of 30 (83%)       15 of 20 (75%)       77577cd, clean clone
 same, second clone            25 of 30 (83%)       15 of 20 (75%)       77577cd, clean clone
 same, third clone             26 of 30 (87%)       15 of 20 (75%)       77577cd, clean clone
+CI, clean clone               26 of 30 (87%)       15 of 20 (75%)       e870ed5
+CI, clean clone, patience 12  26 of 30 (87%)       15 of 20 (75%)       406faf0
 ============================  ===================  ===================  ==========================
 
 Cause and fix
@@ -132,6 +134,11 @@ patience from its 14 s at 4, patience 12 would have given 42 s, so 12 was the se
 three clean clones above. It left the limit at 14 s, and one call of three set the survivor aside.
 The configuration keeps ``patience = 4``, and the item stays in ``signoff/pending`` as a fault of
 the command with these figures. In the failing calls the limit was 14 s of processor time.
+
+CI ran on clean clones of e870ed5 and of 406faf0, the second with ``patience = 12`` set in the clone
+only, each with an empty home folder and beside the flow and power simulations of the release run.
+Both set the survivor aside (proofs of 8.25 and 10.73 s, limit 14 s in both) and passed. The mutant
+check took 359 and 342 s of CI's 9.5 and 9.1 minutes.
 
 A whole run ends SIGNOFF OPEN when the proof is cut. When it is not, the check passes, and the
 sign-off command only prints a note that nothing fails under the pending row, as in a whole run

@@ -23,3 +23,4 @@ signoff_fourth,whole sign-off (PASS),1.577,0.00,0.064,0,0,700525,ef131bb
 extra_drc,DRC with the kit's extra rules (PASS),,,,,0,,83ffe2d (same DEF as ef131bb)
 release_bars,whole sign-off with the release bars (PASS),1.577,0.00,0.064,0,0,700525,2d525a6 on the final build of ef131bb
 release_1_0,whole sign-off from a clean checkout and three sign-off runs of its build (FAIL: mutants),1.577,0.00,0.064,0,0,700525,2d525a6
+release_1_0_1,whole sign-off from a clean checkout (PASS),1.577,0.00,0.064,0,0,700525,07ea2db

@@ -2,6 +2,7 @@ name,figure,value
 maxixe_tnr,bench_line_overhead_cycles,1
 maxixe_tnr,bench_shift_cycles_per_row_col,1
 maxixe_tnr,bench_state_latency_cycles,13
+maxixe_tnr,bench_width_decrease_wait_cycles,1793
 maxixe_tnr,cell_area_um2,700525
 maxixe_tnr,core_area_um2,4.58677e+06
 maxixe_tnr,die_area_um2,4.71434e+06
