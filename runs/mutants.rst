@@ -34,6 +34,7 @@ same, second clone            25 of 30 (83%)       15 of 20 (75%)       77577cd,
 same, third clone             26 of 30 (87%)       15 of 20 (75%)       77577cd, clean clone
 CI, clean clone               26 of 30 (87%)       15 of 20 (75%)       e870ed5
 CI, clean clone, patience 12  26 of 30 (87%)       15 of 20 (75%)       406faf0
+whole run, release 1.0.1      26 of 30 (87%)       15 of 20 (75%)       07ea2db, clean checkout
 ============================  ===================  ===================  ==========================
 
 Cause and fix
@@ -141,8 +142,8 @@ Both set the survivor aside (proofs of 8.25 and 10.73 s, limit 14 s in both) and
 check took 359 and 342 s of CI's 9.5 and 9.1 minutes.
 
 A whole run ends SIGNOFF OPEN when the proof is cut. When it is not, the check passes, and the
-sign-off command only prints a note that nothing fails under the pending row, as in a whole run
-of a clean checkout of 77577cd that ended SIGNOFF PASS:
+sign-off command only prints a note that nothing fails under the pending row, as in the whole run
+of a clean checkout of 07ea2db, which ended SIGNOFF PASS (run record Release 1.0.1):
 
 .. code-block:: text
 
