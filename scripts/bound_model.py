@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Makes the block's timing model as pessimistic as its own sign-off for a top that times it.
+"""Puts the block's derates into its timing model and bounds the data inputs' load for hold.
 
 The layout program writes the setup and hold arcs of a model with the derates of the constraints,
 but its clock-to-output and clock tree arcs without them. Those arcs come in pairs, the early one
@@ -7,7 +7,7 @@ marked by an sdf_cond, so the early arcs are scaled by the early derate and the 
 one. A top that applies no derate to the model then sees the block's on-chip variation.
 
 Each data input carries the capacitance of the whole net behind it, which slows the chip's driver.
-That is pessimistic for setup and optimistic for hold, where the flat block sees the driver load
+That is pessimistic for setup and optimistic for hold, because in the flat block the driver sees
 only part of the net. The lower end of each data input's capacitance range is therefore 0, so that
 hold is timed with the driver unloaded.
 """
