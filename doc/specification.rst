@@ -48,7 +48,7 @@ shift to the DMA.
      - two-entry skid buffer at each of the four stream ports
    * - ``tnr_flow_ctrl``
      - advance enable, frame, line and column counters, framing checks,
-       drain, wake-up and root clock-gate enables
+       input permissions, wake-up and root clock-gate enables
    * - ``tnr_noise_gain``
      - difference, magnitude, gain read and gain product, one per lane
    * - ``tnr_motion``
@@ -57,7 +57,8 @@ shift to the DMA.
    * - ``tnr_recursion``
      - recursion product, rounding and state formatting, one per lane
    * - ``tnr_smoother``
-     - state line memories, kernel and drain
+     - state line addressing, frame records, kernel, drain and the
+       smoother's own enable
    * - ``tnr_profile``
      - column-profile read-modify-write and row sums
    * - ``tnr_matcher``
@@ -83,7 +84,7 @@ shift to the DMA.
      - scaled differences of the two previous rows, one row each
    * - ``u_st_line0``, ``u_st_line1``
      - RM_IHPSG13_2P_1024x32_c2_bm_bist
-     - rounded state of the two previous rows, one row each
+     - rounded state, rows alternating, each macro a ring of 1,024 words
    * - ``u_col_prof0``, ``u_col_prof1``
      - RM_IHPSG13_2P_1024x32_c2_bm_bist
      - column profiles, frame f in macro f mod 2
@@ -92,8 +93,9 @@ shift to the DMA.
      - row profiles of the current and the previous frame
 
 A word of a 1024x32 macro holds two 16-bit entries, the entry of the even
-pixel (or column) in bits [15:0]. Word k of a line memory therefore holds
-beat k of a row. The wrappers tie ``A_DLY`` and ``B_DLY`` to 1 and hold
+pixel (or column) in bits [15:0]. Word k of a scaled-difference line memory
+therefore holds beat k of a row, and a state line memory holds the beats of
+its rows one after another (section Line memories). The wrappers tie ``A_DLY`` and ``B_DLY`` to 1 and hold
 every BIST input at 0.
 
 
@@ -227,9 +229,13 @@ since the reset. A first frame has no comparable previous profile set
 Pipeline
 ========
 
-One enable, ``advance``, moves every pipeline register of both lanes, every
-line-memory access, the profile unit and the smoother. There is no storage
-between stages, so a stage that cannot move stops every stage.
+One enable, ``advance``, moves every pipeline register of both lanes, the
+state stream, every scaled-difference line access, the state line writes
+and the profile unit. There is no storage between these stages, so a stage
+that cannot move stops every stage. The smoother's compute stream, C9 to
+C16, has an enable of its own, ``smooth``, which equals ``advance`` while
+the smoother is locked to the input and runs on its own while the smoother
+works behind it (section Smoother and drain).
 
 The pipeline moves in units of ``LANES`` pixels, which is one beat at
 ``LANES`` = 2 and half a beat at ``LANES`` = 1. A line of width W has
@@ -243,7 +249,8 @@ Stages
 
 Clock edges are counted from edge 1, which loads the raw and reference beats
 into the heads of their skid buffers. The table follows one unit with every
-stream flowing.
+stream flowing and the smoother locked. Behind the input, the smoother's
+stages C9 to C16 follow later (section Smoother and drain).
 
 .. list-table:: Stages
    :header-rows: 1
@@ -299,7 +306,8 @@ stream flowing.
      - ``tnr_recursion``, ``tnr_smoother``
    * - 12
      - C12
-     - state beat into the state skid, Q of row y written, smoothing window
+     - state beat into the state skid, Q of row y into the write register,
+       smoothing window
      - ``tnr_smoother``
    * - 13
      - C13
@@ -361,9 +369,10 @@ Advance enable
 
 ``advance`` is formed in ``tnr_flow_ctrl`` from registers only::
 
-   advance = pipe_open & state_room & filt_room & (take | flush)
+   advance = pipe_open & state_room & lock_room & (take | flush)
    take    = raw_valid & ref_valid & (in_frame | (cfg_enable & raw_user))
-   flush   = flush_pending | (newest_eol & drain_busy)
+   flush   = flush_pending
+   lock_room = ~lock_need | (filt_room & join_ready)
 
 .. list-table:: Terms of advance
    :header-rows: 1
@@ -385,30 +394,37 @@ Advance enable
      - the raw head beat carries TUSER
    * - ``flush_pending``
      - the tail flush count is not zero
-   * - ``newest_eol``
-     - the last unit that left the skid head was a line's last
-   * - ``drain_busy``
-     - the drain has started and its last unit has not reached the
-       filtered skid
+   * - ``lock_need``
+     - the smoother is locked, or the unit in S8 belongs to a locked row
+       (section Smoother and drain)
+   * - ``join_ready``
+     - the smoother is locked, or it owes no work and waits for that unit
 
-A line's last unit sets ``newest_eol`` and loads the flush count with 15,
-the number of advances from the skid head to the filtered skid. Any other
-unit clears both, and an advance without a unit counts down. The tail of a
-line therefore flushes without input only while the newest unit in the
-pipeline is a line's last. A gap inside a line stops every stage like
-backpressure, because column x+1 of the window must be the real one. The
-drain moves the pipeline without input only under the same condition.
+A line's last unit loads the flush count with 15, the number of advances
+from the skid head to the filtered skid. Any other unit clears it, and an
+advance without a unit counts down. The tail of a line therefore flushes
+without input only while the newest unit in the pipeline is a line's last.
+A gap inside a line stops every stage like backpressure, because column x+1
+of the window must be the real one.
+
+The filtered skid holds back ``advance`` only while the smoother is locked,
+because a locked smoother moves with the pipeline. A smoother that works
+behind the input stops alone when the filtered skid is full. ``join_ready``
+is low only when the filtered stream has been held while the smoother
+caught up (section Input permission), so the input then waits as it would
+for the filtered skid.
 
 While no frame is open and ENABLE is 1, a raw beat without TUSER is popped
 from both input skids without ``advance`` and dropped.
 
 ``advance`` reaches the pipeline registers of every lane through leaf clock
-gates (about 3,000 registers at ``LANES`` = 2), the enables of the four
-line memories and the intake reads of the column-profile macros in the same
-cycle. The row-profile writes and the matcher's reads of all three profile
-macros follow their own schedule, set by beats that ``advance`` has already
-taken, so a stall never drops one. Its buffer tree was built by the timing repair
-(section Timing budgets).
+gates (about 3,000 registers at ``LANES`` = 2), the enables of the
+scaled-difference line memories, the state line write register and the
+intake reads of the column-profile macros in the same cycle. The row-profile
+writes and the matcher's reads of all three profile macros follow their own
+schedule, set by beats that ``advance`` has already taken, so a stall never
+drops one. Its buffer tree was built by the timing repair (section Timing
+budgets).
 
 Input permission
 ----------------
@@ -434,69 +450,108 @@ Outside a frame every arriving beat is treated as a possible frame start.
 
    * - the arriving beat is refused while
      - because
-   * - it opens row 1 of a frame and more than 7 drain units will be left
-       to issue after the edge
-     - the previous frame's drain must leave C9 first (section Smoother and
-       drain)
+   * - it opens row 1 of a locked frame and the smoother will owe more
+       than 7 units after the edge
+     - row 1 reaches S9 seven advances later and must find the smoother
+       waiting for it
+   * - it belongs to a row that is not locked, and its state word would
+       land on a word of a state line memory that the smoother has not
+       released
+     - the state line memories must never be overwritten before they are
+       read (section Line memories)
    * - it lies outside the open frame and ENABLE is 0
      - no frame starts while the block is disabled
    * - ``pipe_open`` is low
      - the pipeline branches are stopped (section Clock gating)
 
 At ``LANES`` = 1 the permission for a held beat also needs the head's first
-unit to move on at the same edge (section Stages). Only the beats within two
-of a line's end are compared with the active width and height, so a size
-that loads at a frame start cannot change a refusal.
-
+unit to move on at the same edge (section Stages). The position of the
+arriving beat in its state line memory is the count of beats already taken
+into that memory plus one for a held beat, or the first word of the other
+memory where the held beat ends a row. Only beats within two of a line's
+end are compared with the active width and height, so a size that loads at
+a frame start cannot change a refusal.
 
 Line memories
 -------------
 
-The scaled-difference and state line memories rotate as rings of two rows.
-Row y of scaled differences is written to macro y mod 2 on port B at S6, and
-rows y-1 and y-2 are read on port A at S3. The state rows follow a slot
-pointer that toggles with every row written and carries on across frames.
-Row y is written on port B at C12, and rows y-1 and y-2 are read on port A
-at S10. Rows above the frame are never read from memory. At row 0 the
-pipeline takes SD(y-1) and SD(y-2) from SD(y), and at row 1 SD(y-2) from
-SD(y-1), and likewise for the rounded state.
+The scaled-difference line memories rotate as rings of two rows. Row y of
+scaled differences is written to macro y mod 2 on port B at S6, and rows
+y-1 and y-2 are read on port A at S3. At row 0 the pipeline takes SD(y-1)
+and SD(y-2) from SD(y), and at row 1 SD(y-2) from SD(y-1), so rows above
+the frame are never read.
 
-.. list-table:: Read and write of one macro
+The state line memories are two rings of 1,024 words. Row y of the rounded
+state goes to macro ``slot``, which toggles with every row and carries on
+across frames, and its words follow the previous row of that macro without
+a gap, whatever the widths. Each macro keeps a write count of 11 bits, whose
+lower 10 bits address the next word. A row of W pixels takes W/2 words, so
+a row 2 rows earlier starts W/2 words before it, and a ring holds 1,024
+words of rows of its parity.
+
+A word is released by the smoother's last read of it. Every row is read
+last as the upper row of the smoother's window, except a frame's last row,
+which is read last as the middle row of the drain. Each macro keeps a
+release count of 11 bits, the position after the last released word, so a
+word at position p of macro m is free when p minus the release count of m,
+modulo 2,048, is below 1,024.
+
+The state words are written from a write register. It loads on the
+advancing edge that moves a pair-ending unit from S11 into the state skid,
+and writes on port B in the next cycle, or one cycle later when the smoother
+reads port B of the same macro in that cycle. The smoother reads port B
+only at a pair's first unit, so a word waits at most one cycle, and the
+register is free before the next pair ends.
+
+.. list-table:: State line ports in one cycle at ``LANES`` = 1
    :header-rows: 1
-   :widths: 34 30 36
+   :widths: 34 33 33
 
-   * - macro
-     - port A reads
-     - port B writes
-   * - scaled difference
-     - unit u+3
-     - unit u
-   * - rounded state, within a frame
-     - unit u+2
-     - unit u
-   * - rounded state, drain and next row 0
-     - drain unit d
-     - row 0 unit n, with d >= n + 2 on every edge
-   * - rounded state, drain and next row 1
-     - drain
-     - row 1, only after the drain's last read
+   * - access
+     - macro of the upper and lower rows
+     - macro of the middle row
+   * - smoother, pair's first unit, rows 1 to H-2 behind
+     - upper on A, lower on B
+     - middle on A
+   * - smoother, pair's first unit, row 0 behind
+     - lower on A
+     - middle on A
+   * - smoother, pair's first unit, locked, or the drain
+     - upper on A (none at row 0)
+     - middle on A
+   * - smoother, pair's second unit
+     - none
+     - none
+   * - write register
+     - B, if the smoother does not read B
+     - B
 
-A two-port macro therefore never sees a read and a write of one address in
-the same cycle. At a line boundary the new row reads words 0 to 2 while the
-old row writes its last three, which are distinct for every legal width.
+At ``LANES`` = 2 every frame is locked (section Smoother and drain), the
+smoother never reads port B, and the write register writes in the cycle
+after each advancing edge. No port is asked for two accesses in a cycle.
+
+A read and a write of one address never meet on the two ports of a macro.
+A read goes only to a word that has been written at an earlier edge and not
+yet released, and a write goes only to a released word: for a row that is
+not locked the input permission found the word released before its beat was
+accepted, and for a locked row the smoother released it on the advance that
+took the unit into S9, two edges before the unit's write. This holds for
+every legal width and every sequence of widths, because no step of the
+argument depends on the width.
 
 Capture and hold registers
 --------------------------
 
-Every line-memory read is issued on an advancing edge, and the word is
-loaded into a capture register on the next edge whatever ``advance`` does,
-because the macro output is not relied on across a stall. The capture
-register abuts the macro pins. If that next edge does not advance, the word
-the capture register held is still owed to the stage ahead, so it is copied
-into a hold register, and the stage reads the hold register until the next
-advance. Without the hold register, ``advance`` high, high, low, high would
-overwrite the unconsumed word. At most one word is owed at a time, because a
-new read needs an advancing edge, which also empties the hold register.
+Every line-memory read is issued on an edge of its unit's enable
+(``advance`` or ``smooth``), and the word is loaded into a capture register
+on the next edge whatever the enable does, because the macro output is not
+relied on across a stall. The capture register abuts the macro pins. If that
+next edge does not move the stage ahead, the word the capture register held
+is still owed to it, so it is copied into a hold register, and the stage
+reads the hold register until its enable is high again. Without the hold
+register, an enable high, high, low, high would overwrite the unconsumed
+word. At most one word is owed at a time, because a new read needs an
+edge of the enable, which also empties the hold register.
 
 .. list-table:: Capture and hold
    :header-rows: 1
@@ -506,135 +561,166 @@ new read needs an advancing edge, which also empties the hold register.
      - read issued
      - captured
      - taken
-   * - ``u_sd_line0``, ``u_sd_line1``
+   * - ``u_sd_line0``, ``u_sd_line1``, port A
      - edge 3
      - edge 4
      - into the S5 line registers at edge 5
-   * - ``u_st_line0``, ``u_st_line1``
-     - edge 10
-     - edge 11
-     - into the C12 window at edge 12
+   * - ``u_st_line0``, ``u_st_line1``, ports A and B
+     - C9 to C10
+     - C10 to C11
+     - into the C12 window at C11 to C12
+
+At ``LANES`` = 1 the state words are read at a pair's first unit only. The
+high halves of the three words are kept for the second unit in three
+registers, loaded when the first unit moves into C12.
 
 Smoother and drain
 ------------------
 
-The smoother works on a compute stream, C9 to C16, that runs beside S9 to
-S11. A unit of row y >= 1 outputs pixel (x, y-1) from rows y-2, y-1 and y of
-the rounded state. Units of row 0 only write their state words.
+The smoother produces the filtered stream from the rounded state. Pixel
+(x, r) of the filtered stream needs rows r-1, r and r+1 of the rounded state
+(upper, middle and lower row), and the smoother works through its own frame
+one unit at a time, in the compute stream C9 to C16, on its own enable
+``smooth``. Row r of the filtered stream is row r of the smoother, and the
+last row, the drain, takes row H-1 as its lower row. At row 0 the upper row
+is row 0.
 
-After a frame's last row the smoother still owes that row. When the last
-unit of row H-1 enters C9, the drain begins at the next advance and issues
-one drain unit per advance, W/LANES units in all for the width W of the
-frame that ends. A drain unit reads rows H-1 and H-2 from the state line
-memories and takes row H-1 again as its lower row. Its output is row H-1 of
-the filtered stream, with TLAST on its last unit. The drain needs no input,
-so a frame's last row never waits for the next frame.
+There are two ways to take a unit. A locked smoother takes each unit of
+row y >= 1 on the advance that takes the unit into S9, reads the upper and
+middle rows from the state line memories and takes the lower row from the
+pipeline at C12, so it needs no storage for the lower row. A smoother that
+works behind the input reads all three rows from the state line memories,
+where the lower row word must have been written at an earlier edge. It then
+lags the input by the units that it owes, and it catches up only when the
+input leaves a gap, because it moves no faster than one unit a cycle.
 
-The next frame's row 0 may enter while the drain runs. Its state words go to
-the slot that held row H-2, and each of its writes lands at least two edges
-after the drain has read that address, because the drain starts no later
-than the first unit of the new row reaches C9 and both then move on the same
-advance. Once a unit of row 0 has entered, the drain advances only with the
-input and an input gap stops both. Without that rule the drain would raise
-``advance`` in a gap and put bubbles inside row 0.
-
-The next frame's row 1 writes the slot of row H-1, which the drain still
-reads, and it needs the compute stream. A unit taken from the skid head
-reaches C9 seven advances later, so the first unit of row 1 may be taken
-once at most 7 drain units are left to issue. Its beat is refused at the
-input ports until at most 7 are left after the edge (section Input
-permission). It can never be taken early, because the count only falls, and
-it waits outside the block, so its state latency is that of any other beat.
-
-The kernel coefficients load when the committing frame's row 1, unit 0,
-moves into C12, after every drain unit has passed the multipliers (section
-Configuration). The smoother takes no size from the configuration. It
-follows the unit tags, and the drain's length is that of the last row.
-
-The refusal is decided one edge ahead. With every stream flowing, 8 drain
-units are still left one edge before the ideal acceptance, and whether the
-drain moves at the next edge is not yet known, so the beat is refused for one
-cycle. Row 0 of a frame that follows the previous frame back to back
-therefore takes one cycle more than its W/LANES whenever the drain is at
-least as long as row 0. After a width decrease from W_old to W_new the first
-beat of row 1 waits (W_old - W_new)/LANES + 1 cycles, and the period of row
-0 grows by the same amount. After a width increase the drain ends before row
-0 and costs nothing.
-
-The wait after a width decrease misses the line bound of W/LANES + 50
-cycles (section Line period), which makes no exception for a change of
-frame size. It is missed whenever W_old - W_new is 50 or more at
-``LANES`` = 1, or 100 or more at ``LANES`` = 2. Legal widths are even, 128
-to 2,048, so 2,048 to 128 is the worst case, shown in the table below.
-
-.. list-table:: Row 0 after the drain, back to back, every stream flowing
+.. list-table:: Smoother enable
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 30 70
 
-   * - case
-     - ``LANES`` = 2
-     - ``LANES`` = 1
-   * - equal widths, row 0 period beyond W/LANES
-     - 1
-     - 1
-   * - W 256 to 128, row 0 period beyond W/LANES
-     - 65
-     - 129
-   * - W 2,048 to 128, row 0 period beyond W/LANES
-     - 961
-     - 1,921
-   * - largest state latency in every case
-     - 12
-     - 13
+   * - smoother
+     - ``smooth``
+   * - locked, or joining on this edge
+     - ``advance``
+   * - behind, or waiting for a join
+     - ``filt_room`` while any unit is in C9 to C16 or a unit can be issued
 
-From 2,048 to 128 the row 0 period is 2,049 cycles against a bound of 178
-at ``LANES`` = 1, and 1,025 cycles against 114 at ``LANES`` = 2. The
-testbench run ``+test=matcher_long`` of ``make sim-matcher`` measured these
-waits, 1,921 and 961 cycles.
+The smoother keeps one record per frame, with its width, height, commit
+token and whether it is locked, written when the frame's first unit enters
+S9 and dropped when the smoother has issued the frame's drain. Two records
+suffice, because the smoother is never more than one frame boundary behind
+(the two macros hold 4,096 pixels, and a frame has at least 16,384). The
+smoother takes its row and column, TUSER and TLAST and the length of its
+drain from its own counters and the record, never from the input tags.
 
-The wait follows from the order of the filtered stream, not from the
-schedule of the refusal. The old frame's last row leaves before the new
-frame's row 0, which the units of row 1 produce. The compute stream carries
-one unit per advance, and the filtered stream follows it. Units of row 0
-use no compute stream, so the drain of W_old/LANES units runs during row 0
-of W_new/LANES units and still owes (W_old - W_new)/LANES units when row 1
-could enter. From the drain's start to the end of row 1 the compute stream
-must carry W_old/LANES + W_new/LANES units, while rows 0 and 1 arrive in
-2 W_new/LANES cycles without a wait. The filtered stream therefore lags the
-input by (W_old - W_new)/LANES units more than usual, and that lag must be
-stored somewhere.
+A frame is locked when its width is 2,016 or more at ``LANES`` = 1, and at
+every width at ``LANES`` = 2. Its rows 1 to H-1 are locked rows. The
+smoother joins a locked frame at row 1, unit 0, and leaves it after the
+frame's last unit has left C11, so it starts the drain behind the input. It
+takes no unit of a locked frame behind the input, and it takes every row of
+a frame narrower than 2,016 behind, even where it has caught up.
 
-The block has no storage for it. The smoother of row y reads rows y-1 and
-y-2 from the state line memories and takes row y from the pipeline, with no
-storage between stages, so its output cannot fall behind the input by more
-than the pipeline's few units. A smoother that ran behind the input would
-have to keep the rows that it still owes. The state line memories are a
-ring of two rows. Row 0 writes the slot of row H-2 behind the drain's reads,
-row 1 writes the slot of row H-1, and row 0 must stay in memory because the
-smoother units of rows 1 and 2 read it. Row 2 writes the slot of row 0 at
-the unit that the smoother has just read (section Line memories), so a
-smoother that still owed units of row 1 would lose row 0 under those writes.
-In the two-row ring the wait can only move to row 2. A buffer on the
-filtered stream outside the block does not help either, because the wait is
-at the block's input.
+The smoother owes a unit from the edge at which the unit's input unit enters
+S9 until the edge at which the smoother issues it, and it owes the W/LANES
+units of a frame's drain from the edge at which the frame's last unit enters
+S9. Row 0 of a frame brings no work, since the smoother's row 0 is made from
+input rows 0 and 1. A locked smoother owes nothing.
 
-Storage for the lag would remove the wait. The smoother would then run up to
-(W_old - W_new)/LANES units behind the input on an enable of its own and
-read all three rows from memory. It moves no faster than the input, one
-unit a cycle, so it catches up only in input gaps, and until then the state
-memories must hold the lag and two rows of the new width, about
-W_old + W_new pixels (2,180 from 2,048 to 128). A ring of rows holds one
-row per slot. A third state line (one more 1024x32 two-port macro, beyond
-the seven macros and the outline frozen at RTL freeze) therefore covers, as
-a ring of three rows, a lag of up to about one row of the new width, which
-is W_old up to about 2 W_new. A longer lag needs the state memories addressed as one
-ring of pixels rather than of rows. At ``LANES`` = 2 the three row reads of
-every unit take three read ports, which is what the third macro adds. At
-``LANES`` = 1 the two present macros hold 4,096 pixels, enough for the
-worst lag, and three word reads every two cycles fit their two read ports,
-but the smoother, its addressing and the flow control would all change, and
-such a design was not worked out. The RTL is frozen, so the wait stands as
-a miss of the line bound.
+Each pair's first unit reads the words of its column from the rows that it
+needs, with the port schedule of section Line memories, and releases the
+upper row's word (and in the drain the middle row's word too). The smoother
+keeps the start of its upper, middle and lower rows. When a row ends, the
+middle row becomes the upper row, the lower row the middle row, and the new
+lower row starts W/2 words after the old middle row. After the drain the
+next frame's row 0 starts W/2 words after the old upper row and its row 1
+W/2 words after the old middle row, with W of the frame that ended.
+
+The filtered stream therefore keeps its order, one row after another and
+frame after frame, and the values of the specification's arithmetic rules.
+Only the time at which a filtered beat leaves changes. With every stream
+flowing and the smoother locked, the filtered beat of a unit reaches the
+filtered skid at the edge of section Stages, as before. Behind the input it leaves
+later by the lag.
+
+The lag. With every stream flowing, a change of width from W_a to W_b
+between two frames adds W_a - W_b units of work (the drain of W_a units runs
+while row 0 of W_b units arrives) or takes W_b - W_a away, down to zero. Over
+a sequence of widths back to back the lag after the last change is therefore
+the largest W_k - W_n over the earlier widths W_k, at most 2,048 - W_n
+pixels at ``LANES`` = 1. The chain 2,048, 1,024, 512, 256 and 128 leaves
+1,920 units, as does a single step from 2,048 to 128. A smoother behind the
+input trails its own locked position by at least 6 units more, because the
+lower word must be written (4 edges after S9, the write register included)
+before it is read, and a pair's word is written with its second unit.
+
+The storage. Behind the input at width W with a lag of L pixels, the macro
+of the upper and lower rows holds the rest of the upper row and the lower
+row up to the newest word, at most W + L pixels, and the macro of the middle
+row holds less. Each macro holds 2,048 pixels, so the worst lag of any
+sequence, 2,048 - W, fits exactly. The input permission admits a beat only
+onto a released word, and the beats between the port and S9 (up to 10 units
+at ``LANES`` = 1) and the 6 units of the smoother's own trail count against
+the same room. After a width decrease the input therefore waits up to about
+16 cycles once, when the lag has grown to what the ring holds, and every
+later line runs at full rate. Frames of 1,024 pixels or less keep a second
+row of room, because the lag then spreads over both macros.
+
+Why wide frames are locked. A smoother behind the input needs the lower
+word written, and inside a line the pipeline moves only with input. The ring
+admits 2,048 - W pixels beyond the smoother's lower word, and at least the
+16 units between the port and the written word must fit there, or the
+input is refused while the smoother waits for a word that only more input
+would write. Behind the input therefore works up to about W = 2,030. Wider
+frames are locked from row 1, whose first beat waits at the port until the
+smoother owes at most 7 units, as the released design waited for its drain.
+That wait is at most 2,048 - W_n + 7 cycles, 39 for the narrowest locked
+frame. Frames of 2,016 and more are locked, so both waits stay within the
+line bound.
+
+When the input waits. The input is refused only by the rules of section
+Input permission. Without backpressure the waits are the ones above, each
+once after a change of size, and the first beats of row 0 after a frame of
+more than about 2,020 pixels, which wait for the drain to release the row
+that they overwrite, about 12 cycles. With the filtered stream held, a
+smoother behind the input stops, its lag grows, and beats are refused at the
+port when their word is not released, so the ring never overflows. A locked
+smoother holds ``advance`` instead. After a hold the smoother catches up in
+the input's gaps and joins the next locked frame at its row 1.
+
+The kernel. The kernel coefficients load when the committing frame's row 0,
+unit 0, moves from C11 to C12 on ``smooth``, so the unit ahead of it, the
+last of the previous frame's drain, leaves the multipliers with the old
+coefficients. The commit token travels in the frame's record. While the
+smoother is behind, the commit therefore stays pending until the smoother
+reaches the frame, at most the lag (about 2,000 cycles) later than at the
+frame start.
+
+The flags, reset and scan. TUSER is set on the first filtered beat of the
+smoother's row 0, and TLAST on the last beat of each of its rows, whatever
+the input is doing. A reset of ``clk`` clears the smoother, its records and
+all counts with the rest of the block, and the filtered rows still owed are
+lost with every other frame in flight. Scan shift loads every flop of the
+smoother like any other, and functional operation resumes after a reset.
+
+The state stream does not change. S9 to S11 and the state skid move on
+``advance``, which waits only for the state skid and, for locked rows, the
+filtered skid. The state latency stays 13 cycles at ``LANES`` = 1 and 12
+at ``LANES`` = 2.
+
+Two lanes. At ``LANES`` = 2 a smoother behind the input would need three
+reads and the write in every cycle, all four ports of the two macros. With
+rows alternating between the macros the upper and lower rows share one
+macro, whose two ports then both read, so the write must go to the other
+macro. It does only while the writer is on a row of the middle row's
+parity, and on the other rows one of the four accesses has no port in every
+cycle, so the lag would grow for as long as the input flows. Words
+interleaved between the macros would spread the accesses, but a row of
+2,048 pixels, 1,024 words, then puts the three words of a column in one
+macro, and padding the row to an odd length would not leave room for two
+rows. A mixture of the two mappings was not worked out. At ``LANES`` = 2
+every frame is therefore locked, and after a width decrease row 1 waits
+(W_old - W_new)/2 + 1 cycles plus the few that the smoother's own start
+takes, as in the released design.
 
 Line period
 -----------
@@ -643,13 +729,37 @@ With every stream flowing, one unit leaves the skid head every cycle and the
 next line's first unit follows the previous line's last without a gap. A
 line then takes W/LANES cycles, and the tail flush overlaps the next line.
 The requirement is at most W/LANES + 50 cycles from one line's first
-accepted beat to the next line's, frame boundaries included. Frames of one
-size meet it with 1 cycle beyond W/LANES, at row 0 of a frame that follows
-back to back. After a width decrease the bound is missed at row 0 (section
-Smoother and drain). From 2,048 to 128, the worst case, row 0 takes 1,921
-cycles beyond W/LANES at ``LANES`` = 1 and 961 at ``LANES`` = 2. The matcher
-never makes the input wait (section Row-profile port). The state latency
-bound holds in every case.
+accepted beat to the next line's, frame boundaries included.
+
+.. list-table:: Waits beyond W/LANES, every stream flowing
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - case
+     - ``LANES`` = 1
+     - ``LANES`` = 2
+   * - frames of one size, narrower than 2,016
+     - none
+     - 1, at row 0
+   * - row 0 after a frame of more than about 2,020 pixels
+     - about 12
+     - about 12
+   * - the line at which a width decrease has filled the ring
+     - about 16
+     - does not occur
+   * - row 0 of a locked frame after a decrease or a lag
+     - at most 2,048 - W + 7, which is 39
+     - (W_old - W_new)/2 + 1, which is 961 from 2,048 to 128
+   * - largest state latency
+     - 13
+     - 12
+
+The row that waits for a join is row 0, whose period ends when row 1's
+first beat is accepted. The bound therefore holds at ``LANES`` = 1 after
+every sequence of frame sizes, and is still missed at ``LANES`` = 2 after a
+width decrease of 100 pixels or more. The testbench checks the bound on
+every line of every run. The matcher never makes the input wait (section
+Row-profile port).
 
 
 Profiles
@@ -915,13 +1025,15 @@ old copy and the token unit the new one.
    * - profile width and height
      - one cycle after the profile unit has taken that unit
    * - KERNEL_C0, KERNEL_C1, KERNEL_C2
-     - the committing frame's row 1, unit 0, moves from C11 to C12
+     - the smoother's row 0, unit 0, of the committing frame moves from C11
+       to C12
 
 Every output of a frame is therefore computed with that frame's
 configuration, including its last row, which the drain emits after the
-frame. The kernel loads with row 1 because the previous frame's last row is
-still being smoothed while the new frame's row 0 enters, and row 1 reaches
-C12 only after every drain unit has passed the multipliers. The commit stays
+frame. The kernel follows the smoother rather than the input, because the
+smoother may still be working on the previous frame, up to a row or more
+behind, when the new frame's copies load. Its token travels in the frame's
+record (section Smoother and drain). The commit stays
 pending until the last copy has loaded, and a commit stays pending while
 ENABLE is 0, because no frame start is accepted then. While it is pending,
 shadow writes and a second commit are refused (Maxixe-TNR interface, section
@@ -1082,8 +1194,10 @@ nothing else, and synthesis drops it.
      - fails when
    * - ``tnr_smoother``
      - a state line memory is read and written at one address in one cycle
-       (one assertion per macro), or a drain unit and a row unit enter C9
-       together
+       (one assertion per macro), a port is asked for two accesses, a read
+       meets an unwritten or released word, a write meets a word that is not
+       released, a locked unit enters S9 while the smoother is not taking
+       it, or a third frame record is written
    * - ``tnr_profile``
      - the matcher reads a column macro while the row band owns it
    * - ``tnr_matcher``
@@ -1171,7 +1285,8 @@ path loses the tree's insertion delay.
 
 The block is active while ENABLE is 1 and either input offers a beat or
 either input skid holds one, while either output skid holds a beat, while a
-frame is open, and while a tail flush, the drain or the profile unit is busy. A beat held in an input skid outside a frame
+frame is open, and while a tail flush, the smoother or the profile unit is
+busy. The smoother is busy while it owes work or holds a unit in C9 to C16. A beat held in an input skid outside a frame
 while ENABLE is 0 does not count, so the branches close while it waits. A
 further register, ``pipe_open``, loads the same value as the enables of the
 lane, smoother and profile gates and qualifies ``advance``, the dropping of
@@ -1231,10 +1346,11 @@ the clock with their enables low.
 Leaf gates
 ----------
 
-Leaf gates apply ``advance`` to groups of pipeline registers, with one gate
-for each stage group of a unit and ``test_mode`` as the test enable. The
-capture and hold registers of the line memories have gates of their own,
-enabled by the registered read flag and by that flag with ``advance`` low.
+Leaf gates apply ``advance`` to groups of pipeline registers, and
+``smooth`` to the smoother's compute stream, with one gate for each stage
+group of a unit and ``test_mode`` as the test enable. The capture and hold
+registers of the line memories have gates of their own, enabled by the
+registered read flag and by that flag with the unit's enable low.
 The head and spare data registers of each skid load through their own gates,
 enabled only when they take a beat.
 
