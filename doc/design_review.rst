@@ -20,6 +20,14 @@ specification and the plan, checked the new search and gave findings 16 to
 20. It reproduced the sums of the plan's ring against a direct sum at every
 height from 128 to 2,048 and found the search itself sound.
 
+For release 1.1 the smoother was changed to run behind the input after a
+change of frame size (Maxixe-TNR specification, section Smoother and drain).
+A fourth review, by a reviewer with only the requirements and the revised
+specification, worked frame sequences through the new plan and gave
+findings 21 to 27. Findings 28 and 29 came from runs of the testbench on the
+first RTL of the new smoother. The plan was corrected for each of them
+before the RTL was committed.
+
 Runs of the testbench are named by their plusargs and checked at the built
 ``LANES`` = 1. ``make sim-lanes2`` runs ``+test=throughput``,
 ``+test=matcher``, ``+test=backpressure``, the model runs and case
@@ -244,3 +252,88 @@ counts.
        does.
      - ``+test=backpressure``, ``+test=workload`` (stalls during frames,
        shifts checked)
+   * - 21
+     - Frames of 2,040 to 2,046 pixels back to back at ``LANES`` = 1 (2,030
+       to 2,046 at ``LANES`` = 2). Row 0 of the next frame is refused after
+       one or two words, because its later words land on the old row H-2
+       that only the drain releases. Its first units clear the tail flush,
+       so the locked frame's last unit never leaves C11, the smoother never
+       leaves the frame and the drain never starts. The block hangs.
+     - serious
+     - A frame's first beat is refused while the smoother is locked to the
+       previous frame, so the tail flush carries the last units to C12 (13
+       cycles on the locked frame's last line).
+     - runs of widths 2,046, 2,046, 2,040 and 2,046 to 128 at both lane
+       counts, and 2,030 to 2,048 at ``LANES`` = 2
+   * - 22
+     - Frames of 128 x 128 with the filtered stream held for 3,000 cycles,
+       then a 2,048 frame. The lag left by the hold stays while every
+       stream flows, and the 2,048 frame's row 1 waits about 3,100 cycles
+       without any backpressure in that frame.
+     - serious
+     - A line that is not locked starts only while the smoother's distance
+       behind the input is at most what the widest row leaves without a
+       hold (section Input permission), so a hold makes the input wait
+       during the hold rather than later.
+     - a run with a 3,000-cycle hold during 128-wide frames followed by
+       frames of 2,048 and 1,500, the line bound checked on every later
+       line
+   * - 23
+     - The hardware judged each beat's word against the release count at
+       the port. After the hold of finding 22 a 2,048 frame's row 0 was
+       refused inside the line, and state beat 955 left 55 cycles after
+       its raw beat, because inside a line the pipeline moves only with
+       input.
+     - serious
+     - Every refusal falls on a line's first beat. The ring is protected
+       by ``write_hold``, which stops the pipeline at S11 only while the
+       filtered stream was held in that line.
+     - the state latency check of every run, and the hold run of finding 22
+   * - 24
+     - ``LANES`` = 2, width 2,048 to 128. Row 0 of the narrower frame
+       waits 948 cycles for the drain against the 50 allowed, and any
+       decrease of 100 pixels or more misses the bound.
+     - serious
+     - None within seven macros: a smoother behind the input at two lanes
+       needs all four ports in every cycle (section Smoother and drain).
+       The miss stays listed for two lanes, and the testbench checks the
+       exact wait.
+     - the width-decrease runs at ``LANES`` = 2
+   * - 25
+     - The specification said that a locked smoother releases a word two
+       edges before the unit's write. It is at least four.
+     - minor (text)
+     - Corrected in section Line memories.
+     - the release assertions of ``tnr_smoother``
+   * - 26
+     - The refusal of row 1 of a locked frame said that the unit reaches
+       S9 seven advances later. From its acceptance it takes eight edges,
+       which leaves one cycle to spare for the limit of 7.
+     - minor (text)
+     - Corrected in section Input permission.
+     - the join assertion of ``tnr_smoother`` in every run
+   * - 27
+     - The wait after a frame of 2,048 pixels falls on that frame's last
+       line, not on the next frame's row 0, which matters for the line
+       bound that the testbench measures.
+     - minor (text)
+     - Section Line period lists it as the last line of a locked frame.
+     - line bound checked on every line
+   * - 28
+     - First RTL, a smoother behind the input at ``LANES`` = 1. Where the
+       lower word of the next pair was not yet written, the compute stream
+       moved on without a unit, so the kernel took column x+1 of the odd
+       pixel from a bubble (``+test=model``, filtered row 1, beat 0).
+     - serious
+     - Inside a line the compute stream waits for its next unit and moves
+       without one only to flush a line's tail (section Smoother and
+       drain).
+     - ``+test=model``, ``+test=sizes``, ``+test=throughput``
+   * - 29
+     - First RTL. The state words were read as a unit entered C9 and
+       captured one edge early, so a stall between the read and C11 let
+       the next read overwrite the word (``+test=backpressure``).
+     - serious
+     - The read plan is made as the unit enters C9 and the words are read
+       on its way to C10, as in the lanes, and released there.
+     - ``+test=backpressure``, ``+test=workload``

@@ -262,10 +262,18 @@ input stream and the outputs. An input TREADY is low:
 * after idle until the pipeline clocks run, so TREADY rises at the second
   edge after the cycle of the first valid input,
 * between frames while CTRL.ENABLE is 0,
-* for the first beat of a frame's row 1 while the previous frame's last
-  filtered row is still being drained (Maxixe-TNR specification, section
-  Smoother and drain),
+* for the first beat of a frame while the smoother is still taking the
+  previous frame in step with the input, about 13 cycles after a frame
+  2,016 pixels wide or wider (every frame at ``LANES`` = 2),
+* for the first beat of row 1 of such a frame while the smoother still
+  owes more than 7 units of earlier frames,
+* for the first beat of any other line while the smoother is further
+  behind the input than the state line memories hold (Maxixe-TNR
+  specification, sections Input permission and Smoother and drain),
 * while its skid holds two beats.
+
+Except for the last, these waits fall on a line's first beat, so an
+accepted beat never waits inside the block for a beat that is refused.
 
 ENABLE is sampled only where a frame would start. A frame in progress always
 completes, with its state and filtered beats, its drain and its strobe, and
@@ -273,7 +281,9 @@ with ENABLE at 0 no further frame start is accepted and no beat is dropped.
 A beat that was accepted between frames before ENABLE fell waits in its skid
 until ENABLE is set again. A frame that starts after ENABLE has been 0 since
 the previous frame start is a first frame. Within a line an input gap on
-either stream stops the whole pipeline and both output streams.
+either stream stops the whole pipeline and the state stream. It stops the
+filtered stream too where the smoother takes the rows in step with the
+input, and elsewhere the filtered stream uses the gap to catch up.
 
 The block follows its own counters from the active width and height. A frame
 starts at a pair whose raw TUSER is 1. While no frame is open and ENABLE is
@@ -302,8 +312,14 @@ behind a stall sets no bit until it is taken.
 The state and filtered streams carry TUSER on a frame's first beat and TLAST
 on each line's last beat from the counters, so they are always well formed.
 State beats leave in the order of the raw beats. The filtered stream carries
-row y of a frame while row y+1 enters, and the frame's last row after the
-frame in the drain.
+the rows of each frame in order, the frame's last row after the frame in the
+drain, and frame after frame. With every stream flowing it carries row y
+while row y+1 enters. After a width decrease, or while it was held, the
+filtered stream lags the input by up to the storage of the state line
+memories, 2,048 pixels less the frame's width at ``LANES`` = 1, and catches
+up in the input's gaps. A held filtered output then stops the input only when
+that storage is full, and for frames 2,016 pixels wide or wider (every frame
+at ``LANES`` = 2) at once.
 
 ``shift_valid`` pulses once for every frame, in frame order, and
 ``shift_x`` and ``shift_y`` change only together with it. They hold their
@@ -539,16 +555,23 @@ Memories
        waits one cycle. A frame's search reads only the previous frame's
        slot and ends at least 31 lines before the frame does, so no write
        meets an entry that a search still needs
-   * - drain of frame f and row 0 of frame f+1 on the state line memories
-     - row 0 writes each word at least two edges after the drain has read
-       it, and the drain and row 0 then advance together
-   * - drain of frame f and row 1 of frame f+1
-     - row 1's first beat is refused at the input ports until at most 7
-       drain units are left, so it reaches the smoother on the advance after
-       the drain's last unit
-   * - kernel commit and the drain of the previous frame
-     - the kernel loads with the new frame's row 1, after every drain unit
-       has passed the multipliers, and the commit stays pending until then
+   * - state write and smoother reads on one state line macro
+     - a write goes only to a word that the smoother has read for the last
+       time, and a read only to a word written at an earlier edge. Where the
+       smoother reads port B, the write waits one cycle
+   * - drain of frame f and the rows of frame f+1 on the state line memories
+     - a line of frame f+1 starts only while the smoother's distance behind
+       the input fits the state line memories, and a word that would still
+       land on an unreleased one, after a hold of the filtered stream, waits
+       in S11 until the smoother releases it
+   * - smoother behind the input and row 1 of a frame 2,016 pixels wide or
+       wider
+     - row 1's first beat is refused at the input ports until the smoother
+       owes at most 7 units, so it reaches the smoother as it waits for it
+   * - kernel commit while the smoother works on the previous frame
+     - the kernel loads when the smoother starts the new frame's row 0, after
+       every unit of the previous frame has passed the multipliers, and the
+       commit stays pending until then, at most the smoother's lag later
    * - searches of frame f and of frame f+1
      - never overlap, because both searches of a frame end before its last
        beat, so every frame gets its own strobe in frame order

@@ -369,7 +369,7 @@ Advance enable
 
 ``advance`` is formed in ``tnr_flow_ctrl`` from registers only::
 
-   advance = pipe_open & state_room & lock_room & (take | flush)
+   advance = pipe_open & state_room & ~write_hold & lock_room & (take | flush)
    take    = raw_valid & ref_valid & (in_frame | (cfg_enable & raw_user))
    flush   = flush_pending
    lock_room = ~lock_need | (filt_room & join_ready)
@@ -399,6 +399,10 @@ Advance enable
        (section Smoother and drain)
    * - ``join_ready``
      - the smoother is locked, or it owes no work and waits for that unit
+   * - ``write_hold``
+     - the unit in S11 ends a pair of a row that is not locked, and its
+       word would land on a state line word that the smoother has not
+       released (section Line memories)
 
 A line's last unit loads the flush count with 15, the number of advances
 from the skid head to the filtered skid. Any other unit clears it, and an
@@ -410,9 +414,10 @@ of the window must be the real one.
 The filtered skid holds back ``advance`` only while the smoother is locked,
 because a locked smoother moves with the pipeline. A smoother that works
 behind the input stops alone when the filtered skid is full. ``join_ready``
-is low only when the filtered stream has been held while the smoother
-caught up (section Input permission), so the input then waits as it would
-for the filtered skid.
+and ``write_hold`` stop the pipeline only after the filtered stream has been
+held, ``join_ready`` while the smoother was to catch up for a join and
+``write_hold`` within the line in which the hold began. Without a hold the
+refusals at the ports keep both high (section Input permission).
 
 While no frame is open and ENABLE is 1, a raw beat without TUSER is popped
 from both input skids without ``advance`` and dropped.
@@ -450,27 +455,41 @@ Outside a frame every arriving beat is treated as a possible frame start.
 
    * - the arriving beat is refused while
      - because
+   * - it opens a frame and the smoother is still locked to the previous
+       frame
+     - that frame's last units reach C12 only with the tail flush, which a
+       new line would cut short
    * - it opens row 1 of a locked frame and the smoother will owe more
        than 7 units after the edge
-     - row 1 reaches S9 seven advances later and must find the smoother
-       waiting for it
-   * - it belongs to a row that is not locked, and its state word would
-       land on a word of a state line memory that the smoother has not
-       released
-     - the state line memories must never be overwritten before they are
-       read (section Line memories)
+     - the unit reaches S9 eight edges after its acceptance and must find
+       the smoother waiting for it
+   * - it opens a line that is not locked, and the smoother's distance
+       behind the input after the edge exceeds 2,048 units at row 0 or
+       2,040 units at rows 1 and up (1,024 at ``LANES`` = 2)
+     - the state line memories must hold that distance (section Smoother
+       and drain)
    * - it lies outside the open frame and ENABLE is 0
      - no frame starts while the block is disabled
    * - ``pipe_open`` is low
      - the pipeline branches are stopped (section Clock gating)
 
+Every refusal except the last falls on a line's first beat. Inside a line
+the pipeline moves only with input, so a beat refused there would hold the
+beats already accepted inside the block and lengthen their state latency.
+A line's first beat can wait, because the previous line's tail flushes
+without input.
+
+The smoother's distance behind the input is the work that it owes (section
+Smoother and drain) plus the units of the input's row 0 that have entered
+S9 since the previous frame's last unit did. Row 0 brings no work of its
+own and runs beside the previous frame's drain, so the distance stays
+constant while both move one unit a cycle, falls while the input waits and
+grows while the smoother waits.
+
 At ``LANES`` = 1 the permission for a held beat also needs the head's first
-unit to move on at the same edge (section Stages). The position of the
-arriving beat in its state line memory is the count of beats already taken
-into that memory plus one for a held beat, or the first word of the other
-memory where the held beat ends a row. Only beats within two of a line's
-end are compared with the active width and height, so a size that loads at
-a frame start cannot change a refusal.
+unit to move on at the same edge (section Stages). Only beats within two of
+a line's end are compared with the active width and height, so a size that
+loads at a frame start cannot change a refusal.
 
 Line memories
 -------------
@@ -494,7 +513,9 @@ last as the upper row of the smoother's window, except a frame's last row,
 which is read last as the middle row of the drain. Each macro keeps a
 release count of 11 bits, the position after the last released word, so a
 word at position p of macro m is free when p minus the release count of m,
-modulo 2,048, is below 1,024.
+modulo 2,048, is below 1,024. A pair-ending unit of a row that is not
+locked leaves S11 only when its macro's next word and the one after it are
+free (``write_hold``, judged from registers one cycle early).
 
 The state words are written from a write register. It loads on the
 advancing edge that moves a pair-ending unit from S11 into the state skid,
@@ -533,11 +554,12 @@ after each advancing edge. No port is asked for two accesses in a cycle.
 A read and a write of one address never meet on the two ports of a macro.
 A read goes only to a word that has been written at an earlier edge and not
 yet released, and a write goes only to a released word: for a row that is
-not locked the input permission found the word released before its beat was
-accepted, and for a locked row the smoother released it on the advance that
-took the unit into S9, two edges before the unit's write. This holds for
-every legal width and every sequence of widths, because no step of the
-argument depends on the width.
+not locked ``write_hold`` holds the unit until the word is free, and for a
+locked row the smoother released it on the edge that took the unit's upper
+word, at least four edges before the unit's write. This holds for every
+legal width and every sequence of widths, because no step of the argument
+depends on the width. The ring therefore never overflows, whatever the
+outputs do.
 
 Capture and hold registers
 --------------------------
@@ -603,7 +625,10 @@ input leaves a gap, because it moves no faster than one unit a cycle.
    * - locked, or joining on this edge
      - ``advance``
    * - behind, or waiting for a join
-     - ``filt_room`` while any unit is in C9 to C16 or a unit can be issued
+     - ``filt_room`` while a unit can be issued, or while the newest unit in
+       C9 to C16 ends a line and its tail flushes. Inside a line the compute
+       stream waits rather than take a gap, because the kernel takes column
+       x+1 from the next unit
 
 The smoother keeps one record per frame, with its width, height, commit
 token and whether it is locked, written when the frame's first unit enters
@@ -639,8 +664,8 @@ The filtered stream therefore keeps its order, one row after another and
 frame after frame, and the values of the specification's arithmetic rules.
 Only the time at which a filtered beat leaves changes. With every stream
 flowing and the smoother locked, the filtered beat of a unit reaches the
-filtered skid at the edge of section Stages, as before. Behind the input it leaves
-later by the lag.
+filtered skid at the edge of section Stages, as before. Behind the input it
+leaves later by the lag.
 
 The lag. With every stream flowing, a change of width from W_a to W_b
 between two frames adds W_a - W_b units of work (the drain of W_a units runs
@@ -653,47 +678,53 @@ input trails its own locked position by at least 6 units more, because the
 lower word must be written (4 edges after S9, the write register included)
 before it is read, and a pair's word is written with its second unit.
 
-The storage. Behind the input at width W with a lag of L pixels, the macro
-of the upper and lower rows holds the rest of the upper row and the lower
-row up to the newest word, at most W + L pixels, and the macro of the middle
-row holds less. Each macro holds 2,048 pixels, so the worst lag of any
-sequence, 2,048 - W, fits exactly. The input permission admits a beat only
-onto a released word, and the beats between the port and S9 (up to 10 units
-at ``LANES`` = 1) and the 6 units of the smoother's own trail count against
-the same room. After a width decrease the input therefore waits up to about
-16 cycles once, when the lag has grown to what the ring holds, and every
-later line runs at full rate. Frames of 1,024 pixels or less keep a second
-row of room, because the lag then spreads over both macros.
+The storage. Behind the input at width W, with the smoother's lower word L
+pixels behind the newest word written, the macro of the upper and lower rows
+holds the rest of the upper row and the lower row up to the newest word, at
+most W + L pixels, and the macro of the middle row holds less. The distance
+of section Input permission is W plus the work owed, and the work owed is
+at least L, so a distance of at most 2,048 units at ``LANES`` = 1 keeps
+both rings within their 1,024 words. A line that is not locked starts only
+while the distance fits, 2,040 units at rows 1 and up to leave room for the
+smoother's trail of 6 units, and the distance does not change while the
+input and the smoother both move. Without a hold of the filtered stream the
+distance never exceeds the widest row that came before plus the trail, so
+after a decrease from 2,048 the input waits at most a few cycles once, at a
+line start, and then runs at full rate.
 
-Why wide frames are locked. A smoother behind the input needs the lower
-word written, and inside a line the pipeline moves only with input. The ring
-admits 2,048 - W pixels beyond the smoother's lower word, and at least the
-16 units between the port and the written word must fit there, or the
-input is refused while the smoother waits for a word that only more input
-would write. Behind the input therefore works up to about W = 2,030. Wider
-frames are locked from row 1, whose first beat waits at the port until the
-smoother owes at most 7 units, as the released design waited for its drain.
-That wait is at most 2,048 - W_n + 7 cycles, 39 for the narrowest locked
-frame. Frames of 2,016 and more are locked, so both waits stay within the
-line bound.
+After a frame the distance is the old width plus the work still owed, which
+is where row 0 of the next frame starts. Row 0 goes to the words after the
+old row H-2, which the drain reads first, and the drain and row 0 move one
+unit a cycle, the drain ahead.
+
+Why wide frames are locked. A smoother behind the input needs its lower
+word written, so it trails the input by at least 6 units, and a frame of
+2,048 pixels leaves no room for any trail. Frames of 2,016 pixels and more
+are therefore locked from row 1, whose first beat waits at the port until
+the smoother owes at most 7 units, as the released design waited for its
+drain. That wait is at most 2,048 - W + 7 cycles, 39 for the narrowest
+locked frame, and narrower frames keep at least 34 units of room.
 
 When the input waits. The input is refused only by the rules of section
-Input permission. Without backpressure the waits are the ones above, each
-once after a change of size, and the first beats of row 0 after a frame of
-more than about 2,020 pixels, which wait for the drain to release the row
-that they overwrite, about 12 cycles. With the filtered stream held, a
-smoother behind the input stops, its lag grows, and beats are refused at the
-port when their word is not released, so the ring never overflows. A locked
-smoother holds ``advance`` instead. After a hold the smoother catches up in
-the input's gaps and joins the next locked frame at its row 1.
+Input permission, always at a line's first beat. Without backpressure the
+waits are the ones in section Line period, each once at a change of size,
+and the first beat of each frame after a locked frame waits about 13 cycles
+while the locked frame's last units flush through C12. With the filtered
+stream held, a smoother behind the input stops and its distance grows
+until the next line start finds it too large. The line in progress finishes,
+and ``write_hold`` stops the pipeline if its words reach unreleased ones,
+so the ring never overflows. A locked smoother holds ``advance`` at once.
+After a hold the distance is at most the limit, so no later line waits
+longer than without a hold, and the smoother catches up in the input's gaps
+and joins the next locked frame at its row 1.
 
 The kernel. The kernel coefficients load when the committing frame's row 0,
 unit 0, moves from C11 to C12 on ``smooth``, so the unit ahead of it, the
 last of the previous frame's drain, leaves the multipliers with the old
 coefficients. The commit token travels in the frame's record. While the
 smoother is behind, the commit therefore stays pending until the smoother
-reaches the frame, at most the lag (about 2,000 cycles) later than at the
-frame start.
+reaches the frame, at most the distance (2,048 units) later than at the
+frame start, or longer while the filtered stream is held.
 
 The flags, reset and scan. TUSER is set on the first filtered beat of the
 smoother's row 0, and TLAST on the last beat of each of its rows, whatever
@@ -719,8 +750,9 @@ interleaved between the macros would spread the accesses, but a row of
 macro, and padding the row to an odd length would not leave room for two
 rows. A mixture of the two mappings was not worked out. At ``LANES`` = 2
 every frame is therefore locked, and after a width decrease row 1 waits
-(W_old - W_new)/2 + 1 cycles plus the few that the smoother's own start
-takes, as in the released design.
+for the drain as in the released design, (W_old - W_new)/2 + 1 cycles less
+the cycles by which the frame start already waited for the previous frame's
+tail.
 
 Line period
 -----------
@@ -738,18 +770,20 @@ accepted beat to the next line's, frame boundaries included.
    * - case
      - ``LANES`` = 1
      - ``LANES`` = 2
-   * - frames of one size, narrower than 2,016
+   * - frames of one size, narrower than 2,016 pixels
      - none
-     - 1, at row 0
-   * - row 0 after a frame of more than about 2,020 pixels
-     - about 12
-     - about 12
-   * - the line at which a width decrease has filled the ring
-     - about 16
+     - 13, last line
+   * - last line of a locked frame, before the next frame's first beat
+     - about 13
+     - about 13
+   * - a line start at which the distance exceeds its limit, once after a
+       decrease
+     - a few cycles
      - does not occur
-   * - row 0 of a locked frame after a decrease or a lag
+   * - row 0 of a locked frame after a narrower frame or a lag
      - at most 2,048 - W + 7, which is 39
-     - (W_old - W_new)/2 + 1, which is 961 from 2,048 to 128
+     - (W_old - W_new)/2 + 1 less the 13 of the last line, 948 from 2,048
+       to 128
    * - largest state latency
      - 13
      - 12
