@@ -51,6 +51,9 @@ module maxixe_tnr #(
 
   localparam int FLUSH_DEPTH = 15;
 
+  // frames this wide keep the smoother locked to the input, every frame at two lanes
+  localparam logic [11:0] LOCK_WIDTH = (LANES == 2) ? 12'd0 : 12'd2016;
+
   // resets and branch clocks
   logic rst_n_sync;
   logic clk_lane;
@@ -106,8 +109,14 @@ module maxixe_tnr #(
   logic        beat_sof;
   logic        beat_sol;
   logic [9:0]  beat_index;
-  logic        drain_busy;
-  logic        drain_far_next;
+  logic        smooth_busy;
+  logic        lock_need;
+  logic        join_ready;
+  logic        owed_far_next;
+  logic        room_far_next;
+  logic        start_far_next;
+  logic        write_hold;
+  logic        smooth_locked;
 
   // configuration
   logic             cfg_enable;
@@ -171,16 +180,16 @@ module maxixe_tnr #(
   logic [1:0]  sd_write_enable;
   logic [9:0]  sd_write_addr;
   logic [31:0] sd_write_data;
-  logic [1:0]  st_read_enable;
-  logic [9:0]  st_read_addr;
-  logic [63:0] st_read_data;
-  logic [1:0]  st_write_enable;
-  logic [9:0]  st_write_addr;
-  logic [31:0] st_write_data;
+  logic [1:0]       st_a_enable;
+  logic [1:0][9:0]  st_a_addr;
+  logic [63:0]      st_a_data;
+  logic [1:0]       st_b_enable;
+  logic [1:0]       st_b_write;
+  logic [1:0][9:0]  st_b_addr;
+  logic [31:0]      st_b_wdata;
+  logic [63:0]      st_b_data;
   logic [31:0] sd_unused_rdata0;
   logic [31:0] sd_unused_rdata1;
-  logic [31:0] st_unused_rdata0;
-  logic [31:0] st_unused_rdata1;
 
   // profile memories and matcher
   logic        col0_a_enable;
@@ -389,7 +398,8 @@ module maxixe_tnr #(
   // flow control
   tnr_flow_ctrl #(
     .LANES       (LANES),
-    .FLUSH_DEPTH (FLUSH_DEPTH)
+    .FLUSH_DEPTH (FLUSH_DEPTH),
+    .LOCK_WIDTH  (LOCK_WIDTH)
   ) u_flow_ctrl (
     .clk                (clk),
     .clk_lane           (clk_lane),
@@ -413,8 +423,14 @@ module maxixe_tnr #(
     .act_height         (act_height),
     .commit_pending     (commit_pending),
     .cfg_wake           (cfg_wake),
-    .drain_busy         (drain_busy),
-    .drain_far_next     (drain_far_next),
+    .smooth_busy        (smooth_busy),
+    .lock_need          (lock_need),
+    .join_ready         (join_ready),
+    .owed_far_next      (owed_far_next),
+    .room_far_next      (room_far_next),
+    .start_far_next     (start_far_next),
+    .write_hold         (write_hold),
+    .smooth_locked      (smooth_locked),
     .profile_busy       (profile_busy),
     .matcher_busy       (matcher_busy),
     .shift_due          (shift_due),
@@ -527,12 +543,14 @@ module maxixe_tnr #(
   );
 
   tnr_smoother #(
-    .LANES (LANES)
+    .LANES      (LANES),
+    .LOCK_WIDTH (LOCK_WIDTH)
   ) u_smoother (
     .clk               (clk_smooth),
     .rst_n             (rst_n_sync),
     .test_mode         (test_mode),
     .advance           (advance),
+    .filt_room         (filt_room),
     .in_valid          (s8_valid),
     .in_sof            (s8_sof),
     .in_sol            (s8_sol),
@@ -542,17 +560,21 @@ module maxixe_tnr #(
     .in_last_row       (s8_last_row),
     .in_commit         (s8_commit),
     .in_unit           (s8_unit),
+    .act_width         (act_width),
+    .act_height        (act_height),
     .state             (state),
     .rounded           (rounded),
     .kernel_c0         (kernel_c0),
     .kernel_c1         (kernel_c1),
     .kernel_c2         (kernel_c2),
-    .line_read_enable  (st_read_enable),
-    .line_read_addr    (st_read_addr),
-    .line_read_data    (st_read_data),
-    .line_write_enable (st_write_enable),
-    .line_write_addr   (st_write_addr),
-    .line_write_data   (st_write_data),
+    .line_a_enable     (st_a_enable),
+    .line_a_addr       (st_a_addr),
+    .line_a_data       (st_a_data),
+    .line_b_enable     (st_b_enable),
+    .line_b_write      (st_b_write),
+    .line_b_addr       (st_b_addr),
+    .line_b_wdata      (st_b_wdata),
+    .line_b_data       (st_b_data),
     .state_push        (state_push),
     .state_data        (state_data),
     .state_user        (state_user),
@@ -563,11 +585,17 @@ module maxixe_tnr #(
     .filt_user         (filt_user),
     .filt_last         (filt_last),
     .load_kernel       (load_kernel),
-    .drain_busy        (drain_busy),
-    .drain_far_next    (drain_far_next)
+    .lock_need         (lock_need),
+    .join_ready        (join_ready),
+    .owed_far_next     (owed_far_next),
+    .room_far_next     (room_far_next),
+    .start_far_next    (start_far_next),
+    .write_hold        (write_hold),
+    .smooth_locked     (smooth_locked),
+    .smooth_busy       (smooth_busy)
   );
 
-  // line memories: port A reads, port B writes
+  // scaled-difference line memories: port A reads, port B writes
   tnr_sram_2p u_sd_line0 (
     .a_clk    (clk_lane),
     .a_enable (sd_read_enable[0]),
@@ -604,36 +632,36 @@ module maxixe_tnr #(
 
   tnr_sram_2p u_st_line0 (
     .a_clk    (clk_smooth),
-    .a_enable (st_read_enable[0]),
+    .a_enable (st_a_enable[0]),
     .a_write  (1'b0),
     .a_read   (1'b1),
-    .a_addr   (st_read_addr),
+    .a_addr   (st_a_addr[0]),
     .a_wdata  (32'd0),
-    .a_rdata  (st_read_data[31:0]),
+    .a_rdata  (st_a_data[31:0]),
     .b_clk    (clk_smooth),
-    .b_enable (st_write_enable[0]),
-    .b_write  (1'b1),
-    .b_read   (1'b0),
-    .b_addr   (st_write_addr),
-    .b_wdata  (st_write_data),
-    .b_rdata  (st_unused_rdata0)
+    .b_enable (st_b_enable[0]),
+    .b_write  (st_b_write[0]),
+    .b_read   (~st_b_write[0]),
+    .b_addr   (st_b_addr[0]),
+    .b_wdata  (st_b_wdata),
+    .b_rdata  (st_b_data[31:0])
   );
 
   tnr_sram_2p u_st_line1 (
     .a_clk    (clk_smooth),
-    .a_enable (st_read_enable[1]),
+    .a_enable (st_a_enable[1]),
     .a_write  (1'b0),
     .a_read   (1'b1),
-    .a_addr   (st_read_addr),
+    .a_addr   (st_a_addr[1]),
     .a_wdata  (32'd0),
-    .a_rdata  (st_read_data[63:32]),
+    .a_rdata  (st_a_data[63:32]),
     .b_clk    (clk_smooth),
-    .b_enable (st_write_enable[1]),
-    .b_write  (1'b1),
-    .b_read   (1'b0),
-    .b_addr   (st_write_addr),
-    .b_wdata  (st_write_data),
-    .b_rdata  (st_unused_rdata1)
+    .b_enable (st_b_enable[1]),
+    .b_write  (st_b_write[1]),
+    .b_read   (~st_b_write[1]),
+    .b_addr   (st_b_addr[1]),
+    .b_wdata  (st_b_wdata),
+    .b_rdata  (st_b_data[63:32])
   );
 
   // profiles and shift search

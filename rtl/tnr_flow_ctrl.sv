@@ -1,6 +1,7 @@
 module tnr_flow_ctrl #(
-  parameter int LANES       = 2,
-  parameter int FLUSH_DEPTH = 15
+  parameter int          LANES       = 2,
+  parameter int          FLUSH_DEPTH = 15,
+  parameter logic [11:0] LOCK_WIDTH  = 12'd0
 ) (
   input  logic        clk,
   input  logic        clk_lane,
@@ -24,8 +25,14 @@ module tnr_flow_ctrl #(
   input  logic [11:0] act_height,
   input  logic        commit_pending,
   input  logic        cfg_wake,
-  input  logic        drain_busy,
-  input  logic        drain_far_next,
+  input  logic        smooth_busy,
+  input  logic        lock_need,
+  input  logic        join_ready,
+  input  logic        owed_far_next,
+  input  logic        room_far_next,
+  input  logic        start_far_next,
+  input  logic        write_hold,
+  input  logic        smooth_locked,
   input  logic        profile_busy,
   input  logic        matcher_busy,
   input  logic        shift_due,
@@ -75,7 +82,6 @@ module tnr_flow_ctrl #(
   logic        frame_first;
   logic        frame_commit;
   logic        commit_taken;
-  logic        newest_eol;
   logic [4:0]  flush_count;
   logic        flush_pending;
   logic [1:0]  frames_open;
@@ -99,10 +105,19 @@ module tnr_flow_ctrl #(
   logic        line_end_after;
   logic        refuse_empty;
   logic        refuse_held;
+  logic        frame_lock;
+  logic        empty_first;
+  logic        empty_row0;
+  logic        empty_far;
+  logic        held_first;
+  logic        held_row0;
+  logic        held_far;
+  logic        empty_start;
+  logic        held_start;
 
   // active work, sampled by the root-gate enables
   assign active = (cfg_enable & (s_raw_tvalid | s_ref_tvalid | raw_valid | ref_valid)) | in_frame |
-                  flush_pending | drain_busy | profile_busy | state_out_valid | filt_out_valid;
+                  flush_pending | smooth_busy | profile_busy | state_out_valid | filt_out_valid;
 
   // Root-gate enables, free-running clock. The gates are open during reset, so that every
   // branch register takes its reset on a clock edge even where the reset net never toggles.
@@ -155,8 +170,9 @@ module tnr_flow_ctrl #(
 
   // advance
   assign take = raw_valid & ref_valid & (in_frame | (cfg_enable & raw_user));
-  assign flush = flush_pending | (newest_eol & drain_busy);
-  assign advance = pipe_open & state_room & filt_room & (take | flush);
+  // The filtered skid holds the pipeline only while the smoother is locked to it.
+  assign flush = flush_pending;
+  assign advance = pipe_open & state_room & ~write_hold & (~lock_need | (filt_room & join_ready)) & (take | flush);
   assign tag_valid = take;
 
   assign frame_taken = advance & take;
@@ -181,11 +197,27 @@ module tnr_flow_ctrl #(
   assign last_beat = 10'(act_width[11:1] - 11'd1);
   assign line_end_after = (beat_after == last_beat);
 
-  // the second row waits for the drain, frame starts for ENABLE
-  assign refuse_empty = (in_frame_after & (row_after == 11'd1) & (beat_after == 10'd0) & drain_far_next) |
-                        (~in_frame_after & ~cfg_enable);
-  assign refuse_held = (in_frame_after & (row_after == 11'd0) & line_end_after & drain_far_next) |
-                       ((~in_frame_after | (line_end_after & (row_after == last_row))) & ~cfg_enable);
+  // Waits come only at a line's first beat, because inside a line the pipeline moves only with
+  // input. A line that the smoother does not take in step starts once the smoother's distance
+  // behind the input fits the state line memories, and a frame start also waits while the smoother
+  // is locked to the previous frame, whose last units need the tail flush to reach C12.
+  assign frame_lock = (act_width >= LOCK_WIDTH);
+  assign empty_first = ~in_frame_after | (beat_after == 10'd0);
+  assign empty_row0 = ~in_frame_after | (row_after == 11'd0);
+  assign held_first = in_frame_after & line_end_after;
+  assign held_row0 = (row_after == last_row);
+  assign empty_start = ~in_frame_after;
+  assign held_start = ~in_frame_after | (line_end_after & (row_after == last_row));
+
+  assign empty_far = empty_row0 ? start_far_next : (room_far_next & ~frame_lock);
+  assign held_far = held_row0 ? start_far_next : (room_far_next & ~frame_lock);
+
+  assign refuse_empty = (in_frame_after & frame_lock & (row_after == 11'd1) & (beat_after == 10'd0) & owed_far_next) |
+                        (empty_first & empty_far) |
+                        (empty_start & (~cfg_enable | smooth_locked));
+  assign refuse_held = (in_frame_after & frame_lock & (row_after == 11'd0) & line_end_after & owed_far_next) |
+                       (held_first & held_far) |
+                       (held_start & (~cfg_enable | smooth_locked));
 
   // At one lane a beat is taken beside a held one only when the held beat leaves on the
   // next advance, since it would otherwise wait a cycle in the spare entry.
@@ -200,19 +232,16 @@ module tnr_flow_ctrl #(
       in_frame <= 1'b0;
       frame_first <= 1'b0;
       frame_commit <= 1'b0;
-      newest_eol <= 1'b1;
       flush_count <= 5'd0;
     end else if (advance && take) begin
       if (tag_eol) begin
         unit <= 11'd0;
         row <= tag_last_row ? 11'd0 : row + 11'd1;
         in_frame <= ~tag_last_row;
-        newest_eol <= 1'b1;
         flush_count <= 5'(FLUSH_DEPTH);
       end else begin
         unit <= unit + 11'd1;
         in_frame <= 1'b1;
-        newest_eol <= 1'b0;
         flush_count <= 5'd0;
       end
       if (!in_frame) begin
