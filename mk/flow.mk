@@ -118,6 +118,7 @@ TYP_VIEW_LIBS := $(KIT_CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(foreach sram,$(SRAMS),$(KIT_SRAM)/lib/$(sram)_typ_1p20V_25C.lib)
 FAST_VIEW_LIBS := $(KIT_CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach sram,$(SRAMS),$(KIT_SRAM)/lib/$(sram)_fast_1p32V_m55C.lib)
+VIEW_TIMER ?= sta
 VIEW_RUN = VIEW_DATABASE=$(FINAL_RESULTS)/6_final.odb VIEW_DIR=$(VIEWS_DIR) \
 	FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/views.tcl
 
@@ -150,13 +151,15 @@ $(VIEWS_DIR)/maxixe_tnr_%.sdc: constraints/%.sdc $(VIEW_SPEFS) flow/views.tcl
 	  $(VIEW_RUN) > $(VIEWS_DIR)/constraints_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/constraints_$*.log; exit 1; }
 
 # timing models of each mode at slow and fast, from that corner's parasitics
+# The model script times the flat block in OpenSTA, as sign-off does, to bound the arcs.
 # $(1) mode, $(2) corner, $(3) Liberty of the corner
 define timing-model
 $(VIEWS_DIR)/maxixe_tnr_$(1)_$(2).lib: $(VIEWS_DIR)/maxixe_tnr_$(2).spef $(VIEWS_DIR)/maxixe_tnr_$(1).sdc flow/views.tcl \
-	scripts/bound_model.py
+	$(VIEWS_DIR)/maxixe_tnr.v scripts/bound_model.py scripts/bound_model.tcl
 	VIEW_KIND=timing VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIBERTY='$(3)' VIEW_MODEL=$$@.written \
 	  $$(VIEW_RUN) > $(VIEWS_DIR)/timing_$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS_DIR)/timing_$(1)_$(2).log; exit 1; }
-	python3 scripts/bound_model.py --sdc $(VIEWS_DIR)/maxixe_tnr_$(1).sdc --model $$@.written --out $$@
+	python3 scripts/bound_model.py --sdc $(VIEWS_DIR)/maxixe_tnr_$(1).sdc --model $$@.written --out $$@ \
+	  --timer $$(VIEW_TIMER) --liberty $(3) --netlist $(VIEWS_DIR)/maxixe_tnr.v --spef $(VIEWS_DIR)/maxixe_tnr_$(2).spef
 	rm $$@.written
 endef
 VIEW_MODES := func scan_shift
@@ -176,16 +179,18 @@ views: $(VIEWS_DIR)/maxixe_tnr.gds $(VIEWS_DIR)/maxixe_tnr.lef $(VIEWS_DIR)/maxi
 # Readback and the flat side of the model check run in OpenSTA, as sign-off does. The layout program
 # times an output delay with a reference pin from the pin's capture arrival, with reconvergence
 # credit, and reads outputs up to 0.15 ns apart from sign-off. It still times each model against
-# the flat block, since it wrote the models.
+# the flat block, since it wrote the models, and may read a model up to 10 ps below the flat block
+# because the arcs are bounded by OpenSTA's arrivals. In a top a model may read at most 1 ps more
+# slack than the flat block, which covers the inputs' setup arcs (0.5 ps more at the slow corner).
 .PHONY: check-handoff-timing check-handoff-timing-bad
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 HANDOFF_TIMING_DIR := build/handoff_timing
-HANDOFF_TIMER ?= sta
+HANDOFF_TIMER ?= $(VIEW_TIMER)
 HANDOFF_TIMING = python3 scripts/check_handoff_timing.py --views $(VIEWS_DIR) --signoff $(HANDOFF_SIGNOFF) \
 	--timer $(HANDOFF_TIMER) --layout-timer $(PNR_EXE) --jobs 4 \
 	--liberty 'slow=$(SLOW_VIEW_LIBS)' --liberty 'typ=$(TYP_VIEW_LIBS)' --liberty 'fast=$(FAST_VIEW_LIBS)' \
 	--readback-tolerance 0.001 --pin-tolerance 0.010 --extraction-tolerance 0.001 --handoff-tolerance 0.040 \
-	--conversion-tolerance 0.001 --model-tolerance 0.003 --top-setup 0.050 0.002 --top-hold 0.250 0.010
+	--conversion-tolerance 0.001 --model-tolerance 0.010 0.003 --top-setup 0.050 0.001 --top-hold 0.250 0.001
 
 check-handoff-timing:
 	mkdir -p $(HANDOFF_TIMING_DIR)
@@ -195,15 +200,15 @@ check-handoff-timing:
 # broken inputs, each of which must fail with its own message
 HANDOFF_TIMING_BAD := $(HANDOFF_TIMING_DIR)/bad
 
-# $(1) case, $(2) options, $(3) expected message
-handoff-timing-bad-run = $(HANDOFF_TIMING) --work $(HANDOFF_TIMING_BAD)/$(1) --modes func --corners slow $(2) \
+# $(1) case, $(2) options, $(3) expected message, $(4) mode if not func
+handoff-timing-bad-run = $(HANDOFF_TIMING) --work $(HANDOFF_TIMING_BAD)/$(1) --modes $(or $(4),func) --corners slow $(2) \
 	> $(HANDOFF_TIMING_BAD)/$(1).log 2>&1; status=$$?; cat $(HANDOFF_TIMING_BAD)/$(1).log; \
 	test $$status -eq 1 && grep -q -e '$(strip $(3))' $(HANDOFF_TIMING_BAD)/$(1).log
 
 check-handoff-timing-bad:
 	mkdir -p $(HANDOFF_TIMING_BAD)
 	python3 tests/cases/handoff_timing/make_bad_inputs.py --sdc $(VIEWS_DIR)/maxixe_tnr_func.sdc \
-	  --out $(HANDOFF_TIMING_BAD)
+	  --model $(VIEWS_DIR)/maxixe_tnr_scan_shift_slow.lib --out $(HANDOFF_TIMING_BAD)
 	$(call handoff-timing-bad-run,delay,--models --sdc func=$(HANDOFF_TIMING_BAD)/delay.sdc,\
 	  ^FAIL func slow: m_filt_tvalid setup: .* +0.1000 beyond the reference-pin gap)
 	grep -q '^FAIL func slow: the max output delay on m_filt_tvalid is 4.4, sign-off had 4.5$$' $(HANDOFF_TIMING_BAD)/delay.log
@@ -214,7 +219,10 @@ check-handoff-timing-bad:
 	$(call handoff-timing-bad-run,arrival,--models func_slow --sdc func=$(HANDOFF_TIMING_BAD)/arrival.sdc,\
 	  ^FAIL clock-port delays func slow: .* tolerance 0.001)
 	$(call handoff-timing-bad-run,wrong_corner,--models func_slow --model func_slow=$(VIEWS_DIR)/maxixe_tnr_func_fast.lib,\
-	  ^FAIL model func slow: .* tolerance 0.003)
+	  ^FAIL model func slow: .* at most 0.003 more and 0.01 less)
+	$(call handoff-timing-bad-run,optimistic,--models scan_shift_slow --model scan_shift_slow=$(HANDOFF_TIMING_BAD)/optimistic.lib,\
+	  ^FAIL model in a top scan_shift slow: scan_out\[6\] hold: .* at most 0.001 more and 0.25 less,scan_shift)
+	test $$(grep -c '^FAIL' $(HANDOFF_TIMING_BAD)/optimistic.log) -eq 1
 	mkdir -p $(HANDOFF_TIMING_BAD)/nominal
 	cp $(FINAL_RESULTS)/6_final.spef $(HANDOFF_TIMING_BAD)/nominal/maxixe_tnr_slow.spef
 	cp $(VIEWS_DIR)/maxixe_tnr_func.sdc $(HANDOFF_TIMING_BAD)/nominal/
@@ -225,7 +233,7 @@ check-handoff-timing-bad:
 	$(call handoff-timing-bad-run,nominal,--models func_slow --spef slow=$(HANDOFF_TIMING_BAD)/nominal/maxixe_tnr_slow.spef \
 	  --model func_slow=$(HANDOFF_TIMING_BAD)/nominal/maxixe_tnr_func_slow.lib,\
 	  ^FAIL func slow: shift_x\[[0-9]*\] setup: .* with the hand-off parasitics against .* tolerance 0.001)
-	grep -q '^FAIL model in a top func slow: .* at most 0.002 more and 0.05 less)$$' $(HANDOFF_TIMING_BAD)/nominal.log
+	grep -q '^FAIL model in a top func slow: .* at most 0.001 more and 0.05 less)$$' $(HANDOFF_TIMING_BAD)/nominal.log
 
 # picture of the final layout, drawn by OpenROAD itself from the DEF
 runs/layout.png: $(FINAL_RESULTS)/6_final.gds flow/picture.tcl

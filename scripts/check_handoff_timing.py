@@ -292,7 +292,7 @@ def main():
     parser.add_argument('--extraction-tolerance', type=float, required=True)
     parser.add_argument('--handoff-tolerance', type=float, required=True)
     parser.add_argument('--conversion-tolerance', type=float, required=True)
-    parser.add_argument('--model-tolerance', type=float, required=True)
+    parser.add_argument('--model-tolerance', type=float, nargs=2, required=True, metavar=('LESS', 'MORE'))
     parser.add_argument('--top-setup', type=float, nargs=2, required=True, metavar=('LESS', 'MORE'))
     parser.add_argument('--top-hold', type=float, nargs=2, required=True, metavar=('LESS', 'MORE'))
     options = parser.parse_args()
@@ -462,7 +462,7 @@ def main():
         conversion = compare(failures, f'clock-port delays {label}', flat, results['flat'],
                              both(options.conversion_tolerance), ports)
         own = compare(failures, f'model {label}', results['flat_ideal'], results['model_ideal'],
-                      both(options.model_tolerance), ports, skip)
+                      {side: tuple(options.model_tolerance) for side in CHECKS}, ports, skip)
         top = compare(failures, f'model in a top {label}', results['flat'], results['model'],
                       {'max': tuple(options.top_setup), 'min': tuple(options.top_hold)}, ports, skip)
         unlatched = [(results['model']['worst'][('max', port)] - results['flat']['worst'][('max', port)], port, 'max')

@@ -11,9 +11,33 @@ def replace_once(text, pattern, replacement):
     return changed
 
 
+def later_hold(model, pin, shift):
+    """The model with the early clock-to-output tables of one pin made later by shift ns."""
+    start = model.find(f'    pin("{pin}") {{\n')
+    end = model.find('\n    pin(', start + 1)
+    if start < 0 or end < 0:
+        raise SystemExit(f'no pin {pin} in the model')
+    groups = model[start:end].split('      timing() {')
+    early = [index for index, group in enumerate(groups) if 'sdf_cond' in group]
+    if not early:
+        raise SystemExit(f'no early clock-to-output arc on {pin}')
+
+    def later(values):
+        return re.sub(r'-?\d+\.?\d*(?:[eE][-+]?\d+)?', lambda number: f'{float(number.group(0)) + shift:.6g}',
+                      values.group(0))
+    for index in early:
+        groups[index] = re.sub(r'(cell_rise|cell_fall)\(\S*\) \{\n values\([^)]*\);',
+                               lambda table: re.sub(r'values\([^)]*\)', later, table.group(0)), groups[index])
+    changed = model[:start] + '      timing() {'.join(groups) + model[end:]
+    if changed == model:
+        raise SystemExit(f'no table of {pin} was changed')
+    return changed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--sdc', type=Path, required=True)
+    parser.add_argument('--model', type=Path, required=True, help='the slow model of scan shift')
     parser.add_argument('--out', type=Path, required=True)
     options = parser.parse_args()
     text = options.sdc.read_text()
@@ -35,6 +59,9 @@ def main():
     def later(match):
         return f'{match.group(1)}{float(match.group(2)) + 0.1:.6f}'
     (options.out / 'arrival.sdc').write_text(replace_once(text, r'^(# arrival clk slow \S+ )(\S+)$', later))
+
+    # the hold arc of scan_out[6] 2 ps later than the flat block, twice the tolerance
+    (options.out / 'optimistic.lib').write_text(later_hold(options.model.read_text(), 'scan_out[6]', 0.002))
 
 
 if __name__ == '__main__':
