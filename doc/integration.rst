@@ -680,6 +680,19 @@ clock tree arcs as a pair of an early and a late arc, of which a timer takes
 the earlier for hold and the later for setup. The chip must apply no derate
 to a model instance, or the block is derated twice.
 
+The clock-to-output arcs are also bounded by the block's flat timing in the
+sign-off timer. The layout program that writes the models calculates the
+slew of some gates otherwise than the sign-off timer, so an arc could give a
+later hold arrival or an earlier setup arrival than the flat block. Each
+early arc is therefore no later, and each late arc no earlier, than the flat
+arrival at its output for the same clock edge and transition, taken with an
+ideal clock pin, the 20 fF load of the hand-off SDC and the corner's SPEF.
+Where an arc was optimistic its whole table was moved by the difference, by
+up to 11.1 ps for hold (``scan_out[2]`` rising, scan shift, slow corner) and
+1.0 ps for setup (``shift_x[3]``), as the models were rebuilt in the run
+record Timing views by corner (section Later change). At other loads and
+clock slews each table keeps the slope that the layout program gave it.
+
 A data input's capacitance is that of the whole net behind the pin, up to
 0.165 pF (``s_raw_tdata[12]``, whose input buffer stands far from the pin).
 A chip driver that sees it lumped is slower than into the block's RC net,
@@ -705,12 +718,12 @@ next edge at the pin.
 
 ``make check-handoff-timing`` does this conversion and times each model in a
 top without derates against the flat block with the block's derates, at the
-model's own mode and corner. No port reads more than 2 ps more setup slack
-through a model. For hold, ``scan_out`` in scan shift reads up to 7.6 ps more
-at the slow corner and 1.9 ps more at the fast corner, because the layout
-program that writes the models computes a slower slew on the gate in front
-of each scan output than the sign-off timer does. Every other port reads at
-most 2 ps more (run record Timing views by corner).
+model's own mode and corner. Through the models every output reads its setup
+and hold slack within 0.01 ps of the flat block or less, in both modes at
+both corners, and no input reads more hold slack. The inputs' setup arcs read
+up to 0.5 ps more (``scan_in[4]``, slow corner), and the check allows 1 ps
+more for setup and hold (run record Timing views by corner, section Later
+change).
 
 The reset inputs are bounded in the block's constraints by a maximum delay
 of 10 ns to their synchronizers with the clock latency ignored, which a

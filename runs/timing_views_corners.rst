@@ -138,3 +138,66 @@ still have no sign-off port slack to compare. The models were checked with the p
 ``sg13g2_buf_4`` drivers only. A stronger chip driver sees less of the input net and a weaker one
 more, and the unloaded inputs keep hold pessimistic for any driver, while setup stays pessimistic
 only as long as the lumped capacitance is at least what the driver sees.
+
+Later change
+------------
+
+The ``scan_out`` hold figures above meant that the scan shift models were optimistic against the
+block's own sign-off, so ``scripts/bound_model.py`` now bounds every clock-to-output arc by the
+flat block. It times the flat netlist in OpenSTA with the corner's SPEF and the mode's hand-off SDC
+(input delays left out, so that only register-launched paths count) and reads the early and late
+arrival at each output for each transition. It looks each arc's table up at an ideal clock pin and
+the SDC's 20 fF plus the pin's own capacitance, and lowers an early table that is later than the
+flat arrival, or raises a late table that is earlier, by the difference. The four models were
+rebuilt from the layout of release 1.0.1. The layout program's step of the model rule was run by
+hand with the rule's own command at 4 threads, so that no stage of the layout could start. With
+the earlier script the written models gave release 1.0.1's models byte for byte, and with the new
+one:
+
+.. code-block:: text
+
+   maxixe_tnr_func_slow.lib: 93 early tables lowered to the flat arrivals, by up to 0.0006 ns (m_state_tdata[45] cell_fall)
+   maxixe_tnr_func_slow.lib: 12 late tables raised to the flat arrivals, by up to 0.0010 ns (shift_x[3] cell_rise)
+   maxixe_tnr_func_fast.lib: 144 early tables lowered to the flat arrivals, by up to 0.0003 ns (shift_y[4] cell_fall)
+   maxixe_tnr_func_fast.lib: 10 late tables raised to the flat arrivals, by up to 0.0010 ns (shift_x[3] cell_fall)
+   maxixe_tnr_scan_shift_slow.lib: 111 early tables lowered to the flat arrivals, by up to 0.0111 ns (scan_out[2] cell_rise)
+   maxixe_tnr_scan_shift_slow.lib: 14 late tables raised to the flat arrivals, by up to 0.0010 ns (shift_x[3] cell_rise)
+   maxixe_tnr_scan_shift_fast.lib: 160 early tables lowered to the flat arrivals, by up to 0.0023 ns (scan_out[6] cell_rise)
+   maxixe_tnr_scan_shift_fast.lib: 10 late tables raised to the flat arrivals, by up to 0.0010 ns (shift_x[3] cell_fall)
+
+``make check-handoff-timing HANDOFF_SIGNOFF=build/signoff/release_rc`` then passed with the model
+in a top held to 1 ps more setup and hold slack than the flat block (2 ps and 10 ps before), and
+the layout program's own reading of a model to 10 ps less and 3 ps more (3 ps either way before).
+The most slack that a model reads beyond the flat block, in ns, over every port but the reset
+bounds:
+
+==========  ======  ======================  =======================  ======================  ======================
+mode        corner  setup, release 1.0.1    hold, release 1.0.1      setup, bounded          hold, bounded
+==========  ======  ======================  =======================  ======================  ======================
+func        slow    +0.0010 ``shift_x[3]``  +0.0006                  +0.0005 ``scan_in[4]``  +0.0000
+                                            ``m_state_tdata[45]``
+func        fast    +0.0007 ``shift_x[3]``  +0.0003 ``shift_y[4]``   +0.0002 ``pwdata[0]``   +0.0000
+scan_shift  slow    +0.0010 ``shift_x[3]``  +0.0076 ``scan_out[6]``  +0.0005 ``scan_in[4]``  +0.0000
+scan_shift  fast    +0.0007 ``shift_x[3]``  +0.0019 ``scan_out[2]``  +0.0002 ``pwdata[0]``   +0.0000
+==========  ======  ======================  =======================  ======================  ======================
+
+Every output now reads at most 0.006 ps more than flat, which is the rounding of the tables to six
+digits. What is left are the inputs' setup arcs, which the layout program writes with the derates
+and the script leaves alone, so the check allows 1 ps. The least slack in a top is unchanged. The
+layout program reads the bounded ``scan_out[6]`` hold 7.7 ps below its own flat timing at the slow
+corner, which is the gap between the two timers on that output.
+
+Timed with the release 1.0.1 models and the new tolerances, the check fails 14 times, each on the
+hold of a scan output:
+
+.. code-block:: text
+
+   FAIL model in a top scan_shift slow: scan_out[6] hold: 1.5749 ns against 1.5672 (+0.0076, at most 0.001 more and 0.25 less)
+   FAIL model in a top scan_shift fast: scan_out[2] hold: 0.4610 ns against 0.4592 (+0.0019, at most 0.001 more and 0.25 less)
+
+``make check-handoff-timing-bad`` gained the case ``optimistic``, the bounded slow scan shift model
+with the early arcs of ``scan_out[6]`` 2 ps later, which fails on that hold alone. The case
+``nominal`` now fails 1,626 times. The bound holds at an ideal clock pin and 20 fF only. A chip
+that drives the clock pin with a real slew or loads an output otherwise moves along the layout
+program's slope of the table, which was not compared with the flat block. The sign-off run was not
+repeated, because the layout and the sign-off inputs are unchanged.
