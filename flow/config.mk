@@ -59,7 +59,8 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)route_fill.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # eco
-# The routed database is repaired only where hold fails by the extracted wires, with a margin that
-# covers the difference from sign-off's own extraction. The flow's larger margin is spent before
-# routing, where a hold buffer costs no rerouting.
-export ECO_HOLD_SLACK_MARGIN = 0.03
+# The routed database is repaired where hold fails by the extracted wires. The SRAM inputs need the
+# flow's own margin here too: their hold times of 0.3 ns at the fast corner are met from registers
+# beside the pins, and with 0.03 ns the write and read plan registers of the state line memories
+# were left at 0.07 ns.
+export ECO_HOLD_SLACK_MARGIN = 0.1
