@@ -24,3 +24,7 @@ extra_drc,DRC with the kit's extra rules (PASS),,,,,0,,83ffe2d (same DEF as ef13
 release_bars,whole sign-off with the release bars (PASS),1.577,0.00,0.064,0,0,700525,2d525a6 on the final build of ef131bb
 release_1_0,whole sign-off from a clean checkout and three sign-off runs of its build (FAIL: mutants),1.577,0.00,0.064,0,0,700525,2d525a6
 release_1_0_1,whole sign-off from a clean checkout (PASS),1.577,0.00,0.064,0,0,700525,07ea2db
+smoother_first_placement,detailed placement,1.43,0.00,,,,,d6244be
+smoother_first_route,GDS,1.72,0.00,0.027,0,0,742127,d6244be
+smoother_eco_margin_003,GDS (ECO),1.719,0.00,0.0645,0,0,,d6244be
+smoother_eco_margin_01,GDS (ECO),1.717,0.00,0.123,0,0,749511,ab358bf
