@@ -7,6 +7,11 @@ module maxixe_tnr_tb;
   localparam int APB_TIMEOUT = 400;
   localparam int CASE_CONFIG_WORDS = 4 + 96 * 64;
   localparam int CASE_BEATS = 1 << 20;
+  localparam int LINE_BOUND = 50;
+
+  // Pixels still in the pipeline count as owed, so a frame's last filtered beat follows its last
+  // pixel by the owed pixels over LANES and the last unit's way to its written state word.
+  localparam int DRAIN_MARGIN = 16;
 
   // minimum reset lengths: rst_n 4 clk and 2 pclk cycles, presetn 4 pclk cycles
   localparam int CORE_RESET_CYCLES = 4;
@@ -185,7 +190,6 @@ module maxixe_tnr_tb;
   int line_start_width = 0;
   int line_start_frame = 0;
   int line_start_row = 0;
-  int max_line_overhead = 0;
   int max_state_latency = 0;
   int max_shift_per_row_col = 0;
   longint last_progress_cycle = 0;
@@ -199,7 +203,17 @@ module maxixe_tnr_tb;
   bit case_pause = 0;
   int lines_checked = 0;
   int lines_disturbed = 0;
+  int lines_missed = 0;
   int max_checked_overhead = 0;
+  bit line_figure = 1;
+  bit run_figures = 0;
+  int latency_checked = 0;
+  int max_checked_latency = 0;
+  bit owed_print = 0;
+  int drains_checked = 0;
+  longint max_drain_excess = -1000000;
+  longint raw_pixels_taken = 0;
+  longint filt_pixels_taken = 0;
 
   // last cycle with an input gap, output backpressure or ENABLE clear, and the last cycle that
   // stops the pipeline inside a line. both load with a nonblocking assignment, so a process at
@@ -249,23 +263,24 @@ module maxixe_tnr_tb;
   // line period from this line's first accepted beat, checked where no stream was disturbed
   function automatic void line_period(tnr_frame fr, int row);
     int overhead;
-    int bound;
+    int wait_bound;
     bit clean;
+    bit decrease;
     if (line_start_cycle < 0)
       return;
     overhead = int'(cycle - line_start_cycle) - line_start_width / lanes;
-    if (overhead > max_line_overhead)
-      max_line_overhead = overhead;
     clean = last_disturbed_cycle < line_start_cycle;
-    if (clean)
-      lines_checked++;
-    else
-      lines_disturbed++;
+    decrease = row == 1 && fr.wider_before > 0;
 
-    // after a width decrease the second row waits for the drain of the wider row
-    if (row == 1 && fr.wider_before > 0) begin
-      second_row_wait = cycle - line_start_cycle - fr.width / lanes;
-      bound = (fr.wider_before - fr.width) / lanes + 1;
+    // the previous frame's last line ends with this frame's first beat
+    if (row == 0) begin
+      fr.start_wait = overhead;
+      fr.start_clean = clean;
+    end
+
+    // row 0 after a width decrease ends when row 1 is taken
+    if (decrease) begin
+      second_row_wait = overhead;
       if (clean)
         $display("width %0d to %0d: the second row waited %0d cycles", fr.wider_before, fr.width, second_row_wait);
       else
@@ -273,17 +288,69 @@ module maxixe_tnr_tb;
                  fr.width, second_row_wait);
       if (clean && second_row_wait > max_second_row_wait)
         max_second_row_wait = second_row_wait;
-      if (clean && second_row_wait > bound)
-        fail($sformatf("the second row of frame %0d after a width decrease from %0d to %0d waited %0d cycles, over (W_old - W_new) / LANES + 1 = %0d",
-                       fr.index, fr.wider_before, fr.width, second_row_wait, bound));
+    end
+    if (!clean) begin
+      lines_disturbed++;
       return;
     end
-    if (clean && overhead > max_checked_overhead)
+    lines_checked++;
+    if (overhead > max_checked_overhead)
       max_checked_overhead = overhead;
-    if (clean && overhead > 50)
-      fail($sformatf("line period of frame %0d row %0d (W = %0d) took %0d cycles without a gap or backpressure, over W / LANES + 50 = %0d",
-                     line_start_frame, line_start_row, line_start_width, cycle - line_start_cycle,
-                     line_start_width / lanes + 50));
+
+    // Two lanes keep the drain's wait after a width decrease, less what the frame's first beat
+    // already waited for the previous frame's tail.
+    if (decrease && lanes == 2) begin
+      wait_bound = (fr.wider_before - fr.width) / lanes + 1;
+      if (second_row_wait > wait_bound)
+        fail($sformatf("the second row of frame %0d after a width decrease from %0d to %0d waited %0d cycles, over (W_old - W_new) / LANES + 1 = %0d",
+                       fr.index, fr.wider_before, fr.width, second_row_wait, wait_bound));
+      if (fr.start_clean && wait_bound - fr.start_wait > 1 && second_row_wait != wait_bound - fr.start_wait)
+        fail($sformatf("the second row of frame %0d after a width decrease from %0d to %0d waited %0d cycles, expected (W_old - W_new) / LANES + 1 - %0d = %0d",
+                       fr.index, fr.wider_before, fr.width, second_row_wait, fr.start_wait, wait_bound - fr.start_wait));
+      if (overhead > LINE_BOUND && fr.wider_before - fr.width >= 100) begin
+        lines_missed++;
+        $display("line period of frame %0d row 0 (W = %0d) took %0d cycles, over W / LANES + %0d = %0d: the listed miss after a width decrease at LANES = 2",
+                 fr.index, fr.width, cycle - line_start_cycle, LINE_BOUND, fr.width / lanes + LINE_BOUND);
+        return;
+      end
+    end
+    if (overhead > LINE_BOUND)
+      fail($sformatf("line period of frame %0d row %0d (W = %0d) took %0d cycles without a gap or backpressure, over W / LANES + %0d = %0d",
+                     line_start_frame, line_start_row, line_start_width, cycle - line_start_cycle, LINE_BOUND,
+                     line_start_width / lanes + LINE_BOUND));
+  endfunction
+
+  // filtered pixels not yet taken, of every frame in flight up to and including the given one
+  function automatic longint filtered_owed(tnr_frame upto);
+    longint owed;
+    owed = 0;
+    foreach (filt_queue[k]) begin
+      owed += filt_queue[k].width * filt_queue[k].height - ((k == 0) ? 2 * filt_beat : 0);
+      if (filt_queue[k] == upto)
+        break;
+    end
+    return owed;
+  endfunction
+
+  // what the smoother owes when a frame starts, and when its last pixel is taken
+  function automatic void frame_started(tnr_frame fr);
+    fr.owed_at_start = 0;
+    fr.owed_frame = null;
+    foreach (filt_queue[k]) begin
+      if (filt_queue[k] == fr)
+        break;
+      fr.owed_at_start += filt_queue[k].width * filt_queue[k].height - ((k == 0) ? 2 * filt_beat : 0);
+      fr.owed_frame = filt_queue[k];
+      fr.owed_position = (k == 0) ? 2 * filt_beat : 0;
+    end
+    if (owed_print)
+      $display("frame %0d (%0d x %0d) starts with %0d filtered pixels owed", fr.index, fr.width, fr.height,
+               fr.owed_at_start);
+  endfunction
+
+  function automatic void last_pixel_taken(tnr_frame fr);
+    if (fr.last_pixel_cycle() == cycle)
+      fr.owed_at_last = filtered_owed(fr);
   endfunction
 
   function automatic void raw_accepted(stream_beat beat);
@@ -294,10 +361,16 @@ module maxixe_tnr_tb;
       return;
     fr = beat.frame;
     beats_per_line = fr.width / 2;
-    if (beat.beat == 0)
+    raw_pixels_taken += 2;
+    fr.raw_taken++;
+    if (beat.beat == 0) begin
       fr.first_accept_cycle = cycle;
-    if (beat.beat == fr.width * fr.height / 2 - 1)
+      frame_started(fr);
+    end
+    if (beat.beat == fr.width * fr.height / 2 - 1) begin
       fr.last_accept_cycle = cycle;
+      last_pixel_taken(fr);
+    end
     raw_accept_cycles.push_back(cycle);
     if (beat.beat % beats_per_line == 0) begin
       line_period(fr, beat.beat / beats_per_line);
@@ -380,8 +453,10 @@ module maxixe_tnr_tb;
     if (s_ref_tvalid && s_ref_tready) begin
       last_progress_cycle = cycle;
       if (!ref_current.junk && ref_current.frame != null
-          && ref_current.beat == ref_current.frame.width * ref_current.frame.height / 2 - 1)
+          && ref_current.beat == ref_current.frame.width * ref_current.frame.height / 2 - 1) begin
         ref_current.frame.last_ref_accept_cycle = cycle;
+        last_pixel_taken(ref_current.frame);
+      end
       ref_mid_line <= !ref_current.junk && !ends_line(ref_current);
       ref_loaded = 0;
     end
@@ -448,9 +523,15 @@ module maxixe_tnr_tb;
       // a gap inside a line or backpressure stops the pipeline with the beat in it
       if (latency_bound > 0 && last_stall_cycle >= raw_accept_cycles[0])
         latency_exempt++;
-      else if (latency_bound > 0 && cycle - raw_accept_cycles[0] > latency_bound)
-        fail($sformatf("state of frame %0d row %0d beat %0d left %0d cycles after its raw beat", fr.index,
-                       state_beat / beats_per_line, state_beat % beats_per_line, cycle - raw_accept_cycles[0]));
+      else if (latency_bound > 0) begin
+        latency_checked++;
+        if (cycle - raw_accept_cycles[0] > max_checked_latency)
+          max_checked_latency = int'(cycle - raw_accept_cycles[0]);
+        if (cycle - raw_accept_cycles[0] > latency_bound)
+          fail($sformatf("state of frame %0d row %0d beat %0d left %0d cycles after its raw beat, over %0d", fr.index,
+                         state_beat / beats_per_line, state_beat % beats_per_line, cycle - raw_accept_cycles[0],
+                         latency_bound));
+      end
       void'(raw_accept_cycles.pop_front());
     end
     state_beat++;
@@ -485,11 +566,30 @@ module maxixe_tnr_tb;
                      fr.index, filt_beat / beats_per_line, filt_beat % beats_per_line,
                      m_filt_tdata, m_filt_tuser, m_filt_tlast, expected, expected_user, expected_last));
     filt_beat++;
+    filt_pixels_taken += 2;
     if (filt_beat == fr.width * fr.height / 2) begin
       fr.filt_done = 1;
+      drain_time(fr);
       void'(filt_queue.pop_front());
       filt_beat = 0;
     end
+  endfunction
+
+  // Once a frame's last pixel is taken, every filtered pixel still owed up to the frame's end can
+  // be issued, one unit a cycle. Any stall since then leaves the frame out.
+  function automatic void drain_time(tnr_frame fr);
+    longint last_pixel;
+    longint excess;
+    last_pixel = fr.last_pixel_cycle();
+    if (last_pixel < 0 || fr.owed_at_last < 0 || last_stall_cycle >= last_pixel)
+      return;
+    drains_checked++;
+    excess = cycle - last_pixel - fr.owed_at_last / lanes;
+    if (excess > max_drain_excess)
+      max_drain_excess = excess;
+    if (excess > DRAIN_MARGIN)
+      fail($sformatf("the last filtered beat of frame %0d came %0d cycles after its last pixel, which left %0d filtered pixels owed, over %0d / LANES + %0d",
+                     fr.index, cycle - last_pixel, fr.owed_at_last, fr.owed_at_last, DRAIN_MARGIN));
   endfunction
 
   function automatic bit sink_ready(ref int stall, input int hold, input int percent, input int longest);
@@ -1142,6 +1242,8 @@ module maxixe_tnr_tb;
       profile_previous = null;
       last_frame = null;
       line_start_cycle = -1;
+      raw_pixels_taken = 0;
+      filt_pixels_taken = 0;
     endfunction
 
     // resets, at their minimum length unless held longer
@@ -1167,6 +1269,34 @@ module maxixe_tnr_tb;
       reset_pins(1, 1, 0.0);
     endtask
 
+    // stimulus and checks that each test of a run sets for itself
+    static function automatic void default_settings();
+      raw_gap_pct = 0;
+      raw_gap_max = 1;
+      ref_gap_pct = 0;
+      ref_gap_max = 1;
+      state_stall_pct = 0;
+      state_stall_max = 1;
+      filt_stall_pct = 0;
+      filt_stall_max = 1;
+      hold_enable = 0;
+      latency_bound = 0;
+      strobe_exact = 0;
+      strobe_print = 0;
+      case_pause = 0;
+      owed_print = 0;
+    endfunction
+
+    // State latency bounds of the specification, section Stages. With every stream flowing two lanes
+    // take 12 cycles, and a beat that lands in the spare skid entry behind a stall takes one more.
+    static function automatic int latency_limit();
+      return 13;
+    endfunction
+
+    static function automatic int flowing_latency_limit();
+      return (lanes == 1) ? 13 : 12;
+    endfunction
+
     // run start and end
     static task automatic start_run();
       logic [31:0] id;
@@ -1177,35 +1307,29 @@ module maxixe_tnr_tb;
       frame_number = 0;
       frames_issued = 0;
       frames_state_done = 0;
-      raw_gap_pct = 0;
-      raw_gap_max = 1;
-      ref_gap_pct = 0;
-      ref_gap_max = 1;
-      state_stall_pct = 0;
-      state_stall_max = 1;
-      filt_stall_pct = 0;
-      filt_stall_max = 1;
+      default_settings();
       state_hold = 0;
       filt_hold = 0;
       state_stall = 0;
       filt_stall = 0;
       random_idle_data = 1;
-      hold_enable = 0;
       line_start_cycle = -1;
       line_start_width = 0;
-      max_line_overhead = 0;
       max_state_latency = 0;
       max_shift_per_row_col = 0;
       second_row_wait = 0;
       max_second_row_wait = -1;
-      latency_bound = 0;
       latency_exempt = 0;
-      strobe_exact = 0;
-      strobe_print = 0;
-      case_pause = 0;
       lines_checked = 0;
       lines_disturbed = 0;
+      lines_missed = 0;
       max_checked_overhead = 0;
+      line_figure = 1;
+      run_figures = 0;
+      latency_checked = 0;
+      max_checked_latency = 0;
+      drains_checked = 0;
+      max_drain_excess = -1000000;
       last_progress_cycle = 0;
       watchdog_cycles = 3_000_000;
       reset_checks = 1;
@@ -1230,8 +1354,29 @@ module maxixe_tnr_tb;
       wait_idle();
       if (raw_accept_cycles.size() != 0)
         fail($sformatf("%0d pairs accepted without a state beat", raw_accept_cycles.size()));
+      $display("run length: %0d cycles", cycle);
       $display("line periods: %0d checked, largest %0d cycles beyond W / LANES, %0d with a gap or backpressure",
                lines_checked, max_checked_overhead, lines_disturbed);
+      if (lines_missed > 0)
+        $display("line periods: %0d over the bound as the listed miss after a width decrease at LANES = 2", lines_missed);
+      if (latency_checked > 0)
+        $display("state latency: %0d beats checked, largest %0d cycles, %0d held by a stall", latency_checked,
+                 max_checked_latency, latency_exempt);
+      if (drains_checked > 0)
+        $display("drains: %0d frames checked, last filtered beat at most %0d cycles beyond the owed pixels / LANES",
+                 drains_checked, max_drain_excess);
+
+      // figures of the limits, over every line and beat of the run
+      if (run_figures) begin
+        $display("FIGURE state_latency_cycles %0d", max_state_latency);
+        $display("FIGURE shift_cycles_per_row_col %0d", max_shift_per_row_col);
+        if (max_state_latency > flowing_latency_limit())
+          fail($sformatf("state latency %0d cycles", max_state_latency));
+        if (max_shift_per_row_col > 70)
+          fail($sformatf("shift took %0d cycles per row and column", max_shift_per_row_col));
+      end
+      if (line_figure && lines_checked > 0)
+        $display("FIGURE line_overhead_cycles %0d", max_checked_overhead);
 
       // largest clean wait after a width decrease
       if (max_second_row_wait >= 0)
@@ -1398,7 +1543,7 @@ module maxixe_tnr_tb;
       if (!$value$plusargs("case=%s", cases))
         cases = "basic,saturation,back_to_back,enable_commit";
       strobe_exact = 1;
-      latency_bound = 13;
+      latency_bound = latency_limit();
       case_pause = 1;
       start = 0;
       for (int i = 0; i <= cases.len(); i++)
@@ -1464,6 +1609,7 @@ module maxixe_tnr_tb;
     static task automatic run_sizes();
       tnr_frame fr;
       strobe_exact = 1;
+      latency_bound = latency_limit();
       motion_x = 2;
       motion_y = -1;
       for (int n = 0; n < 2; n++) begin
@@ -1568,7 +1714,7 @@ module maxixe_tnr_tb;
         raw_beats[row * beats_per_line].gap = 20 + row % 7;
         ref_beats[row * beats_per_line].gap = 20 + row % 7;
       end
-      latency_bound = 13;
+      latency_bound = latency_limit();
       push_frame(fr, raw_beats, ref_beats);
       wait_idle();
       if (latency_exempt != 0)
@@ -1647,8 +1793,10 @@ module maxixe_tnr_tb;
       expect_flags(3'b101, "raw TUSER and TLAST misplaced");
 
       // raw TLAST on every beat of row 0, after gaps of 31 and 32 cycles, so that the drain runs
-      // alone first and a held filtered output stops it at either phase of a beat. flags cleared
-      // in that stall must stay clear, since a beat is judged when the pipeline takes it.
+      // alone first and a held filtered output stops it at either phase of a beat. The state output
+      // is held too, because a smoother behind the input stops alone and the pipeline would take
+      // beats on. flags cleared in that stall must stay clear, since a beat is judged when the
+      // pipeline takes it.
       for (int n = 0; n < 3; n++) begin
         fr = moving_frame(128, 128);
         prepare_frame(fr, 1);
@@ -1670,6 +1818,7 @@ module maxixe_tnr_tb;
           @(posedge clk);
         repeat (10) @(posedge clk);
         filt_hold = 400;
+        state_hold = 400;
         repeat (40) @(posedge clk);
         write_ok(ADDR_STATUS, 32'h700);
         read_status(status);
@@ -2272,7 +2421,7 @@ module maxixe_tnr_tb;
 
       // a height decrease and an increase, back to back: two frames of 128 x 2,048, the second
       // searched over its full height, three of 128 x 128, then two of 128 x 1,024
-      latency_bound = 13;
+      latency_bound = latency_limit();
       for (int n = 0; n < 7; n++) begin
         motion_x = height_moves[n][0];
         motion_y = height_moves[n][1];
@@ -2295,15 +2444,246 @@ module maxixe_tnr_tb;
       watchdog_cycles = 10_000_000;
       strobe_exact = 1;
       strobe_print = 1;
-      latency_bound = 13;
+      latency_bound = latency_limit();
       run_case("height_decrease");
       latency_bound = 0;
+    endtask
+
+    // frame widths changing back to back
+
+    static task automatic wait_row(tnr_frame fr, int row);
+      while (fr.raw_taken < row * fr.width / 2)
+        @(posedge clk);
+    endtask
+
+    static task automatic width_sequence(input int widths[$], input int height);
+      foreach (widths[n])
+        run_frames(1, widths[n], height);
+    endtask
+
+    // Every stream flowing: a locked frame of 2,046 pixels, whose successor's row 0 lands on rows
+    // that the drain still reads, a decrease to the narrowest width, a frame boundary with the
+    // state line memories full of the lag, an increase into the widest frame that the smoother
+    // takes behind the input, and a locked frame joined after a lag.
+    static task automatic run_widths();
+      motion_x = -2;
+      motion_y = 1;
+      strobe_exact = 1;
+      latency_bound = flowing_latency_limit();
+      owed_print = 1;
+      width_sequence('{2046, 128, 128, 2014, 2016}, 128);
+      wait_idle();
+    endtask
+
+    static task automatic run_widths_long();
+      tnr_frame fr;
+      int choices[10] = '{128, 256, 640, 1024, 1536, 2000, 2014, 2016, 2030, 2048};
+      watchdog_cycles = 10_000_000;
+      motion_x = 1;
+      motion_y = -1;
+      strobe_exact = 1;
+      latency_bound = flowing_latency_limit();
+      owed_print = 1;
+
+      // the chain of decreases, its narrowest frame at full height, then the widest frame again
+      width_sequence('{2048, 1024, 512, 256}, 128);
+      run_frames(1, 128, 2048);
+      run_frames(1, 2048, 128);
+      wait_idle();
+
+      // increases right after decreases, and the widths around the locked threshold
+      width_sequence('{1024, 256, 1536}, 128);
+      wait_idle();
+      width_sequence('{2048, 2014, 2016, 2048, 2030}, 128);
+      wait_idle();
+      width_sequence('{2014, 2016}, 128);
+      wait_idle();
+
+      // locked frames whose successor's row 0 lands on rows that the drain still reads, from
+      // 2,040 pixels at one lane and from 2,030 at two
+      width_sequence('{2046, 2046, 2040, 2046, 128}, 128);
+      wait_idle();
+      width_sequence('{2030, 2048, 2030}, 128);
+      wait_idle();
+
+      // a hold of the filtered output in the third narrow frame, then wide frames
+      latency_bound = latency_limit();
+      run_frames(2, 128, 128);
+      fr = moving_frame(128, 128);
+      run_frame(fr);
+      wait_row(fr, 32);
+      filt_hold = 3000;
+      width_sequence('{2048, 1500}, 128);
+      wait_idle();
+      latency_bound = flowing_latency_limit();
+
+      // random sizes back to back
+      for (int n = 0; n < 8; n++)
+        run_frames(1, choices[$urandom_range(9)], 128 + $urandom_range(32));
+      wait_idle();
+    endtask
+
+    // the smoother behind the input
+
+    // Filtered output held for the given cycles with the input offering beats throughout. At one
+    // lane a smoother behind the input stops alone, and the input is refused at the first line
+    // start at which the smoother's distance behind it exceeds 2,040 units (2,048 at row 0). A
+    // locked smoother stops the pipeline at once. The lead of the accepted input over the filtered
+    // output differs from that distance by up to 64 pixels in the skids and the pipeline.
+    static task automatic hold_filtered(int cycles, tnr_frame fr);
+      longint taken_start;
+      longint taken_late;
+      longint lead;
+      int late;
+      int offered;
+      late = cycles / 4;
+      taken_start = raw_pixels_taken;
+      filt_hold = cycles;
+      repeat (cycles - late) @(posedge clk);
+      taken_late = raw_pixels_taken;
+      offered = 0;
+      for (int n = 0; n < late - 2; n++) begin
+        @(posedge clk);
+        if (s_raw_tvalid === 1'b1)
+          offered++;
+      end
+      lead = raw_pixels_taken - filt_pixels_taken;
+      $display("filtered output held for %0d cycles: %0d pixels accepted, %0d of them in the last %0d cycles, %0d pixels ahead of the filtered output",
+               cycles, raw_pixels_taken - taken_start, raw_pixels_taken - taken_late, late, lead);
+      if (offered != late - 2)
+        fail($sformatf("the raw input was offered in %0d of the last %0d cycles of a hold, so the refusal went unchecked",
+                       offered, late - 2));
+      if (raw_pixels_taken != taken_late)
+        fail($sformatf("the input was still accepted %0d cycles into a hold of the filtered output", cycles - late));
+      if (lanes == 1 && lead > 2048 + fr.width + 64 || lanes == 2 && lead > fr.width + 64)
+        fail($sformatf("the input ran %0d pixels ahead of the held filtered output, more than the state line memories hold",
+                       lead));
+      if (lanes == 1 && lead < 2040 - 64)
+        fail($sformatf("the input stopped %0d pixels ahead of the held filtered output, although the smoother works behind it",
+                       lead));
+    endtask
+
+    // filtered pixels of a frame from the given position on that two kernels give differently
+    static function automatic int kernel_differences(tnr_frame fr, int position, tnr_config other);
+      int count;
+      count = 0;
+      for (int i = position; i < fr.width * fr.height; i++)
+        if (fr.smooth(i % fr.width, i / fr.width, other.kernel_c0, other.kernel_c1, other.kernel_c2) != fr.filt[i])
+          count++;
+      return count;
+    endfunction
+
+    static task automatic run_smoother_lag();
+      tnr_frame fr;
+      tnr_frame narrow[2];
+      tnr_frame swapped;
+      tnr_frame owing;
+      stream_beat raw_beats[$];
+      stream_beat ref_beats[$];
+      int beats_per_line;
+      int differences;
+      int pause;
+      longint owed;
+      logic [31:0] status;
+      motion_x = 3;
+      motion_y = 2;
+      latency_bound = latency_limit();
+      owed_print = 1;
+
+      // a width decrease leaves the smoother behind at one lane
+      fr = moving_frame(512, 128);
+      random_tables(fr.shadow);
+      run_frame(fr);
+      for (int n = 0; n < 2; n++) begin
+        narrow[n] = moving_frame(128, 128);
+        run_frame(narrow[n]);
+      end
+
+      // a long hold, then short spells
+      wait_row(narrow[0], 16);
+      hold_filtered(8000, narrow[0]);
+      filt_stall_pct = 15;
+      filt_stall_max = 4;
+      wait_row(narrow[0], 100);
+      filt_stall_pct = 0;
+
+      // New kernel at the start of a locked frame while the previous frame's rows are still owed.
+      // The lag that the hold left must not make its row 1 wait beyond the line bound.
+      swapped = moving_frame(2048, 128);
+      swapped.shadow.kernel_c0 = 300;
+      swapped.shadow.kernel_c1 = 150;
+      swapped.shadow.kernel_c2 = 40;
+      swapped.flags[FLAG_COMMIT] = 1;
+      run_frame(swapped);
+      while (swapped.first_accept_cycle < 0)
+        @(posedge clk);
+      owing = swapped.owed_frame;
+      read_status(status);
+      if (lanes == 1 && !status[STATUS_COMMIT_PENDING])
+        fail("the kernel commit was no longer pending right after its frame started with the smoother behind");
+
+      // a locked smoother would owe only the row in its drain
+      if (owing == null)
+        fail("no filtered pixel of an earlier frame was owed when the new kernel's frame started");
+      else begin
+        differences = kernel_differences(owing, swapped.owed_position, swapped.active);
+        $display("kernel swap at frame %0d: frame %0d still owed %0d filtered pixels from row %0d, %0d of them differ under the new kernel",
+                 swapped.index, owing.index, owing.width * owing.height - swapped.owed_position, swapped.owed_position / owing.width,
+                 differences);
+        if (differences == 0)
+          fail("the previous frame's owed rows are alike under both kernels, so the swap went unchecked");
+        if (lanes == 1 && owing.width * owing.height - swapped.owed_position <= 2 * owing.width)
+          fail($sformatf("the smoother owed only %0d pixels of frame %0d at the kernel swap, so it was not behind",
+                         owing.width * owing.height - swapped.owed_position, owing.index));
+      end
+      if (kernel_differences(swapped, 0, owing == null ? swapped.active : owing.active) == 0)
+        fail("the new kernel's frame is alike under both kernels");
+
+      // an input pause after the swapped frame, then gaps every 16 lines
+      fr = moving_frame(128, 128);
+      prepare_frame(fr, 1);
+      expect_frame(fr);
+      build_beats(fr, raw_beats, ref_beats);
+      beats_per_line = fr.width / 2;
+      pause = 6000;
+      raw_beats[0].gap = pause;
+      ref_beats[0].gap = pause;
+      for (int row = 16; row < fr.height; row += 16) begin
+        raw_beats[row * beats_per_line].gap = 150;
+        ref_beats[row * beats_per_line].gap = 150;
+      end
+      push_frame(fr, raw_beats, ref_beats);
+      while (fr.first_accept_cycle < 0)
+        @(posedge clk);
+      if (fr.owed_at_start != 0)
+        fail($sformatf("frame %0d started after an input pause of %0d cycles with %0d filtered pixels still owed",
+                       fr.index, pause, fr.owed_at_start));
+
+      // rst_n with the smoother behind, then frames from the reset state
+      for (int n = 0; n < 2; n++) begin
+        narrow[n] = moving_frame(128, 128);
+        run_frame(narrow[n]);
+      end
+      wait_row(narrow[0], 20);
+      hold_filtered(8000, narrow[0]);
+      repeat (500) @(posedge clk);
+      owed = raw_pixels_taken - filt_pixels_taken;
+      $display("rst_n with %0d accepted pixels not yet filtered", owed);
+      if (lanes == 1 && owed <= 2 * 128)
+        fail($sformatf("only %0d accepted pixels were not yet filtered at the reset, so the smoother was not behind", owed));
+      core_reset();
+      run_frames(2, 128, 128);
+      wait_idle();
     endtask
 
     // sustained random traffic and its idle twin
 
     static task automatic run_workload();
       tnr_frame fr;
+
+      // the sign-off takes the line figure from the workload's run if it prints one, and nearly
+      // every line here has a gap or backpressure
+      line_figure = 0;
       raw_gap_pct = 8;
       raw_gap_max = 6;
       ref_gap_pct = 8;
@@ -2345,9 +2725,9 @@ module maxixe_tnr_tb;
       motion_x = 4;
       motion_y = 1;
       strobe_exact = 1;
-      latency_bound = 13;
+      latency_bound = flowing_latency_limit();
+      run_figures = 1;
       line_start_cycle = -1;
-      max_line_overhead = 0;
       max_state_latency = 0;
       max_shift_per_row_col = 0;
       for (int n = 0; n < 5; n++) begin
@@ -2357,15 +2737,28 @@ module maxixe_tnr_tb;
         run_frame(fr);
       end
       wait_idle();
-      $display("FIGURE line_overhead_cycles %0d", max_line_overhead);
-      $display("FIGURE state_latency_cycles %0d", max_state_latency);
-      $display("FIGURE shift_cycles_per_row_col %0d", max_shift_per_row_col);
-      if (max_line_overhead > 50)
-        fail($sformatf("line overhead %0d cycles", max_line_overhead));
-      if (max_state_latency > 13)
-        fail($sformatf("state latency %0d cycles", max_state_latency));
-      if (max_shift_per_row_col > 70)
-        fail($sformatf("shift took %0d cycles per row and column", max_shift_per_row_col));
+    endtask
+
+    static task automatic run_test(string name);
+      default_settings();
+      case (name)
+        "model": run_model();
+        "sizes": run_sizes();
+        "widths": run_widths();
+        "widths_long": run_widths_long();
+        "backpressure": run_backpressure();
+        "smoother_lag": run_smoother_lag();
+        "framing": run_framing();
+        "reset_traffic": run_reset_traffic();
+        "reset_min": run_reset_min();
+        "apb": run_apb();
+        "matcher": run_matcher();
+        "matcher_long": run_matcher_long();
+        "workload": run_workload();
+        "idle": run_idle();
+        "throughput": run_throughput();
+        default: fail($sformatf("unknown test %s", name));
+      endcase
     endtask
 
   endclass
@@ -2412,6 +2805,7 @@ module maxixe_tnr_tb;
   end
 
   initial begin
+    int first;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -2421,21 +2815,14 @@ module maxixe_tnr_tb;
     bench::start_run();
     if (apb_fault != "" && !(apb_fault inside {"address", "data", "direction", "enable", "setup"}))
       fail($sformatf("unknown APB fault %s", apb_fault));
-    case (test_name)
-      "model": bench::run_model();
-      "sizes": bench::run_sizes();
-      "backpressure": bench::run_backpressure();
-      "framing": bench::run_framing();
-      "reset_traffic": bench::run_reset_traffic();
-      "reset_min": bench::run_reset_min();
-      "apb": bench::run_apb();
-      "matcher": bench::run_matcher();
-      "matcher_long": bench::run_matcher_long();
-      "workload": bench::run_workload();
-      "idle": bench::run_idle();
-      "throughput": bench::run_throughput();
-      default: fail($sformatf("unknown run %s", test_name));
-    endcase
+
+    // a run takes one test or several, separated by commas, one after the other
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        bench::run_test(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
     bench::finish_run();
   end
 

@@ -162,6 +162,7 @@ package maxixe_tnr_tb_pkg;
     int ref_state[];
     bit ref_valid[];
     int state[];
+    int q[];
     int filt[];
     int col_profile[];
     int row_profile[];
@@ -169,6 +170,7 @@ package maxixe_tnr_tb_pkg;
     int received_count;
     int ref_source[];
     tnr_frame previous;
+    int raw_taken;
     longint first_accept_cycle;
     longint last_accept_cycle;
     longint last_ref_accept_cycle;
@@ -177,11 +179,18 @@ package maxixe_tnr_tb_pkg;
     bit filt_done;
     bit shift_done;
     int wider_before;
+    int start_wait;
+    bit start_clean;
+    longint owed_at_start;
+    int owed_position;
+    tnr_frame owed_frame;
+    longint owed_at_last;
 
     function new();
       shadow = new();
       active = new();
       received_count = 0;
+      raw_taken = 0;
       first = 0;
       comparable = 0;
       previous = null;
@@ -193,6 +202,12 @@ package maxixe_tnr_tb_pkg;
       filt_done = 0;
       shift_done = 0;
       wider_before = 0;
+      start_wait = -1;
+      start_clean = 0;
+      owed_at_start = -1;
+      owed_position = 0;
+      owed_frame = null;
+      owed_at_last = -1;
     endfunction
 
     // the later of the raw and reference acceptance of the frame's last beat
@@ -291,7 +306,6 @@ package maxixe_tnr_tb_pkg;
     // pixel arithmetic, rounding half up and saturating at every product
     function void compute();
       int sd[];
-      int q[];
       int i;
       int p;
       int r;
@@ -302,10 +316,6 @@ package maxixe_tnr_tb_pkg;
       int delta;
       longint product;
       longint s;
-      longint f;
-      int rows[3];
-      int cols[3];
-      int coefficient;
       sd = new[width * height];
       q = new[width * height];
       state = new[width * height];
@@ -347,26 +357,34 @@ package maxixe_tnr_tb_pkg;
         end
 
       for (int y = 0; y < height; y++)
-        for (int x = 0; x < width; x++) begin
-          rows[0] = (y == 0) ? 0 : y - 1;
-          rows[1] = y;
-          rows[2] = (y == height - 1) ? y : y + 1;
-          cols[0] = (x == 0) ? 0 : x - 1;
-          cols[1] = x;
-          cols[2] = (x == width - 1) ? x : x + 1;
-          f = 0;
-          for (int a = 0; a < 3; a++)
-            for (int b = 0; b < 3; b++) begin
-              if (a == 1 && b == 1)
-                coefficient = active.kernel_c0;
-              else if (a == 1 || b == 1)
-                coefficient = active.kernel_c1;
-              else
-                coefficient = active.kernel_c2;
-              f += (longint'(q[rows[a] * width + cols[b]]) * coefficient + 512) >>> 10;
-            end
-          filt[y * width + x] = clamp(f, 0, 65535);
+        for (int x = 0; x < width; x++)
+          filt[y * width + x] = smooth(x, y, active.kernel_c0, active.kernel_c1, active.kernel_c2);
+    endfunction
+
+    // filtered pixel of the rounded state with the given kernel
+    function int smooth(int x, int y, int c0, int c1, int c2);
+      int rows[3];
+      int cols[3];
+      int coefficient;
+      longint f;
+      rows[0] = (y == 0) ? 0 : y - 1;
+      rows[1] = y;
+      rows[2] = (y == height - 1) ? y : y + 1;
+      cols[0] = (x == 0) ? 0 : x - 1;
+      cols[1] = x;
+      cols[2] = (x == width - 1) ? x : x + 1;
+      f = 0;
+      for (int a = 0; a < 3; a++)
+        for (int b = 0; b < 3; b++) begin
+          if (a == 1 && b == 1)
+            coefficient = c0;
+          else if (a == 1 || b == 1)
+            coefficient = c1;
+          else
+            coefficient = c2;
+          f += (longint'(q[rows[a] * width + cols[b]]) * coefficient + 512) >>> 10;
         end
+      return clamp(f, 0, 65535);
     endfunction
 
     function void make_profiles();
