@@ -55,18 +55,18 @@
     ],
     "seconds": 40,
     "plusargs": [
+      "+test=throughput,widths",
       "+test=model",
       "+test=model +case=width_decrease,matcher_shift",
       "+test=sizes",
-      "+test=backpressure",
+      "+test=backpressure,smoother_lag",
       "+test=framing",
       "+test=reset_traffic",
       "+test=reset_min",
       "+test=apb",
       "+test=matcher",
       "+test=workload",
-      "+test=idle",
-      "+test=throughput"
+      "+test=idle"
     ]
   },
   "spec": "doc/specification.rst",

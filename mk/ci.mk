@@ -42,10 +42,12 @@ ci-mutant-survivors-bad:
 	grep -q '^MUTANTS FAIL: survivor 7 is not listed: rtl/tnr_regs.sv:339: ' $(CI_DIR)/mutant_survivors_bad.log
 	grep -q '^MUTANTS FAIL: 1 of 3 caught, at least 25 wanted$$' $(CI_DIR)/mutant_survivors_bad.log
 
-# two lanes and the full-height search, one after the other because both build the two-lane copy
+# two lanes, the full-height search and the width sequences, one after the other because all build
+# the two-lane copy
 ci-sim:
 	$(MAKE) sim-lanes2
 	$(MAKE) sim-matcher
+	$(MAKE) sim-widths
 
 # placed database
 # Each mode's constraints are read in a session of their own. The func session also writes the

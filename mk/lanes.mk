@@ -1,10 +1,11 @@
 # The built configuration has one lane. Two lanes stay supported and are tested here, in a copy of
-# the top with LANES = 2: the throughput figures, the matcher, backpressure, the model's cases with
-# the input pause during a drain at full width, and the narrow tall case.
-LANES2_RUNS := +test=throughput +test=matcher +test=backpressure +test=model \
+# the top with LANES = 2: the throughput figures, width changes, the matcher, backpressure with the
+# smoother's own lag, the model's cases with the input pause during a drain at full width, and the
+# narrow tall case.
+LANES2_RUNS := +test=throughput +test=widths +test=matcher +test=backpressure +test=smoother_lag +test=model \
 	+test=model:+case=width_decrease,matcher_shift +test=model:+case=narrow_tall
 
-.PHONY: sim-lanes2 sim-matcher
+.PHONY: sim-lanes2 sim-matcher sim-widths
 sim-lanes2:
 	BENCH_LANES=2 tools/sim/bench.sh verilator $(LANES2_RUNS)
 
@@ -14,4 +15,12 @@ sim-matcher:
 	status=0; \
 	tools/sim/bench.sh verilator +test=matcher_long || status=1; \
 	BENCH_LANES=2 tools/sim/bench.sh verilator +test=matcher_long || status=1; \
+	exit $$status
+
+# So do the chain of width decreases, the sequences around the locked width and random sizes back
+# to back.
+sim-widths:
+	status=0; \
+	tools/sim/bench.sh verilator +test=widths_long || status=1; \
+	BENCH_LANES=2 tools/sim/bench.sh verilator +test=widths_long || status=1; \
 	exit $$status
