@@ -30,10 +30,11 @@ before the RTL was committed.
 
 Runs of the testbench are named by their plusargs and checked at the built
 ``LANES`` = 1. ``make sim-lanes2`` runs ``+test=throughput``,
-``+test=matcher``, ``+test=backpressure``, the model runs and case
-narrow_tall on a copy of the top with ``LANES`` = 2, outside the signed-off
-build, and ``make sim-matcher`` runs ``+test=matcher_long`` at both lane
-counts.
+``+test=widths``, ``+test=matcher``, ``+test=backpressure``,
+``+test=smoother_lag``, the model runs and case narrow_tall on a copy of the
+top with ``LANES`` = 2, outside the signed-off build, and ``make
+sim-matcher`` and ``make sim-widths`` run ``+test=matcher_long`` and
+``+test=widths_long`` at both lane counts.
 
 .. list-table::
    :header-rows: 1
@@ -263,8 +264,9 @@ counts.
      - A frame's first beat is refused while the smoother is locked to the
        previous frame, so the tail flush carries the last units to C12 (13
        cycles on the locked frame's last line).
-     - runs of widths 2,046, 2,046, 2,040 and 2,046 to 128 at both lane
-       counts, and 2,030 to 2,048 at ``LANES`` = 2
+     - ``+test=widths`` (2,046, 128, 128, 2,014, 2,016), and
+       ``+test=widths_long`` of ``make sim-widths`` (2,046, 2,046, 2,040,
+       2,046 to 128, and 2,030 to 2,048), at both lane counts
    * - 22
      - Frames of 128 x 128 with the filtered stream held for 3,000 cycles,
        then a 2,048 frame. The lag left by the hold stays while every
@@ -275,9 +277,9 @@ counts.
        behind the input is at most what the widest row leaves without a
        hold (section Input permission), so a hold makes the input wait
        during the hold rather than later.
-     - a run with a 3,000-cycle hold during 128-wide frames followed by
-       frames of 2,048 and 1,500, the line bound checked on every later
-       line
+     - ``+test=widths_long`` (a 3,000-cycle hold during 128-wide frames
+       followed by frames of 2,048 and 1,500) and ``+test=smoother_lag``,
+       the line bound checked on every later line
    * - 23
      - The hardware judged each beat's word against the release count at
        the port. After the hold of finding 22 a 2,048 frame's row 0 was
@@ -288,17 +290,18 @@ counts.
      - Every refusal falls on a line's first beat. The ring is protected
        by ``write_hold``, which stops the pipeline at S11 only while the
        filtered stream was held in that line.
-     - the state latency check of every run, and the hold run of finding 22
+     - the state latency check of every run, and ``+test=smoother_lag``
    * - 24
      - ``LANES`` = 2, width 2,048 to 128. Row 0 of the narrower frame
        waits 948 cycles for the drain against the 50 allowed, and any
-       decrease of 100 pixels or more misses the bound.
+       decrease of 126 pixels or more misses the bound.
      - serious
      - None within seven macros: a smoother behind the input at two lanes
        needs all four ports in every cycle (section Smoother and drain).
        The miss stays listed for two lanes, and the testbench checks the
        exact wait.
-     - the width-decrease runs at ``LANES`` = 2
+     - ``+test=widths`` and ``+test=widths_long`` at ``LANES`` = 2, which
+       check the exact wait
    * - 25
      - The specification said that a locked smoother releases a word two
        edges before the unit's write. It is at least four.
@@ -328,7 +331,7 @@ counts.
      - Inside a line the compute stream waits for its next unit and moves
        without one only to flush a line's tail (section Smoother and
        drain).
-     - ``+test=model``, ``+test=sizes``, ``+test=throughput``
+     - ``+test=model``, ``+test=sizes``, ``+test=throughput,widths``
    * - 29
      - First RTL. The state words were read as a unit entered C9 and
        captured one edge early, so a stall between the read and C11 let
@@ -336,4 +339,4 @@ counts.
      - serious
      - The read plan is made as the unit enters C9 and the words are read
        on its way to C10, as in the lanes, and released there.
-     - ``+test=backpressure``, ``+test=workload``
+     - ``+test=backpressure,smoother_lag``, ``+test=workload``

@@ -765,33 +765,37 @@ accepted beat to the next line's, frame boundaries included.
 
 .. list-table:: Waits beyond W/LANES, every stream flowing
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 30 30
 
    * - case
      - ``LANES`` = 1
      - ``LANES`` = 2
    * - frames of one size, narrower than 2,016 pixels
      - none
-     - 13, last line
+     - 13, on the last line
    * - last line of a locked frame, before the next frame's first beat
-     - about 13
-     - about 13
+     - 13
+     - 13
    * - a line start at which the distance exceeds its limit, once after a
        decrease
-     - a few cycles
+     - a few cycles, not reached in the testbench's runs
      - does not occur
    * - row 0 of a locked frame after a narrower frame or a lag
-     - at most 2,048 - W + 7, which is 39
-     - (W_old - W_new)/2 + 1 less the 13 of the last line, 948 from 2,048
-       to 128
+     - at most 2,048 - W + 7, which is 39, and 18 from 2,014 to 2,016
+     - (W_old - W_new)/2 + 1 - 13, which is 948 from 2,048 to 128
    * - largest state latency
      - 13
      - 12
 
+The measured figures are those of the testbench runs ``+test=widths``,
+``+test=widths_long`` and ``+test=matcher_long``, whose largest wait of any
+undisturbed line at ``LANES`` = 1 is 20 cycles.
+
 The row that waits for a join is row 0, whose period ends when row 1's
 first beat is accepted. The bound therefore holds at ``LANES`` = 1 after
 every sequence of frame sizes, and is still missed at ``LANES`` = 2 after a
-width decrease of 100 pixels or more. The testbench checks the bound on
+width decrease of 126 pixels or more, whose wait (W_old - W_new)/2 + 1 - 13
+then exceeds 50 cycles. The testbench checks the bound on
 every line of every run. The matcher never makes the input wait (section
 Row-profile port).
 
