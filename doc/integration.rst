@@ -483,58 +483,57 @@ the block stops, and no state beat is lost.
 Changes of frame size
 ---------------------
 
-Every wait of the block is taken at its input ports, before a beat is
-accepted, and the correction block and the DMA see it as ``s_raw_tready``
-and ``s_ref_tready`` held low. With every stream flowing a line takes
-W/LANES cycles, and the built block has ``LANES`` = 1. At a frame boundary
-only the first beat of the new frame's row 1 waits, for the drain of the
-previous frame's last row. The other reasons for a low TREADY are listed in
-the Maxixe-TNR interface document (section Streams).
+Every wait of the block is taken at its input ports, at a line's first
+beat, and the correction block and the DMA see it as ``s_raw_tready`` and
+``s_ref_tready`` held low. With every stream flowing a line takes W/LANES
+cycles, and the built block has ``LANES`` = 1. The smoother produces the
+filtered stream behind the input after a width decrease and catches up in
+the input's gaps, so a change of frame size no longer makes the input wait
+for the old frame's last filtered row (Maxixe-TNR specification, section
+Smoother and drain). The other reasons for a low TREADY are listed in the
+Maxixe-TNR interface document (section Streams).
 
-.. list-table:: Frames back to back, every stream flowing, ``LANES`` = 1 (Maxixe-TNR specification, section Smoother and drain)
+.. list-table:: Frames back to back, every stream flowing, ``LANES`` = 1 (Maxixe-TNR specification, section Line period)
    :header-rows: 1
-   :widths: 22 30 24 24
+   :widths: 40 60
 
-   * - width of the next frame
-     - wait of the first beat of its row 1
-     - raw beats held at one every two cycles
-     - row 0 beyond W/LANES
-   * - equal
-     - 1 cycle
-     - 1
-     - 1 cycle
-   * - smaller, W_old to W_new
-     - W_old - W_new + 1 cycles (1,921 from 2,048 to 128)
-     - (W_old - W_new)/2 + 1 (961 from 2,048 to 128)
-     - the same as the wait
-   * - larger
-     - none
-     - none
-     - none
+   * - case
+     - wait beyond W/LANES
+   * - frames narrower than 2,016 pixels, any sizes
+     - none in the testbench's runs, at most a few cycles once where a
+       decrease leaves the smoother as far behind as the state line
+       memories hold
+   * - a frame of 2,016 pixels or more, then any frame
+     - 13 cycles on its last line, while its last units flush
+   * - a frame of 2,016 pixels or more after a narrower frame
+     - at most 2,048 - W + 7 cycles on its row 0, 18 from 2,014 to 2,016
 
-A change of height adds no wait, whatever the widths.
+A change of height adds no wait. The largest wait of any undisturbed line
+in the testbench's runs at ``LANES`` = 1 is 20 cycles (``+test=widths_long``
+of ``make sim-widths``), and the listed runs' figure is in the README's table
+of targets.
 
-After a width decrease the filtered stream must still carry the old, longer
-last row, which the drain reads from the same line memories that the new
-frame's row 1 writes. The state latency is not affected, because the refused
-beat waits outside the block. The wait misses the line bound of W/LANES + 50
-cycles (Maxixe-TNR specification, section Line period) whenever
-W_old - W_new is 50 or more. From 2,048 to 128 the narrower frame's row 0
-takes 2,049 cycles against 178. The testbench run ``+test=matcher_long`` of
-``make sim-matcher`` measured the wait of 1,921 cycles.
+The correction block therefore needs no buffer for a change of frame size
+at ``LANES`` = 1 beyond the 50 cycles that the line bound allows. The DMA
+sees the same waits on ``s_ref_tready``.
 
-The correction block must absorb this stall. The built block takes at most
-one raw beat every two cycles, so a source that delivers at that rate must
-hold the beats that it makes during the refusal. That is
-(W_old - W_new + 1)/2 rounded up, or (W_old - W_new)/2 + 1 because widths
-are even, and a buffer of 961 raw beats covers 2,048 to 128. The block never
-takes beats faster than that rate, so the buffer empties only in the
-source's own blanking. Blanking ahead of the narrower frame serves as well,
-because the drain needs no input. Every cycle by which the narrower frame's
-first beat comes later than back to back shortens the wait by one, and
-W_old - W_new + 1 cycles (1,921 from 2,048 to 128) avoid it. No listed run
-checks that case. The DMA sees the same refusal on ``s_ref_tready`` and
-only has to wait.
+The filtered stream may lag the input. After a width decrease it still
+carries the wider frame's last rows while the narrower frame enters, up to
+2,048 pixels less the width of the narrower frame, 1,920 from 2,048 to 128,
+and defect analysis receives each filtered beat that much later than the
+state beat of the same pixel. A hold of the filtered stream adds to the lag
+until the state line memories are full, after which the input waits at the
+next line start. The lag shrinks only where the input leaves gaps, and the
+filtered stream of a frame ends later than its state stream by the lag. The
+filtered stream keeps its order, TUSER on each frame's first beat and TLAST
+on each line's last.
+
+At ``LANES`` = 2, which is tested in simulation outside the signed-off
+build, every frame is taken in step with the input, and after a width
+decrease the first beat of the narrower frame's row 1 waits
+(W_old - W_new)/2 + 1 cycles less the wait at the frame start, 948 from
+2,048 to 128. That misses the line bound, and a correction block feeding a
+two-lane block must hold the beats that it makes during the wait.
 
 The shift strobe of a frame pulses for one cycle, 3 cycles after the frame's
 last beat is taken at the profile stage, which is the skid head. With the
@@ -823,10 +822,10 @@ Not run and open points
   only.
 * The proof of the netlist against the RTL rests 203 of 22,579 compare
   points, bits of the noise-gain product, on 20,000 random cycles.
-* After a width decrease the second row of the narrower frame waits for the
-  drain of the wider row, and the narrower frame's row 0 misses the line
-  bound of the specification. From 2,048 to 128 it takes 2,049 cycles
-  against 178 at ``LANES`` = 1 (section Changes of frame size), and 1,025
-  against 114 at ``LANES`` = 2.
+* At ``LANES`` = 2, outside the signed-off build, the second row of the
+  narrower frame after a width decrease waits for the drain of the wider
+  row, and the narrower frame's row 0 misses the line bound of the
+  specification, 948 cycles beyond W/LANES from 2,048 to 128 (section
+  Changes of frame size). The built ``LANES`` = 1 meets the bound.
 * An output stall that holds a frame's last beat delays its strobe (section
   Streams at the ports), which the specification accepts.
