@@ -28,6 +28,7 @@ ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(CI_THREADS) --out $(CI_DIR)/signoff_bench
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(CI_THREADS) --out $(CI_DIR)/signoff_mutants
 	$(MUTANT_SURVIVORS) --mutants $(CI_DIR)/signoff_mutants/mutants/mutants.csv
+	$(CONTROL_SURVIVORS) --mutants $(CI_DIR)/signoff_mutants/mutants/mutants.csv
 
 # survivors of the draw over all modules
 # This stands in for the figure over all modules while that item is pending: the check's verdict on
@@ -35,12 +36,23 @@ ci-bench:
 # must be caught, and every survivor must be one that the testbench README explains.
 MUTANT_SURVIVORS := python3 scripts/check_mutant_survivors.py --known tests/cases/mutant_survivors/known.txt
 
+# survivors of the draw in control logic
+# The control figure is a listed miss: 12 of 20 are caught, and the eight survivors change no output
+# that an allowed input reaches (run record Mutant runs). The draw may not lose a caught mutant, and
+# every survivor must be one that the testbench README explains.
+CONTROL_SURVIVORS := python3 scripts/check_mutant_survivors.py --known tests/cases/mutant_survivors/known_control.txt \
+	--draw control --caught 12
+
 ci-mutant-survivors-bad:
 	mkdir -p $(CI_DIR)
 	$(MUTANT_SURVIVORS) --mutants tests/cases/mutant_survivors/extra_survivor.csv > $(CI_DIR)/mutant_survivors_bad.log; \
 	  test $$? -eq 1
 	grep -q '^MUTANTS FAIL: survivor 7 is not listed: rtl/tnr_regs.sv:339: ' $(CI_DIR)/mutant_survivors_bad.log
 	grep -q '^MUTANTS FAIL: 1 of 3 caught, at least 25 wanted$$' $(CI_DIR)/mutant_survivors_bad.log
+	$(CONTROL_SURVIVORS) --mutants tests/cases/mutant_survivors/extra_survivor.csv > $(CI_DIR)/control_survivors_bad.log; \
+	  test $$? -eq 1
+	grep -q '^MUTANTS FAIL: survivor 40 is not listed: rtl/tnr_flow_ctrl.sv:109: ' $(CI_DIR)/control_survivors_bad.log
+	grep -q '^MUTANTS FAIL: 0 of 1 caught, at least 12 wanted$$' $(CI_DIR)/control_survivors_bad.log
 
 # two lanes, the full-height search and the width sequences, one after the other because all build
 # the two-lane copy
