@@ -35,6 +35,8 @@ same, third clone             26 of 30 (87%)       15 of 20 (75%)       77577cd,
 CI, clean clone               26 of 30 (87%)       15 of 20 (75%)       e870ed5
 CI, clean clone, patience 12  26 of 30 (87%)       15 of 20 (75%)       406faf0
 whole run, release 1.0.1      26 of 30 (87%)       15 of 20 (75%)       07ea2db, clean checkout
+CI bench, clean clone         25 of 30 (83%)       12 of 20 (60%)       ea5baff, beside the flow
+whole run, release 1.1 build  25 of 30 (83%)       12 of 20 (60%)       ea5baff, clean checkout
 ============================  ===================  ===================  ==========================
 
 Cause and fix
@@ -160,3 +162,34 @@ profile's height loaded one cycle off are read only from row 33 on. ``u_profile.
 only the profile's busy flag. ``v_compare_end`` inverted, or raised at every pair, lets the vertical
 result's flag rise early, while the strobe also waits for the frame's end, which comes at least 31
 lines after the last pair. A stuck ``h_shift`` bit is masked by valid bits while no search runs.
+
+The smoother behind the input
+-----------------------------
+
+Release 1.1's RTL rewrote the smoother and changed the flow controller's permissions, which brought
+new expressions into both draws. The check caught 25 of 30 over all modules and 12 of 20 in control
+logic, in a call of its own on a clean clone of ea5baff beside the flow (724 s) and in that commit's
+whole run (938 s). Both calls left the same survivors.
+
+Over all modules, survivors 6, 25 and 31 are those of release 1.0.1, 31 now being
+``u_profile.write_valid`` without reset, whose set-aside analysis was cut as before. Survivors 18
+and 29 are new: the read enables of the state line memories with their valid term stuck at 1, and
+port B of ``u_st_line0`` enabled in every cycle. Both only add reads whose words no unit takes, which
+is what the check's set-aside rule covers, but the analysis did not end. Run by hand on the
+captured inputs without the limit, its property proofs had not ended after 455 s either.
+
+In control logic the check caught 12 of 20 against 14. The survivors are the four explained in
+release 1.0.1 (``h_shift[5]``, ``v_compare_zero``, the profile's ``in_frame`` and
+``v_compare_end``) and four new ones: the hold of ``u_flow_ctrl.frame_commit``, which only the
+profile reads, on the edge that clears it, the written check of the drain while the smoother is
+locked, the read flag of port B of ``u_st_line1``, and the lock flag of the free frame record. The
+testbench README gives the reason of each (section Surviving mutants). For the first, two copies of
+the RTL with nearby faults were tried outside the repository: a profile that keeps the previous
+commit's size fails six listed runs and a token lost at the first unit two, while the mutant itself
+passes every run with the RTL assertions in. The check's sequential proof of the three new control
+mutants of the smoother and the commit token, run by hand on the captured inputs, stopped at its
+limit of eight time frames with no output failed, and their set-aside analyses had not ended after
+260 s. The control figure is therefore listed in ``signoff/pending`` as a miss of the design with
+this cause, not as a fault of the command, and CI holds the control draw to at least 12 caught with
+every survivor listed (``scripts/check_mutant_survivors.py --draw control``, seen failing on a table
+with an unlisted survivor). The design was not changed to remove a survivor.
