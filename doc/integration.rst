@@ -275,13 +275,13 @@ Static IR drop
 --------------
 
 The static drop of each rail must stay within 2% of the supply, and the
-drops of the chip's grid and of the block add. The fourth whole sign-off run
+drops of the chip's grid and of the block add. The whole run of release 1.1
 computed the block's part (IR check) at 1.20 V with the power of its workload
-run, 29.84 mW, and with an ideal supply over the whole length of each
+run, 28.34 mW, and with an ideal supply over the whole length of each
 TopMetal1 pin. The rest of the 2% (24 mV) is left to the chip, from its
 supply to the pins and along the TopMetal1 pins between its vias.
 
-.. list-table:: Static drop of the block, fourth whole sign-off run
+.. list-table:: Static drop of the block, whole run of release 1.1
    :header-rows: 1
    :widths: 12 30 28 30
 
@@ -290,13 +290,13 @@ supply to the pins and along the TopMetal1 pins between its vias.
      - share of the 2% limit
      - left to the chip
    * - VDD
-     - 0.248 mV (0.021%)
-     - 1.0%
-     - 23.75 mV (1.979%)
+     - 0.321 mV (0.027%)
+     - 1.3%
+     - 23.68 mV (1.973%)
    * - VSS
-     - 0.462 mV (0.039%)
-     - 1.9%
-     - 23.54 mV (1.961%)
+     - 0.443 mV (0.037%)
+     - 1.8%
+     - 23.56 mV (1.963%)
 
 
 Clocks
@@ -547,7 +547,7 @@ design review, finding 17).
 Scan and test mode
 ==================
 
-Every flip-flop is a scan flip-flop on one of eight chains, 6,754 in all.
+Every flip-flop is a scan flip-flop on one of eight chains, 7,141 in all.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The chains were
 stitched by location after a first global placement (run record Scan chains
 stitched by location), and the scan shift simulation of the final layout
@@ -561,14 +561,14 @@ passed through all eight (Maxixe-TNR README, section Status).
      - scan flip-flops
      - clocks
    * - 0
-     - 844
+     - 892
      - ``clk``, then the 67 ``pclk`` flip-flops of the APB bridge behind
-       the lockup latch ``scan_chain0_lockup`` at position 778, the only one
-   * - 1, 2, 4, 5, 6
-     - 844
+       the lockup latch ``scan_chain0_lockup`` at position 826, the only one
+   * - 2, 5
+     - 892
      - ``clk``
-   * - 3, 7
-     - 845
+   * - 1, 3, 4, 6, 7
+     - 893
      - ``clk``
 
 .. list-table:: Test ports by mode
@@ -756,16 +756,17 @@ flat timing with them reads every port slack of the sign-off run to within
 0.1 ps once the gap between the stated reference pin and sign-off's own is
 taken off, which is at most 2.8 ps. With the ideal clock ports of the
 hand-off SDC the ports move as stated above (run record Timing views by
-corner). The block's margins are the sign-off slacks, +1.577 ns
-setup at the slow corner and +0.064 ns hold at the fast corner.
+corner). The block's margins are the sign-off slacks of release 1.1,
++1.717 ns setup at the slow corner and +0.123 ns hold at the fast corner.
 
 Power
 -----
 
 The power reports are estimates at the typical corner with the flow's
 extraction and the kit's typical SRAM models. The figures below are those of
-the hand-off reports of the signed-off layout (run record Idle and full-load
-power reports). The clock network is the timer's clock group of tree
+the hand-off reports of release 1.1's layout, built by its whole run (run
+record Release 1.1), measured as in run record Idle and full-load power
+reports. The clock network is the timer's clock group of tree
 buffers, delay cells and clock gates with the nets that they drive, and is
 counted in the standard cells. The sustained run applies random gaps and
 backpressure on all four streams for 260,000 cycles, and the idle run has
@@ -782,17 +783,17 @@ simulation without delays, so glitches are not counted.
      - macros
      - total
    * - sustained
-     - 15.362 mW
-     - 5.814 mW
-     - 9.652 mW
-     - 25.014 mW
+     - 15.698 mW
+     - 5.872 mW
+     - 7.668 mW
+     - 23.366 mW
    * - idle
-     - 0.957 mW
-     - 0.508 mW
+     - 1.088 mW
+     - 0.573 mW
      - 0.005 mW
-     - 0.962 mW
+     - 1.093 mW
 
-Standard-cell power in idle is 6.23% of the sustained run's, against the
+Standard-cell power in idle is 6.93% of the sustained run's, against the
 limit of 15%. In idle the root clock gates stop every branch, and only the
 skid control, the wake-up logic, the synchronizers and the root-gate
 registers are clocked. A valid beat or an APB request wakes the block with
@@ -820,7 +821,7 @@ Not run and open points
   at 10 ns with ``test_mode`` at 0.
 * IR drop is static only, and power was estimated at the typical corner
   only.
-* The proof of the netlist against the RTL rests 203 of 22,579 compare
+* The proof of the netlist against the RTL rests 214 of 23,740 compare
   points, bits of the noise-gain product, on 20,000 random cycles.
 * At ``LANES`` = 2, outside the signed-off build, the second row of the
   narrower frame after a width decrease waits for the drain of the wider

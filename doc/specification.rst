@@ -1275,8 +1275,8 @@ through and every clock gate is open. ``scan_en`` selects the scan input of
 every scan flop. Flip-flops are swapped for their scan versions after the
 floorplan and stitched by location after a first global placement.
 
-The built ``LANES`` = 1 has 6,754 flip-flops, so each chain holds 844 or
-845 (run record Scan chains stitched by location). The flops are taken in a
+The built ``LANES`` = 1 has 7,141 flip-flops, so each chain holds 892 or
+893 (run record Release 1.1). The flops are taken in a
 serpentine over bands of seven rows from the south edge to the north. The 67
 flops of the APB bridge on ``pclk`` lie together in the south-west and close
 chain 0 behind its lockup latch, which is the only one. Each ``scan_out`` is
@@ -1402,13 +1402,14 @@ the ratio is measured from the first placement on. ``make power-estimate``
 simulates the testbench's workload and idle runs, each 260,000 cycles long,
 on the routed netlist and compares the standard-cell power of the two.
 
-The final layout gives 0.957 mW in idle against 15.362 mW in the workload,
-6.23% (run record Idle and full-load power reports). This is an estimate at
-the typical corner with the flow's extraction, and the clock network, which
-keeps switching above the closed root and skid gates, takes 0.508 mW of the
-idle figure. The sign-off command's own power check counts the internal
-power of the registers differently and gives 29.84 mW in all for the
-workload, against 25.01 mW in the reports. The idle limit is met by either
+The layout of release 1.1 gives 1.088 mW in idle against 15.698 mW in the
+workload, 6.93% (run record Release 1.1, measured as in run record Idle and
+full-load power reports). This is an estimate at the typical corner with the
+flow's extraction, and the clock network, which keeps switching above the
+closed root and skid gates, takes 0.573 mW of the idle figure. The sign-off
+command's own power check counts the internal power of the registers
+differently and gives 28.34 mW in all for the workload, against 23.37 mW in
+the reports. The idle limit is met by either
 reading (same run record, section Comparison with the sign-off power
 figure).
 
@@ -1738,30 +1739,24 @@ synthesis merged ``advance`` into the read condition. They settle 4.9 to
 budget by up to 0.9 ns. They still meet setup with at least 3.94 ns, because
 the budget leaves half the period unused.
 
-The final layout met setup with 1.577 ns at the slow corner and hold with
-0.064 ns at the fast corner in the fourth whole sign-off run. The worst
-setup path is a macro read (``u_col_prof1``, A_DOUT[3]) into its capture
-register in the matcher, and the worst hold path ends on an address pin of
-``u_st_line1``. The root-gate enable paths keep 7.67 ns. The same run
-passed static IR drop, power, and DRC and LVS with the kit's main decks, and
-the kit's extra DRC rules ran apart on the same layout with no marker (run
-record The kit's extra DRC rules).
+The layout of release 1.1 met setup with 1.717 ns at the slow corner and
+hold with 0.123 ns at the fast corner in its whole run (run record Release
+1.1). The worst setup path is a state line read (``u_st_line1`` A_DOUT[31])
+into the smoother's capture register of port A, and the worst hold paths end
+on SRAM inputs, the row-profile macro's and the state line memories' among
+them, which the ECO's margin of 0.1 ns holds above 0.12 ns. The same run
+passed static IR drop, power, and DRC and LVS with the kit's main decks. The
+kit's extra DRC rules were not run on this layout.
 
-At the slow corner the clock is limited by the reads of the column-profile
-macros into the matcher's capture registers. On the worst of them
-(``u_col_prof1`` A_DOUT[3] into ``u_matcher.capture_a1[3]``) the macro clock
-arrives at 1.771 ns, the macro's clock to output takes 7.865 ns with the
-late derate (7.49 ns in its Liberty), and the capture register's clock
-arrives at 1.795 ns early, only 24 ps after the macro's. With the setup time
-of 0.325 ns, the 0.3 ns uncertainty and 0.044 ns of reconvergence credit the
-path needs 8.42 ns, which a faster grade would have to beat. The other
-column-profile reads need 8.41 ns, the matcher's vertical term 8.40 ns
-(``u_matcher.v_slot`` through 44 gates of select and sum into
-``v_term_mid``, launched 0.2 ns later in the tree than it is captured), the
-noise-gain product 8.31 ns, and the profile unit's and the smoother's macro
-reads 8.29 to 8.30 ns. A faster clock would therefore
-take both a macro clock that arrives earlier than the capture registers'
-(each 0.1 ns of lead gives the macro reads 0.1 ns) and a pipeline cut in
-the vertical term and in the noise-gain product, because the arithmetic
-sits within 0.11 ns of the macro reads (release 1.0.1 whole run, run record
-Release 1.0.1).
+At the slow corner the clock is limited by the macro reads into their
+capture registers. On the worst of them the macro clock arrives at
+1.686 ns, the macro's clock to output takes 7.852 ns with the late derate,
+and the capture register's clock arrives at 1.785 ns early, 0.099 ns after
+the macro's. With the setup time of 0.325 ns, the 0.3 ns uncertainty and
+0.095 ns of reconvergence credit the path needs 8.28 ns. The reports give
+the five worst paths of each group, and all five are bits of this capture
+register. In release 1.0.1 the column-profile reads into the matcher needed
+8.42 ns, the matcher's vertical term 8.40 ns and the noise-gain product
+8.31 ns (run record Release 1.0.1). A faster clock would therefore take a
+macro clock that arrives earlier than the capture registers' and pipeline
+cuts in the arithmetic.
