@@ -186,10 +186,11 @@ locked, the read flag of port B of ``u_st_line1``, and the lock flag of the free
 testbench README gives the reason of each (section Surviving mutants). For the first, two copies of
 the RTL with nearby faults were tried outside the repository: a profile that keeps the previous
 commit's size fails six listed runs and a token lost at the first unit two, while the mutant itself
-passes every run with the RTL assertions in. The check's sequential proof of the three new control
-mutants of the smoother and the commit token, run by hand on the captured inputs, stopped at its
-limit of eight time frames with no output failed, and their set-aside analyses had not ended after
-260 s. The control figure is therefore listed in ``signoff/pending`` as a miss of the design with
+passes every run with the RTL assertions in. The check's sequential proof of three of the new control
+mutants (the commit token's hold, the locked drain's written check and the record's lock flag), run
+by hand on the inputs captured from the release run, found no failing output within eight time
+frames and had not ended after 16 minutes of processor time against the check's 20 s, and their
+set-aside analyses had not ended after 260 s against 15 s. The control figure is therefore listed in ``signoff/pending`` as a miss of the design with
 this cause, not as a fault of the command, and CI holds the control draw to at least 12 caught with
 every survivor listed (``scripts/check_mutant_survivors.py --draw control``, seen failing on a table
 with an unlisted survivor). The design was not changed to remove a survivor.
