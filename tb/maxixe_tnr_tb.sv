@@ -2528,8 +2528,8 @@ module maxixe_tnr_tb;
     // Filtered output held for the given cycles with the input offering beats throughout. At one
     // lane a smoother behind the input stops alone, and the input is refused at the first line
     // start at which the smoother's distance behind it exceeds 2,040 units (2,048 at row 0). A
-    // locked smoother stops the pipeline at once. The lead of the accepted input over the filtered
-    // output differs from that distance by up to 64 pixels in the skids and the pipeline.
+    // locked smoother stops the pipeline at once. How far the accepted input runs ahead of the
+    // filtered output differs from that distance by up to 64 pixels in the skids and the pipeline.
     static task automatic hold_filtered(int cycles, tnr_frame fr);
       longint taken_start;
       longint taken_late;
