@@ -717,12 +717,12 @@ next edge at the pin.
 
 ``make check-handoff-timing`` does this conversion and times each model in a
 top without derates against the flat block with the block's derates, at the
-model's own mode and corner. Through the models every output reads its setup
-and hold slack within 0.01 ps of the flat block or less, in both modes at
-both corners, and no input reads more hold slack. The inputs' setup arcs read
-up to 0.5 ps more (``scan_in[4]``, slow corner), and the check allows 1 ps
-more for setup and hold (run record Timing views by corner, section Later
-change).
+model's own mode and corner. Through the models no arc of release 1.1's
+build reads more than 0.7 ps more slack than the flat block (an input's setup
+arc, ``scan_in[7]`` at the fast corner), in both modes at both corners, and
+the check allows 1 ps more for setup and hold. On release 1.0.1's layout
+every output read within 0.01 ps and the inputs' setup arcs up to 0.5 ps
+more (run record Timing views by corner, section Later change).
 
 The reset inputs are bounded in the block's constraints by a maximum delay
 of 10 ns to their synchronizers with the clock latency ignored, which a
