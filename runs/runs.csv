@@ -28,4 +28,5 @@ smoother_first_placement,detailed placement,1.43,0.00,,,,,d6244be
 smoother_first_route,GDS,1.72,0.00,0.027,0,0,742127,d6244be
 smoother_eco_margin_003,GDS (ECO),1.719,0.00,0.0645,0,0,,d6244be
 smoother_eco_margin_01,GDS (ECO),1.717,0.00,0.123,0,0,749511,ab358bf
+release_1_1_first,whole sign-off from a clean checkout (FAIL: mutants; hand-off timing check failed once),1.717,0.00,0.123,0,0,749501,ea5baff
 release_1_1,whole sign-off from a clean checkout (OPEN: mutants),1.717,0.00,0.123,0,0,749501,712277e
