@@ -1,4 +1,7 @@
-create_clock -name clk -period 10.0 [get_ports clk]
+# The clk period is the speed grade's, which make and every sign-off mode pass in CLK_PERIOD.
+# A session without it gets 10.0 ns, the 100 MHz grade.
+set clk_period [expr { [info exists ::env(CLK_PERIOD)] ? $::env(CLK_PERIOD) : 10.0 }]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 
 set_clock_uncertainty -setup 0.3 [all_clocks]
@@ -63,14 +66,14 @@ set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out*]
 # resets
 # Both resets assert asynchronously and release through two-flop synchronizers, so only a bound
 # on their arrival at the first stages is timed; removal is left to the synchronizers.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # apb handshake between pclk and clk
 # The request and acknowledge toggles pass two-flop synchronizers, and the words behind them
 # stay stable until the far side has taken them. Bound these paths to one core period.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # The acknowledge, read data and core reset state return the same way into pclk.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

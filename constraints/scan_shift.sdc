@@ -48,10 +48,13 @@ set_output_delay {*}$apb_clock -max 10.0 $apb_outputs
 set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 
 # resets
+# The bound is the speed grade's clk period, as in func, because no mode may bound a path
+# longer than that. A session without CLK_PERIOD gets 10.0 ns, the 100 MHz grade.
+set clk_period [expr { [info exists ::env(CLK_PERIOD)] ? $::env(CLK_PERIOD) : 10.0 }]
 # In test mode both reset pins reach the flops directly. The tester holds them deasserted
 # through the shift and changes them only between patterns, so their arrival is bounded
 # and removal is not timed.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # functional crossings
