@@ -18,7 +18,7 @@ CHECK_MODELS := $(CHECK_CELL_MODELS)/sg13g2_udp.v $(CHECK_CELL_MODELS)/sg13g2_st
 .PHONY: scan-sim scan-sim-bad xcheck xcheck-bad
 
 # scan shift through every chain of the final netlist
-SCAN_DIR := build/scan
+SCAN_DIR := $(GRADE_DIR)/scan
 SCAN_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 SCAN_CHAINS ?= $(FLOW_REPORTS)/scan_chains.rpt
 

@@ -3,7 +3,7 @@ include mk/flow.mk
 endif
 include tools/equivalence.mk
 
-CI_DIR := build/ci
+CI_DIR := $(GRADE_DIR)/ci
 CI_THREADS ?= 4
 SIGNOFF_CONFIG := signoff/maxixe_tnr.toml
 MODE_SDCS := constraints/func.sdc constraints/scan_shift.sdc

@@ -1,5 +1,21 @@
 DESIGN := maxixe_tnr
-FLOW_DIR ?= build/flow
+
+# speed grade
+# The 100 MHz grade builds under build/ and the 125 MHz grade under build/grade_125/. Every tool
+# that make starts reads the clk period of the grade from CLK_PERIOD.
+GRADE ?= 100
+GRADE_PERIOD_100 := 10.0
+GRADE_PERIOD_125 := 8.0
+CLK_PERIOD := $(GRADE_PERIOD_$(GRADE))
+ifeq ($(CLK_PERIOD),)
+$(error GRADE must be 100 or 125, not $(GRADE))
+endif
+export CLK_PERIOD
+GRADE_SUFFIX := $(if $(filter 100,$(GRADE)),,_$(GRADE))
+GRADE_DIR := build$(if $(GRADE_SUFFIX),/grade_$(GRADE))
+GRADE_DESIGN := design$(GRADE_SUFFIX).json
+
+FLOW_DIR ?= $(GRADE_DIR)/flow
 FLOW_THREADS ?= 8
 RTL_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 FLOW_SDC ?= constraints/func.sdc
@@ -34,11 +50,18 @@ endef
 .PHONY: synth floorplan place cts route gds eco views picture flow-force
 flow-force:
 
-$(FLOW_SUMS)/synth.sum: flow-force
-	@$(call update-sum,$(RTL_FILES) $(FLOW_SDC) $(TOOL_FILES))
+# The grade's period enters the sums of synthesis and floorplan, because the constraints take it
+# from the environment, where the sums of their files do not see it.
+$(FLOW_SUMS)/period.txt: flow-force
+	@mkdir -p $(@D)
+	@echo 'CLK_PERIOD $(CLK_PERIOD)' > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(FLOW_SUMS)/floorplan.sum: flow-force | $(FLOW_RESULTS)/1_synth.odb
-	@$(call update-sum,$(FLOW_RESULTS)/1_2_yosys.v $(FLOW_SDC) $(FLOORPLAN_FILES))
+$(FLOW_SUMS)/synth.sum: flow-force $(FLOW_SUMS)/period.txt
+	@$(call update-sum,$(RTL_FILES) $(FLOW_SDC) $(TOOL_FILES) $(FLOW_SUMS)/period.txt)
+
+$(FLOW_SUMS)/floorplan.sum: flow-force $(FLOW_SUMS)/period.txt | $(FLOW_RESULTS)/1_synth.odb
+	@$(call update-sum,$(FLOW_RESULTS)/1_2_yosys.v $(FLOW_SDC) $(FLOORPLAN_FILES) $(FLOW_SUMS)/period.txt)
 
 $(FLOW_SUMS)/place.sum: flow-force | $(FLOW_RESULTS)/2_floorplan.odb
 	@$(call update-sum,$(FLOW_SUMS)/floorplan.sum $(PLACE_FILES))
@@ -109,7 +132,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 
 # hand-off views
 # They come from the database after the ECO rounds, or from FINAL_RESULTS.
-VIEWS_DIR := build/views
+VIEWS_DIR := $(GRADE_DIR)/views
 FINAL_RESULTS ?= $(ECO_RESULTS)
 KIT_CELL_LIBS := $(KIT_CELLS)/lib
 SLOW_VIEW_LIBS := $(KIT_CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -184,7 +207,7 @@ views: $(VIEWS_DIR)/maxixe_tnr.gds $(VIEWS_DIR)/maxixe_tnr.lef $(VIEWS_DIR)/maxi
 # slack than the flat block, which covers the inputs' setup arcs (0.5 ps more at the slow corner).
 .PHONY: check-handoff-timing check-handoff-timing-bad
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
-HANDOFF_TIMING_DIR := build/handoff_timing
+HANDOFF_TIMING_DIR := $(GRADE_DIR)/handoff_timing
 HANDOFF_TIMER ?= $(VIEW_TIMER)
 HANDOFF_TIMING = python3 scripts/check_handoff_timing.py --views $(VIEWS_DIR) --signoff $(HANDOFF_SIGNOFF) \
 	--timer $(HANDOFF_TIMER) --layout-timer $(PNR_EXE) --jobs 4 \
@@ -236,9 +259,11 @@ check-handoff-timing-bad:
 	grep -q '^FAIL model in a top func slow: .* at most 0.001 more and 0.05 less)$$' $(HANDOFF_TIMING_BAD)/nominal.log
 
 # picture of the final layout, drawn by OpenROAD itself from the DEF
-runs/layout.png: $(FINAL_RESULTS)/6_final.gds flow/picture.tcl
+PICTURE := runs/layout$(GRADE_SUFFIX).png
+
+$(PICTURE): $(FINAL_RESULTS)/6_final.gds flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_TECH_LEF=$(KIT_TECH_LEF) PICTURE_LEFS='$(SYNTH_LEFS)' \
 	PICTURE_DEF=$(FINAL_RESULTS)/6_final.def PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=640 \
 	openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 
-picture: runs/layout.png
+picture: $(PICTURE)

@@ -2,7 +2,7 @@ ifndef FLOW_RESULTS
 include mk/flow.mk
 endif
 
-POWER_DIR := build/power
+POWER_DIR := $(GRADE_DIR)/power
 POWER_THREADS ?= 4
 
 # layout to measure

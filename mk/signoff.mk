@@ -2,7 +2,7 @@
 # Every step runs even when an earlier one fails, so that one run shows every miss; the target
 # fails at the end if any step failed.
 SIGNOFF_THREADS ?= 12
-SIGNOFF_OUT ?= build/signoff/maxixe_tnr
+SIGNOFF_OUT ?= build/signoff/maxixe_tnr$(GRADE_SUFFIX)
 # the whole run writes its figures to runs/signoff.csv, which is committed after each change
 SIGNOFF_FLAGS ?= --record
 
