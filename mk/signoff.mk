@@ -32,3 +32,25 @@ signoff-floorplan:
 SIGNOFF_EXTRA_OUT ?= build/signoff/maxixe_tnr_extra
 signoff-extra:
 	signoff run signoff/maxixe_tnr_extra.toml --only drc -j 4 --out $(SIGNOFF_EXTRA_OUT)
+
+# design description of the 125 MHz grade
+# design_125.json is design.json with the grade's clk period and target, written by make grade-design
+# and committed. The check fails when the committed file differs from what the script writes.
+GRADE_DESIGN_WRITE := python3 scripts/grade_design.py --design design.json --period $(GRADE_PERIOD_125)
+GRADE_DESIGN_BAD_DIR := build/grade_design
+
+.PHONY: grade-design check-grade-design check-grade-design-bad
+grade-design:
+	$(GRADE_DESIGN_WRITE) --out design_125.json
+
+check-grade-design:
+	$(GRADE_DESIGN_WRITE) --check design_125.json
+
+# The check must fail on a copy whose clk period is still that of the 100 MHz grade.
+check-grade-design-bad:
+	mkdir -p $(GRADE_DESIGN_BAD_DIR)
+	sed 's/"period_ns": 8.0,/"period_ns": 10,/' design_125.json > $(GRADE_DESIGN_BAD_DIR)/period_10.json
+	$(GRADE_DESIGN_WRITE) --check $(GRADE_DESIGN_BAD_DIR)/period_10.json > $(GRADE_DESIGN_BAD_DIR)/period_10.log; \
+	  status=$$?; cat $(GRADE_DESIGN_BAD_DIR)/period_10.log; test $$status -eq 1
+	grep -q '^+ *"period_ns": 8.0,$$' $(GRADE_DESIGN_BAD_DIR)/period_10.log
+	grep -q '^GRADE FAIL: .*period_10.json differs from design.json with clk at 8.0 ns$$' $(GRADE_DESIGN_BAD_DIR)/period_10.log
