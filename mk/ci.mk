@@ -5,7 +5,8 @@ include tools/equivalence.mk
 
 CI_DIR := $(GRADE_DIR)/ci
 CI_THREADS ?= 4
-SIGNOFF_CONFIG := signoff/maxixe_tnr.toml
+SIGNOFF_CONFIG := signoff/maxixe_tnr$(GRADE_SUFFIX).toml
+SIGNOFF_LIMITS := signoff/maxixe_tnr$(GRADE_SUFFIX).limits.toml
 MODE_SDCS := constraints/func.sdc constraints/scan_shift.sdc
 PLACED_DB := $(FLOW_RESULTS)/3_place.odb
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
@@ -91,7 +92,7 @@ ci-early: $(PLACED_DEF)
 # floorplan and scan targets
 ci-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk --stage place \
-	  --netlist $(FLOW_RESULTS)/1_2_yosys.v --pending signoff/pending
+	  --netlist $(FLOW_RESULTS)/1_2_yosys.v --limits $(SIGNOFF_LIMITS) --pending signoff/pending
 
 # The checker must fail on this floorplan, on the one pin that lies on the wrong edge and on nothing else.
 ci-floorplan-bad:

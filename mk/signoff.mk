@@ -26,7 +26,7 @@ signoff-checks: scan-sim scan-sim-bad xcheck xcheck-bad power-estimate power-vie
 
 signoff-floorplan:
 	python3 scripts/check_floorplan.py --def $(FINAL_RESULTS)/6_final.def --config flow/config.mk \
-	  --stage route --netlist $(FLOW_RESULTS)/1_2_yosys.v
+	  --stage route --netlist $(FLOW_RESULTS)/1_2_yosys.v --limits $(SIGNOFF_LIMITS)
 
 # the kit's extra DRC rules on the final layout, apart from the whole run because they take hours
 SIGNOFF_EXTRA_OUT ?= build/signoff/maxixe_tnr_extra

@@ -14,10 +14,12 @@ gds = "$results/eco/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD = "10.0" }
 
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
+vars = { CLK_PERIOD = "10.0" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
