@@ -1,13 +1,19 @@
-# whole sign-off from a clean build
-# Every step runs even when an earlier one fails, so that one run shows every miss; the target
-# fails at the end if any step failed.
+# whole sign-off from a clean build, the 100 MHz grade first and then the 125 MHz grade
+# Every step of both grades runs even when an earlier one fails, so that one run shows every miss;
+# the target fails at the end if any step failed.
 SIGNOFF_THREADS ?= 12
 SIGNOFF_OUT ?= build/signoff/maxixe_tnr$(GRADE_SUFFIX)
 # the whole run writes its figures to runs/signoff.csv, which is committed after each change
 SIGNOFF_FLAGS ?= --record
 
-.PHONY: signoff signoff-rebuild signoff-run signoff-checks signoff-extra
+.PHONY: signoff signoff-grade signoff-rebuild signoff-run signoff-checks signoff-extra
 signoff:
+	status=0; \
+	$(MAKE) GRADE=100 signoff-grade || status=1; \
+	$(MAKE) GRADE=125 signoff-grade || status=1; \
+	exit $$status
+
+signoff-grade:
 	status=0; \
 	$(MAKE) signoff-rebuild || status=1; \
 	$(MAKE) signoff-run || status=1; \
@@ -21,14 +27,18 @@ signoff-rebuild:
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)
 
-signoff-checks: scan-sim scan-sim-bad xcheck xcheck-bad power-estimate power-views-bad signoff-floorplan \
+# The four-state simulation reads only the RTL, so it runs with the 100 MHz grade alone.
+SIGNOFF_XCHECK := $(if $(GRADE_SUFFIX),,xcheck xcheck-bad)
+
+signoff-checks: scan-sim scan-sim-bad $(SIGNOFF_XCHECK) power-estimate power-views-bad signoff-floorplan \
 	check-handoff-layout check-handoff-layout-bad check-handoff-timing check-handoff-timing-bad
 
 signoff-floorplan:
 	python3 scripts/check_floorplan.py --def $(FINAL_RESULTS)/6_final.def --config flow/config.mk \
 	  --stage route --netlist $(FLOW_RESULTS)/1_2_yosys.v --limits $(SIGNOFF_LIMITS)
 
-# the kit's extra DRC rules on the final layout, apart from the whole run because they take hours
+# the kit's extra DRC rules on the final layout of the 100 MHz grade, apart from the whole run
+# because they take hours
 SIGNOFF_EXTRA_OUT ?= build/signoff/maxixe_tnr_extra
 signoff-extra:
 	signoff run signoff/maxixe_tnr_extra.toml --only drc -j 4 --out $(SIGNOFF_EXTRA_OUT)
