@@ -14,13 +14,16 @@ PLACED_NETLIST := $(CI_DIR)/placed/maxixe_tnr.v
 PLACED_LIBERTY := $(SYNTH_LIBS)
 
 .PHONY: ci ci-bench ci-sim ci-placed ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-floorplan-die \
-	ci-mutant-survivors-bad
+	ci-mutant-survivors-bad ci-grade-125
 
 # the sign-off checks of the sources first, then the rest side by side
+# CI runs the bench, the simulations, equivalence and the floorplan cases with the 100 MHz grade,
+# and the early run and floorplan check on the placement of both grades. The 125 MHz grade's
+# bench, mutants and equivalence, and every layout past placement, are left to make signoff.
 ci:
 	$(MAKE) ci-bench
 	$(MAKE) ci-sim ci-placed ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-floorplan-die \
-	  ci-mutant-survivors-bad
+	  ci-mutant-survivors-bad check-grade-design check-grade-design-bad ci-grade-125
 
 # sources, testbench, coverage and mutants
 # The mutant check gets a call of its own, without other checks or the flow beside it, because its
@@ -93,6 +96,11 @@ ci-early: $(PLACED_DEF)
 ci-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk --stage place \
 	  --netlist $(FLOW_RESULTS)/1_2_yosys.v --limits $(SIGNOFF_LIMITS) --pending signoff/pending
+
+# the 125 MHz grade's placement
+# It starts when the 100 MHz placement is done, so that two placements never share the machine.
+ci-grade-125: | $(PLACED_DB)
+	$(MAKE) GRADE=125 ci-early ci-floorplan
 
 # The checker must fail on this floorplan, on the one pin that lies on the wrong edge and on nothing else.
 ci-floorplan-bad:
