@@ -738,21 +738,58 @@ The state stream does not change. S9 to S11 and the state skid move on
 filtered skid. The state latency stays 13 cycles at ``LANES`` = 1 and 12
 at ``LANES`` = 2.
 
-Two lanes. At ``LANES`` = 2 a smoother behind the input would need three
-reads and the write in every cycle, all four ports of the two macros. With
-rows alternating between the macros the upper and lower rows share one
-macro, whose two ports then both read, so the write must go to the other
-macro. It does only while the writer is on a row of the middle row's
-parity, and on the other rows one of the four accesses has no port in every
-cycle, so the lag would grow for as long as the input flows. Words
-interleaved between the macros would spread the accesses, but a row of
-2,048 pixels, 1,024 words, then puts the three words of a column in one
-macro, and padding the row to an odd length would not leave room for two
-rows. A mixture of the two mappings was not worked out. At ``LANES`` = 2
-every frame is therefore locked, and after a width decrease row 1 waits
-for the drain as in the released design, (W_old - W_new)/2 + 1 cycles less
-the cycles by which the frame start already waited for the previous frame's
-tail.
+Two lanes. At ``LANES`` = 2 a smoother behind the input makes three reads
+and one write in every cycle of rows 1 to H-2, which takes all four ports
+of the two macros. With rows alternating between the macros, as in section
+Line memories, the upper and lower rows share one macro, whose two ports
+then both read, so the write finds a port only while the input writes a
+row of the middle row's parity. The input moves on from row to row while
+the smoother keeps to its own, so the write has no port in any cycle of
+every other input row, and a write queue of any depth overflows. Words
+interleaved by their position in the ring put the three words of a column
+in one macro wherever a row has an even number of words. The port model
+``model/state_line_ports.py`` runs the state line ports, releases and write
+queue cycle by cycle at ``LANES`` = 2, with frames of 2,016 pixels or more
+locked and the distance limits of section Input permission, and it fails on
+both mappings (options ``--mapping rows`` and ``--mapping words``).
+
+A third mapping passes the model. Word k of row y goes to macro
+(k + y) mod 2, so each row starts in the other macro than the row above
+it, and each macro keeps its own write count, which advances by the words
+of a row that the macro takes. No pad word is needed. A pad would cost one
+word in every row of an even number of words, and two rows of 2,048 pixels
+would then take 2,050 words, whereas without it they fill both macros
+exactly, as a locked frame of that width requires. The upper and lower
+words of a column share one macro, and the middle word is in the other,
+whose second port is free. The free port changes macro every cycle, except
+where the smoother crosses the end of a row of an even number of words, and
+the input's writes stay on one macro for two cycles where it crosses such a
+row end, so a write can wait. The queue that passes holds three words, the
+write register included, and writes the oldest waiting word of each macro
+to a free port of that macro, with one write a cycle or one a macro. It
+never made the state stream wait, no read of an unwritten word or write of
+an unreleased word occurred, and in the width sequences with every stream
+flowing no line period exceeded W/2 + 13 cycles. Two words are not enough:
+with widths 2,014 and 128 back to back the queue overflows in row 17 of the
+narrower frame, where the smoother starts its row 2. A queue in strict
+arrival order grows without limit, beyond 200 words in row 102 of the
+1,024-pixel frame of the chain 2,048 to 128.
+
+The runs cover that chain, single decreases and increases, every legal
+width in frames of five rows, in ascending, descending and shuffled
+order, random widths in frames of 128 to 136 rows with input gaps and
+filtered holds of up to 4,000 cycles, and 2 to 4 cycles from a locked read
+to the write. They are neither exhaustive nor a proof. The model leaves out
+the compute stream's tail flush, the capture and hold registers and the
+exact join, takes the 13 cycles after a locked frame as a fixed wait, and
+does not check that ``write_hold`` acts only within a line in which the
+filtered stream was held. The cost of the queue and of the per-macro row
+addresses was not estimated.
+
+The mapping is not implemented. At ``LANES`` = 2 every frame is therefore
+locked, and after a width decrease row 1 waits for the drain as in the
+released design, (W_old - W_new)/2 + 1 cycles less the cycles by which the
+frame start already waited for the previous frame's tail.
 
 Line period
 -----------

@@ -23,7 +23,8 @@ PLACED_LIBERTY := $(SYNTH_LIBS)
 ci:
 	$(MAKE) ci-bench
 	$(MAKE) ci-sim ci-placed ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-floorplan-die \
-	  ci-mutant-survivors-bad check-grade-design check-grade-design-bad ci-grade-125
+	  ci-mutant-survivors-bad check-grade-design check-grade-design-bad check-state-ports check-state-ports-bad \
+	  ci-grade-125
 
 # sources, testbench, coverage and mutants
 # The mutant check gets a call of its own, without other checks or the flow beside it, because its

@@ -24,3 +24,17 @@ sim-widths:
 	tools/sim/bench.sh verilator +test=widths_long || status=1; \
 	BENCH_LANES=2 tools/sim/bench.sh verilator +test=widths_long || status=1; \
 	exit $$status
+
+# The port model of the state line memories at two lanes passes the mapping that alternates each
+# row's words between the macros, and must fail on the mapping that alternates whole rows.
+.PHONY: check-state-ports check-state-ports-bad
+STATE_PORTS_DIR := build/state_ports
+
+check-state-ports:
+	python3 model/state_line_ports.py
+
+check-state-ports-bad:
+	mkdir -p $(STATE_PORTS_DIR)
+	python3 model/state_line_ports.py --mapping rows > $(STATE_PORTS_DIR)/rows.log; \
+	  status=$$?; cat $(STATE_PORTS_DIR)/rows.log; test $$status -eq 1
+	grep -q 'write queue of 3 full, the state stream would wait' $(STATE_PORTS_DIR)/rows.log
