@@ -15,6 +15,9 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# macro clocks ahead of their capture registers
+source $::env(FLOW_SCRIPTS)/macro_clock_lead.tcl
+
 # macro clocks against their capture registers
 source $::env(FLOW_SCRIPTS)/macro_clocks.tcl
 

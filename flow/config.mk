@@ -52,6 +52,9 @@ export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)clock_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# Each macro is clocked this far ahead of the registers that capture its reads, by a tap higher up
+# its gated tree and, where the tree is too shallow, by delay ahead of the capture registers' gates.
+export MACRO_CLOCK_LEAD = 0.65
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)route_layers.tcl
