@@ -62,8 +62,8 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)route_fill.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # eco
-# The routed database is repaired where hold fails by the extracted wires. The SRAM inputs need the
-# flow's own margin here too: their hold times of 0.3 ns at the fast corner are met from registers
-# beside the pins, and with 0.03 ns the write and read plan registers of the state line memories
-# were left at 0.07 ns.
-export ECO_HOLD_SLACK_MARGIN = 0.1
+# The routed database is repaired where timing fails by the extracted wires of each corner, which
+# the ECO reads as sign-off does. With those the layout program's hold slack differs from sign-off's
+# by a few picoseconds (run record Speed grade of 125 MHz), so the margin is the 0.03 ns that covers
+# the new buffers' wires, for the SRAM inputs as for every other path.
+export ECO_HOLD_SLACK_MARGIN = 0.03

@@ -12,12 +12,12 @@ read_sdc $::env(ECO_SDC)
 source $::env(KIT_CELLS)/setRC.tcl
 set_propagated_clock [all_clocks]
 
-# extracted parasitics
-extract_parasitics -ext_model_file $::env(KIT_CELLS)/rcx_patterns.rules
-set spef [file rootname $::env(ECO_RESULT)]_before.spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+# parasitics of each corner
+# They come from OpenROAD's extraction with the kit's rules and sign-off's capacitance factors,
+# because the layout program's own nominal extraction read hold at the fast corner up to 0.06 ns
+# better than sign-off on wire-heavy paths.
+read_spef -corner slow $::env(ECO_SLOW_SPEF)
+read_spef -corner fast $::env(ECO_FAST_SPEF)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -75,3 +75,4 @@ global_connect
 check_placement
 
 write_db $::env(ECO_RESULT)
+write_def [file rootname $::env(ECO_RESULT)].def

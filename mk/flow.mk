@@ -103,7 +103,7 @@ ECO_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/$(DESIGN)/eco
 ECO_HOLD_MARGIN := $(shell sed -n 's/^export ECO_HOLD_SLACK_MARGIN = //p' flow/config.mk)
 
 $(FLOW_SUMS)/eco.sum: flow-force | $(FLOW_RESULTS)/6_final.gds
-	@$(call update-sum,$(FLOW_SUMS)/finish.sum flow/eco.tcl constraints/scan_shift.sdc)
+	@$(call update-sum,$(FLOW_SUMS)/finish.sum flow/eco.tcl flow/parasitics.tcl constraints/scan_shift.sdc)
 
 # The functional round repairs setup and hold, the shift round the hold of paths between clk and
 # pclk, which functional timing leaves out.
@@ -111,14 +111,24 @@ ECO_RUN = KIT_CELLS=$(KIT_CELLS) ECO_SLOW_LIBS='$(SLOW_VIEW_LIBS)' ECO_FAST_LIBS
 	HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2' \
 	$(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/eco.tcl
 
+# $(1) DEF, $(2) SPEF, $(3) corner
+eco-parasitics = PARASITICS_LEFS='$(KIT_TECH_LEF) $(SYNTH_LEFS)' PARASITICS_DEF=$(1) PARASITICS_RULES=$(KIT_RCX_RULES) \
+	PARASITICS_CAP_FACTOR=$(VIEW_CAP_FACTOR_$(3)) PARASITICS_SPEF=$(2) \
+	openroad -exit -no_init -no_splash -threads 1 flow/parasitics.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+
+# $(1) database, $(2) DEF, $(3) constraints, $(4) setup repair, $(5) result, $(6) log
+define eco-round
+	$(call eco-parasitics,$(2),$(basename $(5))_slow.spef,slow)
+	$(call eco-parasitics,$(2),$(basename $(5))_fast.spef,fast)
+	ECO_DATABASE=$(1) ECO_SDC=$(3) ECO_SETUP=$(4) ECO_RESULT=$(5) \
+	ECO_SLOW_SPEF=$(basename $(5))_slow.spef ECO_FAST_SPEF=$(basename $(5))_fast.spef \
+	  $(ECO_RUN) > $(6) 2>&1 || { tail -30 $(6); exit 1; }
+endef
+
 $(ECO_RESULTS)/6_final.gds: $(FLOW_SUMS)/eco.sum
 	mkdir -p $(ECO_RESULTS)
-	ECO_DATABASE=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_RESULTS)/6_final.sdc ECO_SETUP=1 \
-	ECO_RESULT=$(ECO_RESULTS)/eco_func.odb $(ECO_RUN) > $(ECO_RESULTS)/eco_func.log 2>&1 \
-	  || { tail -30 $(ECO_RESULTS)/eco_func.log; exit 1; }
-	ECO_DATABASE=$(ECO_RESULTS)/eco_func.odb ECO_SDC=$(abspath constraints/scan_shift.sdc) ECO_SETUP=0 \
-	ECO_RESULT=$(ECO_RESULTS)/6_1_fill.odb $(ECO_RUN) > $(ECO_RESULTS)/eco_scan_shift.log 2>&1 \
-	  || { tail -30 $(ECO_RESULTS)/eco_scan_shift.log; exit 1; }
+	$(call eco-round,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/6_final.def,$(FLOW_RESULTS)/6_final.sdc,1,$(ECO_RESULTS)/eco_func.odb,$(ECO_RESULTS)/eco_func.log)
+	$(call eco-round,$(ECO_RESULTS)/eco_func.odb,$(ECO_RESULTS)/eco_func.def,$(abspath constraints/scan_shift.sdc),0,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_RESULTS)/eco_scan_shift.log)
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
