@@ -37,11 +37,11 @@ signoff-floorplan:
 	python3 scripts/check_floorplan.py --def $(FINAL_RESULTS)/6_final.def --config flow/config.mk \
 	  --stage route --netlist $(FLOW_RESULTS)/1_2_yosys.v --limits $(SIGNOFF_LIMITS)
 
-# the kit's extra DRC rules on the final layout of the 100 MHz grade, apart from the whole run
-# because they take hours
-SIGNOFF_EXTRA_OUT ?= build/signoff/maxixe_tnr_extra
+# the kit's extra DRC rules on the final layout of the grade, apart from the whole run because they
+# take hours
+SIGNOFF_EXTRA_OUT ?= build/signoff/maxixe_tnr$(GRADE_SUFFIX)_extra
 signoff-extra:
-	signoff run signoff/maxixe_tnr_extra.toml --only drc -j 4 --out $(SIGNOFF_EXTRA_OUT)
+	signoff run signoff/maxixe_tnr$(GRADE_SUFFIX)_extra.toml --only drc -j 4 --out $(SIGNOFF_EXTRA_OUT)
 
 # design description of the 125 MHz grade
 # design_125.json is design.json with the grade's clk period and target, written by make grade-design
