@@ -38,10 +38,10 @@ signoff-floorplan:
 	  --stage route --netlist $(FLOW_RESULTS)/1_2_yosys.v --limits $(SIGNOFF_LIMITS)
 
 # the kit's extra DRC rules on the final layout of the grade, apart from the whole run because they
-# take hours
+# take hours. Two jobs serve, since one part of the rules takes most of the run on one core.
 SIGNOFF_EXTRA_OUT ?= build/signoff/maxixe_tnr$(GRADE_SUFFIX)_extra
 signoff-extra:
-	signoff run signoff/maxixe_tnr$(GRADE_SUFFIX)_extra.toml --only drc -j 4 --out $(SIGNOFF_EXTRA_OUT)
+	signoff run signoff/maxixe_tnr$(GRADE_SUFFIX)_extra.toml --only drc -j 2 --out $(SIGNOFF_EXTRA_OUT)
 
 # design description of the 125 MHz grade
 # design_125.json is design.json with the grade's clk period and target, written by make grade-design
