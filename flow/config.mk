@@ -52,9 +52,11 @@ export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)clock_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1
-# Each macro is clocked this far ahead of the registers that capture its reads, by a tap higher up
-# its gated tree and, where the tree is too shallow, by delay ahead of the capture registers' gates.
-export MACRO_CLOCK_LEAD = 0.65
+# A macro whose reads have less setup slack than this after the tree is clocked ahead of its
+# capture registers, by a tap higher up its gated branch and, where that is not enough, by delay
+# cells in front of the capture registers' leaf gates.
+export MACRO_READ_SLACK = 0.25
+export MACRO_CAPTURE_DELAYS = 3
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)route_layers.tcl

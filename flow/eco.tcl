@@ -51,6 +51,8 @@ if { $::env(ECO_SETUP) } {
 }
 detailed_placement
 check_placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # only nets whose pins were added, removed or moved are routed again
 set after [net_shapes]

@@ -1,16 +1,19 @@
 # macro clocks ahead of their capture registers
 # A read takes 7.85 ns from the macro's clock at the slow corner, late derate included, which
 # leaves too little of an 8 ns period when the macro is clocked with the registers beside it. Each
-# macro's clock pins therefore move to a buffer of their own, fed from the level of the macro's
-# gated tree that brings them MACRO_CLOCK_LEAD ahead of the earliest register capturing a read.
-# Only nets of the clock's own polarity below the root gate are taken, and none beyond the fanout
-# limit of 8.
+# macro whose reads have less setup slack than MACRO_READ_SLACK therefore gets its clock pins on a
+# buffer of their own, fed from ever higher levels of its gated branch until the reads reach that
+# slack. Only nets of the clock's own polarity below the root gate are taken, never the root gate's
+# output, which is too weak for the wire, and none beyond the fanout limit of 8. Where no tap is
+# early enough, delay cells go in front of the leaf gates of the capture registers, up to
+# MACRO_CAPTURE_DELAYS of them, and the step fails if the reads still fall short.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set lead $::env(MACRO_CLOCK_LEAD)
+set read_slack_target $::env(MACRO_READ_SLACK)
+set delay_limit $::env(MACRO_CAPTURE_DELAYS)
 set buffer_master [$db findMaster sg13g2_buf_8]
+set delay_master sg13g2_dlygate4sd1_1
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set tolerance 0.02
 
 proc net_driver { net } {
   foreach iterm [$net getITerms] {
@@ -31,11 +34,15 @@ proc net_loads { net } {
   return $loads
 }
 
-proc pin_arrival { iterm } {
-  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+proc pin_name { iterm } {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
-# nets of the macro's polarity up to the root gate's output, nearest first, with their drivers' arrival
+proc is_gate { master } {
+  return [expr {[string match sg13g2_slgcp_* $master] || [string match sg13g2_lgcp_* $master]}]
+}
+
+# nets of the macro's polarity up to the root gate, nearest first, with their drivers' arrival
 proc tree_taps { net } {
   set taps {}
   set inverted 0
@@ -45,11 +52,11 @@ proc tree_taps { net } {
       break
     }
     set master [[[$driver getInst] getMaster] getName]
-    if { [string match sg13g2_slgcp_* $master] || [string match sg13g2_lgcp_* $master] } {
+    if { [is_gate $master] } {
       break
     }
     if { !$inverted && $depth > 0 } {
-      lappend taps [list $net [pin_arrival $driver]]
+      lappend taps [list $net [get_property [get_pins [pin_name $driver]] arrival_max_rise]]
     }
     if { [string match sg13g2_inv_* $master] } {
       set inverted [expr {!$inverted}]
@@ -61,20 +68,49 @@ proc tree_taps { net } {
   return $taps
 }
 
-# earliest clock arrival of the registers that a macro's reads reach
-proc capture_arrival { macro_name clock_pins } {
-  set captures {}
+# reads of a macro: worst setup slack and the registers that capture them
+proc macro_reads { clock_pins } {
+  set slack {}
+  set registers {}
   foreach path_end [find_timing_paths -from [get_pins $clock_pins] -path_delay max -group_path_count 2000 \
                       -endpoint_path_count 1] {
-    set register [get_cells -of_objects [get_property $path_end endpoint]]
-    foreach register_clock [get_pins -of_objects $register -filter "is_clock == 1"] {
-      lappend captures [get_property $register_clock arrival_max_rise]
-    }
+    lappend slack [get_property $path_end slack]
+    lappend registers [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]
   }
-  if { [llength $captures] == 0 } {
+  if { [llength $slack] == 0 } {
     return {}
   }
-  return [tcl::mathfunc::min {*}$captures]
+  return [list [tcl::mathfunc::min {*}$slack] [lsort -unique $registers]]
+}
+
+proc read_slack { clock_pins } {
+  return [lindex [macro_reads $clock_pins] 0]
+}
+
+# leaf gates that clock a set of registers
+proc capture_gates { registers } {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach register $registers {
+    set net [[[$block findInst $register] findITerm CLK] getNet]
+    for { set depth 0 } { $depth < 12 } { incr depth } {
+      set driver [net_driver $net]
+      if { $driver eq {} } {
+        break
+      }
+      if { [is_gate [[[$driver getInst] getMaster] getName]] } {
+        lappend gates [[$driver getInst] getName]
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  return [lsort -unique $gates]
+}
+
+proc refresh { } {
+  detailed_placement
+  estimate_parasitics -placement
 }
 
 set macros {}
@@ -85,30 +121,32 @@ foreach inst [$block getInsts] {
 }
 
 set moves {}
+set delayed {}
 set index 0
 foreach inst $macros {
   set by_net [dict create]
   foreach iterm [$inst getITerms] {
-    set name [[$iterm getMTerm] getName]
-    if { [$iterm getNet] eq {} || ![regexp {^[AB]_CLK$} $name] } {
-      continue
+    if { [$iterm getNet] ne {} && [regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] } {
+      dict lappend by_net [[$iterm getNet] getName] $iterm
     }
-    dict lappend by_net [[$iterm getNet] getName] $iterm
   }
   dict for { net_name iterms } $by_net {
     set pins {}
     foreach iterm $iterms {
-      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+      lappend pins [pin_name $iterm]
     }
-    set capture [capture_arrival [$inst getName] $pins]
-    if { $capture eq {} } {
+    set reads [macro_reads $pins]
+    if { $reads eq {} } {
       continue
     }
-    set target [expr {$capture - $lead}]
+    set before [lindex $reads 0]
+    if { $before >= $read_slack_target } {
+      lappend moves [list [$inst getName] $pins {} $before]
+      continue
+    }
     set old_net [$block findNet $net_name]
-    set before [pin_arrival [lindex $iterms 0]]
 
-    # a buffer beside the pins, fed from ever earlier taps until the pins reach the target
+    # a buffer beside the pins, which legalizing takes to the nearest row outside the halo
     set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
     set buffered [odb::dbNet_create $block macro_clock_net_$index]
     $buffered setSigType CLOCK
@@ -122,38 +160,39 @@ foreach inst $macros {
     set core [$block getCoreArea]
     set x [expr {max([$core xMin], min([$core xMax] - 20000, ([$pin_box xMin] + [$pin_box xMax]) / 2))}]
     if { [$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax] } {
-      set y [expr {max([$core yMin], [$macro_box yMin] - 2 * $row_height)}]
+      set y [expr {max([$core yMin], [$macro_box yMin] - $row_height)}]
     } else {
-      set y [expr {min([$core yMax] - $row_height, [$macro_box yMax] + $row_height)}]
+      set y [expr {min([$core yMax] - $row_height, [$macro_box yMax])}]
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
 
+    # the deepest tap that gives the reads their slack, else the best one
     set tried {}
     foreach tap [tree_taps $old_net] {
       lassign $tap net arrival
-      if { [llength [net_loads $net]] >= 8 || $arrival > $target } {
+      if { [llength [net_loads $net]] >= 8 } {
         continue
       }
       catch { [$buffer findITerm A] disconnect }
       [$buffer findITerm A] connect $net
-      estimate_parasitics -placement
-      set reached [pin_arrival [lindex $iterms 0]]
-      utl::info FLW 952 [format "%s: tap %s at %.3f ns brings the pins to %.3f ns against %.3f" [$inst getName] \
-        [$net getName] $arrival $reached $target]
-      lappend tried [list $net $reached]
-      if { $reached <= $target + $tolerance } {
+      refresh
+      set slack [read_slack $pins]
+      utl::info FLW 952 [format "%s: tap %s at %.3f ns gives the reads %.3f ns of slack" [$inst getName] \
+        [$net getName] $arrival $slack]
+      lappend tried [list $net $slack]
+      if { $slack >= $read_slack_target } {
         break
       }
     }
     if { [llength $tried] == 0 } {
       utl::error FLW 950 "No tap for the clock of [$inst getName] on $net_name."
     }
-    set chosen [lindex [lsort -real -index 1 $tried] 0 0]
+    set chosen [lindex [lsort -real -decreasing -index 1 $tried] 0 0]
     if { [[$buffer findITerm A] getNet] ne $chosen } {
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect $chosen
-      estimate_parasitics -placement
+      refresh
     }
 
     # buffers left without loads
@@ -164,8 +203,8 @@ foreach inst $macros {
         break
       }
       set driver_inst [$driver getInst]
-      if { ![string match sg13g2_buf_* [[$driver_inst getMaster] getName]] && \
-           ![string match sg13g2_inv_* [[$driver_inst getMaster] getName]] } {
+      set master [[$driver_inst getMaster] getName]
+      if { ![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master] } {
         break
       }
       set above [[$driver_inst findITerm A] getNet]
@@ -173,70 +212,45 @@ foreach inst $macros {
       odb::dbNet_destroy $net
       set net $above
     }
-    lappend moves [list [$inst getName] $net_name [$chosen getName] $capture $target $before $pins]
+    refresh
+
+    # capture registers later where the tap is not early enough
+    for { set step 0 } { [read_slack $pins] < $read_slack_target } { incr step } {
+      if { $step == $delay_limit } {
+        utl::error FLW 954 [format "The reads of %s keep %.3f ns of slack after %d delay cells, below %.3f ns." \
+          [$inst getName] [read_slack $pins] $delay_limit $read_slack_target]
+      }
+      set gates [capture_gates [lindex [macro_reads $pins] 1]]
+      if { [llength $gates] == 0 } {
+        utl::error FLW 955 "The capture registers of [$inst getName] have no leaf gate to delay."
+      }
+      foreach gate $gates {
+        if { [string match u_cg_* $gate] } {
+          utl::error FLW 953 "[$inst getName]: a capture register hangs on the root gate $gate."
+        }
+        insert_buffer -buffer_cell $delay_master -load_pins [get_pins $gate/CLK] \
+          -buffer_name capture_delay -net_name capture_delay_net
+        lappend delayed $gate
+      }
+      refresh
+    }
+    lappend moves [list [$inst getName] $pins [$chosen getName] $before]
     incr index
   }
 }
 global_connect
-estimate_parasitics -placement
-
-# capture registers later where the tree cannot bring a macro far enough ahead
-# The registers that take a macro's reads stand behind clock gates of their own, so the delay goes
-# in front of those gates, one cell at a time until the lead is reached.
-set delay_master sg13g2_dlygate4sd1_1
-set delayed {}
-foreach move $moves {
-  lassign $move macro net_name tap capture target before pins
-  for { set step 0 } { $step < 4 } { incr step } {
-    set arrival [get_property [get_pins [lindex $pins 0]] arrival_max_rise]
-    set capture [capture_arrival $macro $pins]
-    if { $capture - $arrival >= $lead - $tolerance } {
-      break
-    }
-    set gates {}
-    foreach path_end [find_timing_paths -from [get_pins $pins] -path_delay max -group_path_count 2000 \
-                        -endpoint_path_count 1] {
-      set register [get_cells -of_objects [get_property $path_end endpoint]]
-      set net [[[ord::get_db_block] findInst [get_full_name $register]] findITerm CLK]
-      set net [$net getNet]
-      for { set depth 0 } { $depth < 12 } { incr depth } {
-        set driver [net_driver $net]
-        if { $driver eq {} } {
-          break
-        }
-        set master [[[$driver getInst] getMaster] getName]
-        if { [string match sg13g2_slgcp_* $master] || [string match sg13g2_lgcp_* $master] } {
-          if { [lsearch $gates [[$driver getInst] getName]] < 0 } {
-            lappend gates [[$driver getInst] getName]
-          }
-          break
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-      }
-    }
-    foreach gate $gates {
-      if { [string match u_cg_* $gate] } {
-        utl::error FLW 953 "$macro: a capture register hangs on the root gate $gate."
-      }
-      insert_buffer -buffer_cell $delay_master -load_pins [get_pins $gate/CLK] \
-        -buffer_name capture_delay -net_name capture_delay_net
-      lappend delayed $gate
-    }
-    estimate_parasitics -placement
-  }
-}
 
 set report [open $::env(REPORTS_DIR)/4_macro_clock_lead.rpt w]
-puts $report [format "%-20s %-26s %8s %8s %8s %8s %8s" macro tap capture target before after lead]
+puts $report [format "%-20s %-26s %8s %8s %8s" macro tap before after arrival]
 foreach move $moves {
-  lassign $move macro net_name tap capture target before pins
-  set after [get_property [get_pins [lindex $pins 0]] arrival_max_rise]
-  set capture [capture_arrival $macro $pins]
-  puts $report [format "%-20s %-26s %8.3f %8.3f %8.3f %8.3f %8.3f" $macro $tap $capture $target $before $after \
-    [expr {$capture - $after}]]
+  lassign $move macro pins tap before
+  set arrival [get_property [get_pins [lindex $pins 0]] arrival_max_rise]
+  puts $report [format "%-20s %-26s %8.3f %8.3f %8.3f" $macro [expr {$tap eq {} ? "kept" : $tap}] $before \
+    [read_slack $pins] $arrival]
 }
 foreach gate [lsort -unique $delayed] {
-  puts $report "delay ahead of $gate: [llength [lsearch -all $delayed $gate]] x $delay_master"
+  puts $report "delay ahead of $gate: [llength [lsearch -all -exact $delayed $gate]] x $delay_master"
 }
 close $report
-utl::info FLW 951 "[llength $moves] macro clocks moved [format %.2f $lead] ns ahead of their capture registers."
+utl::info FLW 951 [format "%d macro clocks moved for %.2f ns of read slack, %d delay cells ahead of capture gates." \
+  $index $read_slack_target [llength $delayed]]
