@@ -28,6 +28,15 @@ findings 21 to 27. Findings 28 and 29 came from runs of the testbench on the
 first RTL of the new smoother. The plan was corrected for each of them
 before the RTL was committed.
 
+For release 2.0 the block gained a speed grade of 125 MHz from the same RTL,
+with the macro clocks moved ahead of their capture registers in the clock
+tree step (Maxixe-TNR specification, section Timing budgets). A fifth
+review, by a reviewer with only the requirements, the new timing plan and
+the flow scripts that build it, hunted failures across operation, corners,
+scan shift, reset, configuration swaps and the budgets, and gave findings 30
+to 38. The plan and the clock tree step were corrected for each of them
+before the release run.
+
 Runs of the testbench are named by their plusargs and checked at the built
 ``LANES`` = 1. ``make sim-lanes2`` runs ``+test=throughput``,
 ``+test=widths``, ``+test=matcher``, ``+test=backpressure``,
@@ -296,10 +305,12 @@ sim-matcher`` and ``make sim-widths`` run ``+test=matcher_long`` and
        waits 948 cycles for the drain against the 50 allowed, and any
        decrease of 126 pixels or more misses the bound.
      - serious
-     - None within seven macros: a smoother behind the input at two lanes
-       needs all four ports in every cycle (section Smoother and drain).
-       The miss stays listed for two lanes, and the testbench checks the
-       exact wait.
+     - None implemented. With rows alternating between the state macros a
+       smoother behind the input at two lanes finds no write port on every
+       other input row. A mapping that alternates each row's words between
+       the macros passed the port model with a write queue of three words,
+       but it is not implemented (section Smoother and drain). The miss
+       stays listed for two lanes, and the testbench checks the exact wait.
      - ``+test=widths`` and ``+test=widths_long`` at ``LANES`` = 2, which
        check the exact wait
    * - 25
@@ -340,3 +351,78 @@ sim-matcher`` and ``make sim-widths`` run ``+test=matcher_long`` and
      - The read plan is made as the unit enters C9 and the words are read
        on its way to C10, as in the lanes, and released there.
      - ``+test=backpressure,smoother_lag``, ``+test=workload``
+   * - 30
+     - 125 MHz, ``u_st_line1``: the step reported a lead of 0.661 ns
+       while the read kept only +0.117 ns after the tree, because the lead
+       was taken against the capture registers' late clock arrival and the
+       setup check uses their early one. The plan claimed 0.25 ns more
+       than the reads need.
+     - serious
+     - The step now times each macro's reads and moves its clock until
+       their worst setup slack reaches 0.25 ns, with derates, setup,
+       uncertainty and reconvergence credit as the check takes them.
+     - the tree step's report, sign-off's setup slack of both grades
+   * - 31
+     - 100 MHz: all seven macros were moved and two delay cells added,
+       although the reads had about 2 ns to spare, so the signed-off
+       grade's clock tree changed and its figures went out of date.
+     - serious
+     - A macro whose reads keep the slack is left alone, which keeps every
+       macro of the 100 MHz grade on the tree of release 1.1. The grade is
+       signed off again in the release run.
+     - the tree step's report (every macro kept at 100 MHz), run record
+       Release 2.0
+   * - 32
+     - The run record that the plan cited for its figures did not exist.
+     - serious
+     - Written (run record Speed grade of 125 MHz), with rows in the run
+       table.
+     - the run record
+   * - 33
+     - A lead that falls short passed silently: the tap search fell back
+       to its best tap and the delay loop stopped after four steps.
+     - serious
+     - The step stops with an error when the reads still lack the slack
+       after three delay steps, when a capture register has no leaf gate,
+       or when one hangs on a root gate.
+     - the step's errors in every build
+   * - 34
+     - The enables of the delayed leaf gates come from registers on the
+       undelayed branch, so their hold at the fast corner loses the delay
+       cells. The plan said that gating stays as it was.
+     - minor
+     - Their hold is repaired with every other hold check in the tree step
+       and the ECO. The text now says so.
+     - sign-off's hold slack at the fast corner, which checks the gating
+       cells' enables
+   * - 35
+     - The tap of the column profiles lies 1.4 mm from the macros, and its
+       wire loads the whole profile branch. Nothing in the step checks slew
+       or capacitance on the clock nets.
+     - minor
+     - None in the step. The layout's clock and electrical limits are
+       judged by sign-off.
+     - sign-off's clock-pin slew and electrical checks of both grades
+   * - 36
+     - The new buffer was placed inside the macro's halo, and legalizing
+       moved it after the arrival had been measured.
+     - minor
+     - The buffer is legalized before each measurement.
+     - the tree step's report
+   * - 37
+     - The ECO reported slack only before its repair, and functional
+       timing was not read again after the shift round.
+     - minor
+     - The ECO reports slack after each repair. Sign-off times both modes
+       on the final layout.
+     - the ECO logs, sign-off's slack check
+   * - 38
+     - The plan contradicted itself: the input permission short by
+       0.2 ns in the table and 0.29 ns in the text, placed figures called
+       figures after the tree, the budget into the macros worked with a
+       lead of 0.65 ns where the layout has up to 1.1 ns, and the
+       ``pclk`` text gave two delay cells and 0.175 ns where the 125 MHz
+       grade has three and 0.47 ns.
+     - minor (text)
+     - Corrected in sections Timing budgets and Clock tree.
+     - none needed

@@ -1684,14 +1684,20 @@ and ``u_cg_match`` hang directly on the root buffer, with no padding level
 above them. ``u_cg_profile`` and ``u_cg_config`` hang two buffers down the
 always-on branch instead, so they take their clock 0.21 and 0.36 ns after
 the other three, and their enable paths lose that much less of the tree.
-Every macro clock is taken from its root-gated branch ahead of the leaf
-gates of its capture registers, so it arrives earlier than theirs.
+After the tree is built, each macro's clock pins move to a buffer beside
+them that is fed from higher up the macro's gated branch, so the macro is
+clocked ahead of the registers that capture its reads (section Timing
+budgets). The column profiles also get delay cells in front of the leaf
+gates of their capture registers.
 
 ``pclk`` is delayed at its port to the mean register arrival of ``clk``,
 because the tester drives both clocks from one edge in scan shift. The delay
-comes in whole cells of about 0.9 ns at the slow corner, and the two cells
-at the port leave the ``pclk`` registers 0.175 ns after the ``clk`` mean at
-slow (0.080 ns at typical, 0.040 ns at fast). The offset does no harm,
+comes in whole delay cells at the port, which the flow adds until the
+``pclk`` mean is no more than 0.1 ns short of the ``clk`` mean. At 100 MHz
+two cells leave the ``pclk`` registers 0.175 ns after the ``clk`` mean at
+slow (0.080 ns at typical, 0.040 ns at fast). At 125 MHz the ``clk`` mean
+is 0.05 ns earlier, a third cell is added, and the ``pclk`` registers follow
+the ``clk`` mean by 0.47 ns at slow in the flow's estimate. The offset does no harm,
 because the one chain step from ``clk`` to ``pclk`` passes a lockup latch
 that holds the data for half the shift period, and that step keeps 20.1 ns
 of hold slack at the fast corner.
@@ -1726,44 +1732,65 @@ run takes it. Levels count buffers and delay cells, not clock gates.
 Timing budgets
 ==============
 
-The targets are a 10 ns period for ``clk`` and 20 ns for ``pclk``, 300 ps
-setup and 50 ps hold uncertainty and 5% derates on cells and nets. Setup is
+The block is built in two speed grades from the same RTL and the same
+flow: ``clk`` at 10 ns (100 MHz, the target of the requirements) and at
+8 ns (125 MHz). ``pclk`` runs at 20 ns in both. The uncertainty is 300 ps
+for setup and 50 ps for hold, with 5% derates on cells and nets. Setup is
 checked at the slow corner (1.08 V, 125 C), hold at the slow and the fast
-corner.
+corner. The port budgets are the same number of nanoseconds in both grades
+(4.0, 5.5, 4.5 and 10 ns outside the block), because the neighbouring
+blocks' delays do not shrink with this block's clock, so at 125 MHz each
+port keeps 2 ns less inside the block. Crossings and the reset pins are
+bounded by one ``clk`` period, 10 or 8 ns.
 
 .. list-table:: Budgets at the slow corner
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 22 22 22 34
 
    * - path
-     - budget
+     - 100 MHz
+     - 125 MHz
      - how it is met
    * - macro read to capture register
-     - 7.7 ns clock to output, 8.1 ns with derate, of 9.7 ns
+     - 8.38 ns from the macro's clock, of 10 ns
+     - the same 8.38 ns, so the capture clock must arrive at least 0.38 ns
+       after the macro's
      - capture registers abut the output pins with no logic between, and
-       the macro clock arrives no later than theirs
+       a macro whose reads lack 0.25 ns of slack is clocked ahead of them
+   * - addresses, write data and enables into a macro
+     - ``advance`` settles at up to 5.1 ns, with the 0.85 ns enable setup
+       5.95 ns of 10 ns
+     - the same path and a lead of up to 1.1 ns, 7.05 ns of the 7.7 ns
+       left by the uncertainty
+     - a few gates from registers, then a buffer tree from the middle of
+       the die
    * - macro input hold
      - up to 1.4 ns at slow and 0.65 ns at fast
-     - macro clocks are taken early in the tree and delay cells cover the
-       rest
-   * - ``advance`` to leaf gates and macro enables
-     - 5 ns, including the 0.85 ns enable setup
-     - a few gates from registers only, then a buffer tree from the middle
-       of the die, 2.0 to 3.7 ns to the leaf gates and 3.4 to 5.1 ns to
-       the macro enables on the final layout
+     - the same
+     - the lead, then delay cells
+   * - input permission into the skids' TREADY registers
+     - 7.5 ns of logic
+     - the same, 0.29 ns short after the tree without the lead
+     - timing repair after the clock tree, with the lead freeing the
+       registers beside the macros
+   * - lane arithmetic and matcher
+     - placed worst slack within 5% of the period
+     - worst slack after the tree +0.42 ns (noise-gain product), +0.49 ns
+       (matcher)
+     - long products are split over two stages, sizing
    * - root-gate enables
      - one period less the insertion delay that the path loses, at most
-       1.34 ns on the final layout
+       1.34 ns
+     - the same, more than 3 ns to spare
      - one register and one inverter beside each gate, no other logic
    * - ports
      - at least 4.2 ns inside the block, at the DMA ports
+     - at least 2.2 ns inside the block
      - every port is registered beside its pin
    * - APB crossing and reset pins
      - 10 ns maximum delay
+     - 8 ns maximum delay
      - stable words behind two-flop synchronizers
-   * - arithmetic
-     - placed worst slack within 5% of the period
-     - long products are split over two stages
 
 The external part of each port's period is given with the ports in the
 Maxixe-TNR interface document.
@@ -1776,24 +1803,79 @@ synthesis merged ``advance`` into the read condition. They settle 4.9 to
 budget by up to 0.9 ns. They still meet setup with at least 3.94 ns, because
 the budget leaves half the period unused.
 
-The layout of release 1.1 met setup with 1.717 ns at the slow corner and
-hold with 0.123 ns at the fast corner in its whole run (run record Release
-1.1). The worst setup path is a state line read (``u_st_line1`` A_DOUT[31])
-into the smoother's capture register of port A, and the worst hold paths end
-on SRAM inputs, the row-profile macro's and the state line memories' among
-them, which the ECO's margin of 0.1 ns holds above 0.12 ns. The same run
-passed static IR drop, power, and DRC and LVS with the kit's main decks. The
-kit's extra DRC rules were not run on this layout.
-
-At the slow corner the clock is limited by the macro reads into their
-capture registers. On the worst of them the macro clock arrives at
+Macro reads. On the worst read of release 1.1 the macro clock arrives at
 1.686 ns, the macro's clock to output takes 7.852 ns with the late derate,
 and the capture register's clock arrives at 1.785 ns early, 0.099 ns after
 the macro's. With the setup time of 0.325 ns, the 0.3 ns uncertainty and
-0.095 ns of reconvergence credit the path needs 8.28 ns. The reports give
-the five worst paths of each group, and all five are bits of this capture
-register. In release 1.0.1 the column-profile reads into the matcher needed
-8.42 ns, the matcher's vertical term 8.40 ns and the noise-gain product
-8.31 ns (run record Release 1.0.1). A faster clock would therefore take a
-macro clock that arrives earlier than the capture registers' and pipeline
-cuts in the arithmetic.
+0.095 ns of reconvergence credit the path needs 8.28 ns, so 8.38 ns with
+the two clocks together (run record Release 1.1). The same RTL placed with
+the constraints at 8 ns missed setup on every macro read, by up to 0.54 ns
+on ideal clocks and 0.42 ns after the clock tree, and on nothing else but
+the input permission (run record Speed grade of 125 MHz).
+
+A macro whose reads lack setup slack is therefore clocked ahead of its
+capture registers. The clock tree step does this after the tree and before
+timing repair, by query on the macros (``flow/macro_clock_lead.tcl``). For
+each macro it times the reads at the slow corner, with derates, setup,
+uncertainty and reconvergence credit as the setup check takes them. A macro
+whose worst read keeps ``MACRO_READ_SLACK`` (0.25 ns) is left as it is,
+which holds for every macro at 100 MHz, so that grade's tree is the one of
+release 1.1. Otherwise the macro's clock pins move to a buffer of their
+own, legalized beside the pins, which is fed from ever higher levels of the
+macro's own gated branch until the reads reach the slack, and from the
+level that gives the most slack if none does. Only nets of the clock's
+polarity below the root gate are taken, never the root gate's output,
+which cannot drive the wire, and none that would pass the fanout limit of 8.
+Buffers left without loads are removed. Where the taps fall short, delay
+cells (``sg13g2_dlygate4sd1_1``) go in front of the leaf gates of the
+capture registers, one at each gate per step, and the step stops with an
+error if the reads still lack the slack after ``MACRO_CAPTURE_DELAYS`` (3)
+steps.
+
+At 8 ns the macros lie at the edges of the die, up to 1.4 mm from their
+root gates, and even the first buffer below a root gate leaves the reads
+-0.22 to +0.36 ns. Every macro but the row profile takes that buffer, and
+delay cells follow: three in front of each of the column profiles' two
+capture gates and one in front of each of the six capture gates of the
+motion and smoother ports. After the tree the reads keep 0.30 to 0.44 ns.
+The macro clocks arrive at 1.28 to 1.60 ns and their capture registers at
+1.98 to 2.62 ns at the slow corner (run record Speed grade of 125 MHz).
+
+The lead costs the paths into the macros the same time. ``advance`` and
+the read conditions reach the enables at up to 5.1 ns, which with the
+0.85 ns setup and a lead of up to 1.1 ns ends by 7.05 ns of the 7.7 ns left
+by the uncertainty. The addresses and write data have more to spare. The
+delay cells cost the paths that start at the delayed capture registers
+about 0.2 ns each, and the worst of those keeps positive slack after the
+repair. At the fast corner the lead moves every hold check at a macro input
+the same way, so those inputs need fewer delay cells. The enable of each
+delayed leaf gate loses hold margin by its delay cells, and the tree step's
+and the ECO's hold repairs cover it like any other hold check, since the
+gates' enables are timed as data into the gating cell.
+
+Scan shift uses the same tree, so the moved macro clocks and the delayed
+capture gates are in place there too. The macros hold no scan flops. A
+capture register behind a delayed gate takes its scan input later, and the
+ECO's shift round repairs that hold. Reset and a configuration swap do not
+touch the clock structure, and every macro and capture register stays
+behind its gates, because every tap lies below the macro's own root gate
+and the delay cells stand in front of the leaf gates.
+
+Other paths at 8 ns. The input permission into the TREADY registers of
+the raw and reference skids runs from the smoother's frame records through
+the work count and the distance comparison, 7.5 ns of logic on the placed
+layout. Without the lead it missed by 0.29 ns after the clock tree and its
+repair, and with the lead it met with 0.30 ns, since the reads no longer
+held the repair's attention, and at the end of the flow it is the worst
+path of the 125 MHz grade. The lane arithmetic and the matcher met with
+0.42 ns and more after the clock tree, so the split products of release
+1.0.1 suffice and no RTL change is made. The root-gate enables keep more
+than 3 ns.
+
+The ECO. The routed database is repaired for setup and hold with the
+parasitics of each corner extracted as sign-off extracts them. The layout
+program's own nominal extraction, which the ECO read before, read hold at
+the fast corner up to 0.063 ns better than sign-off on register inputs and
+0.059 ns on SRAM inputs, so a hold margin of 0.1 ns was needed there. With
+the corner parasitics a margin of 0.03 ns serves every path (run record
+Speed grade of 125 MHz).
