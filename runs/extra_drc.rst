@@ -38,3 +38,20 @@ for parts 0, 1, 2, 3 and 5 (0 markers, part 0 in 104 minutes), and was stopped a
 run for 2 hours 42 minutes, so that the fourth whole run had the machine nearly to itself.
 
 The density rules were not run, and the layout has no metal fill.
+
+Release 2.0
+-----------
+
+The extra rules were started on the final layouts of both grades of release 2.0, each in a clone
+of its own with a copy of the layout (``make signoff-extra`` and ``make GRADE=125 signoff-extra``,
+2 jobs each), beside the release run and the rest of the work. The layouts came from a build of
+03f3dba's flow, and their DEF files are the same, byte for byte, as those of the release run of
+81caeab:
+
+.. code-block:: text
+
+   039bc6984f11a4afda2abd0fb632a2a93341c17d7f746cfd258ed1e62abb164b  100 MHz, eco/6_final.def
+   c017b80e598e78e84e2f5a2ec1ab73724fe4eaa8001db7e35d7a84bd096101ba  125 MHz, eco/6_final.def
+
+Both runs were still running when this record was written, after two and a half hours, which
+matches the 4 hours 36 minutes of the earlier run.

@@ -194,3 +194,12 @@ set-aside analyses had not ended after 260 s against 15 s. The control figure is
 this cause, not as a fault of the command, and CI holds the control draw to at least 12 caught with
 every survivor listed (``scripts/check_mutant_survivors.py --draw control``, seen failing on a table
 with an unlisted survivor). The design was not changed to remove a survivor.
+
+The 'tool:' row tried again
+---------------------------
+
+For release 2.0 the mutant check was run again on its own (``--only mutants``, 4 jobs, a clean
+clone of 938c1fc, whose RTL is release 1.1's), beside one layout run. It ended as before: 25 of 30
+caught over all modules, with the set-aside analysis of survivor 31 (``u_profile.write_valid``
+without reset) cut, and 12 of 20 in control logic with the same eight survivors. The 'tool:' row
+therefore stays. The release run of both grades repeats the check (run record Release 2.0).

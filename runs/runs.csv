@@ -36,3 +36,5 @@ first_route_125,GDS (ECO: own extraction and 0.1 ns hold margin; sign-off timing
 eco_corner_parasitics_125,GDS (ECO: corner parasitics and 0.03 ns hold margin; sign-off timing),0.114,0.00,0.078,0,0,,06c1b0c
 eco_corner_parasitics_100,GDS (ECO: corner parasitics and 0.03 ns hold margin; sign-off timing),1.241,0.00,0.072,0,0,,06c1b0c
 read_slack_125,GDS (tree step by read slack; sign-off timing),0.261,0.00,0.087,0,0,741936,03f3dba
+release_2_0,whole sign-off from a clean checkout (OPEN: mutants),1.719,0.00,0.082,0,0,743608,81caeab
+release_2_0_125,whole sign-off from a clean checkout at 125 MHz (OPEN: mutants),0.261,0.00,0.087,0,0,741934,81caeab
