@@ -9,9 +9,11 @@ and power grid. The chip supplies two free-running clocks and two resets,
 connects the four streams, the shift output, APB and the test ports, and
 feeds the block's TopMetal1 supply pins from a TopMetal2 grid.
 
-The figures in these notes belong to the routed layout of commit ef131bb,
-which signed off in the fourth whole sign-off run (run record Fourth whole
-sign-off run), and to the hand-off views built from it. Each table, or the
+The block comes in two speed grades, ``clk`` at 100 MHz and at 125 MHz
+(section Speed grades). The figures in these notes belong to the routed
+layout of commit ef131bb, which signed off in the fourth whole sign-off run
+(run record Fourth whole sign-off run), and to the hand-off views built from
+it, unless the text names release 1.1 or release 2.0. Each table, or the
 text beside it, says where its figures come from. What is seen at the ports and registers is
 specified in the Maxixe-TNR interface document.
 
@@ -298,6 +300,11 @@ supply to the pins and along the TopMetal1 pins between its vias.
      - 1.8%
      - 23.56 mV (1.963%)
 
+The whole run of release 2.0 gave the same worst drop at 100 MHz, 0.443 mV
+(0.037%) on VSS with 28.29 mW, and 0.519 mV (0.043%) at 125 MHz with the
+sign-off run's 34.26 mW, which leaves the chip 23.48 mV (run record Release
+2.0).
+
 
 Clocks
 ======
@@ -311,7 +318,7 @@ Clocks
      - scan shift
      - domain
    * - ``clk``
-     - 10 ns
+     - 10 ns (100 MHz grade), 8 ns (125 MHz grade)
      - 40 ns
      - everything but the APB bridge
    * - ``pclk``
@@ -326,6 +333,80 @@ section Crossing). The block gates its own branches, so the chip delivers
 both clocks ungated. Both must run whenever a reset is asserted, because the
 resets release through synchronizers and the minimum reset lengths count
 clock cycles.
+
+Speed grades
+------------
+
+Both grades are built from the same RTL, in the same outline, with the same
+pins, macros, power grid and scan chains, and differ only in the period of
+``clk`` that the flow and the sign-off take. The chip integrates one of
+them by its hand-off views: ``build/views/`` for 100 MHz and
+``build/grade_125/views/`` for 125 MHz, each with its own GDS, LEF, netlist,
+SPEF, Liberty models, constraints and power reports. The LEF views of the
+two grades give the same outline, pins and obstructions. The figures below
+come from the whole run of release 2.0 (run record Release 2.0).
+
+.. list-table:: The grades in release 2.0
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 100 MHz
+     - 125 MHz
+   * - ``clk`` period
+     - 10 ns
+     - 8 ns
+   * - pixels a second at ``LANES`` = 1
+     - 100 million
+     - 125 million
+   * - state latency, 13 cycles
+     - 130 ns
+     - 104 ns
+   * - setup slack, slow corner
+     - +1.719 ns
+     - +0.261 ns
+   * - hold slack, fast corner
+     - +0.082 ns
+     - +0.087 ns
+   * - power of the sustained run, typical corner (hand-off reports)
+     - 23.31 mW (15.64 standard cells, 7.67 macros)
+     - 28.16 mW (18.59 standard cells, 9.57 macros)
+   * - power of the idle run
+     - 1.05 mW, 6.71% of the standard cells' sustained power
+     - 1.22 mW, 6.57% of the standard cells' sustained power
+   * - static IR drop, worst rail
+     - 0.037%
+     - 0.043%
+   * - mean ``clk`` register arrival, slow corner
+     - 1.869 ns
+     - 1.874 ns
+   * - macro clocks, slow corner
+     - on the tree with their registers
+     - 1.28 to 1.60 ns, ahead of their capture registers
+
+What the chip gains at 125 MHz is a quarter more pixel rate and a state
+latency of 104 ns instead of 130 ns. What it pays is power: the sustained
+run at typical takes 1.21 times the 100 MHz grade's power, because the same
+work is done in less time, while the idle power rises with the clock of the
+branches that stay on. The port budgets of the interface document are the
+same nanoseconds in both grades, so at 125 MHz the block keeps 2 ns less of
+each port's period inside: 2.2 ns at the DMA ports, 3.7 ns at the raw input
+and 3.2 ns at the filtered output, with the 0.3 ns uncertainty. Each reset
+pin must reach its synchronizer within 8 ns, and the APB crossing is bounded
+by 8 ns.
+
+At 125 MHz every SRAM macro is clocked ahead of the registers that capture
+its reads, from a buffer high up its gated branch, and the capture
+registers of the column profiles and of the motion and smoother ports take
+their clock through one to three delay cells (Maxixe-TNR specification,
+section Timing budgets). This stays inside the block: the port registers
+keep their place on the tree, and the clock arrival that the port budgets
+count from moves by less than 0.01 ns. The port registers lie within
+0.152 ns of that mean (0.080 ns at 100 MHz), and the spread over all
+registers is 0.905 ns at the slow corner against 0.179 ns at 100 MHz. In scan shift the
+``pclk`` registers follow the ``clk`` mean by 0.41 ns at the slow corner,
+where three delay cells at the ``pclk`` port overshoot, which the lockup
+latch of chain 0 absorbs (section Scan shift).
 
 Clock latency
 -------------
@@ -764,37 +845,52 @@ Power
 
 The power reports are estimates at the typical corner with the flow's
 extraction and the kit's typical SRAM models. The figures below are those of
-the hand-off reports of release 1.1's layout, built by its whole run (run
-record Release 1.1), measured as in run record Idle and full-load power
-reports. The clock network is the timer's clock group of tree
+the hand-off reports of release 2.0's layouts of both grades, built by its
+whole run (run record Release 2.0), measured as in run record Idle and
+full-load power reports. The clock network is the timer's clock group of tree
 buffers, delay cells and clock gates with the nets that they drive, and is
 counted in the standard cells. The sustained run applies random gaps and
 backpressure on all four streams for 260,000 cycles, and the idle run has
 the same length with no frame and APB quiet. The activity comes from a
 simulation without delays, so glitches are not counted.
 
-.. list-table:: Power at the typical corner
+.. list-table:: Power at the typical corner, release 2.0
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 20 16 16 16 16 16
 
-   * - run
+   * - grade
+     - run
      - standard cells
      - of which clock network
      - macros
      - total
-   * - sustained
-     - 15.698 mW
-     - 5.872 mW
+   * - 100 MHz
+     - sustained
+     - 15.639 mW
+     - 5.871 mW
      - 7.668 mW
-     - 23.366 mW
-   * - idle
-     - 1.088 mW
+     - 23.307 mW
+   * - 100 MHz
+     - idle
+     - 1.050 mW
      - 0.573 mW
      - 0.005 mW
-     - 1.093 mW
+     - 1.055 mW
+   * - 125 MHz
+     - sustained
+     - 18.591 mW
+     - 6.486 mW
+     - 9.569 mW
+     - 28.160 mW
+   * - 125 MHz
+     - idle
+     - 1.221 mW
+     - 0.696 mW
+     - 0.005 mW
+     - 1.226 mW
 
-Standard-cell power in idle is 6.93% of the sustained run's, against the
-limit of 15%. In idle the root clock gates stop every branch, and only the
+Standard-cell power in idle is 6.71% of the sustained run's at 100 MHz and
+6.57% at 125 MHz, against the limit of 15%. In idle the root clock gates stop every branch, and only the
 skid control, the wake-up logic, the synchronizers and the root-gate
 registers are clocked. A valid beat or an APB request wakes the block with
 no software action. The power check of the sign-off run, whose figure fed
@@ -812,13 +908,14 @@ Not run and open points
   see, which the slacks above must cover.
 * The kit's extra DRC rules are not part of the whole sign-off run. They ran
   apart on the layout of commit 83ffe2d, whose DEF is the same file as the
-  final one, and found no marker in any of their six parts (run record The
-  kit's extra DRC rules).
+  final one of that time, and found no marker in any of their six parts, and
+  they were run again on the final layouts of both grades of release 2.0 (run
+  record The kit's extra DRC rules).
 * The SRAM macros are black boxes in DRC and LVS, which check them only at
   their edges.
 * The scan shift mode was not searched for clock-domain crossings, and no
   capture mode was timed. The capture paths are the functional ones, timed
-  at 10 ns with ``test_mode`` at 0.
+  at the grade's period with ``test_mode`` at 0.
 * IR drop is static only, and power was estimated at the typical corner
   only.
 * The proof of the netlist against the RTL rests 214 of 23,740 compare

@@ -9,7 +9,8 @@ weight that falls as local motion rises, returns the state to the frame
 store, smooths the state spatially for defect analysis, and measures the
 global shift between consecutive frames from intensity profiles. The block
 is one flat level, ``maxixe_tnr``, hardened on IHP SG13G2 at 100 MHz with
-about 30,000 standard cells and seven SRAM macros.
+about 30,000 standard cells and seven SRAM macros, and built from the same
+RTL as a second speed grade at 125 MHz.
 
 The parameter ``LANES`` (1 or 2) sets the number of pixel lanes. Every
 stream and memory word holds two pixels whatever its value, so ``LANES``
@@ -1865,9 +1866,8 @@ Other paths at 8 ns. The input permission into the TREADY registers of
 the raw and reference skids runs from the smoother's frame records through
 the work count and the distance comparison, 7.5 ns of logic on the placed
 layout. Without the lead it missed by 0.29 ns after the clock tree and its
-repair, and with the lead it met with 0.30 ns, since the reads no longer
-held the repair's attention, and at the end of the flow it is the worst
-path of the 125 MHz grade. The lane arithmetic and the matcher met with
+repair, and with the lead it met with 0.30 ns after the tree. At the end
+of the flow it is the worst path of the 125 MHz grade. The lane arithmetic and the matcher met with
 0.42 ns and more after the clock tree, so the split products of release
 1.0.1 suffice and no RTL change is made. The root-gate enables keep more
 than 3 ns.
@@ -1879,3 +1879,10 @@ the fast corner up to 0.063 ns better than sign-off on register inputs and
 0.059 ns on SRAM inputs, so a hold margin of 0.1 ns was needed there. With
 the corner parasitics a margin of 0.03 ns serves every path (run record
 Speed grade of 125 MHz).
+
+Release 2.0. The whole run of a clean checkout met setup at the slow corner
+with +1.719 ns at 100 MHz, on a state line read as in release 1.1, and with
++0.261 ns at 125 MHz, on the input permission, ahead of the row profile's
+reads (+0.317 ns). Hold at the fast corner was met with +0.082 and
++0.087 ns, on SRAM inputs and, at 125 MHz, on the enable of the profile
+unit's delayed capture gate (run record Release 2.0).
