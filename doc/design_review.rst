@@ -352,8 +352,8 @@ sim-matcher`` and ``make sim-widths`` run ``+test=matcher_long`` and
        on its way to C10, as in the lanes, and released there.
      - ``+test=backpressure,smoother_lag``, ``+test=workload``
    * - 30
-     - 125 MHz, ``u_st_line1``: the step reported a lead of 0.661 ns
-       while the read kept only +0.117 ns after the tree, because the lead
+     - 125 MHz, ``u_st_line1``: the step reported an offset of 0.661 ns
+       while the read kept only +0.117 ns after the tree, because the offset
        was taken against the capture registers' late clock arrival and the
        setup check uses their early one. The plan claimed 0.25 ns more
        than the reads need.
@@ -379,7 +379,7 @@ sim-matcher`` and ``make sim-widths`` run ``+test=matcher_long`` and
        table.
      - the run record
    * - 33
-     - A lead that falls short passed silently: the tap search fell back
+     - An offset that falls short passed silently: the tap search fell back
        to its best tap and the delay loop stopped after four steps.
      - serious
      - The step stops with an error when the reads still lack the slack
@@ -420,7 +420,7 @@ sim-matcher`` and ``make sim-widths`` run ``+test=matcher_long`` and
      - The plan contradicted itself: the input permission short by
        0.2 ns in the table and 0.29 ns in the text, placed figures called
        figures after the tree, the budget into the macros worked with a
-       lead of 0.65 ns where the layout has up to 1.1 ns, and the
+       offset of 0.65 ns where the layout has up to 1.1 ns, and the
        ``pclk`` text gave two delay cells and 0.175 ns where the 125 MHz
        grade has three and 0.47 ns.
      - minor (text)

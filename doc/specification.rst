@@ -1761,18 +1761,18 @@ bounded by one ``clk`` period, 10 or 8 ns.
    * - addresses, write data and enables into a macro
      - ``advance`` settles at up to 5.1 ns, with the 0.85 ns enable setup
        5.95 ns of 10 ns
-     - the same path and a lead of up to 1.1 ns, 7.05 ns of the 7.7 ns
+     - the same path and an offset of up to 1.1 ns, 7.05 ns of the 7.7 ns
        left by the uncertainty
      - a few gates from registers, then a buffer tree from the middle of
        the die
    * - macro input hold
      - up to 1.4 ns at slow and 0.65 ns at fast
      - the same
-     - the lead, then delay cells
+     - the macro clock offset, then delay cells
    * - input permission into the skids' TREADY registers
      - 7.5 ns of logic
-     - the same, 0.29 ns short after the tree without the lead
-     - timing repair after the clock tree, with the lead freeing the
+     - the same, 0.29 ns short after the tree without the offset
+     - timing repair after the clock tree, with the offset freeing the
        registers beside the macros
    * - lane arithmetic and matcher
      - placed worst slack within 5% of the period
@@ -1842,13 +1842,13 @@ motion and smoother ports. After the tree the reads keep 0.30 to 0.44 ns.
 The macro clocks arrive at 1.28 to 1.60 ns and their capture registers at
 1.98 to 2.62 ns at the slow corner (run record Speed grade of 125 MHz).
 
-The lead costs the paths into the macros the same time. ``advance`` and
+The offset costs the paths into the macros the same time. ``advance`` and
 the read conditions reach the enables at up to 5.1 ns, which with the
-0.85 ns setup and a lead of up to 1.1 ns ends by 7.05 ns of the 7.7 ns left
+0.85 ns setup and an offset of up to 1.1 ns ends by 7.05 ns of the 7.7 ns left
 by the uncertainty. The addresses and write data have more to spare. The
 delay cells cost the paths that start at the delayed capture registers
 about 0.2 ns each, and the worst of those keeps positive slack after the
-repair. At the fast corner the lead moves every hold check at a macro input
+repair. At the fast corner the offset moves every hold check at a macro input
 the same way, so those inputs need fewer delay cells. The enable of each
 delayed leaf gate loses hold margin by its delay cells, and the tree step's
 and the ECO's hold repairs cover it like any other hold check, since the
@@ -1865,8 +1865,8 @@ and the delay cells stand in front of the leaf gates.
 Other paths at 8 ns. The input permission into the TREADY registers of
 the raw and reference skids runs from the smoother's frame records through
 the work count and the distance comparison, 7.5 ns of logic on the placed
-layout. Without the lead it missed by 0.29 ns after the clock tree and its
-repair, and with the lead it met with 0.30 ns after the tree. At the end
+layout. Without the offset it missed by 0.29 ns after the clock tree and its
+repair, and with the offset it met with 0.30 ns after the tree. At the end
 of the flow it is the worst path of the 125 MHz grade. The lane arithmetic and the matcher met with
 0.42 ns and more after the clock tree, so the split products of release
 1.0.1 suffice and no RTL change is made. The root-gate enables keep more

@@ -115,7 +115,7 @@ grade     start                                 end                             
 
 At 100 MHz the five worst are bits of the smoother's capture register of port A of ``u_st_line1``,
 as in release 1.1, and the next group is the reset recovery (+4.42). At 125 MHz the input
-permission into the skids' TREADY registers leads, then the row profile's reads into the matcher,
+permission into the skids' TREADY registers comes first, then the row profile's reads into the matcher,
 and the next group is the reset recovery (+1.13).
 
 Hold, fast corner, func and scan shift alike:

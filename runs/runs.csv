@@ -31,7 +31,7 @@ smoother_eco_margin_01,GDS (ECO),1.717,0.00,0.123,0,0,749511,ab358bf
 release_1_1_first,whole sign-off from a clean checkout (FAIL: mutants; hand-off timing check failed once),1.717,0.00,0.123,0,0,749501,ea5baff
 release_1_1,whole sign-off from a clean checkout (OPEN: mutants),1.717,0.00,0.123,0,0,749501,712277e
 first_placement_125,detailed placement at 8.0 ns (release 1.1's flow),-0.539,,,,,718745,3ba96f2 with the constraints at 8.0 ns uncommitted
-first_tree_125,clock tree and repair at 8.0 ns (no macro clock lead),-0.416,-125.98,,,,,3ba96f2 with the constraints at 8.0 ns uncommitted
+first_tree_125,clock tree and repair at 8.0 ns (no macro clock offset),-0.416,-125.98,,,,,3ba96f2 with the constraints at 8.0 ns uncommitted
 first_route_125,GDS (ECO: own extraction and 0.1 ns hold margin; sign-off timing),0.114,0.00,0.114,0,0,,3ba96f2 with the flow uncommitted
 eco_corner_parasitics_125,GDS (ECO: corner parasitics and 0.03 ns hold margin; sign-off timing),0.114,0.00,0.078,0,0,,06c1b0c
 eco_corner_parasitics_100,GDS (ECO: corner parasitics and 0.03 ns hold margin; sign-off timing),1.241,0.00,0.072,0,0,,06c1b0c

@@ -47,20 +47,20 @@ Setup missed by 0.416 ns, with a total of -126 ns. On the worst read the macro c
 1.855 ns and the capture register's at 1.806 ns, so the capture register was clocked before the
 macro, and the read of 7.857 ns left no room.
 
-The macro clock lead
---------------------
+The macro clock offset
+----------------------
 
-The lead is built by ``flow/macro_clock_lead.tcl`` after the tree (specification, section Timing
+The offset is built by ``flow/macro_clock_lead.tcl`` after the tree (specification, section Timing
 budgets). The script went through four steps, each judged after the tree's timing repair:
 
 ==============================================================  =========  ==========
 clock tree step                                                 worst/ns   total/ns
 ==============================================================  =========  ==========
-no lead (release 1.1's flow)                                    -0.416     -126.0
-lead 0.5 ns, taps only, best tap by measured arrival            -0.241     -23.7
-lead 0.5 ns, delay in front of the column profiles' gates       -0.036     -0.68
-lead 0.6 ns                                                     -0.024     -0.22
-lead 0.65 ns, tolerance 0.02 ns (committed, f8b994f)            +0.114     0
+no offset (release 1.1's flow)                                  -0.416     -126.0
+offset 0.5 ns, taps only, best tap by measured arrival          -0.241     -23.7
+offset 0.5 ns, delay in front of the column profiles' gates     -0.036     -0.68
+offset 0.6 ns                                                   -0.024     -0.22
+offset 0.65 ns, tolerance 0.02 ns (committed, f8b994f)          +0.114     0
 ==============================================================  =========  ==========
 
 A first version that estimated the new buffer's delay instead of measuring it took taps whose wire
@@ -84,12 +84,12 @@ f8b994f at 8.0 ns:
    delay ahead of u_matcher.u_column_capture_gate.u_cell: 2 x sg13g2_dlygate4sd1_1
    delay ahead of u_profile.u_capture_gate.u_cell: 2 x sg13g2_dlygate4sd1_1
 
-With the lead the input permission met too (+0.17 ns after the tree), so no RTL change was made.
+With the offset the input permission met too (+0.17 ns after the tree), so no RTL change was made.
 
 First route at 8.0 ns
 ---------------------
 
-With the lead of 0.65 ns the first route at 8.0 ns had no overflow after global routing's own
+With the offset of 0.65 ns the first route at 8.0 ns had no overflow after global routing's own
 passes, 228 violations in the first pass of detailed routing and none at its end, and +0.099 ns
 of setup after global routing's repair. The ECO of release 1.1 (the layout program's own
 extraction, hold margin 0.1 ns) put in 656 hold buffers in the functional round and 224 in the
@@ -139,8 +139,8 @@ against 1,272 in release 1.1.
 The tree step by read slack
 ---------------------------
 
-A review of the plan found that the lead had been taken against the capture registers' late clock
-arrival, while the setup check takes their early one, so that 0.65 ns of lead left the worst read
+A review of the plan found that the offset had been taken against the capture registers' late clock
+arrival, while the setup check takes their early one, so that 0.65 ns of offset left the worst read
 only +0.117 ns after the tree, and that the step had moved every macro of the 100 MHz grade too
 (design review, findings 30 and 31). The step now times each macro's reads and moves its clock
 until their worst setup slack reaches 0.25 ns, and leaves a macro alone whose reads already have
