@@ -1729,6 +1729,12 @@ The other figures were read from the same layout with that run's parasitics
 and constraints, each arrival taken as the midpoint of early and late as the
 run takes it. Levels count buffers and delay cells, not clock gates.
 
+In the whole run of release 2.0 the mean ``clk`` arrival at the slow corner
+was 1.869 ns at 100 MHz and 1.874 ns at 125 MHz, and the register clock skew
+0.179 ns and 0.905 ns. The larger spread at 125 MHz comes from the capture
+registers behind the delayed leaf gates, which the clock tree step's timing
+puts up to about 0.75 ns after the mean (run record Release 2.0).
+
 
 Timing budgets
 ==============
