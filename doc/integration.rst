@@ -908,9 +908,9 @@ Not run and open points
   see, which the slacks above must cover.
 * The kit's extra DRC rules are not part of the whole sign-off run. They ran
   apart on the layout of commit 83ffe2d, whose DEF is the same file as the
-  final one of that time, and found no marker in any of their six parts, and
-  they were run again on the final layouts of both grades of release 2.0 (run
-  record The kit's extra DRC rules).
+  final one of that time, and found no marker in any of their six parts. On
+  the final layouts of both grades of release 2.0 they had not ended after
+  4.5 hours and have no result (run record The kit's extra DRC rules).
 * The SRAM macros are black boxes in DRC and LVS, which check them only at
   their edges.
 * The scan shift mode was not searched for clock-domain crossings, and no

@@ -53,5 +53,9 @@ of its own with a copy of the layout (``make signoff-extra`` and ``make GRADE=12
    039bc6984f11a4afda2abd0fb632a2a93341c17d7f746cfd258ed1e62abb164b  100 MHz, eco/6_final.def
    c017b80e598e78e84e2f5a2ec1ab73724fe4eaa8001db7e35d7a84bd096101ba  125 MHz, eco/6_final.def
 
-Both runs were still running when this record was written, after two and a half hours, which
-matches the 4 hours 36 minutes of the earlier run.
+The main deck's parts in these runs (wells, front end and back end) found no marker on either
+layout, as the release run's DRC check did. The extra rules themselves run in one process on one
+core in this version of the command, and on neither layout had they ended after 4 hours 32 minutes
+(started at 14:39, still running at 19:11), when the working session had to end. No result of the
+extra rules exists for release 2.0: the check was not completed, and it is listed as open in the
+README. It must be run again from the start, on a machine left to it for at least six hours.

@@ -62,8 +62,8 @@ coverage, lines and branches      99.4%, 99.1%          99.4%, 99.1%
 mutants, all and control          83.3%, 60%            83.3%, 60%
 ================================  ====================  ====================
 
-The 100 MHz layout is the one whose DEF the kit's extra DRC rules were run on, byte for byte, and
-so is the 125 MHz one (run record The kit's extra DRC rules, section Release 2.0).
+The kit's extra DRC rules were started on layouts whose DEF files equal these byte for byte, and
+had not ended when the session ended (run record The kit's extra DRC rules, section Release 2.0).
 
 The macro clocks that were built
 --------------------------------
@@ -132,5 +132,5 @@ grade     start                                 end                             
 The thinnest hold paths end on SRAM inputs in both grades, and at 125 MHz also on the enable of
 the profile unit's capture gate, which three delay cells put later (design review, finding 34).
 
-Not run here: the kit's extra DRC rules, which ran apart (run record The kit's extra DRC rules);
-the density rules and metal fill.
+Not run here: the kit's extra DRC rules, which were started apart and did not finish (run record
+The kit's extra DRC rules); the density rules and metal fill.
