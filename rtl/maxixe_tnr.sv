@@ -1,5 +1,10 @@
+// lane count of the build, 1 unless the build defines another
+`ifndef TNR_LANES
+`define TNR_LANES 1
+`endif
+
 module maxixe_tnr #(
-  parameter int LANES = 1
+  parameter int LANES = `TNR_LANES
 ) (
   input  logic        clk,
   input  logic        rst_n,
