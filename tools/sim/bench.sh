@@ -15,11 +15,10 @@ json() {
 
 files=$(json "' '.join(d['files'] + d['bench']['files'])")
 
-# another lane count builds a copy of the top with that default, outside the signed-off build
+# another lane count is the build's define of the top's default
+defines=
 if [ -n "$lanes" ]; then
-  sed "s/parameter int LANES = [0-9]*/parameter int LANES = $lanes/" rtl/maxixe_tnr.sv > "$build/maxixe_tnr.sv"
-  grep -q "parameter int LANES = $lanes" "$build/maxixe_tnr.sv"
-  files=$(echo "$files" | sed "s|rtl/maxixe_tnr.sv|$build/maxixe_tnr.sv|")
+  defines=-DTNR_LANES=$lanes
 fi
 includes=$(json "' '.join('-I' + i for i in d['bench']['inc'])")
 top=$(json "d['bench']['top']")
@@ -39,12 +38,12 @@ $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v"
 
 case $simulator in
   verilator)
-    verilator --binary --timing -j $threads -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+    verilator --binary --timing -j $threads -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $defines \
       $includes --top-module "$top" -Mdir "$build" -o "$top" $models $files > "$build/build.log" 2>&1 \
       || { tail -30 "$build/build.log"; exit 1; }
     ;;
   poppy)
-    printf '%s\n' -DFUNCTIONAL $includes $models $files > "$build/files.f"
+    printf '%s\n' -DFUNCTIONAL $defines $includes $models $files > "$build/files.f"
     ;;
   *)
     echo "unknown simulator $simulator" >&2
