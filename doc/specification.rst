@@ -1748,20 +1748,23 @@ corner. The port budgets are the same number of nanoseconds in both grades
 (4.0, 5.5, 4.5 and 10 ns outside the block), because the neighbouring
 blocks' delays do not shrink with this block's clock, so at 125 MHz each
 port keeps 2 ns less inside the block. Crossings and the reset pins are
-bounded by one ``clk`` period, 10 or 8 ns.
+bounded by one ``clk`` period, 10 or 8 ns. The two-lane derivative
+(section Two-lane derivative) has the budgets of the 100 MHz grade.
 
 .. list-table:: Budgets at the slow corner
    :header-rows: 1
-   :widths: 22 22 22 34
+   :widths: 18 18 18 18 28
 
    * - path
      - 100 MHz
      - 125 MHz
+     - two lanes, 100 MHz
      - how it is met
    * - macro read to capture register
      - 8.38 ns from the macro's clock, of 10 ns
      - the same 8.38 ns, so the capture clock must arrive at least 0.38 ns
        after the macro's
+     - the same 8.38 ns of 10 ns
      - capture registers abut the output pins with no logic between, and
        a macro whose reads lack 0.25 ns of slack is clocked ahead of them
    * - addresses, write data and enables into a macro
@@ -1769,34 +1772,42 @@ bounded by one ``clk`` period, 10 or 8 ns.
        5.95 ns of 10 ns
      - the same path and an offset of up to 1.1 ns, 7.05 ns of the 7.7 ns
        left by the uncertainty
+     - ``advance`` or ``smooth`` and the queue's choice of port B, about
+       6.2 ns with the enable setup
      - a few gates from registers, then a buffer tree from the middle of
        the die
    * - macro input hold
      - up to 1.4 ns at slow and 0.65 ns at fast
      - the same
+     - the same
      - the macro clock offset, then delay cells
    * - input permission into the skids' TREADY registers
      - 7.5 ns of logic
      - the same, 0.29 ns short after the tree without the offset
+     - the same logic, in words
      - timing repair after the clock tree, with the offset freeing the
        registers beside the macros
    * - lane arithmetic and matcher
      - placed worst slack within 5% of the period
      - worst slack after the tree +0.42 ns (noise-gain product), +0.49 ns
        (matcher)
+     - placed worst slack within 5% of the period, both lanes
      - long products are split over two stages, sizing
    * - root-gate enables
      - one period less the insertion delay that the path loses, at most
        1.34 ns
      - the same, more than 3 ns to spare
+     - the same
      - one register and one inverter beside each gate, no other logic
    * - ports
      - at least 4.2 ns inside the block, at the DMA ports
      - at least 2.2 ns inside the block
+     - at least 4.2 ns inside the block
      - every port is registered beside its pin
    * - APB crossing and reset pins
      - 10 ns maximum delay
      - 8 ns maximum delay
+     - 10 ns maximum delay
      - stable words behind two-flop synchronizers
 
 The external part of each port's period is given with the ports in the
@@ -1892,3 +1903,248 @@ with +1.719 ns at 100 MHz, on a state line read as in release 1.1, and with
 reads (+0.317 ns). Hold at the fast corner was met with +0.082 and
 +0.087 ns, on SRAM inputs and, at 125 MHz, on the enable of the profile
 unit's delayed capture gate (run record Release 2.0).
+
+
+Two-lane derivative
+===================
+
+``maxixe_tnr_lanes2`` is the block at ``LANES`` = 2 with ``clk`` at 10 ns.
+It is built from the same RTL and flow scripts as the one-lane grades, with
+the build define ``TNR_LANES`` = 2 and a build folder of its own, and it
+keeps the seven macros, the pin sides, the grid layers, the modes, clocks,
+port prefixes and port budgets of the one-lane block. A line of W pixels
+takes W/2 cycles, so the block carries twice the pixel rate at the same
+clock. Only the state line mapping, the smoother's way of working and the
+outline differ, and every change to the RTL is confined to logic that
+``LANES`` = 1 does not elaborate, so the one-lane netlists stay those of
+release 2.0.
+
+Size and outline
+----------------
+
+The first synthesis at ``LANES`` = 2, of the RTL of release 2.0 with every
+frame locked, gave 41,450 standard cells with 710,226 um2 (8,013 registers
+and 60 clock gates), against 31,566 cells and 576,923 um2 at one lane. The
+second lane adds the noise gain, motion window, recursion and kernel
+arithmetic of a lane, while the tables, memories, profile unit and matcher
+are shared. With the macros the design takes 2,559,176 um2, so the rule of
+section Outline asks for a core of 2,559,176 / 0.52 = 4,921,493 um2, a 3:2
+core of about 2,717 x 1,811 um.
+
+.. list-table:: Core candidates of the first synthesis
+   :header-rows: 1
+   :widths: 12 12 30 18 28
+
+   * - rows
+     - sites
+     - core
+     - width over height
+     - result
+   * - 479
+     - 5,663
+     - 2,718.24 x 1,810.62 um
+     - 1.5013
+     - kept, nearer 3:2, 51.998% used
+   * - 480
+     - 5,651
+     - 2,712.48 x 1,814.40 um
+     - 1.4950
+     - 52.000% used
+
+With three rows above and below the core, the die is 1,810.62 + 2 x 11.34 =
+1,833.30 um high and 1.5 x 1,833.30 = 2,749.95 um wide (5,041,483 um2). The
+31.71 um beside the core are split on the site grid, 33 sites (15.84 um) on
+the west side and 15.87 um on the east side. These figures are provisional.
+The outline is derived again from the synthesis of the derivative's RTL at
+its freeze, by the same rule, and then fixed in the flow's settings and held
+by the floorplan check, and its die area joins the derivative's locked
+limits.
+
+Macros and pins
+---------------
+
+The macros keep the places, orientations and halos of section Macros. In
+the wider core the north row leaves two gaps of about 281 um and the south
+row two of about 331 um. Between the rows there are 1,039.88 um, of which
+``u_sd_line1`` takes 385.37 um, and the band above it gets three fifths of
+the rest (392.7 um) and the band below it 261.8 um.
+
+The data flow is that of one lane, twice as wide. The raw skid and both
+lanes' noise gain and motion window sit in the west band between
+``u_sd_line0`` and ``u_sd_line1``, both recursions in the centre under the
+DMA pins, the smoother between the two state line memories in the east,
+and the filtered skid at the east pins. Both state line memories are now
+read and written in nearly every cycle, so the smoother and its write queue
+stand in the east between their pin edges, as before. The pin windows of
+section Pins keep their edges and their order, each centred in its gap, so
+raw input is west, the DMA streams and shift north, filtered output east,
+and APB, clocks and test south. Each window grows with its gap, so the
+north-east window leaves more room a pin than the 2.28 um of one lane.
+
+State line mapping
+------------------
+
+At two lanes a unit is one word of two pixels, and a row of W pixels has
+n = W/2 words, which may be even or odd. Word k of row y of the rounded
+state goes to state macro (k + y) mod 2, where y counts rows without a
+break across frames, so each row starts in the other macro than the row
+before it. Each macro keeps its own write count of 11 bits, whose lower
+10 bits address its next word. A row takes ceil(n/2) words of the macro
+that holds its word 0 and floor(n/2) of the other, and word k lies at the
+macro's row start plus k/2, rounded down. No pad word is used, so two rows
+of 2,048 pixels fill both macros exactly, as a locked frame of that width
+requires.
+
+With this mapping the upper and lower words of a column lie in one macro
+and the middle word in the other. A smoother behind the input reads all
+three, the upper and lower on ports A and B of one macro and the middle on
+port A of the other, whose port B stays free for a write. At row 0, at the
+last row and in the drain it reads two words, one in each macro, and leaves
+port B of both free. A locked smoother reads the upper and middle words,
+one in each macro, on port A.
+
+Each macro also keeps a release count of 11 bits, and a word at position p
+of macro m is free when p minus the release count of m, modulo 2,048, is
+below 1,024. The smoother releases the upper row's word of each column
+that it reads, and the release count of that macro steps over it, because
+within one macro the upper row's words are read in the order in which they
+were written. In the drain the middle row's words would be released
+together with the upper row's, but in each macro the middle row follows
+the upper row, so the release count of each macro passes the upper row's
+words as they are read and the middle row's words only at the end of the
+drain. The drain therefore holds up to n words longer than the one-lane
+drain did, which the distance limits below allow for.
+
+The smoother keeps the start of its upper, middle and lower rows in both
+macros. When a row ends, the middle row becomes the upper row, the lower row
+the middle row, and the new lower row starts in each macro after the old
+lower row's words in that macro.
+
+Write queue
+-----------
+
+The state words are written from a queue of three entries, the write
+register included. A word enters the queue on the advancing edge that moves
+its unit from S11 into the state skid, with its macro and address. In each
+cycle the oldest waiting word of each macro is written on that macro's port
+B if the smoother does not read port B of that macro in the cycle, so up to
+two words are written in a cycle, one in each macro, and the words of one
+macro are written in the order in which they entered.
+
+The free port changes macro every cycle, because the smoother's column and
+the input's column both advance by one, except where the smoother crosses
+the end of a row of an even number of words, and the input's writes stay on
+one macro for two cycles where it crosses such a row end. Between those two
+crossings a word can find no port. It waits in the queue, and the smoother
+then reaches a column whose lower word is still waiting, takes no unit in
+that cycle, and frees both ports of the macro. The smoother has lost one
+cycle, so the free port and the writes are in step again. The port model
+(``model/state_line_ports.py``) runs the ports, releases and queue cycle by
+cycle and passes this queue with the widths of the runs below. The queue
+never made the state stream wait in it, and with two entries it overflows
+at widths 2,014 and 128 back to back, in row 17 of the narrower frame.
+
+If a word arrives while the queue is full, ``advance`` holds the pipeline
+in that cycle and no word is lost. An assertion reports that case, since
+the model never reached it, and the testbench runs fail on it. The queue
+entries and the write counts are reset by ``rst_n``, and the words in the
+queue are lost with every other frame in flight.
+
+The queue costs about 90 registers for its two new entries (32 data bits,
+10 address bits, the macro and a valid bit each), 33 for the smoother's row
+starts in the second macro, 22 for the second write and release counts, and
+the choice of each macro's oldest entry and its port B multiplexers. The
+synthesis of the derivative's RTL gives the figure.
+
+Locked frames and the smoother's way of working
+-----------------------------------------------
+
+At ``LANES`` = 2 the smoother works behind the input as it does at one lane.
+A frame of 2,016 pixels or more is locked from row 1, because such a row
+leaves no room in the 2,048 words of both macros for the smoother's trail.
+A frame narrower than that is taken behind the input, and every rule of
+section Smoother and drain holds with units of two pixels. The distance
+limits of section Input permission at two lanes are 1,024 words at row 0
+and 1,016 at rows 1 and up, which leave room for the trail of 8 words
+(6 units and the queue's two entries). Row 1 of a locked frame waits at its
+first beat until the smoother owes at most 7 units, as at one lane.
+
+Figures at two lanes
+--------------------
+
+The state stream does not change: S9 to S11 and the state skid move on
+``advance``, and the queue takes words after them. The state latency stays
+12 cycles against the bound of 13.
+
+With every stream flowing, a line start waits only where the distance
+exceeds its limit, once after a width decrease from close to 2,048 pixels
+and for a cycle where the smoother has lost cycles to the queue, and row 1
+of a locked frame waits for the smoother. The lag after a decrease from W_a
+to W_b is at most (W_a - W_b)/2 words, which a narrower frame's rows carry
+behind the input, so row 1 of the narrower frame no longer waits for the
+drain. A locked frame comes after a frame of at most 2,048 pixels, so its
+row 1 waits at most (2,048 - 2,016)/2 + 7 = 23 cycles, and the first beat
+of a frame after a locked frame waits the 13 cycles of the tail flush. In
+the port model no line of any sequence took more than W/2 + 13 cycles,
+against the bound of W/2 + 50. The testbench checks the bound on every line
+of every run at both lane counts.
+
+.. list-table:: Waits beyond W/2 at two lanes, every stream flowing
+   :header-rows: 1
+   :widths: 60 40
+
+   * - case
+     - wait
+   * - frames of one size, narrower than 2,016 pixels
+     - none
+   * - last line of a locked frame, before the next frame's first beat
+     - 13
+   * - a line start at which the distance exceeds its limit
+     - a few cycles, once after a decrease, and one for each cycle the
+       smoother lost to the queue
+   * - row 1 of a locked frame after a narrower frame
+     - at most 23
+   * - largest state latency
+     - 12
+
+The shift bound does not change, because the matcher reads the profile
+memories only and never makes the input wait (section Row-profile port).
+
+Drain, holds, reset, configuration and scan
+-------------------------------------------
+
+The drain reads two words a cycle, one in each macro, so the next frame's
+row 0 writes find a port in every cycle. A hold of the filtered stream
+stops a smoother behind the input, which then reads nothing, so the queue
+empties at up to two words a cycle while the input goes on. The distance
+grows until a line start finds it over its limit, and within a line
+``write_hold`` stops the pipeline where the next word of either macro is
+not free, judged on the macro that the next word goes to. After a hold the
+smoother catches up in the input's gaps and joins the next locked frame at
+its row 1.
+
+A reset of ``clk`` clears the queue, the write and release counts and the
+row starts with the rest of the block. The reset lengths of section Resets
+do not change, because the queue adds no handshake. A configuration swap
+works as at one lane: the kernel coefficients load when the committing
+frame's row 0, unit 0, moves from C11 to C12 on ``smooth``, and the commit
+stays pending while the smoother is behind, at most the distance of 1,024
+units later than at the frame start, or longer while the filtered stream is
+held. In scan shift the queue's registers are scan flip-flops of the eight
+chains like every other, the queue's clock gate is open, and functional
+operation resumes after a reset.
+
+Clock tree of the derivative
+----------------------------
+
+The tree follows section Clock tree: the trunk from the south pin window to
+a root buffer in the middle of the die, the five root gates in a row beside
+it, and below the root each branch built from buffers with at most eight
+sinks a cluster. The tree step moves a macro's clock only where its reads
+lack 0.25 ns of setup slack, as in the 100 MHz grade, where none does. In
+the 125 MHz grade the tap of the column profiles lay 1.4 mm from the macros
+(design review, finding 35). In the derivative the step takes a tap only
+from a clock net whose driver lies within 500 um of the macro's clock pin,
+so a moved macro's new buffer and its tap stand near the macro, and where
+no such tap gives the slack, delay cells go in front of the capture
+registers' leaf gates as before.
