@@ -9,6 +9,9 @@ module maxixe_tnr_tb;
   localparam int CASE_BEATS = 1 << 20;
   localparam int LINE_BOUND = 50;
 
+  // frames this wide or wider are locked, and narrower ones are taken behind the input
+  localparam int LOCK_WIDTH = 2016;
+
   // Pixels still in the pipeline count as owed, so a frame's last filtered beat follows its last
   // pixel by the owed pixels over LANES and the last unit's way to its written state word.
   localparam int DRAIN_MARGIN = 16;
@@ -181,6 +184,9 @@ module maxixe_tnr_tb;
   int filt_stall_max = 0;
   int state_hold = 0;
   int filt_hold = 0;
+  int row_stall_pct = 0;
+  int row_stall_max = 1;
+  int long_hold_max = 0;
   bit random_idle_data = 0;
   bit hold_enable = 0;
 
@@ -194,7 +200,6 @@ module maxixe_tnr_tb;
   int max_shift_per_row_col = 0;
   longint last_progress_cycle = 0;
   longint watchdog_cycles = 0;
-  longint second_row_wait = 0;
   longint max_second_row_wait = -1;
   int latency_bound = 0;
   int latency_exempt = 0;
@@ -203,7 +208,6 @@ module maxixe_tnr_tb;
   bit case_pause = 0;
   int lines_checked = 0;
   int lines_disturbed = 0;
-  int lines_missed = 0;
   int max_checked_overhead = 0;
   bit line_figure = 1;
   bit run_figures = 0;
@@ -263,31 +267,21 @@ module maxixe_tnr_tb;
   // line period from this line's first accepted beat, checked where no stream was disturbed
   function automatic void line_period(tnr_frame fr, int row);
     int overhead;
-    int wait_bound;
     bit clean;
-    bit decrease;
     if (line_start_cycle < 0)
       return;
     overhead = int'(cycle - line_start_cycle) - line_start_width / lanes;
     clean = last_disturbed_cycle < line_start_cycle;
-    decrease = row == 1 && fr.wider_before > 0;
-
-    // the previous frame's last line ends with this frame's first beat
-    if (row == 0) begin
-      fr.start_wait = overhead;
-      fr.start_clean = clean;
-    end
 
     // row 0 after a width decrease ends when row 1 is taken
-    if (decrease) begin
-      second_row_wait = overhead;
+    if (row == 1 && fr.wider_before > 0) begin
       if (clean)
-        $display("width %0d to %0d: the second row waited %0d cycles", fr.wider_before, fr.width, second_row_wait);
+        $display("width %0d to %0d: the second row waited %0d cycles", fr.wider_before, fr.width, overhead);
       else
         $display("width %0d to %0d: the second row waited %0d cycles, with a gap or backpressure", fr.wider_before,
-                 fr.width, second_row_wait);
-      if (clean && second_row_wait > max_second_row_wait)
-        max_second_row_wait = second_row_wait;
+                 fr.width, overhead);
+      if (clean && overhead > max_second_row_wait)
+        max_second_row_wait = overhead;
     end
     if (!clean) begin
       lines_disturbed++;
@@ -296,24 +290,6 @@ module maxixe_tnr_tb;
     lines_checked++;
     if (overhead > max_checked_overhead)
       max_checked_overhead = overhead;
-
-    // Two lanes keep the drain's wait after a width decrease, less what the frame's first beat
-    // already waited for the previous frame's tail.
-    if (decrease && lanes == 2) begin
-      wait_bound = (fr.wider_before - fr.width) / lanes + 1;
-      if (second_row_wait > wait_bound)
-        fail($sformatf("the second row of frame %0d after a width decrease from %0d to %0d waited %0d cycles, over (W_old - W_new) / LANES + 1 = %0d",
-                       fr.index, fr.wider_before, fr.width, second_row_wait, wait_bound));
-      if (fr.start_clean && wait_bound - fr.start_wait > 1 && second_row_wait != wait_bound - fr.start_wait)
-        fail($sformatf("the second row of frame %0d after a width decrease from %0d to %0d waited %0d cycles, expected (W_old - W_new) / LANES + 1 - %0d = %0d",
-                       fr.index, fr.wider_before, fr.width, second_row_wait, fr.start_wait, wait_bound - fr.start_wait));
-      if (overhead > LINE_BOUND && fr.wider_before - fr.width >= 100) begin
-        lines_missed++;
-        $display("line period of frame %0d row 0 (W = %0d) took %0d cycles, over W / LANES + %0d = %0d: the listed miss after a width decrease at LANES = 2",
-                 fr.index, fr.width, cycle - line_start_cycle, LINE_BOUND, fr.width / lanes + LINE_BOUND);
-        return;
-      end
-    end
     if (overhead > LINE_BOUND)
       fail($sformatf("line period of frame %0d row %0d (W = %0d) took %0d cycles without a gap or backpressure, over W / LANES + %0d = %0d",
                      line_start_frame, line_start_row, line_start_width, cycle - line_start_cycle, LINE_BOUND,
@@ -607,12 +583,24 @@ module maxixe_tnr_tb;
     return 1;
   endfunction
 
+  // the rows of a frame marked for stalls take the row stall settings
+  function automatic bit stall_row();
+    tnr_frame fr;
+    if (state_queue.size() == 0)
+      return 0;
+    fr = state_queue[0];
+    return fr.stall_rows.size() == fr.height && fr.stall_rows[2 * state_beat / fr.width];
+  endfunction
+
   always @(posedge clk) begin
     if (judging && m_state_tvalid && m_state_tready)
       state_accepted();
     if (state_hold > 0)
       state_hold--;
-    m_state_tready <= sink_ready(state_stall, state_hold, state_stall_pct, state_stall_max);
+    if (stall_row())
+      m_state_tready <= sink_ready(state_stall, state_hold, row_stall_pct, row_stall_max);
+    else
+      m_state_tready <= sink_ready(state_stall, state_hold, state_stall_pct, state_stall_max);
   end
 
   always @(posedge clk) begin
@@ -620,6 +608,8 @@ module maxixe_tnr_tb;
       filt_accepted();
     if (filt_hold > 0)
       filt_hold--;
+    else if (long_hold_max > 0 && $urandom_range(4999) == 0)
+      filt_hold = 1 + $urandom_range(long_hold_max - 1);
     m_filt_tready <= sink_ready(filt_stall, filt_hold, filt_stall_pct, filt_stall_max);
   end
 
@@ -1279,6 +1269,9 @@ module maxixe_tnr_tb;
       state_stall_max = 1;
       filt_stall_pct = 0;
       filt_stall_max = 1;
+      row_stall_pct = 0;
+      row_stall_max = 1;
+      long_hold_max = 0;
       hold_enable = 0;
       latency_bound = 0;
       strobe_exact = 0;
@@ -1317,12 +1310,10 @@ module maxixe_tnr_tb;
       line_start_width = 0;
       max_state_latency = 0;
       max_shift_per_row_col = 0;
-      second_row_wait = 0;
       max_second_row_wait = -1;
       latency_exempt = 0;
       lines_checked = 0;
       lines_disturbed = 0;
-      lines_missed = 0;
       max_checked_overhead = 0;
       line_figure = 1;
       run_figures = 0;
@@ -1357,8 +1348,6 @@ module maxixe_tnr_tb;
       $display("run length: %0d cycles", cycle);
       $display("line periods: %0d checked, largest %0d cycles beyond W / LANES, %0d with a gap or backpressure",
                lines_checked, max_checked_overhead, lines_disturbed);
-      if (lines_missed > 0)
-        $display("line periods: %0d over the bound as the listed miss after a width decrease at LANES = 2", lines_missed);
       if (latency_checked > 0)
         $display("state latency: %0d beats checked, largest %0d cycles, %0d held by a stall", latency_checked,
                  max_checked_latency, latency_exempt);
@@ -2523,12 +2512,155 @@ module maxixe_tnr_tb;
       wait_idle();
     endtask
 
+    // hard sequences of the state line port model
+
+    static function automatic void mark_stall_rows(tnr_frame fr, int first, int last);
+      if (fr.stall_rows.size() != fr.height) begin
+        fr.stall_rows = new[fr.height];
+        foreach (fr.stall_rows[row])
+          fr.stall_rows[row] = 0;
+      end
+      for (int row = first; row <= last; row++)
+        fr.stall_rows[row] = 1;
+    endfunction
+
+    // A locked frame whose state output stalls for 1 or 2 cycles at a time in rows 1 to 3, after the
+    // join, and in the rows before its last, which its drain reads, so that a locked read meets its
+    // write 2 to 4 cycles later. The last row and the next frame's first line stay undisturbed.
+    static function automatic void stall_locked_rows(tnr_frame fr);
+      mark_stall_rows(fr, 1, 3);
+      mark_stall_rows(fr, fr.height - 5, fr.height - 2);
+    endfunction
+
+    static function automatic int port_model_width();
+      int special[10] = '{128, 130, 2014, 2016, 2018, 2046, 2048, 1024, 1026, 1022};
+      if ($urandom_range(99) < 15)
+        return special[$urandom_range(9)];
+      return 2 * (64 + $urandom_range(960));
+    endfunction
+
+    static task automatic run_state_lines();
+      tnr_frame fr;
+      motion_x = 2;
+      motion_y = -1;
+      owed_print = 1;
+
+      // The chain 2,048, 1,024 and 128, with state stalls in the locked frame. A hold of the
+      // filtered output in its row 60 must stop the input at once.
+      latency_bound = latency_limit();
+      row_stall_pct = 20;
+      row_stall_max = 2;
+      fr = moving_frame(2048, 128);
+      run_frame(fr);
+      stall_locked_rows(fr);
+      run_frames(1, 1024, 128);
+      wait_row(fr, 60);
+      hold_filtered(1000, fr);
+      run_frames(1, 128, 128);
+      wait_idle();
+
+      // With every stream flowing: 2,014 and 128 back to back, where a queue of two words overflows
+      // in row 17 of the narrower frame, then rows of odd and even word counts at odd heights
+      strobe_exact = 1;
+      latency_bound = flowing_latency_limit();
+      width_sequence('{2014, 128}, 128);
+      run_frames(1, 130, 129);
+      run_frames(1, 128, 131);
+      run_frames(1, 258, 129);
+      wait_idle();
+
+      // Filtered holds of up to 4,000 cycles with input gaps. A gap on one input holds the accepted
+      // beat of the other at the skid head, so the state latency goes unchecked, as in the workload.
+      strobe_exact = 0;
+      latency_bound = 0;
+      raw_gap_pct = 5;
+      raw_gap_max = 3;
+      ref_gap_pct = 5;
+      ref_gap_max = 3;
+      filt_stall_pct = 5;
+      filt_stall_max = 2;
+      fr = moving_frame(1024, 129);
+      run_frame(fr);
+      run_frames(1, 130, 136);
+      wait_row(fr, 30);
+      filt_hold = 4000;
+      wait_row(fr, 100);
+      filt_hold = 1500;
+      wait_idle();
+    endtask
+
+    // The port model's width sequences at its height of 130 rows, state stalls around locked frames
+    // of even and odd word counts, a hold that fills the state line memories, and random sizes with
+    // input gaps and filtered holds of up to 4,000 cycles as in the model's random run.
+    static task automatic run_state_lines_long();
+      tnr_frame fr;
+      int locked[3] = '{2016, 2046, 2048};
+      int after[3] = '{128, 130, 1024};
+      watchdog_cycles = 10_000_000;
+      motion_x = -1;
+      motion_y = 2;
+      owed_print = 1;
+
+      strobe_exact = 1;
+      latency_bound = flowing_latency_limit();
+      width_sequence('{2048, 128, 128}, 130);
+      wait_idle();
+      width_sequence('{2048, 1024, 512, 256, 128, 128}, 130);
+      wait_idle();
+      width_sequence('{2014, 128, 130}, 130);
+      wait_idle();
+      width_sequence('{2048, 128, 2048, 2014, 2016}, 130);
+      wait_idle();
+      run_frames(1, 130, 129);
+      run_frames(1, 128, 131);
+      run_frames(1, 1026, 129);
+      run_frames(1, 1024, 128);
+      run_frames(1, 130, 130);
+      wait_idle();
+
+      // the frame after the second locked frame stalls in its first rows too, beside the drain
+      strobe_exact = 0;
+      latency_bound = latency_limit();
+      row_stall_pct = 20;
+      row_stall_max = 2;
+      foreach (locked[n]) begin
+        fr = moving_frame(locked[n], 128);
+        run_frame(fr);
+        stall_locked_rows(fr);
+        fr = moving_frame(after[n], 128);
+        run_frame(fr);
+        if (n == 1)
+          mark_stall_rows(fr, 0, 2);
+      end
+      wait_idle();
+
+      fr = moving_frame(2014, 128);
+      run_frame(fr);
+      run_frames(1, 128, 128);
+      wait_row(fr, 40);
+      filt_hold = 4000;
+      wait_idle();
+
+      latency_bound = 0;
+      raw_gap_pct = 5;
+      raw_gap_max = 1;
+      ref_gap_pct = 5;
+      ref_gap_max = 1;
+      filt_stall_pct = 5;
+      filt_stall_max = 1;
+      long_hold_max = 4000;
+      for (int n = 0; n < 8; n++)
+        run_frames(1, port_model_width(), 128 + $urandom_range(8));
+      wait_idle();
+    endtask
+
     // the smoother behind the input
 
-    // Filtered output held for the given cycles with the input offering beats throughout. At one
-    // lane a smoother behind the input stops alone, and the input is refused at the first line
-    // start at which the smoother's distance behind it exceeds 2,040 units (2,048 at row 0). A
-    // locked smoother stops the pipeline at once. How far the accepted input runs ahead of the
+    // Filtered output held for the given cycles with the input offering beats throughout. A smoother
+    // behind the input stops alone, and the input is refused at the first line start at which the
+    // smoother's distance behind it exceeds its limit: 2,040 units at rows 1 and up at one lane, and
+    // 1,016 units of two pixels at two lanes, as in the port model (2,048 pixels at row 0 for both).
+    // A locked smoother stops the pipeline at once. How far the accepted input runs ahead of the
     // filtered output differs from that distance by up to 64 pixels in the skids and the pipeline.
     static task automatic hold_filtered(int cycles, tnr_frame fr);
       longint taken_start;
@@ -2536,6 +2668,7 @@ module maxixe_tnr_tb;
       longint lead;
       int late;
       int offered;
+      int limit;
       late = cycles / 4;
       taken_start = raw_pixels_taken;
       filt_hold = cycles;
@@ -2555,10 +2688,11 @@ module maxixe_tnr_tb;
                        offered, late - 2));
       if (raw_pixels_taken != taken_late)
         fail($sformatf("the input was still accepted %0d cycles into a hold of the filtered output", cycles - late));
-      if (lanes == 1 && lead > 2048 + fr.width + 64 || lanes == 2 && lead > fr.width + 64)
+      limit = (lanes == 1) ? 2040 : 2032;
+      if (fr.width < LOCK_WIDTH && lead > 2048 + fr.width + 64 || fr.width >= LOCK_WIDTH && lead > fr.width + 64)
         fail($sformatf("the input ran %0d pixels ahead of the held filtered output, more than the state line memories hold",
                        lead));
-      if (lanes == 1 && lead < 2040 - 64)
+      if (fr.width < LOCK_WIDTH && lead < limit - 64)
         fail($sformatf("the input stopped %0d pixels ahead of the held filtered output, although the smoother works behind it",
                        lead));
     endtask
@@ -2590,7 +2724,7 @@ module maxixe_tnr_tb;
       latency_bound = latency_limit();
       owed_print = 1;
 
-      // a width decrease leaves the smoother behind at one lane
+      // a width decrease leaves the smoother behind the input
       fr = moving_frame(512, 128);
       random_tables(fr.shadow);
       run_frame(fr);
@@ -2619,7 +2753,7 @@ module maxixe_tnr_tb;
         @(posedge clk);
       owing = swapped.owed_frame;
       read_status(status);
-      if (lanes == 1 && !status[STATUS_COMMIT_PENDING])
+      if (narrow[1].width < LOCK_WIDTH && !status[STATUS_COMMIT_PENDING])
         fail("the kernel commit was no longer pending right after its frame started with the smoother behind");
 
       // a locked smoother would owe only the row in its drain
@@ -2632,7 +2766,7 @@ module maxixe_tnr_tb;
                  differences);
         if (differences == 0)
           fail("the previous frame's owed rows are alike under both kernels, so the swap went unchecked");
-        if (lanes == 1 && owing.width * owing.height - swapped.owed_position <= 2 * owing.width)
+        if (owing.width < LOCK_WIDTH && owing.width * owing.height - swapped.owed_position <= 2 * owing.width)
           fail($sformatf("the smoother owed only %0d pixels of frame %0d at the kernel swap, so it was not behind",
                          owing.width * owing.height - swapped.owed_position, owing.index));
       end
@@ -2669,7 +2803,7 @@ module maxixe_tnr_tb;
       repeat (500) @(posedge clk);
       owed = raw_pixels_taken - filt_pixels_taken;
       $display("rst_n with %0d accepted pixels not yet filtered", owed);
-      if (lanes == 1 && owed <= 2 * 128)
+      if (narrow[0].width < LOCK_WIDTH && owed <= 2 * narrow[0].width)
         fail($sformatf("only %0d accepted pixels were not yet filtered at the reset, so the smoother was not behind", owed));
       core_reset();
       run_frames(2, 128, 128);
@@ -2746,6 +2880,8 @@ module maxixe_tnr_tb;
         "sizes": run_sizes();
         "widths": run_widths();
         "widths_long": run_widths_long();
+        "state_lines": run_state_lines();
+        "state_lines_long": run_state_lines_long();
         "backpressure": run_backpressure();
         "smoother_lag": run_smoother_lag();
         "framing": run_framing();
