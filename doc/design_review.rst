@@ -38,12 +38,13 @@ to 38. The plan and the clock tree step were corrected for each of them
 before the release run.
 
 Runs of the testbench are named by their plusargs and checked at the built
-``LANES`` = 1. ``make sim-lanes2`` runs ``+test=throughput``,
-``+test=widths``, ``+test=matcher``, ``+test=backpressure``,
-``+test=smoother_lag``, the model runs and case narrow_tall on a copy of the
-top with ``LANES`` = 2, outside the signed-off build, and ``make
-sim-matcher`` and ``make sim-widths`` run ``+test=matcher_long`` and
-``+test=widths_long`` at both lane counts.
+``LANES`` = 1. ``make sim-lanes2`` runs the listed runs of the two-lane
+derivative, with ``+test=throughput``, ``+test=widths``, ``+test=matcher``,
+``+test=backpressure``, ``+test=smoother_lag`` and ``+test=model`` among
+them, and the model's cases width_decrease, matcher_shift and narrow_tall,
+on the top built with ``LANES`` = 2. ``make sim-matcher`` and ``make
+sim-widths`` run ``+test=matcher_long``, ``+test=widths_long`` and
+``+test=state_lines_long`` at both lane counts.
 
 .. list-table::
    :header-rows: 1

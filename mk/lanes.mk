@@ -1,13 +1,12 @@
-# The built configuration has one lane. Two lanes stay supported and are tested here, in a copy of
-# the top with LANES = 2: the throughput figures, width changes, the matcher, backpressure with the
-# smoother's own lag, the model's cases with the input pause during a drain at full width, and the
-# narrow tall case.
-LANES2_RUNS := +test=throughput +test=widths +test=matcher +test=backpressure +test=smoother_lag +test=model \
-	+test=model:+case=width_decrease,matcher_shift +test=model:+case=narrow_tall
+# The two-lane derivative's listed runs come from its own design description. The model's width
+# decrease and shift cases, with the input pause during a drain at full width, and the narrow tall
+# case run here beside them, outside the list, to keep the list within the sign-off's 40 seconds.
+LANES2_LISTED = $$(python3 -c "import json; print(' '.join(a.replace(' ', ':') for a in json.load(open('design_lanes2.json'))['bench']['plusargs']))")
+LANES2_EXTRA := +test=model:+case=width_decrease,matcher_shift +test=model:+case=narrow_tall
 
 .PHONY: sim-lanes2 sim-matcher sim-widths
 sim-lanes2:
-	BENCH_LANES=2 tools/sim/bench.sh verilator $(LANES2_RUNS)
+	BENCH_LANES=2 tools/sim/bench.sh verilator $(LANES2_LISTED) $(LANES2_EXTRA)
 
 # The full-height search of a 2,048 x 2,048 frame takes millions of cycles, too many for the listed
 # runs, which the netlist and mutant checks repeat. It runs here at both lane counts.
@@ -17,12 +16,13 @@ sim-matcher:
 	BENCH_LANES=2 tools/sim/bench.sh verilator +test=matcher_long || status=1; \
 	exit $$status
 
-# So do the chain of width decreases, the sequences around the locked width and random sizes back
-# to back.
+# So do the chain of width decreases, the sequences around the locked width, random sizes back to
+# back and the port model's sequences at its own heights. The short run of the port model's
+# sequences is listed for the derivative only, and runs here with one lane.
 sim-widths:
 	status=0; \
-	tools/sim/bench.sh verilator +test=widths_long || status=1; \
-	BENCH_LANES=2 tools/sim/bench.sh verilator +test=widths_long || status=1; \
+	tools/sim/bench.sh verilator +test=widths_long +test=state_lines +test=state_lines_long || status=1; \
+	BENCH_LANES=2 tools/sim/bench.sh verilator +test=widths_long +test=state_lines_long || status=1; \
 	exit $$status
 
 # The port model of the state line memories at two lanes passes the mapping that alternates each
