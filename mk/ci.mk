@@ -34,6 +34,10 @@ ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(CI_THREADS) --out $(CI_DIR)/signoff_mutants
 	$(MUTANT_SURVIVORS) --mutants $(CI_DIR)/signoff_mutants/mutants/mutants.csv
 	$(CONTROL_SURVIVORS) --mutants $(CI_DIR)/signoff_mutants/mutants/mutants.csv
+	signoff run $(LANES2_SIGNOFF_CONFIG) --only design,bench,coverage -j $(CI_THREADS) --out $(CI_DIR)/signoff_bench_lanes2
+	signoff run $(LANES2_SIGNOFF_CONFIG) --only mutants -j $(CI_THREADS) --out $(CI_DIR)/signoff_mutants_lanes2
+	$(LANES2_MUTANT_SURVIVORS) --mutants $(CI_DIR)/signoff_mutants_lanes2/mutants/mutants.csv
+	$(LANES2_CONTROL_SURVIVORS) --mutants $(CI_DIR)/signoff_mutants_lanes2/mutants/mutants.csv
 
 # survivors of the draw over all modules
 # This stands in for the figure over all modules while that item is pending: the check's verdict on
@@ -48,6 +52,18 @@ MUTANT_SURVIVORS := python3 scripts/check_mutant_survivors.py --known tests/case
 CONTROL_SURVIVORS := python3 scripts/check_mutant_survivors.py --known tests/cases/mutant_survivors/known_control.txt \
 	--draw control --caught 12
 
+# draws of the two-lane derivative
+# The derivative's configuration draws its own mutants from the RTL built with two lanes, and its
+# survivors are listed apart from the one-lane ones, each explained in the testbench README. With
+# every frame locked at two lanes, 24 of 30 and 10 of 20 were caught, and four survivors sat in logic
+# that only a smoother behind the input reaches. They are not listed, so each must be caught, which
+# sets the fewest caught at 25 and 13.
+LANES2_SIGNOFF_CONFIG := signoff/maxixe_tnr_lanes2.toml
+LANES2_MUTANT_SURVIVORS := python3 scripts/check_mutant_survivors.py \
+	--known tests/cases/mutant_survivors/known_lanes2.txt --caught 25
+LANES2_CONTROL_SURVIVORS := python3 scripts/check_mutant_survivors.py \
+	--known tests/cases/mutant_survivors/known_lanes2_control.txt --draw control --caught 13
+
 ci-mutant-survivors-bad:
 	mkdir -p $(CI_DIR)
 	$(MUTANT_SURVIVORS) --mutants tests/cases/mutant_survivors/extra_survivor.csv > $(CI_DIR)/mutant_survivors_bad.log; \
@@ -58,6 +74,14 @@ ci-mutant-survivors-bad:
 	  test $$? -eq 1
 	grep -q '^MUTANTS FAIL: survivor 40 is not listed: rtl/tnr_flow_ctrl.sv:109: ' $(CI_DIR)/control_survivors_bad.log
 	grep -q '^MUTANTS FAIL: 0 of 1 caught, at least 12 wanted$$' $(CI_DIR)/control_survivors_bad.log
+	$(LANES2_MUTANT_SURVIVORS) --mutants tests/cases/mutant_survivors/extra_survivor_lanes2.csv \
+	  > $(CI_DIR)/lanes2_survivors_bad.log; test $$? -eq 1
+	grep -q '^MUTANTS FAIL: survivor 15 is not listed: rtl/maxixe_tnr.sv:666: ' $(CI_DIR)/lanes2_survivors_bad.log
+	grep -q '^MUTANTS FAIL: 1 of 3 caught, at least 25 wanted$$' $(CI_DIR)/lanes2_survivors_bad.log
+	$(LANES2_CONTROL_SURVIVORS) --mutants tests/cases/mutant_survivors/extra_survivor_lanes2.csv \
+	  > $(CI_DIR)/lanes2_control_survivors_bad.log; test $$? -eq 1
+	grep -q '^MUTANTS FAIL: survivor 107 is not listed: rtl/tnr_smoother.sv:256: ' $(CI_DIR)/lanes2_control_survivors_bad.log
+	grep -q '^MUTANTS FAIL: 0 of 2 caught, at least 13 wanted$$' $(CI_DIR)/lanes2_control_survivors_bad.log
 
 # two lanes, the full-height search and the width sequences, one after the other because all build
 # the two-lane copy
