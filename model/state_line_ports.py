@@ -351,7 +351,7 @@ def main():
     parser.add_argument("--writes", type=int, default=2, help="writes per cycle, at most one per free port")
     parser.add_argument("--order", choices=["macro", "fifo"], default="macro",
                         help="macro: oldest word of each macro, fifo: strict order")
-    parser.add_argument("--write-delay", type=int, default=2,
+    parser.add_argument("--write-delay", type=int, default=3,
                         help="cycles from a unit's locked reads to its word's arrival in the write queue")
     parser.add_argument("--lock-width", type=int, default=2016)
     parser.add_argument("--limit-row0", type=int, default=1024)
