@@ -56,8 +56,8 @@ module maxixe_tnr #(
 
   localparam int FLUSH_DEPTH = 15;
 
-  // frames this wide keep the smoother locked to the input, every frame at two lanes
-  localparam logic [11:0] LOCK_WIDTH = (LANES == 2) ? 12'd0 : 12'd2016;
+  // frames this wide keep the smoother locked to the input
+  localparam logic [11:0] LOCK_WIDTH = 12'd2016;
 
   // resets and branch clocks
   logic rst_n_sync;
@@ -191,7 +191,7 @@ module maxixe_tnr #(
   logic [1:0]       st_b_enable;
   logic [1:0]       st_b_write;
   logic [1:0][9:0]  st_b_addr;
-  logic [31:0]      st_b_wdata;
+  logic [LANES*32-1:0] st_b_wdata;
   logic [63:0]      st_b_data;
   logic [31:0] sd_unused_rdata0;
   logic [31:0] sd_unused_rdata1;
@@ -648,7 +648,7 @@ module maxixe_tnr #(
     .b_write  (st_b_write[0]),
     .b_read   (~st_b_write[0]),
     .b_addr   (st_b_addr[0]),
-    .b_wdata  (st_b_wdata),
+    .b_wdata  (st_b_wdata[31:0]),
     .b_rdata  (st_b_data[31:0])
   );
 
@@ -665,7 +665,7 @@ module maxixe_tnr #(
     .b_write  (st_b_write[1]),
     .b_read   (~st_b_write[1]),
     .b_addr   (st_b_addr[1]),
-    .b_wdata  (st_b_wdata),
+    .b_wdata  (st_b_wdata[LANES*32-1 -: 32]),
     .b_rdata  (st_b_data[63:32])
   );
 

@@ -29,7 +29,7 @@ module tnr_smoother #(
   output logic [1:0]          line_b_enable,
   output logic [1:0]          line_b_write,
   output logic [1:0][9:0]     line_b_addr,
-  output logic [31:0]         line_b_wdata,
+  output logic [LANES*32-1:0] line_b_wdata,
   input  logic [63:0]         line_b_data,
   output logic                state_push,
   output logic [47:0]         state_data,
@@ -96,6 +96,9 @@ module tnr_smoother #(
   logic [31:0]       line_write_data;
   logic              pair_end_s11;
   logic              pair_end_c16;
+  logic              register_written;
+  logic              write_stop;
+  logic              words_waiting;
 
   // frame records, entry 0 is the smoother's frame
   logic [1:0]        record_valid;
@@ -112,6 +115,10 @@ module tnr_smoother #(
   logic [10:0]       unit;
   logic              slot_mid;
   logic              slot_up;
+  logic              mid_macro;
+  logic              up_macro;
+  logic              low_fix;
+  logic [10:0]       low_fix_base;
   logic [10:0]       base_up;
   logic [10:0]       base_mid;
   logic [10:0]       base_low;
@@ -232,7 +239,7 @@ module tnr_smoother #(
   end
 
   always_ff @(posedge clk_tag) begin
-    state_tag[9] <= {unit_lock, in_sof, in_eol, in_last_row, slot_next, in_unit};
+    state_tag[9] <= {unit_lock, in_sof, in_eol, in_last_row, (LANES == 2) ? slot_next ^ in_unit[0] : slot_next, in_unit};
     for (int s = 10; s <= 11; s++) begin
       state_tag[s] <= state_tag[s-1];
     end
@@ -287,23 +294,90 @@ module tnr_smoother #(
   assign last_unit = (LANES == 2) ? record_width[0][11:1] - 11'd1 : 11'(record_width[0] - 12'd1);
   assign last_row = 11'(record_height[0] - 12'd1);
   assign row_words = record_width[0][11:1];
-  assign word = (LANES == 2) ? unit[9:0] : unit[10:1];
+  assign word = unit[10:1];
   assign pair_first = (LANES == 2) | ~unit[0];
   assign at_top = (row == 11'd0);
   assign at_drain = (row == last_row);
   assign at_eol = (unit == last_unit);
 
   assign slot_up = ~slot_mid;
-  assign up_position = base_up + 11'(word);
-  assign mid_position = base_mid + 11'(word);
-  assign low_position = base_low + 11'(word);
+
+  // At two lanes word k of a row goes to macro (k + row) mod 2, so every row has a start in the
+  // macro of its even words (base_up, base_mid, base_low) and another in the other macro.
+  if (LANES == 2) begin : g_word_rows
+    logic [10:0] odd_up;
+    logic [10:0] odd_mid;
+    logic [10:0] odd_low;
+    logic        low_known;
+
+    assign mid_macro = slot_mid ^ unit[0];
+    assign up_macro = ~mid_macro;
+    assign up_position = (unit[0] ? odd_up : base_up) + 11'(word);
+    assign mid_position = (unit[0] ? odd_mid : base_mid) + 11'(word);
+    assign low_position = (unit[0] ? odd_low : base_low) + 11'(word);
+    assign written = ~check_gap[10] & (low_known | ~at_top);
+
+    // Row 1 starts after row 0's words in each macro, and only the frame's record gives their
+    // number. Both starts are set during row 0, which reads row 1 from the cycle after.
+    assign low_fix = at_top & record_valid[0];
+    assign low_fix_base = odd_mid + 11'(record_width[0][11:2]);
+
+    // The drain's middle row shares each macro with the upper row, whose words there end only
+    // at the drain's last column. Its words are therefore released together after that column,
+    // up to the next row's starts.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        release_count[0] <= 11'd0;
+        release_count[1] <= 11'd0;
+      end else if (smooth && compute_valid[9]) begin
+        if (plan_up_c9) begin
+          release_count[plan_up_slot] <= plan_up_next_c9;
+        end
+        if (plan_mid_c9) begin
+          release_count[slot_mid] <= base_mid;
+          release_count[~slot_mid] <= odd_mid;
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        low_known <= 1'b0;
+        odd_up <= 11'd0;
+        odd_mid <= 11'd0;
+        odd_low <= 11'd0;
+      end else begin
+        low_known <= low_fix;
+        if (low_fix) begin
+          odd_low <= base_mid + 11'(record_width[0][11:2]) + 11'(record_width[0][1]);
+        end
+        if (issue && at_eol) begin
+          if (at_drain) begin
+            odd_mid <= odd_up + row_words;
+          end else begin
+            odd_up <= odd_mid;
+            odd_mid <= odd_low;
+            odd_low <= odd_mid + row_words;
+          end
+        end
+      end
+    end
+  end else begin : g_row_slots
+    assign mid_macro = slot_mid;
+    assign up_macro = slot_up;
+    assign up_position = base_up + 11'(word);
+    assign mid_position = base_mid + 11'(word);
+    assign low_position = base_low + 11'(word);
+    assign written = ~check_gap[10];
+    assign low_fix = 1'b0;
+    assign low_fix_base = 11'd0;
+  end
 
   // A word can be read once it was written at an earlier edge. The drain checks its middle row,
   // every other row its lower row.
   assign check_position = at_drain ? mid_position : low_position;
-  assign check_slot = at_drain ? slot_mid : slot_up;
+  assign check_slot = at_drain ? mid_macro : up_macro;
   assign check_gap = write_count[check_slot] - check_position - 11'd1;
-  assign written = ~check_gap[10];
 
   // The smoother joins a locked frame at its row 1, unit 0, and leaves it once the frame's last
   // locked unit has taken its lower row at C12.
@@ -330,8 +404,8 @@ module tnr_smoother #(
 
   // Column x+1 of the window must be the real one, so behind the input the compute stream moves
   // only with a new unit, or to flush a line's tail.
-  assign smooth_busy = (owed != 12'd0) | compute_any | write_valid;
-  assign smooth = (locked | join_now) ? advance : (filt_room & (behind_ready | (newest_eol & compute_any)));
+  assign smooth_busy = (owed != 12'd0) | compute_any | words_waiting;
+  assign smooth = (locked | join_now) ? advance : (filt_room & ~write_stop & (behind_ready | (newest_eol & compute_any)));
   assign issue = smooth & issue_ready;
 
   // reads of the unit's column, at a pair's first unit
@@ -341,7 +415,7 @@ module tnr_smoother #(
 
   assign issue_tag = {at_drain, unit == 11'd0, at_eol, at_top & (unit == 11'd0), at_top,
                       (locked | join_now) & unit_lock, record_commit[0] & at_top & (unit == 11'd0),
-                      slot_mid, pair_first, unit[0]};
+                      mid_macro, pair_first, unit[0]};
 
   // the locked unit entering S9 is the smoother's own next unit
   always_ff @(posedge clk) begin
@@ -410,6 +484,10 @@ module tnr_smoother #(
         locked <= 1'b0;
       end
 
+      if (LANES == 2 && low_fix) begin
+        base_low <= low_fix_base;
+      end
+
       if (issue) begin
         newest_eol <= at_eol;
         if (!at_eol) begin
@@ -467,24 +545,24 @@ module tnr_smoother #(
     plan_a_addr[1] = 10'd0;
     plan_b_addr = 10'd0;
     if (pair_first) begin
-      plan_read[{1'b0, slot_mid}] = 1'b1;
-      plan_a_addr[slot_mid] = mid_position[9:0];
+      plan_read[{1'b0, mid_macro}] = 1'b1;
+      plan_a_addr[mid_macro] = mid_position[9:0];
       if (read_up) begin
-        plan_read[{1'b0, slot_up}] = 1'b1;
-        plan_a_addr[slot_up] = up_position[9:0];
+        plan_read[{1'b0, up_macro}] = 1'b1;
+        plan_a_addr[up_macro] = up_position[9:0];
       end else if (read_low) begin
-        plan_read[{1'b0, slot_up}] = 1'b1;
-        plan_a_addr[slot_up] = low_position[9:0];
+        plan_read[{1'b0, up_macro}] = 1'b1;
+        plan_a_addr[up_macro] = low_position[9:0];
       end
       if (read_low && low_on_b) begin
-        plan_read[{1'b1, slot_up}] = 1'b1;
+        plan_read[{1'b1, up_macro}] = 1'b1;
         plan_b_addr = low_position[9:0];
       end
     end
   end
 
   assign plan_release_up = pair_first & ~at_top;
-  assign plan_release_mid = pair_first & at_drain;
+  assign plan_release_mid = (LANES == 2) ? at_drain & at_eol : pair_first & at_drain;
 
   always_ff @(posedge clk_compute) begin
     plan_c9 <= issue ? plan_read : 4'b0000;
@@ -492,7 +570,7 @@ module tnr_smoother #(
     plan_b_c9 <= plan_b_addr;
     plan_up_c9 <= issue & plan_release_up;
     plan_mid_c9 <= issue & plan_release_mid;
-    plan_slot_c9 <= slot_mid;
+    plan_slot_c9 <= mid_macro;
     plan_up_next_c9 <= up_position + 11'd1;
     plan_mid_next_c9 <= mid_position + 11'd1;
   end
@@ -504,35 +582,145 @@ module tnr_smoother #(
   assign line_b_addr[1] = read_issue[3] ? plan_b_c9 : write_count[1][9:0];
 
   // a word is released by its last read, as the upper row or as the drain's middle row
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      release_count[0] <= 11'd0;
-      release_count[1] <= 11'd0;
-    end else if (smooth && compute_valid[9]) begin
-      if (plan_up_c9) begin
-        release_count[plan_up_slot] <= plan_up_next_c9;
-      end
-      if (plan_mid_c9) begin
-        release_count[plan_slot_c9] <= plan_mid_next_c9;
+  if (LANES == 1) begin : g_row_release
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        release_count[0] <= 11'd0;
+        release_count[1] <= 11'd0;
+      end else if (smooth && compute_valid[9]) begin
+        if (plan_up_c9) begin
+          release_count[plan_up_slot] <= plan_up_next_c9;
+        end
+        if (plan_mid_c9) begin
+          release_count[plan_slot_c9] <= plan_mid_next_c9;
+        end
       end
     end
   end
 
   assign line_a_enable = read_issue[1:0];
-  assign write_enable[0] = write_valid & ~write_slot & ~read_issue[2];
-  assign write_enable[1] = write_valid & write_slot & ~read_issue[3];
   assign line_b_enable = read_issue[3:2] | write_enable;
   assign line_b_write = write_enable;
-  assign line_b_wdata = write_word;
 
-  // A word of a row that is not locked is taken from S11 only onto a released word. The room is
-  // judged a cycle early for the next word of each macro and one after it.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_room <= 2'b11;
-    end else begin
-      for (int m = 0; m < 2; m++) begin
-        write_room[m] <= (11'(write_count[m] + 11'd1 - release_count[m]) < 11'd1024);
+  if (LANES == 2) begin : g_queue
+    // Words that find no port wait behind the write register, the oldest first. Each macro
+    // takes its oldest word whenever its port B is free. The words are chosen from registers
+    // alone, so that the data pins do not wait for the smoother's enable.
+    logic [1:0]  wait_valid;
+    logic [1:0]  wait_macro;
+    logic [31:0] wait_word [2];
+    logic [1:0]  wait_first;
+    logic [1:0]  has_word;
+    logic [1:0]  wait_taken;
+    logic        register_first;
+    logic [1:0]  wait_keep;
+    logic        displace;
+    logic [1:0]  queued [2];
+    logic        clk_wait0;
+    logic        clk_wait1;
+
+    assign wait_first[0] = wait_valid[0];
+    assign wait_first[1] = wait_valid[1] & (wait_macro[1] != wait_macro[0]);
+    assign register_first = write_valid & ~(wait_valid[0] & (wait_macro[0] == write_slot)) &
+                            ~(wait_valid[1] & (wait_macro[1] == write_slot));
+
+    for (genvar m = 0; m < 2; m++) begin : g_macro
+      logic wait0_here;
+      logic wait1_here;
+
+      assign wait0_here = wait_first[0] & (wait_macro[0] == m);
+      assign wait1_here = wait_first[1] & (wait_macro[1] == m);
+      assign has_word[m] = wait0_here | wait1_here | (register_first & (write_slot == m));
+      assign line_b_wdata[32*m +: 32] = wait0_here ? wait_word[0] : (wait1_here ? wait_word[1] : write_word);
+      assign write_enable[m] = has_word[m] & ~read_issue[2 + m];
+    end
+
+    assign wait_taken[0] = wait_first[0] & write_enable[wait_macro[0]];
+    assign wait_taken[1] = wait_first[1] & write_enable[wait_macro[1]];
+    assign register_written = register_first & write_enable[write_slot];
+    assign wait_keep = wait_valid & ~wait_taken;
+    assign displace = write_load & write_valid & ~register_written;
+
+    // With three words for one macro whose port B the smoother is about to read, the smoother
+    // waits a cycle, so that the queue can never overflow.
+    assign write_stop = wait_valid[1] & write_valid & (wait_macro[1] == wait_macro[0]) &
+                        (write_slot == wait_macro[0]) & compute_valid[9] & plan_c9[{1'b1, wait_macro[0]}];
+    assign words_waiting = write_valid | wait_valid[0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        wait_valid <= 2'b00;
+        wait_macro <= 2'b00;
+      end else begin
+        if (!wait_keep[0]) begin
+          wait_valid[0] <= wait_keep[1] | displace;
+          wait_macro[0] <= wait_keep[1] ? wait_macro[1] : write_slot;
+        end
+        if (!(wait_keep[0] && wait_keep[1])) begin
+          wait_valid[1] <= (wait_keep[0] ^ wait_keep[1]) & displace;
+          wait_macro[1] <= write_slot;
+        end
+      end
+    end
+
+    tnr_clock_gate u_cg_wait0 (
+      .clk         (clk),
+      .enable      (~wait_keep[0] & (wait_keep[1] | displace)),
+      .test_enable (test_mode),
+      .gated_clk   (clk_wait0)
+    );
+
+    tnr_clock_gate u_cg_wait1 (
+      .clk         (clk),
+      .enable      ((wait_keep[0] ^ wait_keep[1]) & displace),
+      .test_enable (test_mode),
+      .gated_clk   (clk_wait1)
+    );
+
+    always_ff @(posedge clk_wait0) begin
+      wait_word[0] <= wait_keep[1] ? wait_word[1] : write_word;
+    end
+
+    always_ff @(posedge clk_wait1) begin
+      wait_word[1] <= write_word;
+    end
+
+    // Words taken from S11 and not yet written count against the room, so that the room is
+    // judged at the word's own position.
+    for (genvar m = 0; m < 2; m++) begin : g_queued
+      assign queued[m] = 2'(wait_valid[0] && wait_macro[0] == m) + 2'(wait_valid[1] && wait_macro[1] == m) +
+                         2'(write_valid && write_slot == m);
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_room <= 2'b11;
+      end else begin
+        for (int m = 0; m < 2; m++) begin
+          write_room[m] <= (11'(write_count[m] + 11'(queued[m]) + 11'd1 - release_count[m]) < 11'd1024);
+        end
+      end
+    end
+
+    // a word always finds a place
+    assert property (@(posedge clk) !(reset_seen && displace && wait_keep[0] && wait_keep[1]));
+  end else begin : g_register
+    assign write_enable[0] = write_valid & ~write_slot & ~read_issue[2];
+    assign write_enable[1] = write_valid & write_slot & ~read_issue[3];
+    assign line_b_wdata = write_word;
+    assign register_written = (write_enable != 2'b00);
+    assign write_stop = 1'b0;
+    assign words_waiting = write_valid;
+
+    // A word of a row that is not locked is taken from S11 only onto a released word. The room
+    // is judged a cycle early for the next word of each macro and one after it.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_room <= 2'b11;
+      end else begin
+        for (int m = 0; m < 2; m++) begin
+          write_room[m] <= (11'(write_count[m] + 11'd1 - release_count[m]) < 11'd1024);
+        end
       end
     end
   end
@@ -552,7 +740,7 @@ module tnr_smoother #(
       if (write_load) begin
         write_valid <= 1'b1;
         write_slot <= state_tag[11][S_SLOT];
-      end else if (write_enable != 2'b00) begin
+      end else if (register_written) begin
         write_valid <= 1'b0;
       end
       for (int m = 0; m < 2; m++) begin
@@ -561,24 +749,35 @@ module tnr_smoother #(
         end
       end
 
-      // two-port rules: a port serves one access, a read and a write never share an address,
-      // a write lands on a released word and a read on a written one that is not released
       if (reset_seen) begin
-        for (int m = 0; m < 2; m++) begin
-          assert (!(write_enable[m] && read_issue[2 + m]));
-          assert (!(write_enable[m] && read_issue[m] && line_a_addr[m] == write_count[m][9:0]));
-          assert (!(write_enable[m] && !(11'(write_count[m] - release_count[m]) < 11'd1024)));
+        if (LANES == 1) begin
+          assert (!(write_load && write_valid && write_enable == 2'b00));
         end
-        assert (!(write_load && write_valid && write_enable == 2'b00));
         if (issue && pair_first && !((locked || join_now) && unit_lock)) begin
           assert (written);
         end
         if (smooth && compute_valid[9] && plan_up_c9) begin
           assert (plan_up_next_c9 == release_count[plan_up_slot] + 11'd1);
         end
-
       end
     end
+  end
+
+  // Two-port rules: a port serves one access, a read and a write never meet on one address, a
+  // write lands on a released word and a read on a written word that is not yet released. The
+  // flag is taken as sampled, so the first edge after power-up judges nothing.
+  for (genvar m = 0; m < 2; m++) begin : g_port_rules
+    assert property (@(posedge clk) !(reset_seen && write_enable[m] && read_issue[2 + m]));
+    assert property (@(posedge clk)
+                     !(reset_seen && write_enable[m] && read_issue[m] && line_a_addr[m] == line_b_addr[m]));
+    assert property (@(posedge clk)
+                     reset_seen && write_enable[m] |-> (11'(write_count[m] - release_count[m]) < 11'd1024));
+    assert property (@(posedge clk)
+                     reset_seen && read_issue[m] |-> (11'(10'(line_a_addr[m] - release_count[m][9:0])) <
+                                                      11'(write_count[m] - release_count[m])));
+    assert property (@(posedge clk)
+                     reset_seen && read_issue[2 + m] |-> (11'(10'(line_b_addr[m] - release_count[m][9:0])) <
+                                                          11'(write_count[m] - release_count[m])));
   end
 
   logic clk_write;
