@@ -2,6 +2,7 @@ ifndef FLOW_RESULTS
 include mk/flow.mk
 endif
 include tools/equivalence.mk
+include tools/release_equivalence.mk
 
 CI_DIR := $(GRADE_DIR)/ci
 CI_THREADS ?= 4
