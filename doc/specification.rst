@@ -10,15 +10,16 @@ store, smooths the state spatially for defect analysis, and measures the
 global shift between consecutive frames from intensity profiles. The block
 is one flat level, ``maxixe_tnr``, hardened on IHP SG13G2 at 100 MHz with
 about 30,000 standard cells and seven SRAM macros, and built from the same
-RTL as a second speed grade at 125 MHz.
+RTL as a second speed grade at 125 MHz and as a two-lane derivative.
 
 The parameter ``LANES`` (1 or 2) sets the number of pixel lanes. Every
 stream and memory word holds two pixels whatever its value, so ``LANES``
-changes only the rate at which a beat is processed. The built configuration
-is ``LANES`` = 1, because it comes nearest the planned 30,000 cells. The
-first synthesis of one RTL (commit 63bf66b) gave 28,979 cells with one lane
-and 38,785 with two. ``LANES`` = 2 stays supported and is tested in
-simulation outside the signed-off build (``make sim-lanes2``). The ports,
+changes only the rate at which a beat is processed. The block of the
+requirements is built at ``LANES`` = 1, because it comes nearest the planned
+30,000 cells. The first synthesis of one RTL (commit 63bf66b) gave 28,979
+cells with one lane and 38,785 with two. ``maxixe_tnr_lanes2`` is the same
+block at ``LANES`` = 2 in an outline of its own (section Two-lane
+derivative). The ports,
 registers and the rules at the block boundary are given in the Maxixe-TNR
 interface document.
 
@@ -466,7 +467,7 @@ Outside a frame every arriving beat is treated as a possible frame start.
        the smoother waiting for it
    * - it opens a line that is not locked, and the smoother's distance
        behind the input after the edge exceeds 2,048 units at row 0 or
-       2,040 units at rows 1 and up (1,024 at ``LANES`` = 2)
+       2,040 units at rows 1 and up (1,024 and 1,016 at ``LANES`` = 2)
      - the state line memories must hold that distance (section Smoother
        and drain)
    * - it lies outside the open frame and ENABLE is 0
@@ -548,9 +549,9 @@ register is free before the next pair ends.
      - B, if the smoother does not read B
      - B
 
-At ``LANES`` = 2 every frame is locked (section Smoother and drain), the
-smoother never reads port B, and the write register writes in the cycle
-after each advancing edge. No port is asked for two accesses in a cycle.
+At ``LANES`` = 2 the words of each row alternate between the macros and
+are written from a queue of three words (section Two-lane derivative). No
+port is asked for two accesses in a cycle.
 
 A read and a write of one address never meet on the two ports of a macro.
 A read goes only to a word that has been written at an earlier edge and not
@@ -639,8 +640,8 @@ suffice, because the smoother is never more than one frame boundary behind
 smoother takes its row and column, TUSER and TLAST and the length of its
 drain from its own counters and the record, never from the input tags.
 
-A frame is locked when its width is 2,016 or more at ``LANES`` = 1, and at
-every width at ``LANES`` = 2. Its rows 1 to H-1 are locked rows. The
+A frame is locked when its width is 2,016 or more, at both lane counts.
+Its rows 1 to H-1 are locked rows. The
 smoother joins a locked frame at row 1, unit 0, and leaves it after the
 frame's last unit has left C11, so it starts the drain behind the input. It
 takes no unit of a locked frame behind the input, and it takes every row of
@@ -741,56 +742,37 @@ at ``LANES`` = 2.
 
 Two lanes. At ``LANES`` = 2 a smoother behind the input makes three reads
 and one write in every cycle of rows 1 to H-2, which takes all four ports
-of the two macros. With rows alternating between the macros, as in section
-Line memories, the upper and lower rows share one macro, whose two ports
-then both read, so the write finds a port only while the input writes a
-row of the middle row's parity. The input moves on from row to row while
-the smoother keeps to its own, so the write has no port in any cycle of
-every other input row, and a write queue of any depth overflows. Words
-interleaved by their position in the ring put the three words of a column
-in one macro wherever a row has an even number of words. The port model
-``model/state_line_ports.py`` runs the state line ports, releases and write
-queue cycle by cycle at ``LANES`` = 2, with frames of 2,016 pixels or more
-locked and the distance limits of section Input permission, and it fails on
-both mappings (options ``--mapping rows`` and ``--mapping words``).
+of the two macros. With rows alternating between the macros, as at one lane,
+the upper and lower rows share one macro, whose two ports then both read,
+so the write finds a port only while the input writes a row of the middle
+row's parity. The input moves on from row to row while the smoother keeps
+to its own, so the write has no port in any cycle of every other input row,
+and a write queue of any depth overflows. Words interleaved by their
+position in the ring put the three words of a column in one macro wherever
+a row has an even number of words. The two-lane block therefore alternates
+each row's words between the macros and starts each row in the other macro
+(section Two-lane derivative).
 
-A third mapping passes the model. Word k of row y goes to macro
-(k + y) mod 2, so each row starts in the other macro than the row above
-it, and each macro keeps its own write count, which advances by the words
-of a row that the macro takes. No pad word is needed. A pad would cost one
-word in every row of an even number of words, and two rows of 2,048 pixels
-would then take 2,050 words, whereas without it they fill both macros
-exactly, as a locked frame of that width requires. The upper and lower
-words of a column share one macro, and the middle word is in the other,
-whose second port is free. The free port changes macro every cycle, except
-where the smoother crosses the end of a row of an even number of words, and
-the input's writes stay on one macro for two cycles where it crosses such a
-row end, so a write can wait. The queue that passes holds three words, the
-write register included, and writes the oldest waiting word of each macro
-to a free port of that macro, with one write a cycle or one a macro. It
-never made the state stream wait, no read of an unwritten word or write of
-an unreleased word occurred, and in the width sequences with every stream
-flowing no line period exceeded W/2 + 13 cycles. Two words are not enough:
-with widths 2,014 and 128 back to back the queue overflows in row 17 of the
-narrower frame, where the smoother starts its row 2. A queue in strict
-arrival order grows without limit, beyond 200 words in row 102 of the
-1,024-pixel frame of the chain 2,048 to 128.
+The port model ``model/state_line_ports.py`` runs the state line ports,
+releases and write queue cycle by cycle at ``LANES`` = 2, with frames of
+2,016 pixels or more locked and the distance limits of section Input
+permission, and a word entering the queue three cycles after its locked
+read, as in the RTL. It fails on the mapping by rows and on the interleave
+by ring position (options ``--mapping rows`` and ``--mapping words``), and
+passes the mapping of the two-lane block with a queue of three words. Two
+words are not enough, and neither is a queue of three words in strict
+arrival order: both overflow in row 17 of the narrower frame after a
+decrease from 2,048 to 128 pixels, where the smoother starts its row 2.
 
-The runs cover that chain, single decreases and increases, every legal
-width in frames of five rows, in ascending, descending and shuffled
-order, random widths in frames of 128 to 136 rows with input gaps and
-filtered holds of up to 4,000 cycles, and 2 to 4 cycles from a locked read
-to the write. They are neither exhaustive nor a proof. The model leaves out
-the compute stream's tail flush, the capture and hold registers and the
-exact join, takes the 13 cycles after a locked frame as a fixed wait, and
-does not check that ``write_hold`` acts only within a line in which the
-filtered stream was held. The cost of the queue and of the per-macro row
-addresses was not estimated.
-
-The mapping is not implemented. At ``LANES`` = 2 every frame is therefore
-locked, and after a width decrease row 1 waits for the drain as in the
-released design, (W_old - W_new)/2 + 1 cycles less the cycles by which the
-frame start already waited for the previous frame's tail.
+The model's runs cover the chain 2,048 to 128, single decreases and
+increases, every legal width in frames of five rows, in ascending,
+descending and shuffled order, and random widths in frames of 128 to 136
+rows with input gaps and filtered holds of up to 4,000 cycles. They are
+neither exhaustive nor a proof. The model leaves out the compute stream's
+tail flush, the capture and hold registers and the exact join, takes the 13
+cycles after a locked frame as a fixed wait, allows two writes in one macro
+in a cycle and releases words out of order. Section Two-lane derivative
+gives where the RTL departs from it.
 
 Line period
 -----------
@@ -810,31 +792,30 @@ accepted beat to the next line's, frame boundaries included.
      - ``LANES`` = 2
    * - frames of one size, narrower than 2,016 pixels
      - none
-     - 13, on the last line
+     - none
    * - last line of a locked frame, before the next frame's first beat
      - 13
      - 13
    * - a line start at which the distance exceeds its limit, once after a
        decrease
      - a few cycles, not reached in the testbench's runs
-     - does not occur
-   * - row 0 of a locked frame after a narrower frame or a lag
+     - a few cycles, not reached in the testbench's runs
+   * - row 0 of a locked frame after a wider frame or a lag
      - at most 2,048 - W + 7, which is 39, and 18 from 2,014 to 2,016
-     - (W_old - W_new)/2 + 1 - 13, which is 948 from 2,048 to 128
+     - at most (2,048 - W)/2 + 7, which is 23
    * - largest state latency
      - 13
      - 12
 
 The measured figures are those of the testbench runs ``+test=widths``,
-``+test=widths_long`` and ``+test=matcher_long``, whose largest wait of any
-undisturbed line at ``LANES`` = 1 is 20 cycles.
+``+test=widths_long``, ``+test=matcher_long``, ``+test=state_lines`` and
+``+test=state_lines_long``, whose largest wait of any undisturbed line is
+20 cycles at ``LANES`` = 1 and 13 at ``LANES`` = 2.
 
 The row that waits for a join is row 0, whose period ends when row 1's
-first beat is accepted. The bound therefore holds at ``LANES`` = 1 after
-every sequence of frame sizes, and is still missed at ``LANES`` = 2 after a
-width decrease of 126 pixels or more, whose wait (W_old - W_new)/2 + 1 - 13
-then exceeds 50 cycles. The testbench checks the bound on
-every line of every run. The matcher never makes the input wait (section
+first beat is accepted. The bound therefore holds at both lane counts after
+every sequence of frame sizes. The testbench checks the bound on every line
+of every run. The matcher never makes the input wait (section
 Row-profile port).
 
 
@@ -1772,8 +1753,9 @@ bounded by one ``clk`` period, 10 or 8 ns. The two-lane derivative
        5.95 ns of 10 ns
      - the same path and an offset of up to 1.1 ns, 7.05 ns of the 7.7 ns
        left by the uncertainty
-     - ``advance`` or ``smooth`` and the queue's choice of port B, about
-       6.2 ns with the enable setup
+     - ``smooth`` into the state macros' enables and port B addresses, 6.4
+       to 8.1 ns in the synthesis estimate before repair, write data from
+       registers at 3.0 ns
      - a few gates from registers, then a buffer tree from the middle of
        the die
    * - macro input hold
@@ -1986,129 +1968,145 @@ State line mapping
 
 At two lanes a unit is one word of two pixels, and a row of W pixels has
 n = W/2 words, which may be even or odd. Word k of row y of the rounded
-state goes to state macro (k + y) mod 2, where y counts rows without a
-break across frames, so each row starts in the other macro than the row
-before it. Each macro keeps its own write count of 11 bits, whose lower
-10 bits address its next word. A row takes ceil(n/2) words of the macro
-that holds its word 0 and floor(n/2) of the other, and word k lies at the
-macro's row start plus k/2, rounded down. No pad word is used, so two rows
-of 2,048 pixels fill both macros exactly, as a locked frame of that width
-requires.
+state goes to state macro (k + y) mod 2, where y counts rows from the reset
+without a break across frames, so each row starts in the other macro than
+the row before it. The state tag's slot field carries the macro of each
+word from S9 on. Each macro keeps its own write count of 11 bits, whose
+lower 10 bits address its next word, and the words of a macro are written
+in their order, so the write count is the write address. A row takes
+ceil(n/2) words of the macro that holds its word 0 and floor(n/2) of the
+other. No pad word is used, so two rows of 2,048 pixels fill both macros
+exactly, as a locked frame of that width requires.
 
 With this mapping the upper and lower words of a column lie in one macro
-and the middle word in the other. A smoother behind the input reads all
-three, the upper and lower on ports A and B of one macro and the middle on
-port A of the other, whose port B stays free for a write. At row 0, at the
-last row and in the drain it reads two words, one in each macro, and leaves
-port B of both free. A locked smoother reads the upper and middle words,
-one in each macro, on port A.
+and the middle word in the other. Port A only reads, as at one lane.
 
-Each macro also keeps a release count of 11 bits, and a word at position p
-of macro m is free when p minus the release count of m, modulo 2,048, is
-below 1,024. The smoother releases the upper row's word of each column
-that it reads, and the release count of that macro steps over it, because
-within one macro the upper row's words are read in the order in which they
-were written. In the drain the middle row's words would be released
-together with the upper row's, but in each macro the middle row follows
-the upper row, so the release count of each macro passes the upper row's
-words as they are read and the middle row's words only at the end of the
-drain. The drain therefore holds up to n words longer than the one-lane
-drain did, which the distance limits below allow for.
+.. list-table:: State line ports in one cycle at ``LANES`` = 2
+   :header-rows: 1
+   :widths: 34 33 33
 
-The smoother keeps the start of its upper, middle and lower rows in both
-macros. When a row ends, the middle row becomes the upper row, the lower row
-the middle row, and the new lower row starts in each macro after the old
-lower row's words in that macro.
+   * - access
+     - macro of the upper and lower words
+     - macro of the middle word
+   * - smoother behind the input, rows 1 to H-2
+     - upper on A, lower on B
+     - middle on A
+   * - smoother behind the input, row 0
+     - lower on A
+     - middle on A
+   * - smoother locked, or the drain
+     - upper on A (none at row 0)
+     - middle on A
+   * - write queue
+     - B, if the smoother does not read B
+     - B
+
+The smoother keeps two starts for each of its upper, middle and lower
+rows, one in the macro of the row's even words and one in the other, and a
+unit's word lies at the start of its macro plus the unit number halved,
+rounded down. When a row ends the starts move up a row as at one lane,
+because two rows of one width put exactly n words into each macro. Row 1
+of a frame is the exception, since its starts follow row 0's words in each
+macro, whose number depends on the frame's width and on the macro of row
+0's word 0. Both row-1 starts are therefore set from the frame's record
+while the smoother is at the frame's row 0, and a unit of row 0 that the
+smoother takes behind the input is issued only from the cycle after. After
+the drain the next frame's row 0 starts in each macro after row H-1's
+words in that macro, counted with the width of the frame that ended.
+
+Each macro also keeps a release count of 11 bits, the position after its
+last released word, and a word at position p of macro m is free when p
+minus the release count of m, modulo 2,048, is below 1,024. The smoother
+releases each upper word as it reads it, which keeps each macro's releases
+in order. In the drain the middle row H-1 shares each macro with row H-2,
+whose words there end only at the drain's last column, so the middle row is
+released at once when that column leaves C9, and each macro's release count
+moves to the next frame's row-0 start in it. The drain therefore holds up to
+n words longer than a release word by word would, which the distance limits
+below allow for. A word can be read once its position is below the write
+count of its macro, judged at issue from the registered count.
 
 Write queue
 -----------
 
-The state words are written from a queue of three entries, the write
-register included. A word enters the queue on the advancing edge that moves
-its unit from S11 into the state skid, with its macro and address. In each
-cycle the oldest waiting word of each macro is written on that macro's port
-B if the smoother does not read port B of that macro in the cycle, so up to
-two words are written in a cycle, one in each macro, and the words of one
-macro are written in the order in which they entered.
+The state words are written from a queue of three words: the write register,
+which loads on the advancing edge that moves a unit from S11 into the state
+skid, and two waiting entries behind it. A word still in the write register
+when the next word loads moves to the first free waiting entry. In each
+cycle each macro takes its oldest word on port B if the smoother does not
+read port B of that macro, so up to two words are written in a cycle, one in
+each macro, and the words of one macro are written in the order in which
+they entered. The data of each macro is chosen from the queue's registers
+alone, so the state macros' write data is a bus of 64 bits at two lanes,
+one word for each macro, and never waits for ``smooth``. Only the data and
+address fields of the waiting entries load through leaf gates of their
+own. Their valid and macro bits, the write and release counts and the row
+starts are on the smoother's branch clock and are reset by ``rst_n``.
 
 The free port changes macro every cycle, because the smoother's column and
 the input's column both advance by one, except where the smoother crosses
-the end of a row of an even number of words, and the input's writes stay on
-one macro for two cycles where it crosses such a row end. Between those two
-crossings a word can find no port. It waits in the queue, and the smoother
-then reaches a column whose lower word is still waiting, takes no unit in
-that cycle, and frees both ports of the macro. The smoother has lost one
-cycle, so the free port and the writes are in step again. The port model
-(``model/state_line_ports.py``) runs the ports, releases and queue cycle by
-cycle and passes this queue with the widths of the runs below. The queue
-never made the state stream wait in it, and with two entries it overflows
-at widths 2,014 and 128 back to back, in row 17 of the narrower frame.
+the end of a row of an even number of words, and the input's writes stay
+on one macro for two cycles where it crosses such a row end. Between those
+two crossings a word can find no port and waits. With every stream flowing
+the queue holds three words for long stretches, each word waiting one
+cycle, and one write a cycle keeps pace with one new word.
 
-If a word arrives while the queue is full, ``advance`` holds the pipeline
-in that cycle and no word is lost. An assertion reports that case, since
-the model never reached it, and the testbench runs fail on it. The queue
-entries and the write counts are reset by ``rst_n``, and the words in the
-queue are lost with every other frame in flight.
+The state stream never waits for the queue, so ``advance`` has no term of
+it. Instead the smoother waits: ``write_stop`` holds ``smooth`` for one
+cycle when all three words are for one macro and the unit in C9 is about to
+read port B of that macro, which frees the port for the oldest of them. It
+is judged from registers alone. An assertion reports a word that would find
+no place in the queue. Where a row that is not locked would write onto a
+word that is not free, ``write_hold`` stops the pipeline as at one lane. It
+judges the room of the macro of the word in S11 one cycle early, from that
+macro's write count plus the words of that macro still in the queue plus
+one, so two consecutive words for one macro at an even row end are both
+covered.
 
-The queue costs about 90 registers for its two new entries (32 data bits,
-10 address bits, the macro and a valid bit each), 33 for the smoother's row
-starts in the second macro, 22 for the second write and release counts, and
-the choice of each macro's oldest entry and its port B multiplexers. The
-synthesis of the derivative's RTL gives the figure.
+The synthesis of the two-lane RTL gave 42,337 cells and 8,104 registers
+against 41,457 and 8,013 with every frame locked, so the mapping, the
+queue and the second row starts cost 880 cells and 91 registers (33 for the
+second row starts, 64 for the waiting words, 4 for their valid and macro
+bits and 1 for the row-1 start wait, less 11 that the two-lane build no
+longer uses).
 
-Locked frames and the smoother's way of working
------------------------------------------------
+Locked frames and the distance
+------------------------------
 
-At ``LANES`` = 2 the smoother works behind the input as it does at one lane.
-A frame of 2,016 pixels or more is locked from row 1, because such a row
-leaves no room in the 2,048 words of both macros for the smoother's trail.
-A frame narrower than that is taken behind the input, and every rule of
-section Smoother and drain holds with units of two pixels. The distance
-limits of section Input permission at two lanes are 1,024 words at row 0
-and 1,016 at rows 1 and up, which leave room for the trail of 8 words
-(6 units and the queue's two entries). Row 1 of a locked frame waits at its
-first beat until the smoother owes at most 7 units, as at one lane.
+At ``LANES`` = 2 the smoother works behind the input as it does at one
+lane, and every rule of section Smoother and drain holds with units of two
+pixels. A frame of 2,016 pixels or more is locked from row 1 at both lane
+counts. The distance limits of section Input permission at two lanes are
+1,024 units at row 0 and 1,016 at rows 1 and up, measured at S9. With n
+words in a row the two macros hold the distance plus a row, so storage
+alone would allow a distance of 2,048 - n words, 1,040 at 2,016 pixels. The
+limit of 1,016, which leaves the trail of 8 units, is the one that the port
+model passed, and a row of 2,016 pixels, 1,008 words, would leave it no
+slack. Frames from 2,016 pixels on are therefore locked as at one lane, so
+both lane counts keep one rule and the released join. Row 1 of a locked
+frame waits at its first beat until the smoother owes at most 7 units.
 
 Figures at two lanes
 --------------------
 
-The state stream does not change: S9 to S11 and the state skid move on
-``advance``, and the queue takes words after them. The state latency stays
-12 cycles against the bound of 13.
+S9 to S11 and the state skid move on ``advance``, and the queue takes words
+after them, so the state latency stays 12 cycles against the bound of 13.
 
 With every stream flowing, a line start waits only where the distance
-exceeds its limit, once after a width decrease from close to 2,048 pixels
-and for a cycle where the smoother has lost cycles to the queue, and row 1
-of a locked frame waits for the smoother. The lag after a decrease from W_a
-to W_b is at most (W_a - W_b)/2 words, which a narrower frame's rows carry
-behind the input, so row 1 of the narrower frame no longer waits for the
-drain. A locked frame comes after a frame of at most 2,048 pixels, so its
-row 1 waits at most (2,048 - 2,016)/2 + 7 = 23 cycles, and the first beat
-of a frame after a locked frame waits the 13 cycles of the tail flush. In
-the port model no line of any sequence took more than W/2 + 13 cycles,
-against the bound of W/2 + 50. The testbench checks the bound on every line
-of every run at both lane counts.
-
-.. list-table:: Waits beyond W/2 at two lanes, every stream flowing
-   :header-rows: 1
-   :widths: 60 40
-
-   * - case
-     - wait
-   * - frames of one size, narrower than 2,016 pixels
-     - none
-   * - last line of a locked frame, before the next frame's first beat
-     - 13
-   * - a line start at which the distance exceeds its limit
-     - a few cycles, once after a decrease, and one for each cycle the
-       smoother lost to the queue
-   * - row 1 of a locked frame after a narrower frame
-     - at most 23
-   * - largest state latency
-     - 12
-
-The shift bound does not change, because the matcher reads the profile
-memories only and never makes the input wait (section Row-profile port).
+exceeds its limit, after a frame of 2,016 pixels or more for the tail
+flush, and at row 1 of a locked frame for the smoother. The lag after a
+decrease from W_a to W_b is at most (W_a - W_b)/2 units, which a narrower
+frame's rows carry behind the input, so row 1 of the narrower frame no
+longer waits for the drain. Row 1 of a locked frame waits at most the
+debt above 7 units that a wider frame or a lag leaves, by the rule of
+section Smoother and drain at most (2,048 - W)/2 + 7 = 23 cycles, and the
+first beat of a frame after a locked frame waits the 13 cycles of the tail
+flush. The testbench checks the bound W/2 + 50 on every line of every run,
+and the largest wait beyond W/2 in its runs at two lanes is 13 cycles,
+the tail flush, with row 1 after every width decrease waiting no cycle
+(section Line period). The shift bound does not change, because the
+matcher reads the profile memories only and never makes the input wait
+(section Row-profile port).
 
 Drain, holds, reset, configuration and scan
 -------------------------------------------
@@ -2118,21 +2116,58 @@ row 0 writes find a port in every cycle. A hold of the filtered stream
 stops a smoother behind the input, which then reads nothing, so the queue
 empties at up to two words a cycle while the input goes on. The distance
 grows until a line start finds it over its limit, and within a line
-``write_hold`` stops the pipeline where the next word of either macro is
-not free, judged on the macro that the next word goes to. After a hold the
-smoother catches up in the input's gaps and joins the next locked frame at
-its row 1.
+``write_hold`` stops the pipeline where the next word of its macro is not
+free. After a hold the smoother catches up in the input's gaps and joins
+the next locked frame at its row 1.
 
 A reset of ``clk`` clears the queue, the write and release counts and the
-row starts with the rest of the block. The reset lengths of section Resets
-do not change, because the queue adds no handshake. A configuration swap
-works as at one lane: the kernel coefficients load when the committing
-frame's row 0, unit 0, moves from C11 to C12 on ``smooth``, and the commit
-stays pending while the smoother is behind, at most the distance of 1,024
-units later than at the frame start, or longer while the filtered stream is
-held. In scan shift the queue's registers are scan flip-flops of the eight
-chains like every other, the queue's clock gate is open, and functional
-operation resumes after a reset.
+row starts with the rest of the block, and the words in the queue are lost
+with every other frame in flight. The reset lengths of section Resets do
+not change, because the queue adds no handshake. A configuration swap works
+as at one lane: the kernel coefficients load when the committing frame's
+row 0, unit 0, moves from C11 to C12 on ``smooth``, and the commit stays
+pending while the smoother is behind, at most the distance of 1,024 units
+later than at the frame start, or longer while the filtered stream is held.
+In scan shift the queue's registers are scan flip-flops of the eight chains
+like every other, its leaf gates are open, and functional operation resumes
+after a reset.
+
+Departures from the port model
+------------------------------
+
+.. list-table:: RTL against the port model
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - subject
+     - port model
+     - RTL
+   * - write ports
+     - any free port, both writes of a cycle may go to one macro
+     - port B only, at most one write a macro, two a cycle
+   * - full queue
+     - reported as a failure
+     - ``write_stop`` holds the smoother for a cycle
+   * - releases
+     - every word at its last read, out of order allowed
+     - in order in each macro, the drain's middle row at once after its
+       last column
+   * - written check
+     - in the cycle of the read
+     - at issue, a cycle before the read, from the registered write count
+   * - room for a word
+     - at the input, exact
+     - at S11, a cycle early, counting the queued words
+   * - distance
+     - in words, at the input
+     - in units, at S9
+   * - after a locked frame, and the join
+     - a fixed wait of 13 cycles, a simplified join
+     - the tail flush and the join of section Smoother and drain
+   * - row-1 starts
+     - implicit
+     - set from the frame record during row 0, a cycle before a read of
+       row 1 behind the input
 
 Clock tree of the derivative
 ----------------------------
