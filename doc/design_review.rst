@@ -37,6 +37,14 @@ scan shift, reset, configuration swaps and the budgets, and gave findings 30
 to 38. The plan and the clock tree step were corrected for each of them
 before the release run.
 
+For the two-lane derivative the plan gained a section of its own, with the
+state line mapping of the port model and a write queue of three words
+(Maxixe-TNR specification, section Two-lane derivative). A sixth review, by
+a reviewer with only the requirements and the plan, worked frame sequences,
+the queue's limits, resets, swaps and the budgets through it, and ran the
+port model, and gave findings 39 to 47. The plan and the RTL were corrected
+for each of them before the derivative's layout.
+
 Runs of the testbench are named by their plusargs and checked at the built
 ``LANES`` = 1. ``make sim-lanes2`` runs the listed runs of the two-lane
 derivative, with ``+test=throughput``, ``+test=widths``, ``+test=matcher``,
@@ -427,3 +435,83 @@ sim-widths`` run ``+test=matcher_long``, ``+test=widths_long`` and
      - minor (text)
      - Corrected in sections Timing budgets and Clock tree.
      - none needed
+   * - 39
+     - With every stream flowing the queue holds three words for thousands of
+       cycles (8,128 after widths 2,014 and 128 at a write delay of 3), so a
+       hold of ``advance`` on a full queue taken from registers fires every
+       other cycle and doubles the line period, and an exact one puts this
+       cycle's port choice into ``advance``.
+     - serious
+     - ``advance`` has no term of the queue. The smoother waits a cycle
+       instead (``write_stop``, from registers) when all three words are for
+       the macro whose port B it is about to read. An assertion reports a
+       word that finds no place.
+     - the RTL's queue assertion in every run; ``+test=state_lines``,
+       ``make sim-widths`` at two lanes
+   * - 40
+     - Sections Line memories, Smoother and drain, Input permission and Line
+       period and the introduction still gave the release 2.0 rules for two
+       lanes (every frame locked, port B never read, 948 cycles from 2,048 to
+       128, tested outside the signed-off build).
+     - serious
+     - Those passages now give the derivative's rules, and Line period one
+       table of waits for each lane count.
+     - the testbench's line bound at both lane counts
+   * - 41
+     - Row starts across a frame boundary were not given per macro. From a
+       frame of 130 pixels to one of 128 the one-lane rule puts row 1 at s1 +
+       65 in macro 1, one word off.
+     - minor
+     - Each row has a start in each macro. Row 1's starts are set from the
+       frame record during row 0, and a behind unit of row 0 waits a cycle for
+       them.
+     - ``+test=state_lines`` (130 x 129, 128 x 131 back to back), the RTL's
+       read assertions
+   * - 42
+     - ``write_hold`` at two lanes checked only the next word of a macro. At an
+       even row end two consecutive words go to one macro, and the second
+       could overwrite an unread word under a filtered hold.
+     - minor
+     - The room of the word's macro counts its queued words and the one after
+       the next.
+     - the RTL's assertion on writes of unreleased words,
+       ``+test=state_lines_long`` (holds of up to 4,000 cycles)
+   * - 43
+     - The wait of row 1 of a locked frame was given as (2,048 - 2,016)/2 + 7 =
+       23 after a narrower frame, where it comes after a wider frame or a lag
+       and is about 6 cycles after a frame of 2,048 pixels.
+     - minor
+     - The table row names a wider frame or a lag. The 23 cycles stay as the
+       bound that section Smoother and drain gives, and the measured wait is
+       stated beside it.
+     - the testbench's line bound on every line
+   * - 44
+     - The reason given for locking at 2,016 pixels was wrong: two rows of 2,016
+       pixels leave 32 words for the trail, not none.
+     - minor
+     - The reason is the distance limit of 1,016 units at rows 1 and up, which
+       a row of 1,008 words leaves no slack.
+     - none needed (text)
+   * - 45
+     - The plan's 6.2 ns into the state macros' enables was not derived and
+       lies over the architecture's 5 ns.
+     - minor
+     - The write data now comes from registers. ``smooth`` still reaches the
+       enables and port B addresses, 6.4 to 8.1 ns before repair, which the
+       layout's setup slack judges.
+     - sign-off's setup check of the derivative
+   * - 46
+     - The port model started a word into the queue two cycles after its
+       locked read, where the RTL takes three, so the quoted depths were too
+       small.
+     - minor
+     - The model's default is three cycles. It still passes with three words
+       and fails with two, or in strict order, in row 17 after 2,048 to 128.
+     - ``make check-state-ports``, ``check-state-ports-bad``
+   * - 47
+     - The plan did not say which queue registers load through a clock gate. A
+       valid bit behind a leaf gate would break the reset rule.
+     - minor
+     - Only the waiting words' data loads through leaf gates. The valid and
+       macro bits and all counts are on the branch clock, reset by ``rst_n``.
+     - ``+test=reset_traffic`` at two lanes
