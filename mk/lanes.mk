@@ -17,12 +17,14 @@ sim-matcher:
 	exit $$status
 
 # So do the chain of width decreases, the sequences around the locked width, random sizes back to
-# back and the port model's sequences at its own heights. The short run of the port model's
-# sequences is listed for the derivative only, and runs here with one lane.
+# back, the port model's sequences at its own heights and the phases of the write queue. The short
+# run of the port model's sequences is listed for the derivative only, and runs here with one lane.
 sim-widths:
 	status=0; \
-	tools/sim/bench.sh verilator +test=widths_long +test=state_lines +test=state_lines_long || status=1; \
-	BENCH_LANES=2 tools/sim/bench.sh verilator +test=widths_long +test=state_lines_long || status=1; \
+	tools/sim/bench.sh verilator +test=widths_long +test=state_lines +test=state_lines_long +test=write_queue \
+	  || status=1; \
+	BENCH_LANES=2 tools/sim/bench.sh verilator +test=widths_long +test=state_lines_long +test=write_queue \
+	  || status=1; \
 	exit $$status
 
 # The port model of the state line memories at two lanes passes the mapping that alternates each

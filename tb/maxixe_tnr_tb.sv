@@ -2587,6 +2587,17 @@ module maxixe_tnr_tb;
       wait_row(fr, 100);
       filt_hold = 1500;
       wait_idle();
+
+      // A hold from row 40 of a frame of 1,536 pixels. Its row is longer than the rings leave
+      // beside the two rows that the smoother still reads, so the input stops inside the line.
+      raw_gap_pct = 0;
+      ref_gap_pct = 0;
+      filt_stall_pct = 0;
+      fr = moving_frame(1536, 128);
+      run_frame(fr);
+      wait_row(fr, 40);
+      hold_filtered(2000, fr);
+      wait_idle();
     endtask
 
     // The port model's width sequences at its height of 130 rows, state stalls around locked frames
@@ -2654,6 +2665,48 @@ module maxixe_tnr_tb;
       wait_idle();
     endtask
 
+    // A hold of the filtered output leaves the smoother that many units further behind the input,
+    // and a longer hold of the state output, which stops the pipeline but not a smoother behind it,
+    // lets it catch up again.
+    // In between the input's row ends meet the smoother's at every offset of a row of an even
+    // number of words, where the writes stay on one macro for two cycles and so do the port B reads.
+    static task automatic queue_phases(int width, int first, int last);
+      tnr_frame fr;
+      int rows;
+      int offset;
+      fr = moving_frame(width, 128);
+      run_frame(fr);
+      rows = 2;
+      offset = first;
+      while (offset <= last && rows + 4 < fr.height) begin
+        wait_row(fr, rows);
+        filt_hold = offset;
+        wait_row(fr, rows + 2);
+        state_hold = offset + 24;
+        rows += 4;
+        offset++;
+      end
+    endtask
+
+    static task automatic run_write_queue();
+      motion_x = -3;
+      motion_y = 1;
+      latency_bound = latency_limit();
+      for (int first = 1; first <= 64; first += 31)
+        queue_phases(128, first, first + 30);
+      for (int first = 1; first <= 68; first += 31)
+        queue_phases(136, first, first + 30);
+
+      // the same with short stalls of both outputs, which move the phase a cycle at a time
+      state_stall_pct = 20;
+      state_stall_max = 2;
+      filt_stall_pct = 20;
+      filt_stall_max = 2;
+      queue_phases(128, 1, 31);
+      queue_phases(1024, 1, 31);
+      wait_idle();
+    endtask
+
     // the smoother behind the input
 
     // Filtered output held for the given cycles with the input offering beats throughout. A smoother
@@ -2669,6 +2722,7 @@ module maxixe_tnr_tb;
       int late;
       int offered;
       int limit;
+      int room;
       late = cycles / 4;
       taken_start = raw_pixels_taken;
       filt_hold = cycles;
@@ -2689,7 +2743,14 @@ module maxixe_tnr_tb;
       if (raw_pixels_taken != taken_late)
         fail($sformatf("the input was still accepted %0d cycles into a hold of the filtered output", cycles - late));
       limit = (lanes == 1) ? 2040 : 2032;
-      if (fr.width < LOCK_WIDTH && lead > 2048 + fr.width + 64 || fr.width >= LOCK_WIDTH && lead > fr.width + 64)
+
+      // Both rings hold 4,096 pixels, of which the smoother's upper row from its column on and its
+      // middle row up to it take W, so a narrow frame is held by its distance limit and a wide one
+      // by the rings.
+      room = (fr.width >= LOCK_WIDTH) ? fr.width : 2048 + fr.width;
+      if (fr.width < LOCK_WIDTH && 4096 - fr.width < room)
+        room = 4096 - fr.width;
+      if (lead > room + 64)
         fail($sformatf("the input ran %0d pixels ahead of the held filtered output, more than the state line memories hold",
                        lead));
       if (fr.width < LOCK_WIDTH && lead < limit - 64)
@@ -2882,6 +2943,7 @@ module maxixe_tnr_tb;
         "widths_long": run_widths_long();
         "state_lines": run_state_lines();
         "state_lines_long": run_state_lines_long();
+        "write_queue": run_write_queue();
         "backpressure": run_backpressure();
         "smoother_lag": run_smoother_lag();
         "framing": run_framing();
