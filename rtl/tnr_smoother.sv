@@ -608,7 +608,8 @@ module tnr_smoother #(
     // alone, so that the data pins do not wait for the smoother's enable.
     logic [1:0]  wait_valid;
     logic [1:0]  wait_macro;
-    logic [31:0] wait_word [2];
+    logic [31:0] wait_older;
+    logic [31:0] wait_newer;
     logic [1:0]  wait_first;
     logic [1:0]  has_word;
     logic [1:0]  wait_taken;
@@ -631,7 +632,7 @@ module tnr_smoother #(
       assign wait0_here = wait_first[0] & (wait_macro[0] == m);
       assign wait1_here = wait_first[1] & (wait_macro[1] == m);
       assign has_word[m] = wait0_here | wait1_here | (register_first & (write_slot == m));
-      assign line_b_wdata[32*m +: 32] = wait0_here ? wait_word[0] : (wait1_here ? wait_word[1] : write_word);
+      assign line_b_wdata[32*m +: 32] = wait0_here ? wait_older : (wait1_here ? wait_newer : write_word);
       assign write_enable[m] = has_word[m] & ~read_issue[2 + m];
     end
 
@@ -678,11 +679,11 @@ module tnr_smoother #(
     );
 
     always_ff @(posedge clk_wait0) begin
-      wait_word[0] <= wait_keep[1] ? wait_word[1] : write_word;
+      wait_older <= wait_keep[1] ? wait_newer : write_word;
     end
 
     always_ff @(posedge clk_wait1) begin
-      wait_word[1] <= write_word;
+      wait_newer <= write_word;
     end
 
     // Words taken from S11 and not yet written count against the room, so that the room is
