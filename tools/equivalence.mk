@@ -11,7 +11,8 @@ define run-equivalence
 	mkdir -p $(2)/golden $(2)/candidate $(2)/libs
 	cp $(SYNTH_LIBS) $(2)/libs/
 	cp -r $(SYNTH_STAGES) $(2)/stages
-	$(REF_EXE) ref --top $(DESIGN) $(foreach lib,$(notdir $(SYNTH_LIBS)),--lib $(2)/libs/$(lib)) \
+	$(REF_EXE) ref --top $(DESIGN) $(foreach define,$(RTL_DEFINES),-D $(define)) \
+	  $(foreach lib,$(notdir $(SYNTH_LIBS)),--lib $(2)/libs/$(lib)) \
 	  --ignore-assertions --remove-port scan_out --findings $(2)/golden/findings.txt \
 	  -o $(2)/golden/ref.v $(RTL_FILES) > $(2)/reference.log 2>&1 || { tail -20 $(2)/reference.log; exit 1; }
 	python3 scripts/strip_port.py --port scan_out $(1) > $(2)/candidate/$(DESIGN).v

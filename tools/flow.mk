@@ -13,7 +13,7 @@ SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2
 define run-synthesis
 	mkdir -p $(2)
 	SYNTH_TOP='$(DESIGN)' SYNTH_RTL='$(abspath $(RTL_FILES))' SYNTH_SDC='$(abspath $(FLOW_SDC))' \
-	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_TECH_LEF='$(KIT_TECH_LEF)' SYNTH_LEFS='$(SYNTH_LEFS)' \
+	SYNTH_DEFINES='$(RTL_DEFINES)' SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_TECH_LEF='$(KIT_TECH_LEF)' SYNTH_LEFS='$(SYNTH_LEFS)' \
 	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_THREADS='$(FLOW_THREADS)' \
 	SYNTH_NETLIST='$(abspath $(1))' SYNTH_STAT='$(abspath $(2))/synth_cells.txt' \
 	SYNTH_PATHS='$(abspath $(2))/synth_paths.txt' SYNTH_STAGES='$(abspath $(dir $(1)))/1_stages' \

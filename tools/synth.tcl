@@ -16,7 +16,11 @@ set_register_policy keep
 set_keep_registers
 
 # design
-read_rtl -top [words SYNTH_TOP] -ignore_assertions {*}[words SYNTH_RTL]
+set defines {}
+foreach define [words SYNTH_DEFINES] {
+  lappend defines -define $define
+}
+read_rtl -top [words SYNTH_TOP] {*}$defines -ignore_assertions {*}[words SYNTH_RTL]
 link_design
 read_sdc -read_dir /opt/signoff [words SYNTH_SDC]
 
