@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: tools/checks/simulate.sh FOLDER TOP WORD SOURCE|INCLUDE_FOLDER|+PLUSARG..., from the project root
+# usage: tools/checks/simulate.sh FOLDER TOP WORD SOURCE|INCLUDE_FOLDER|+PLUSARG|-DNAME=VALUE..., from the project root
 # The run passes only on the exit status 0 and a line "WORD PASS" with no "WORD FAIL" line.
 set -u
 
@@ -14,9 +14,11 @@ mkdir -p "$folder"
 
 sources=""
 plusargs=""
+defines=""
 for arg in "$@"; do
   case $arg in
     +*) plusargs="$plusargs $arg" ;;
+    -D*) defines="$defines $arg" ;;
     *)
       if [ -d "$arg" ]; then
         sources="$sources -I$arg"
@@ -33,7 +35,7 @@ done
 
 # The cells run as zero-delay models without their specify blocks, and FUNCTIONAL selects the
 # SRAM models that have no timing checks.
-printf '%s\n' -DFUNCTIONAL -nospecify $sources > "$folder/files.f"
+printf '%s\n' -DFUNCTIONAL $defines -nospecify $sources > "$folder/files.f"
 
 start=$(date +%s)
 timeout -k 5 "$limit" poppy sim -f "$folder/files.f" --top "$top" --threads "$threads" \
