@@ -17,9 +17,14 @@ HALO_UM = 40.0
 CHAINS = 8
 EDGE_TOLERANCE_UM = 1.0
 
-# outline frozen with the RTL, left, bottom, right and top in um
-FROZEN_DIE = (0.0, 0.0, 2659.23, 1772.82)
-FROZEN_CORE = (19.20, 11.34, 2640.00, 1761.48)
+# outlines by lane count, die and core, left, bottom, right and top in um
+# The one-lane outline was frozen with the RTL. The two-lane outline is the one derived from the
+# derivative's synthesis (scripts/derive_outline.py), held here so that it moves only on purpose.
+OUTLINES = {
+    1: ((0.0, 0.0, 2659.23, 1772.82), (19.20, 11.34, 2640.00, 1761.48)),
+    2: ((0.0, 0.0, 2749.95, 1833.30), (15.84, 11.34, 2734.08, 1821.96)),
+}
+FROZEN_DIE, FROZEN_CORE = OUTLINES[1]
 # half the kit's manufacturing grid of 0.005 um
 GRID_TOLERANCE_UM = 0.0025
 DIE_AREA_GOAL = "die_area_um2"
@@ -64,8 +69,9 @@ PASS_THROUGH = r"sg13g2_(buf|inv|dlygate|dly|dll|dlh)\w*"
 PENDING_KEY = "check_floorplan"
 
 
-def read_pending(path):
-    """Open items of this script in the pending list: rows keyed check_floorplan/CHECK."""
+def read_pending(path, key):
+    """Open items of this script in the pending list: rows keyed check_floorplan/CHECK, or
+    check_floorplan_lanes2/CHECK for the two-lane derivative."""
     rows = {}
     if path is None:
         return rows
@@ -75,7 +81,7 @@ def read_pending(path):
         raise CannotRun(f"cannot read {path}: {error.strerror}")
     for line in lines:
         words = line.split(None, 1)
-        if words and words[0].startswith(PENDING_KEY + "/"):
+        if words and words[0].startswith(key + "/"):
             rows[words[0].split("/", 1)[1]] = words[1].strip() if len(words) > 1 else ""
     return rows
 
@@ -85,9 +91,10 @@ class CannotRun(Exception):
 
 
 class Report:
-    def __init__(self, pending):
+    def __init__(self, pending, key=PENDING_KEY):
         self.failed = 0
         self.pending = pending
+        self.key = key
         self.open = set()
 
     def item(self, check, passed, text):
@@ -100,7 +107,7 @@ class Report:
 
     def close(self, checks):
         for check in sorted(set(self.pending) & set(checks) - self.open):
-            self.item("pending", False, f"nothing fails under the row {PENDING_KEY}/{check}: remove it")
+            self.item("pending", False, f"nothing fails under the row {self.key}/{check}: remove it")
 
     def note(self, check, text):
         print(f"note  {check:<12} {text}")
@@ -406,7 +413,7 @@ class Def:
         return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
 
 
-def read_settings(path, platform):
+def read_settings(path, platform, given):
     values = {}
     for source, overrides in ((platform, False), (path, True)):
         if source is None:
@@ -420,7 +427,18 @@ def read_settings(path, platform):
             match = re.match(r"\s*(?:export\s+)?(\w+)\s*(\?=|:=|=)\s*(.*?)\s*$", line)
             if match and (overrides or match[2] != "?=" or match[1] not in values):
                 values[match[1]] = match[3]
-    return values
+    values.update(given)
+
+    # references to other settings, as make expands them
+    def expand(text):
+        for _ in range(16):
+            expanded = re.sub(r"\$[({](\w+)[)}]", lambda match: values.get(match[1], ""), text)
+            if expanded == text:
+                return text
+            text = expanded
+        raise CannotRun(f"the settings do not stop expanding at {text}")
+
+    return {name: expand(value) for name, value in values.items()}
 
 
 def physical(master):
@@ -490,6 +508,7 @@ def check_outline(report, design, settings):
 
 
 def read_die_limit(path):
+    """The upper bound on the die area, or None where the limits hold none yet."""
     try:
         with open(path, "rb") as handle:
             limits = tomllib.load(handle)
@@ -498,9 +517,9 @@ def read_die_limit(path):
     except tomllib.TOMLDecodeError as error:
         raise CannotRun(f"cannot parse {path}: {error}")
     bounds = [goal["max"] for goal in limits.get("goal", []) if goal.get("figure") == DIE_AREA_GOAL and "max" in goal]
-    if len(bounds) != 1:
+    if len(bounds) > 1:
         raise CannotRun(f"{path} has {len(bounds)} upper bounds on {DIE_AREA_GOAL}, not one")
-    return float(bounds[0])
+    return float(bounds[0]) if bounds else None
 
 
 def same_box(box, frozen):
@@ -511,16 +530,20 @@ def box_text(box):
     return " ".join(f"{value:.2f}" for value in box)
 
 
-def check_die(report, design, settings, limit):
+def check_die(report, design, settings, limit, outline):
+    frozen_die, frozen_core = outline
     die, core = design.die, design.core()
-    report.item("die", same_box(die, FROZEN_DIE),
+    report.item("die", same_box(die, frozen_die),
                 f"die {box_text(die)} um, {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} "
-                f"(frozen {box_text(FROZEN_DIE)})")
-    report.item("die", same_box(core, FROZEN_CORE),
+                f"(frozen {box_text(frozen_die)})")
+    report.item("die", same_box(core, frozen_core),
                 f"core rows {box_text(core)} um, {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} "
-                f"(frozen {box_text(FROZEN_CORE)})")
-    report.item("die", area(die) <= limit, f"die area {area(die):,.0f} um2 (at most {limit:,.0f})")
-    for key, frozen in (("DIE_AREA", FROZEN_DIE), ("CORE_AREA", FROZEN_CORE)):
+                f"(frozen {box_text(frozen_core)})")
+    if limit is None:
+        report.item("die_area", False, f"die area {area(die):,.0f} um2, and the limits hold no {DIE_AREA_GOAL} goal")
+    else:
+        report.item("die", area(die) <= limit, f"die area {area(die):,.0f} um2 (at most {limit:,.0f})")
+    for key, frozen in (("DIE_AREA", frozen_die), ("CORE_AREA", frozen_core)):
         numbers = [float(word) for word in settings.get(key, "").split()]
         report.item("die", len(numbers) == 4 and same_box(numbers, frozen),
                     f"{key} is {settings.get(key) or 'not set'}")
@@ -782,6 +805,7 @@ def main():
     parser.add_argument("--stage", choices=["floorplan", "place", "route"], default="place")
     parser.add_argument("--netlist", help="synthesized netlist, for the utilization at the floorplan")
     parser.add_argument("--top", default="maxixe_tnr")
+    parser.add_argument("--lanes", type=int, choices=sorted(OUTLINES), default=1, help="lane count of the build")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF files, after the kit's")
     parser.add_argument("--checks", default="outline,die,utilization,keepouts,pins,macros,layers,chains")
     parser.add_argument("--limits", default=LIMITS, help="the locked limits, for the die area")
@@ -791,7 +815,8 @@ def main():
     args = parser.parse_args()
 
     try:
-        report = Report(read_pending(args.pending))
+        key = PENDING_KEY + ("" if args.lanes == 1 else f"_lanes{args.lanes}")
+        report = Report(read_pending(args.pending, key), key)
         pdk = os.environ.get("PDK_ROOT")
         flow = os.environ.get("FLOW_HOME")
         if not pdk or not flow:
@@ -802,7 +827,7 @@ def main():
         lefs += [os.path.join(pdk, "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef", f"{name}.lef") for name in (SRAM_2P, SRAM_1P)]
         for path in lefs + args.lef:
             library.read(path)
-        settings = read_settings(args.config, os.path.join(platform, "config.mk"))
+        settings = read_settings(args.config, os.path.join(platform, "config.mk"), {"LANES": str(args.lanes)})
         design = Def(args.def_file, library)
         checks = args.checks.split(",")
         unknown = set(checks) - {"outline", "die", "utilization", "keepouts", "pins", "macros", "layers", "chains"}
@@ -811,7 +836,7 @@ def main():
         if "outline" in checks:
             check_outline(report, design, settings)
         if "die" in checks:
-            check_die(report, design, settings, read_die_limit(args.limits))
+            check_die(report, design, settings, read_die_limit(args.limits), OUTLINES[args.lanes])
         if "utilization" in checks:
             check_utilization(report, design, library, settings, args.netlist, args.top)
         if "keepouts" in checks:
@@ -827,7 +852,7 @@ def main():
                 report.note("chains", "not judged before scan stitching (--stage floorplan)")
             else:
                 check_chains(report, design, library, args.sync_stage)
-        report.close(checks)
+        report.close(checks + (["die_area"] if "die" in checks else []))
     except CannotRun as error:
         print(f"FAIL  {'run':<12} {error}")
         print("FLOORPLAN FAIL")

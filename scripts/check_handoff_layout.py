@@ -7,8 +7,8 @@ import subprocess
 import sys
 import tempfile
 
-from check_floorplan import (CHIP_LAYERS, FROZEN_CORE, FROZEN_DIE, GRID_TOLERANCE_UM, PORTS, SIDES, SIGNAL_LAYERS,
-                             CannotRun, Report, base_name, statements)
+from check_floorplan import (CHIP_LAYERS, GRID_TOLERANCE_UM, OUTLINES, PORTS, SIDES, SIGNAL_LAYERS, CannotRun,
+                             Report, base_name, statements)
 
 CHECKS = ["outline", "pins", "sides", "obstructions", "supply", "chip_layers", "netlist", "parasitics"]
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
@@ -22,6 +22,12 @@ OPEN_AREA_UM2 = 0.01
 TIMER_THREADS = 2
 
 SIDE_NAMES = ("north", "south", "east", "west")
+
+# sections and tables of the specification by lane count: outline, pins
+SPEC_TABLES = {
+    1: (("Outline", "Frozen outline"), ("Pins", "Pin windows")),
+    2: (("Two-lane outline", "Two-lane outline"), ("Two-lane pins", "Two-lane pin windows")),
+}
 
 
 def number(text):
@@ -101,18 +107,20 @@ def table(lines, title, columns):
 
 
 class Specification:
-    def __init__(self, path):
+    def __init__(self, path, lanes):
         sections = rst_sections(read_text(path))
+        (outline_section, outline_table), (pins_section, pins_table) = SPEC_TABLES[lanes]
 
-        outline = {row[0]: row for row in table(section(sections, "Outline"), "Frozen outline", 3)}
+        outline = {row[0]: row for row in table(section(sections, outline_section), outline_table, 3)}
         if "die" not in outline:
-            raise CannotRun("the table Frozen outline has no row die")
+            raise CannotRun(f"the table {outline_table} has no row die")
         corners = numbers(outline["die"][1]) + numbers(outline["die"][2])
         if len(corners) != 4:
-            raise CannotRun(f"cannot parse the die row of Frozen outline: {outline['die']}")
+            raise CannotRun(f"cannot parse the die row of {outline_table}: {outline['die']}")
         self.die = tuple(corners)
+        self.frozen_die, self.frozen_core = OUTLINES[lanes]
 
-        pins = section(sections, "Pins")
+        pins = section(sections, pins_section)
         text = " ".join(line.strip() for line in pins)
         self.layers = {}
         for first, second, layer in re.findall(r"\b(north|south|east|west) and (north|south|east|west) edges "
@@ -121,7 +129,7 @@ class Specification:
         if sorted(self.layers) != sorted(SIDE_NAMES):
             raise CannotRun(f"cannot find the pin layer of every side in section Pins ({self.layers})")
         self.windows = []
-        for window, ports, width, count in table(pins, "Pin windows", 4):
+        for window, ports, width, count in table(pins, pins_table, 4):
             side, _, place = window.partition(",")
             widths = numbers(width)
             if side not in SIDE_NAMES or len(widths) != 1 or not count.isdigit():
@@ -131,7 +139,7 @@ class Specification:
         for side in SIDE_NAMES:
             windows = [window for window in self.windows if window["side"] == side]
             if not windows:
-                raise CannotRun(f"the table Pin windows has no window on the {side} side")
+                raise CannotRun(f"the table {pins_table} has no window on the {side} side")
             if len(windows) > 1:
                 for window in windows:
                     half = re.fullmatch(r"(west|east) gap", window["place"])
@@ -408,7 +416,7 @@ def check_outline(report, abstract, spec, top):
     width, height = abstract.size
     die = spec.die
     report.item("outline", abstract.macro == top, f"MACRO {abstract.macro}")
-    report.item("outline", all(same(value, frozen) for value, frozen in zip(die, FROZEN_DIE)),
+    report.item("outline", all(same(value, frozen) for value, frozen in zip(die, spec.frozen_die)),
                 f"frozen die of the specification {' '.join(f'{value:.2f}' for value in die)} um "
                 f"equals the floorplan check's")
     report.item("outline", same(width, die[2] - die[0]) and same(height, die[3] - die[1]),
@@ -522,7 +530,7 @@ def check_supply(report, abstract, spec):
     if missing or wrong:
         report.note("supply", "strap pattern not judged without both supply pins")
         return
-    core = FROZEN_CORE
+    core = spec.frozen_core
     straps = []
     for name in SUPPLIES:
         shapes = abstract.pins[name]["shapes"]
@@ -698,6 +706,7 @@ def main():
     parser.add_argument("--spef", help="its parasitics")
     parser.add_argument("--spec", required=True, help="the specification, for the outline, pins and grid")
     parser.add_argument("--design", required=True, help="design.json, for the top module's ports")
+    parser.add_argument("--lanes", type=int, choices=sorted(SPEC_TABLES), default=1, help="lane count of the build")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", action="append", default=[], help="LEF files for the timer, technology first")
     parser.add_argument("--liberty", action="append", default=[], help="Liberty files for the timer")
@@ -712,7 +721,7 @@ def main():
         unknown = set(checks) - set(CHECKS)
         if unknown:
             raise CannotRun(f"unknown checks: {', '.join(sorted(unknown))}")
-        spec = Specification(args.spec)
+        spec = Specification(args.spec, args.lanes)
         top, ports = rtl_ports(args.design)
         abstract = Abstract(args.lef_view)
         if "outline" in checks:
