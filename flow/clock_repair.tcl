@@ -15,6 +15,11 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# macro clock drivers beside their pins, in the builds that set a distance
+if { [info exists ::env(MACRO_TAP_DISTANCE)] && $::env(MACRO_TAP_DISTANCE) ne "" } {
+  source $::env(FLOW_SCRIPTS)/macro_clock_taps.tcl
+}
+
 # macro clocks ahead of their capture registers
 source $::env(FLOW_SCRIPTS)/macro_clock_lead.tcl
 

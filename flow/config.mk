@@ -21,9 +21,15 @@ export CORNERS = slow fast
 
 # floorplan
 # The outline was frozen with the RTL, so that a new synthesis cannot move it. The core is whole
-# rows and sites, and the die is exactly 3:2 around it.
-export DIE_AREA = 0 0 2659.23 1772.82
-export CORE_AREA = 19.20 11.34 2640.00 1761.48
+# rows and sites, and the die is exactly 3:2 around it. The two-lane derivative has an outline of
+# its own, derived by the same rule from its own synthesis.
+OUTLINE_DIE_1 = 0 0 2659.23 1772.82
+OUTLINE_CORE_1 = 19.20 11.34 2640.00 1761.48
+OUTLINE_DIE_2 = 0 0 2749.95 1833.30
+OUTLINE_CORE_2 = 15.84 11.34 2734.08 1821.96
+LANES ?= 1
+export DIE_AREA = $(OUTLINE_DIE_$(LANES))
+export CORE_AREA = $(OUTLINE_CORE_$(LANES))
 export MAKE_TRACKS = $(FLOW_SCRIPTS)tracks.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -57,6 +63,11 @@ export HOLD_SLACK_MARGIN = 0.1
 # cells in front of the capture registers' leaf gates.
 export MACRO_READ_SLACK = 0.25
 export MACRO_CAPTURE_DELAYS = 3
+# The two-lane derivative gives each macro a clock driver of its own beside its pins where the tree
+# left the driver farther than this. The one-lane builds keep the tree of their release, whose
+# farthest macro clock driver stands 487 um from its pins at 100 MHz.
+MACRO_TAP_DISTANCE_2 = 100
+export MACRO_TAP_DISTANCE = $(MACRO_TAP_DISTANCE_$(LANES))
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)route_layers.tcl
