@@ -1,4 +1,4 @@
-# hand-off views of both speed grades by default: GDS, LEF, Liberty, netlist, SPEF, SDC
+# hand-off views of every build by default: GDS, LEF, Liberty, netlist, SPEF, SDC
 .DEFAULT_GOAL := all
 
 include mk/flow.mk
@@ -10,8 +10,9 @@ include mk/lanes.mk
 include mk/checks.mk
 include mk/handoff.mk
 
-# The grades are built one after the other, because each flow takes the threads that it is given.
+# The builds are made one after the other, because each flow takes the threads that it is given.
 .PHONY: all
 all:
 	$(MAKE) GRADE=100 views
 	$(MAKE) GRADE=125 views
+	$(MAKE) LANES=2 views

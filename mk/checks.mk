@@ -18,7 +18,7 @@ CHECK_MODELS := $(CHECK_CELL_MODELS)/sg13g2_udp.v $(CHECK_CELL_MODELS)/sg13g2_st
 .PHONY: scan-sim scan-sim-bad xcheck xcheck-bad
 
 # scan shift through every chain of the final netlist
-SCAN_DIR := $(GRADE_DIR)/scan
+SCAN_DIR := $(BUILD_DIR)/scan
 SCAN_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 SCAN_CHAINS ?= $(FLOW_REPORTS)/scan_chains.rpt
 
@@ -53,7 +53,7 @@ scan-sim-bad:
 	@echo "PASS scan-sim-bad: chain $(SCAN_BAD_CHAIN) alone failed, one flop short"
 
 # unknown control outputs after reset, on the rtl or on a patched copy of it
-XCHECK_DIR := build/xcheck
+XCHECK_DIR := $(BUILD_DIR)/xcheck
 XCHECK_PATCH ?=
 XCHECK_BAD_PATCH := tests/cases/xcheck_skid_reset/skid_valid_reset.patch
 
@@ -70,8 +70,8 @@ define xcheck-copy
 	$(if $(1),patch -s -p1 -d $(2) < $(1))
 endef
 
-xcheck-run = $(CHECK_SIM) $(2) xcheck_tb XCHECK $(CHECK_MODELS) $(call xcheck-sources,$(1),$(2)) \
-	tests/xcheck/xcheck_tb.sv
+xcheck-run = $(CHECK_SIM) $(2) xcheck_tb XCHECK $(addprefix -D,$(RTL_DEFINES)) $(CHECK_MODELS) \
+	$(call xcheck-sources,$(1),$(2)) tests/xcheck/xcheck_tb.sv
 
 XCHECK_RUN_DIR := $(XCHECK_DIR)/$(if $(XCHECK_PATCH),$(basename $(notdir $(XCHECK_PATCH))),design)
 

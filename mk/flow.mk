@@ -1,8 +1,10 @@
 DESIGN := maxixe_tnr
 
-# speed grade
-# The 100 MHz grade builds under build/ and the 125 MHz grade under build/grade_125/. Every tool
-# that make starts reads the clk period of the grade from CLK_PERIOD.
+# speed grade and lane count
+# The 100 MHz grade builds under build/, the 125 MHz grade under build/grade_125/ and the two-lane
+# derivative, at 100 MHz only, under build/lanes2/. Every tool that make starts reads the clk period
+# of the grade from CLK_PERIOD and the lane count from LANES. Each build has its own design
+# description, whose defines synthesis and equivalence pass to the RTL.
 GRADE ?= 100
 GRADE_PERIOD_100 := 10.0
 GRADE_PERIOD_125 := 8.0
@@ -11,11 +13,22 @@ ifeq ($(CLK_PERIOD),)
 $(error GRADE must be 100 or 125, not $(GRADE))
 endif
 export CLK_PERIOD
+LANES ?= 1
+ifeq ($(filter 1 2,$(LANES)),)
+$(error LANES must be 1 or 2, not $(LANES))
+endif
+ifeq ($(LANES)-$(GRADE),2-125)
+$(error the two-lane derivative is built at GRADE=100 only)
+endif
+export LANES
 GRADE_SUFFIX := $(if $(filter 100,$(GRADE)),,_$(GRADE))
-GRADE_DIR := build$(if $(GRADE_SUFFIX),/grade_$(GRADE))
-GRADE_DESIGN := design$(GRADE_SUFFIX).json
+BUILD_SUFFIX := $(GRADE_SUFFIX)$(if $(filter 2,$(LANES)),_lanes2)
+BUILD_DIR := build$(if $(GRADE_SUFFIX),/grade_$(GRADE))$(if $(filter 2,$(LANES)),/lanes2)
+BUILD_DESIGN := design$(BUILD_SUFFIX).json
+RTL_DEFINES := $(shell python3 -c 'import json; print(*(f"{name}={value}" for name, value in \
+	json.load(open("$(BUILD_DESIGN)")).get("defines", {}).items()))')
 
-FLOW_DIR ?= $(GRADE_DIR)/flow
+FLOW_DIR ?= $(BUILD_DIR)/flow
 FLOW_THREADS ?= 8
 RTL_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 FLOW_SDC ?= constraints/func.sdc
@@ -35,7 +48,8 @@ FLOW_REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN)/base
 FLOW_SUMS := $(FLOW_DIR)/sums
 FLOORPLAN_FILES := flow/config.mk flow/floorplan.tcl flow/tracks.tcl flow/scan.tcl flow/pdn.tcl
 PLACE_FILES := flow/config.mk flow/clock_root.tcl flow/scan_chains.tcl flow/place.tcl
-CTS_FILES := flow/config.mk flow/clock_trunk.tcl flow/clock_repair.tcl flow/clock_match.tcl flow/macro_clocks.tcl flow/macro_clock_lead.tcl
+CTS_FILES := flow/config.mk flow/clock_trunk.tcl flow/clock_repair.tcl flow/clock_match.tcl flow/macro_clocks.tcl \
+	flow/macro_clock_lead.tcl flow/macro_clock_taps.tcl
 ROUTE_FILES := flow/config.mk $(wildcard flow/route*.tcl)
 FINISH_FILES := flow/config.mk
 
@@ -50,18 +64,26 @@ endef
 .PHONY: synth floorplan place cts route gds eco views picture flow-force
 flow-force:
 
-# The grade's period enters the sums of synthesis and floorplan, because the constraints take it
-# from the environment, where the sums of their files do not see it.
+# The grade's period and the lane count enter the sums of synthesis and floorplan, because the
+# constraints, the RTL and the outline take them from the environment, where the sums of their
+# files do not see them.
 $(FLOW_SUMS)/period.txt: flow-force
 	@mkdir -p $(@D)
 	@echo 'CLK_PERIOD $(CLK_PERIOD)' > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(FLOW_SUMS)/synth.sum: flow-force $(FLOW_SUMS)/period.txt
-	@$(call update-sum,$(RTL_FILES) $(FLOW_SDC) $(TOOL_FILES) $(FLOW_SUMS)/period.txt)
+$(FLOW_SUMS)/lanes.txt: flow-force
+	@mkdir -p $(@D)
+	@echo 'LANES $(LANES) RTL_DEFINES $(RTL_DEFINES)' > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(FLOW_SUMS)/floorplan.sum: flow-force $(FLOW_SUMS)/period.txt | $(FLOW_RESULTS)/1_synth.odb
-	@$(call update-sum,$(FLOW_RESULTS)/1_2_yosys.v $(FLOW_SDC) $(FLOORPLAN_FILES) $(FLOW_SUMS)/period.txt)
+BUILD_SETTINGS := $(FLOW_SUMS)/period.txt $(FLOW_SUMS)/lanes.txt
+
+$(FLOW_SUMS)/synth.sum: flow-force $(BUILD_SETTINGS)
+	@$(call update-sum,$(RTL_FILES) $(FLOW_SDC) $(TOOL_FILES) $(BUILD_SETTINGS))
+
+$(FLOW_SUMS)/floorplan.sum: flow-force $(BUILD_SETTINGS) | $(FLOW_RESULTS)/1_synth.odb
+	@$(call update-sum,$(FLOW_RESULTS)/1_2_yosys.v $(FLOW_SDC) $(FLOORPLAN_FILES) $(BUILD_SETTINGS))
 
 $(FLOW_SUMS)/place.sum: flow-force | $(FLOW_RESULTS)/2_floorplan.odb
 	@$(call update-sum,$(FLOW_SUMS)/floorplan.sum $(PLACE_FILES))
@@ -142,7 +164,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 
 # hand-off views
 # They come from the database after the ECO rounds, or from FINAL_RESULTS.
-VIEWS_DIR := $(GRADE_DIR)/views
+VIEWS_DIR := $(BUILD_DIR)/views
 FINAL_RESULTS ?= $(ECO_RESULTS)
 KIT_CELL_LIBS := $(KIT_CELLS)/lib
 SLOW_VIEW_LIBS := $(KIT_CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -217,7 +239,7 @@ views: $(VIEWS_DIR)/maxixe_tnr.gds $(VIEWS_DIR)/maxixe_tnr.lef $(VIEWS_DIR)/maxi
 # slack than the flat block, which covers the inputs' setup arcs (0.5 ps more at the slow corner).
 .PHONY: check-handoff-timing check-handoff-timing-bad
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
-HANDOFF_TIMING_DIR := $(GRADE_DIR)/handoff_timing
+HANDOFF_TIMING_DIR := $(BUILD_DIR)/handoff_timing
 HANDOFF_TIMER ?= $(VIEW_TIMER)
 HANDOFF_TIMING = python3 scripts/check_handoff_timing.py --views $(VIEWS_DIR) --signoff $(HANDOFF_SIGNOFF) \
 	--timer $(HANDOFF_TIMER) --layout-timer $(PNR_EXE) --jobs 4 \
@@ -269,7 +291,7 @@ check-handoff-timing-bad:
 	grep -q '^FAIL model in a top func slow: .* at most 0.001 more and 0.05 less)$$' $(HANDOFF_TIMING_BAD)/nominal.log
 
 # picture of the final layout, drawn by OpenROAD itself from the DEF
-PICTURE := runs/layout$(GRADE_SUFFIX).png
+PICTURE := runs/layout$(BUILD_SUFFIX).png
 
 $(PICTURE): $(FINAL_RESULTS)/6_final.gds flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_TECH_LEF=$(KIT_TECH_LEF) PICTURE_LEFS='$(SYNTH_LEFS)' \

@@ -6,8 +6,8 @@ endif
 
 # hand-off views as the chip reads them
 # The views are not prerequisites, so that a stale view fails the check instead of being rebuilt.
-HANDOFF_DIR := $(GRADE_DIR)/handoff
-HANDOFF_CHECK = python3 scripts/check_handoff_layout.py --spec doc/specification.rst --design design.json \
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_CHECK = python3 scripts/check_handoff_layout.py --spec doc/specification.rst --design $(BUILD_DESIGN) --lanes $(LANES) \
 	--tech-lef $(KIT_TECH_LEF) $(foreach lef,$(KIT_TECH_LEF) $(SYNTH_LEFS),--lef $(lef)) \
 	$(foreach library,$(SLOW_VIEW_LIBS),--liberty $(library)) --timer $(PNR_EXE)
 

@@ -2,7 +2,7 @@ ifndef FLOW_RESULTS
 include mk/flow.mk
 endif
 
-POWER_DIR := $(GRADE_DIR)/power
+POWER_DIR := $(BUILD_DIR)/power
 POWER_THREADS ?= 4
 
 # layout to measure
@@ -19,7 +19,7 @@ POWER_WORKLOAD_RUN := +test=workload
 POWER_IDLE_RUN := +test=idle
 POWER_BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
 POWER_BENCH_INCLUDES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["inc"])')
-POWER_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(GRADE_DESIGN)"))["clocks"][0]["period_ns"])')
+POWER_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(BUILD_DESIGN)"))["clocks"][0]["period_ns"])')
 
 include tools/power/power.mk
 

@@ -1,8 +1,9 @@
-# whole sign-off from a clean build, the 100 MHz grade first and then the 125 MHz grade
-# Every step of both grades runs even when an earlier one fails, so that one run shows every miss;
+# whole sign-off from a clean build, the 100 MHz grade first, then the 125 MHz grade and the
+# two-lane derivative
+# Every step of every build runs even when an earlier one fails, so that one run shows every miss;
 # the target fails at the end if any step failed.
 SIGNOFF_THREADS ?= 12
-SIGNOFF_OUT ?= build/signoff/maxixe_tnr$(GRADE_SUFFIX)
+SIGNOFF_OUT ?= build/signoff/maxixe_tnr$(BUILD_SUFFIX)
 # the whole run writes its figures to runs/signoff.csv, which is committed after each change
 SIGNOFF_FLAGS ?= --record
 
@@ -11,6 +12,7 @@ signoff:
 	status=0; \
 	$(MAKE) GRADE=100 signoff-grade || status=1; \
 	$(MAKE) GRADE=125 signoff-grade || status=1; \
+	$(MAKE) LANES=2 signoff-grade || status=1; \
 	exit $$status
 
 signoff-grade:
@@ -27,7 +29,7 @@ signoff-rebuild:
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)
 
-# The four-state simulation reads only the RTL, so it runs with the 100 MHz grade alone.
+# The four-state simulation reads only the RTL, so it runs at 100 MHz alone, once for each lane count.
 SIGNOFF_XCHECK := $(if $(GRADE_SUFFIX),,xcheck xcheck-bad)
 
 signoff-checks: scan-sim scan-sim-bad $(SIGNOFF_XCHECK) power-estimate power-views-bad signoff-floorplan \
@@ -35,13 +37,13 @@ signoff-checks: scan-sim scan-sim-bad $(SIGNOFF_XCHECK) power-estimate power-vie
 
 signoff-floorplan:
 	python3 scripts/check_floorplan.py --def $(FINAL_RESULTS)/6_final.def --config flow/config.mk \
-	  --stage route --netlist $(FLOW_RESULTS)/1_2_yosys.v --limits $(SIGNOFF_LIMITS)
+	  --stage route --lanes $(LANES) --netlist $(FLOW_RESULTS)/1_2_yosys.v --limits $(SIGNOFF_LIMITS)
 
-# the kit's extra DRC rules on the final layout of the grade, apart from the whole run because they
+# the kit's extra DRC rules on the final layout of the build, apart from the whole run because they
 # take hours. Two jobs serve, since one part of the rules takes most of the run on one core.
-SIGNOFF_EXTRA_OUT ?= build/signoff/maxixe_tnr$(GRADE_SUFFIX)_extra
+SIGNOFF_EXTRA_OUT ?= build/signoff/maxixe_tnr$(BUILD_SUFFIX)_extra
 signoff-extra:
-	signoff run signoff/maxixe_tnr$(GRADE_SUFFIX)_extra.toml --only drc -j 2 --out $(SIGNOFF_EXTRA_OUT)
+	signoff run signoff/maxixe_tnr$(BUILD_SUFFIX)_extra.toml --only drc -j 2 --out $(SIGNOFF_EXTRA_OUT)
 
 # design description of the 125 MHz grade
 # design_125.json is design.json with the grade's clk period and target, written by make grade-design
