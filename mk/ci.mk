@@ -8,10 +8,10 @@ endif
 include tools/equivalence.mk
 include tools/release_equivalence.mk
 
-CI_DIR := $(GRADE_DIR)/ci
+CI_DIR := $(BUILD_DIR)/ci
 CI_THREADS ?= 4
-SIGNOFF_CONFIG := signoff/maxixe_tnr$(GRADE_SUFFIX).toml
-SIGNOFF_LIMITS := signoff/maxixe_tnr$(GRADE_SUFFIX).limits.toml
+SIGNOFF_CONFIG := signoff/maxixe_tnr$(BUILD_SUFFIX).toml
+SIGNOFF_LIMITS := signoff/maxixe_tnr$(BUILD_SUFFIX).limits.toml
 MODE_SDCS := constraints/func.sdc constraints/scan_shift.sdc
 PLACED_DB := $(FLOW_RESULTS)/3_place.odb
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
@@ -19,17 +19,17 @@ PLACED_NETLIST := $(CI_DIR)/placed/maxixe_tnr.v
 PLACED_LIBERTY := $(SYNTH_LIBS)
 
 .PHONY: ci ci-bench ci-sim ci-placed ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-floorplan-die \
-	ci-mutant-survivors-bad ci-grade-125
+	ci-mutant-survivors-bad ci-grade-125 ci-lanes2
 
 # the sign-off checks of the sources first, then the rest side by side
 # CI runs the bench, the simulations, equivalence and the floorplan cases with the 100 MHz grade,
-# and the early run and floorplan check on the placement of both grades. The 125 MHz grade's
+# and the early run and floorplan check on the placement of every build. The 125 MHz grade's
 # bench, mutants and equivalence, and every layout past placement, are left to make signoff.
 ci:
 	$(MAKE) ci-bench
 	$(MAKE) ci-sim ci-placed ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-floorplan-die \
 	  ci-mutant-survivors-bad check-grade-design check-grade-design-bad check-state-ports check-state-ports-bad \
-	  ci-grade-125
+	  ci-grade-125 ci-lanes2
 
 # sources, testbench, coverage and mutants
 # The mutant check gets a call of its own, without other checks or the flow beside it, because its
@@ -124,13 +124,20 @@ ci-early: $(PLACED_DEF)
 
 # floorplan and scan targets
 ci-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk --stage place \
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk --stage place --lanes $(LANES) \
 	  --netlist $(FLOW_RESULTS)/1_2_yosys.v --limits $(SIGNOFF_LIMITS) --pending signoff/pending
 
 # the 125 MHz grade's placement
 # It starts when the 100 MHz placement is done, so that two placements never share the machine.
 ci-grade-125: | $(PLACED_DB)
 	$(MAKE) GRADE=125 ci-early ci-floorplan
+
+# the two-lane derivative's placement, after the 125 MHz grade's for the same reason
+# CI holds its constraints and taps, its floorplan and its chains. Its bench runs at two lanes in
+# ci-sim. Its equivalence, every layout past placement and the whole sign-off are left to make
+# signoff, and its die area has no bound until the locked limits take the frozen outline.
+ci-lanes2: ci-grade-125
+	$(MAKE) LANES=2 ci-early ci-floorplan
 
 # The checker must fail on this floorplan, on the one pin that lies on the wrong edge and on nothing else.
 ci-floorplan-bad:
