@@ -16,8 +16,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # macro clock drivers beside their pins, in the builds that set a distance
-if { [info exists ::env(MACRO_TAP_DISTANCE)] && $::env(MACRO_TAP_DISTANCE) ne "" } {
-  source $::env(FLOW_SCRIPTS)/macro_clock_taps.tcl
+if { [info exists ::env(MACRO_DRIVER_DISTANCE)] && $::env(MACRO_DRIVER_DISTANCE) ne "" } {
+  source $::env(FLOW_SCRIPTS)/macro_clock_drivers.tcl
 }
 
 # macro clocks ahead of their capture registers

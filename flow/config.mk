@@ -63,11 +63,14 @@ export HOLD_SLACK_MARGIN = 0.1
 # cells in front of the capture registers' leaf gates.
 export MACRO_READ_SLACK = 0.25
 export MACRO_CAPTURE_DELAYS = 3
-# The two-lane derivative gives each macro a clock driver of its own beside its pins where the tree
-# left the driver farther than this. The one-lane builds keep the tree of their release, whose
-# farthest macro clock driver stands 487 um from its pins at 100 MHz.
-MACRO_TAP_DISTANCE_2 = 100
+# The two-lane derivative takes a macro's tap only from a net whose driver lies within
+# MACRO_TAP_DISTANCE of the macro, and gives each macro a clock driver of its own beside its pins
+# where the tree left the driver farther than MACRO_DRIVER_DISTANCE. The one-lane builds keep the
+# tree of their release, whose farthest macro clock driver stands 487 um from its pins at 100 MHz.
+MACRO_TAP_DISTANCE_2 = 500
+MACRO_DRIVER_DISTANCE_2 = 100
 export MACRO_TAP_DISTANCE = $(MACRO_TAP_DISTANCE_$(LANES))
+export MACRO_DRIVER_DISTANCE = $(MACRO_DRIVER_DISTANCE_$(LANES))
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)route_layers.tcl

@@ -6,7 +6,9 @@
 # slack. Only nets of the clock's own polarity below the root gate are taken, never the root gate's
 # output, which is too weak for the wire, and none beyond the fanout limit of 8. Where no tap is
 # early enough, delay cells go in front of the leaf gates of the capture registers, up to
-# MACRO_CAPTURE_DELAYS of them, and the step fails if the reads still fall short.
+# MACRO_CAPTURE_DELAYS of them, and the step fails if the reads still fall short. Where a build sets
+# MACRO_TAP_DISTANCE, a net whose driver lies farther than that from the macro's clock pins is not
+# taken, because its wire would load the whole branch.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set read_slack_target $::env(MACRO_READ_SLACK)
@@ -14,6 +16,10 @@ set delay_limit $::env(MACRO_CAPTURE_DELAYS)
 set buffer_master [$db findMaster sg13g2_buf_8]
 set delay_master sg13g2_dlygate4sd1_1
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set tap_limit {}
+if { [info exists ::env(MACRO_TAP_DISTANCE)] && $::env(MACRO_TAP_DISTANCE) ne "" } {
+  set tap_limit [expr {$::env(MACRO_TAP_DISTANCE) * [$block getDbUnitsPerMicron]}]
+}
 
 proc net_driver { net } {
   foreach iterm [$net getITerms] {
@@ -173,6 +179,13 @@ foreach inst $macros {
       lassign $tap net arrival
       if { [llength [net_loads $net]] >= 8 } {
         continue
+      }
+      if { $tap_limit ne {} } {
+        lassign [[net_driver $net] getAvgXY] found tap_x tap_y
+        lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+        if { abs($tap_x - $pin_x) + abs($tap_y - $pin_y) > $tap_limit } {
+          continue
+        }
       }
       catch { [$buffer findITerm A] disconnect }
       [$buffer findITerm A] connect $net

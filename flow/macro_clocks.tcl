@@ -1,11 +1,11 @@
 # macro clock arrival against the registers that capture its outputs
-# The tap is the driver of the clock pin's net, and its distance is the Manhattan distance from
+# The driver is that of the clock pin's net, and its distance is the Manhattan distance from
 # that driver's output to the clock pin.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report [open $::env(REPORTS_DIR)/4_macro_clocks.rpt w]
 puts $report [format "%-32s %9s %9s %9s  %-28s %9s %9s %9s" "clock pin" "arrival" "capture" "slack" \
-  "tap" "x/um" "y/um" "distance"]
+  "driver" "x/um" "y/um" "distance"]
 foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
   foreach clock_pin [get_pins -of_objects $macro -filter "is_clock == 1"] {
     if { [string match *BIST* [get_full_name $clock_pin]] } {

@@ -1,17 +1,17 @@
 # macro clock drivers beside their pins
 # The tree builder places a leaf buffer between its sinks and its parent, which can leave a macro's
 # clock pins on a wire of several hundred microns. Where the driver of a macro's clock pins lies
-# farther from them than MACRO_TAP_DISTANCE, a buffer of their own beside the pins takes them over,
+# farther from them than MACRO_DRIVER_DISTANCE, a buffer of their own beside the pins takes them over,
 # fed by the old driver, which the tree sized for that wire. The wire is not given to the old
 # driver's parent, because some parents are as weak as sg13g2_buf_1.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set tap_limit [expr {$::env(MACRO_TAP_DISTANCE) * $dbu}]
+set driver_limit [expr {$::env(MACRO_DRIVER_DISTANCE) * $dbu}]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set core [$block getCoreArea]
 
-proc tap_driver { net } {
+proc pin_driver { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
       return $iterm
@@ -20,7 +20,7 @@ proc tap_driver { net } {
   return {}
 }
 
-proc tap_distance { from iterms } {
+proc pin_distance { from iterms } {
   lassign [$from getAvgXY] found from_x from_y
   set farthest 0
   foreach iterm $iterms {
@@ -47,22 +47,22 @@ foreach inst $macros {
   }
   dict for { net_name iterms } $by_net {
     set net [$block findNet $net_name]
-    set driver [tap_driver $net]
+    set driver [pin_driver $net]
     if { $driver eq {} } {
       utl::error FLW 960 "The clock pins of [$inst getName] on $net_name have no driver."
     }
-    set distance [tap_distance $driver $iterms]
-    if { $distance <= $tap_limit } {
+    set distance [pin_distance $driver $iterms]
+    if { $distance <= $driver_limit } {
       continue
     }
-    set tap [odb::dbInst_create $block $buffer_master macro_clock_tap_$index]
-    set tap_net [odb::dbNet_create $block macro_clock_tap_net_$index]
-    $tap_net setSigType CLOCK
-    [$tap findITerm A] connect $net
-    [$tap findITerm X] connect $tap_net
+    set driver_buffer [odb::dbInst_create $block $buffer_master macro_clock_driver_$index]
+    set driver_net [odb::dbNet_create $block macro_clock_driver_net_$index]
+    $driver_net setSigType CLOCK
+    [$driver_buffer findITerm A] connect $net
+    [$driver_buffer findITerm X] connect $driver_net
     foreach iterm $iterms {
       $iterm disconnect
-      $iterm connect $tap_net
+      $iterm connect $driver_net
     }
 
     # beside the pin edge, where legalizing takes it to the nearest row outside the halo
@@ -74,10 +74,10 @@ foreach inst $macros {
     } else {
       set y [expr {min([$core yMax] - $row_height, [$macro_box yMax])}]
     }
-    $tap setLocation $x $y
-    $tap setPlacementStatus PLACED
+    $driver_buffer setLocation $x $y
+    $driver_buffer setPlacementStatus PLACED
 
-    utl::info FLW 962 [format "%s: clock pins moved from %s, %.1f um away, to macro_clock_tap_%d." \
+    utl::info FLW 962 [format "%s: clock pins moved from %s, %.1f um away, to macro_clock_driver_%d." \
       [$inst getName] [[$driver getInst] getName] [expr {double($distance) / $dbu}] $index]
     incr index
   }
@@ -85,4 +85,4 @@ foreach inst $macros {
 global_connect
 detailed_placement
 estimate_parasitics -placement
-utl::info FLW 963 "$index macro clock drivers placed beside their pins, farther than $::env(MACRO_TAP_DISTANCE) um before."
+utl::info FLW 963 "$index macro clock drivers placed beside their pins, farther than $::env(MACRO_DRIVER_DISTANCE) um before."
