@@ -1936,11 +1936,33 @@ core of about 2,717 x 1,811 um.
 With three rows above and below the core, the die is 1,810.62 + 2 x 11.34 =
 1,833.30 um high and 1.5 x 1,833.30 = 2,749.95 um wide (5,041,483 um2). The
 31.71 um beside the core are split on the site grid, 33 sites (15.84 um) on
-the west side and 15.87 um on the east side. These figures are provisional.
-The outline is derived again from the synthesis of the derivative's RTL at
-its freeze, by the same rule, and then fixed in the flow's settings and held
-by the floorplan check, and its die area joins the derivative's locked
-limits.
+the west side and 15.87 um on the east side.
+
+``scripts/derive_outline.py`` repeats this derivation from a synthesized
+netlist. It counts the cells by their LEF sizes, as the floorplan check
+does, which gives 710,421 um2 for the same netlist, 52.002% and 52.004%
+for the two candidates, and the same outline.
+
+.. list-table:: Two-lane outline
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - box
+     - lower left (um)
+     - upper right (um)
+   * - die
+     - 0, 0
+     - 2,749.95, 1,833.30
+   * - core
+     - 15.84, 11.34
+     - 2,734.08, 1,821.96
+
+The flow's settings take these boxes when ``LANES`` is 2, and the floorplan
+check (``--lanes 2``) holds the placed and routed layout of the derivative
+to them. The outline is provisional. It is derived again from the synthesis
+of the derivative's RTL at its freeze, by the same rule, and then fixed, and
+its die area joins the derivative's locked limits. Until then the check
+reports the missing die-area bound as open (``signoff/pending``).
 
 Macros and pins
 ---------------
@@ -1961,7 +1983,50 @@ stand in the east between their pin edges, as before. The pin windows of
 section Pins keep their edges and their order, each centred in its gap, so
 raw input is west, the DMA streams and shift north, filtered output east,
 and APB, clocks and test south. Each window grows with its gap, so the
-north-east window leaves more room a pin than the 2.28 um of one lane.
+north-east window leaves 3.0 um a pin against the 2.28 um of one lane.
+
+.. list-table:: Two-lane pin windows
+   :header-rows: 1
+   :widths: 34 40 13 13
+
+   * - window
+     - ports
+     - width
+     - pins
+   * - west, above ``u_sd_line1``
+     - raw pixels in
+     - 312.7 um
+     - 36
+   * - north, west gap
+     - reference in
+     - 201.2 um
+     - 52
+   * - north, east gap
+     - state out, shift out
+     - 201.1 um
+     - 67
+   * - east, between ``u_st_line1`` and ``u_st_line0``
+     - filtered out
+     - 959.9 um
+     - 36
+   * - south, west gap
+     - APB with ``pclk`` and ``presetn``
+     - 250.7 um
+     - 83
+   * - south, east gap
+     - ``clk``, ``rst_n`` and the test ports
+     - 250.7 um
+     - 20
+
+Pins on the north and south edges are on Metal2, and those on the west and
+east edges on Metal3, as in the one-lane block. In the first layout (run
+record First layout at two lanes) the north row's gaps are 281.2 and
+281.1 um and the south row's 330.7 um. The rows outside the macros and
+halos cover 2.69 mm2, which the synthesized cells fill to 26% and the
+placed cells to 32%. By the mean place of their named registers, the
+motion unit lies in the west band (x 633 um), the noise gain of the two
+lanes just east of it (x 906 and 977 um), both recursions in the centre
+(x 1,463 and 1,591 um) and the smoother in the east (x 2,159 um).
 
 State line mapping
 ------------------
@@ -2183,3 +2248,71 @@ from a clock net whose driver lies within 500 um of the macro's clock pin,
 so a moved macro's new buffer and its tap stand near the macro, and where
 no such tap gives the slack, delay cells go in front of the capture
 registers' leaf gates as before.
+
+The step reads that distance from ``MACRO_TAP_DISTANCE``, which only the
+derivative sets, so the one-lane grades keep the tree of their release.
+
+A macro that keeps its clock can still hang on a leaf buffer far from its
+pins, because the tree builder places each leaf between its sinks and its
+parent. With the tree of the one-lane block the derivative's column
+profiles were clocked from 407 and 325 um away, and the two
+scaled-difference memories, which share one leaf, from about 235 um. In the
+derivative a macro whose clock driver lies farther than
+``MACRO_DRIVER_DISTANCE`` (100 um) from its clock pins therefore gets a
+buffer of its own (``sg13g2_buf_8``) beside them, legalized outside the
+halo and fed by the old driver, which keeps the wire that the tree sized it
+for (``flow/macro_clock_drivers.tcl``). This step runs before the macro
+clocks are moved. The tree step's report ``4_macro_clocks.rpt`` gives the
+driver of every macro clock pin and its distance, the Manhattan distance
+from the driver's output to the pin.
+
+.. list-table:: Macro clock drivers of the first two-lane layout
+   :header-rows: 1
+   :widths: 22 30 16 16 16
+
+   * - macro
+     - driver after the tree
+     - farthest pin
+     - driver before
+     - arrival, slow
+   * - ``u_col_prof0``
+     - ``macro_clock_driver_0``
+     - 76.4 um
+     - 407.0 um
+     - 1.744 ns
+   * - ``u_col_prof1``
+     - ``macro_clock_driver_1``
+     - 77.8 um
+     - 325.2 um
+     - 1.765 ns
+   * - ``u_row_prof``
+     - ``macro_clock_driver_2``
+     - 44.5 um
+     - 132.3 um
+     - 1.328 ns
+   * - ``u_sd_line0``
+     - ``macro_clock_driver_3``
+     - 48.7 um
+     - 231.7 um
+     - 1.783 ns
+   * - ``u_sd_line1``
+     - ``macro_clock_driver_4``
+     - 48.4 um
+     - 234.9 um
+     - 1.783 ns
+   * - ``u_st_line0``
+     - leaf buffer of the tree
+     - 58.4 um
+     - 58.4 um
+     - 1.692 ns
+   * - ``u_st_line1``
+     - leaf buffer of the tree
+     - 58.8 um
+     - 58.8 um
+     - 1.786 ns
+
+Every read of that layout kept 1.53 to 2.30 ns of setup slack after the
+tree, so no macro clock was moved ahead of its capture registers and no tap
+was taken (run record First layout at two lanes). The buffers make the five
+macro clocks about 0.1 ns later in the tree step's estimate. The trunk has
+two repeaters over 1,283 um to the root at (1,374.72, 910.98) um.

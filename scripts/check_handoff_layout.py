@@ -26,7 +26,7 @@ SIDE_NAMES = ("north", "south", "east", "west")
 # sections and tables of the specification by lane count: outline, pins
 SPEC_TABLES = {
     1: (("Outline", "Frozen outline"), ("Pins", "Pin windows")),
-    2: (("Two-lane outline", "Two-lane outline"), ("Two-lane pins", "Two-lane pin windows")),
+    2: (("Size and outline", "Two-lane outline"), ("Macros and pins", "Two-lane pin windows")),
 }
 
 
