@@ -16,9 +16,10 @@ set delay_limit $::env(MACRO_CAPTURE_DELAYS)
 set buffer_master [$db findMaster sg13g2_buf_8]
 set delay_master sg13g2_dlygate4sd1_1
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set dbu [$block getDbUnitsPerMicron]
 set tap_limit {}
 if { [info exists ::env(MACRO_TAP_DISTANCE)] && $::env(MACRO_TAP_DISTANCE) ne "" } {
-  set tap_limit [expr {$::env(MACRO_TAP_DISTANCE) * [$block getDbUnitsPerMicron]}]
+  set tap_limit [expr {$::env(MACRO_TAP_DISTANCE) * $dbu}]
 }
 
 proc net_driver { net } {
@@ -38,6 +39,13 @@ proc net_loads { net } {
     }
   }
   return $loads
+}
+
+# Manhattan distance from a net's driver to a pin
+proc tap_distance { net iterm } {
+  lassign [[net_driver $net] getAvgXY] found tap_x tap_y
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  return [expr {abs($tap_x - $pin_x) + abs($tap_y - $pin_y)}]
 }
 
 proc pin_name { iterm } {
@@ -147,7 +155,7 @@ foreach inst $macros {
     }
     set before [lindex $reads 0]
     if { $before >= $read_slack_target } {
-      lappend moves [list [$inst getName] $pins {} $before]
+      lappend moves [list [$inst getName] $pins {} $before {}]
       continue
     }
     set old_net [$block findNet $net_name]
@@ -180,19 +188,18 @@ foreach inst $macros {
       if { [llength [net_loads $net]] >= 8 } {
         continue
       }
-      if { $tap_limit ne {} } {
-        lassign [[net_driver $net] getAvgXY] found tap_x tap_y
-        lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
-        if { abs($tap_x - $pin_x) + abs($tap_y - $pin_y) > $tap_limit } {
-          continue
-        }
+      set distance [tap_distance $net [lindex $iterms 0]]
+      if { $tap_limit ne {} && $distance > $tap_limit } {
+        utl::info FLW 956 [format "%s: tap %s passed over, %.1f um away" [$inst getName] [$net getName] \
+          [expr {double($distance) / $dbu}]]
+        continue
       }
       catch { [$buffer findITerm A] disconnect }
       [$buffer findITerm A] connect $net
       refresh
       set slack [read_slack $pins]
-      utl::info FLW 952 [format "%s: tap %s at %.3f ns gives the reads %.3f ns of slack" [$inst getName] \
-        [$net getName] $arrival $slack]
+      utl::info FLW 952 [format "%s: tap %s at %.3f ns, %.1f um away, gives the reads %.3f ns of slack" \
+        [$inst getName] [$net getName] $arrival [expr {double($distance) / $dbu}] $slack]
       lappend tried [list $net $slack]
       if { $slack >= $read_slack_target } {
         break
@@ -247,19 +254,19 @@ foreach inst $macros {
       }
       refresh
     }
-    lappend moves [list [$inst getName] $pins [$chosen getName] $before]
+    lappend moves [list [$inst getName] $pins [$chosen getName] $before [tap_distance $chosen [lindex $iterms 0]]]
     incr index
   }
 }
 global_connect
 
 set report [open $::env(REPORTS_DIR)/4_macro_clock_lead.rpt w]
-puts $report [format "%-20s %-26s %8s %8s %8s" macro tap before after arrival]
+puts $report [format "%-20s %-26s %8s %8s %8s %9s" macro tap before after arrival distance]
 foreach move $moves {
-  lassign $move macro pins tap before
+  lassign $move macro pins tap before distance
   set arrival [get_property [get_pins [lindex $pins 0]] arrival_max_rise]
-  puts $report [format "%-20s %-26s %8.3f %8.3f %8.3f" $macro [expr {$tap eq {} ? "kept" : $tap}] $before \
-    [read_slack $pins] $arrival]
+  puts $report [format "%-20s %-26s %8.3f %8.3f %8.3f %9s" $macro [expr {$tap eq {} ? "kept" : $tap}] $before \
+    [read_slack $pins] $arrival [expr {$distance eq {} ? "-" : [format %.1f [expr {double($distance) / $dbu}]]}]]
 }
 foreach gate [lsort -unique $delayed] {
   puts $report "delay ahead of $gate: [llength [lsearch -all -exact $delayed $gate]] x $delay_master"
