@@ -1,5 +1,9 @@
 `timescale 1ns / 1ps
 
+`ifndef TNR_LANES
+`define TNR_LANES 1
+`endif
+
 module xcheck_tb;
 
   localparam int CLK_PERIOD_NS = 10;
@@ -18,7 +22,7 @@ module xcheck_tb;
   localparam int ADDR_CTRL = 12'h004;
   localparam int ADDR_WIDTH = 12'h00C;
   localparam int ADDR_HEIGHT = 12'h010;
-  localparam logic [31:0] ID_VALUE = 32'h4D58_0101;
+  localparam logic [31:0] ID_VALUE = 32'h4D58_0100 + `TNR_LANES;
 
   logic        clk = 1'b0;
   logic        pclk = 1'b0;
