@@ -13,6 +13,6 @@ include mk/handoff.mk
 # The builds are made one after the other, because each flow takes the threads that it is given.
 .PHONY: all
 all:
-	$(MAKE) GRADE=100 views
-	$(MAKE) GRADE=125 views
-	$(MAKE) LANES=2 views
+	$(MAKE) GRADE=100 LANES=1 views
+	$(MAKE) GRADE=125 LANES=1 views
+	$(MAKE) GRADE=100 LANES=2 views

@@ -130,14 +130,14 @@ ci-floorplan: $(PLACED_DEF)
 # the 125 MHz grade's placement
 # It starts when the 100 MHz placement is done, so that two placements never share the machine.
 ci-grade-125: | $(PLACED_DB)
-	$(MAKE) GRADE=125 ci-early ci-floorplan
+	$(MAKE) GRADE=125 LANES=1 ci-early ci-floorplan
 
 # the two-lane derivative's placement, after the 125 MHz grade's for the same reason
 # CI holds its constraints and taps, its floorplan and its chains. Its bench runs at two lanes in
 # ci-sim. Its equivalence, every layout past placement and the whole sign-off are left to make
 # signoff, and its die area has no bound until the locked limits take the frozen outline.
 ci-lanes2: ci-grade-125
-	$(MAKE) LANES=2 ci-early ci-floorplan
+	$(MAKE) GRADE=100 LANES=2 ci-early ci-floorplan
 
 # The checker must fail on this floorplan, on the one pin that lies on the wrong edge and on nothing else.
 ci-floorplan-bad:

@@ -10,9 +10,9 @@ SIGNOFF_FLAGS ?= --record
 .PHONY: signoff signoff-grade signoff-rebuild signoff-run signoff-checks signoff-extra
 signoff:
 	status=0; \
-	$(MAKE) GRADE=100 signoff-grade || status=1; \
-	$(MAKE) GRADE=125 signoff-grade || status=1; \
-	$(MAKE) LANES=2 signoff-grade || status=1; \
+	$(MAKE) GRADE=100 LANES=1 signoff-grade || status=1; \
+	$(MAKE) GRADE=125 LANES=1 signoff-grade || status=1; \
+	$(MAKE) GRADE=100 LANES=2 signoff-grade || status=1; \
 	exit $$status
 
 signoff-grade:
