@@ -68,7 +68,24 @@ routing started with 4,473 tracks of overflow on 2,429 gcell edges and cleared i
 passes. The tightest area, at (1,584, 648) um, is at 90% of what detailed routing can fill, and the
 layers are 16% used, against 12% in the one-lane block. Setup after the repair at global route
 read +1.645 ns in the layout program, and detailed routing went from 326 violations in its first
-pass to none.
+pass to none. This layout was not carried to the ECO. Made again in a scratch folder to GDS
+(``MACRO_DRIVER_DISTANCE`` empty on the command line, the same 326 violations), it reads as follows
+in the layout program at the slow corner, with its own extraction:
+
+.. code-block:: text
+
+   max_delay/setup group clk
+   u_matcher.capture_a1[9]$_DFF_P_/D (sg13g2_sdfrbpq_1)   11.15    9.54    1.61 (MET)
+   u_matcher.capture_a1[7]$_DFF_P_/D (sg13g2_sdfrbpq_1)   11.15    9.53    1.61 (MET)
+   u_matcher.capture_a1[8]$_DFF_P_/D (sg13g2_sdfrbpq_1)   11.15    9.53    1.61 (MET)
+   u_matcher.capture_a1[4]$_DFF_P_/D (sg13g2_sdfrbpq_1)   11.15    9.53    1.62 (MET)
+   u_matcher.capture_a1[6]$_DFF_P_/D (sg13g2_sdfrbpq_1)   11.15    9.53    1.62 (MET)
+   min_delay/hold group clk
+   u_st_line1.u_macro/B_DIN[0] (RM_IHPSG13_2P_1024x32_c2_bm_bist)    2.53    2.65    0.12 (MET)
+   u_raw_skid.spare_data[20]$_DFF_P_/D (sg13g2_sdfrbpq_1)    1.72    1.86    0.14 (MET)
+   u_st_line0.u_macro/B_DIN[10] (RM_IHPSG13_2P_1024x32_c2_bm_bist)    2.43    2.58    0.15 (MET)
+
+Every setup path near the worst is a read of ``u_col_prof1`` into the matcher's capture register.
 
 The macro clock drivers
 -----------------------
@@ -160,6 +177,8 @@ check                                           result
                                                 whole sign-off; the bad twin failed on its own items
 ``make LANES=2 ci-equivalence``                 the placed netlist equals the RTL with ``TNR_LANES`` = 2;
                                                 without the define the reference is not equivalent
+sign-off ``--only structure,crossings,rtl``     passed (13 min 45 s), with the one-lane lists of latches
+                                                and unread inputs
 ==============================================  ==========================================================
 
 The four-state testbench read the ID register against a one-lane value and failed at two lanes
