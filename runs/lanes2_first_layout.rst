@@ -162,27 +162,34 @@ register clock skew                           0.211 ns       sign-off
 Checks on this layout
 ---------------------
 
-==============================================  ==========================================================
-check                                           result
-==============================================  ==========================================================
-``make LANES=2 signoff-floorplan``              every item but ``die_area`` passed (no bound yet)
-``make LANES=2 scan-sim scan-sim-bad``          8 chains, 8,013 flops, 2,260 shifts passed; the swapped
-                                                case failed on chain 3 alone, one flop short
-``make LANES=2 xcheck xcheck-bad``              19 control outputs known over 92.5 us; the patched skid
-                                                failed on both output TVALIDs
-``make LANES=2 check-handoff-layout``           passed at every corner, with the derivative's outline and
-                                                pin windows from the specification; the bad twin failed
-                                                on its own items
-``make LANES=2 check-handoff-timing``           passed, against the ``--only timing`` run above, not a
-                                                whole sign-off; the bad twin failed on its own items
-``make LANES=2 ci-equivalence``                 the placed netlist equals the RTL with ``TNR_LANES`` = 2;
-                                                without the define the reference is not equivalent
-sign-off ``--only structure,crossings,rtl``     passed (13 min 45 s), with the one-lane lists of latches
-                                                and unread inputs
-==============================================  ==========================================================
+=================================================  ============================================================
+check                                              result
+=================================================  ============================================================
+``make LANES=2 signoff-floorplan``                 every item but ``die_area`` passed (no bound yet)
+``make LANES=2 scan-sim scan-sim-bad``             8 chains, 8,013 flops, 2,260 shifts passed; the swapped case
+                                                   failed on chain 3 alone, one flop short
+``make LANES=2 xcheck xcheck-bad``                 19 control outputs known over 92.5 us; the patched skid
+                                                   failed on both output TVALIDs
+``make LANES=2 check-handoff-layout``              passed at every corner, with the derivative's outline and
+                                                   pin windows from the specification; the bad twin failed on
+                                                   its own items
+``make LANES=2 check-handoff-timing``              passed, against the ``--only timing`` run above, not a whole
+                                                   sign-off; the bad twin failed on its own items
+``make LANES=2 ci-equivalence``                    the placed netlist equals the RTL with ``TNR_LANES`` = 2;
+                                                   without the define the reference is not equivalent
+sign-off ``--only structure,crossings,rtl``        passed (13 min 45 s), with the one-lane lists of latches and
+                                                   unread inputs
+``make LANES=2 views``                             every view written in 52 min, most of it the two gate-level
+                                                   runs for power; standard cells 12.58 mW sustained, 0.955 mW
+                                                   idle, 7.59% against the limit of 15%
+``make LANES=2 power-estimate power-views-bad``    7.59%, passed; both broken activity files refused
+=================================================  ============================================================
 
 The four-state testbench read the ID register against a one-lane value and failed at two lanes
 until it took the lane count from ``TNR_LANES``.
+
+The sustained figure is below the one-lane block's 15.64 mW (release 2.0), although the derivative
+has more cells. Both runs last 260,004 cycles. Why the two-lane workload draws less was not examined.
 
 CI
 --
@@ -196,5 +203,6 @@ The one-lane builds were made again with the changed scripts (``make synth``, ``
 release 2.0. In the 125 MHz grade's tree step the taps stand 497 to 1,464 um from their macros, as
 released.
 
-Not run: the whole sign-off, with its DRC, LVS, power, IR drop and bench checks, and equivalence of
-the derivative's netlists. The layout was not carried further because its RTL will change.
+Not run: the whole sign-off, with its DRC, LVS, antenna, grid, IR drop, power, bench, gate-level,
+mutant and equivalence checks, the kit's extra DRC rules and the whole ``make ci``. The layout was
+not carried further because its RTL will change.
