@@ -1943,6 +1943,36 @@ netlist. It counts the cells by their LEF sizes, as the floorplan check
 does, which gives 710,421 um2 for the same netlist, 52.002% and 52.004%
 for the two candidates, and the same outline.
 
+The RTL with the alternating state line mapping and the write queue gives
+42,337 cells with the macros, 8,104 registers and 62 clock gates, and
+720,170 um2 of standard cells by their LEF sizes (run record First layout
+at two lanes). With the macros that is 2,569,120 um2, so the core needs
+4,940,615 um2, and a 3:2 core of that area has 480.12 rows.
+
+.. list-table:: Two-lane core candidates
+   :header-rows: 1
+   :widths: 12 12 30 18 28
+
+   * - rows
+     - sites
+     - core
+     - width over height
+     - result
+   * - 480
+     - 5,673
+     - 2,723.04 x 1,814.40 um
+     - 1.5008
+     - kept, nearer 3:2, 51.999% used
+   * - 481
+     - 5,661
+     - 2,717.28 x 1,818.18 um
+     - 1.4945
+     - 52.001% used
+
+The die is 1,814.40 + 2 x 11.34 = 1,837.08 um high and 1.5 x 1,837.08 =
+2,755.62 um wide (5,062,294 um2). The 32.58 um beside the core are split
+into 34 sites (16.32 um) on the west side and 16.26 um on the east side.
+
 .. list-table:: Two-lane outline
    :header-rows: 1
    :widths: 20 40 40
@@ -1952,26 +1982,26 @@ for the two candidates, and the same outline.
      - upper right (um)
    * - die
      - 0, 0
-     - 2,749.95, 1,833.30
+     - 2,755.62, 1,837.08
    * - core
-     - 15.84, 11.34
-     - 2,734.08, 1,821.96
+     - 16.32, 11.34
+     - 2,739.36, 1,825.74
 
 The flow's settings take these boxes when ``LANES`` is 2, and the floorplan
 check (``--lanes 2``) holds the placed and routed layout of the derivative
-to them. The outline is provisional. It is derived again from the synthesis
-of the derivative's RTL at its freeze, by the same rule, and then fixed, and
-its die area joins the derivative's locked limits. Until then the check
-reports the missing die-area bound as open (``signoff/pending``).
+to them. If the RTL changes again before its freeze, the outline is derived
+again by the same rule. At the freeze it is fixed and its die area joins
+the derivative's locked limits. Until then the check reports the missing
+die-area bound as open (``signoff/pending``).
 
 Macros and pins
 ---------------
 
 The macros keep the places, orientations and halos of section Macros. In
-the wider core the north row leaves two gaps of about 281 um and the south
-row two of about 331 um. Between the rows there are 1,039.88 um, of which
+the wider core the north row leaves two gaps of 283.6 and 283.5 um and the
+south row two of 333.1 um. Between the rows there are 1,043.66 um, of which
 ``u_sd_line1`` takes 385.37 um, and the band above it gets three fifths of
-the rest (392.7 um) and the band below it 261.8 um.
+the rest (394.97 um) and the band below it 263.31 um.
 
 The data flow is that of one lane, twice as wide. The raw skid and both
 lanes' noise gain and motion window sit in the west band between
@@ -1983,7 +2013,7 @@ stand in the east between their pin edges, as before. The pin windows of
 section Pins keep their edges and their order, each centred in its gap, so
 raw input is west, the DMA streams and shift north, filtered output east,
 and APB, clocks and test south. Each window grows with its gap, so the
-north-east window leaves 3.0 um a pin against the 2.28 um of one lane.
+north-east window leaves 3.04 um a pin against the 2.28 um of one lane.
 
 .. list-table:: Two-lane pin windows
    :header-rows: 1
@@ -1995,38 +2025,37 @@ north-east window leaves 3.0 um a pin against the 2.28 um of one lane.
      - pins
    * - west, above ``u_sd_line1``
      - raw pixels in
-     - 312.7 um
+     - 315.0 um
      - 36
    * - north, west gap
      - reference in
-     - 201.2 um
+     - 203.6 um
      - 52
    * - north, east gap
      - state out, shift out
-     - 201.1 um
+     - 203.5 um
      - 67
    * - east, between ``u_st_line1`` and ``u_st_line0``
      - filtered out
-     - 959.9 um
+     - 963.7 um
      - 36
    * - south, west gap
      - APB with ``pclk`` and ``presetn``
-     - 250.7 um
+     - 253.1 um
      - 83
    * - south, east gap
      - ``clk``, ``rst_n`` and the test ports
-     - 250.7 um
+     - 253.1 um
      - 20
 
 Pins on the north and south edges are on Metal2, and those on the west and
-east edges on Metal3, as in the one-lane block. In the first layout (run
-record First layout at two lanes) the north row's gaps are 281.2 and
-281.1 um and the south row's 330.7 um. The rows outside the macros and
-halos cover 2.69 mm2, which the synthesized cells fill to 26% and the
-placed cells to 32%. By the mean place of their named registers, the
-motion unit lies in the west band (x 633 um), the noise gain of the two
-lanes just east of it (x 906 and 977 um), both recursions in the centre
-(x 1,463 and 1,591 um) and the smoother in the east (x 2,159 um).
+east edges on Metal3, as in the one-lane block. The rows outside the macros
+and halos cover 2.71 mm2, which the synthesized cells fill to 27% and the
+placed cells to 33% (run record First layout at two lanes). By the mean
+place of their named registers, the motion unit lies in the west band
+(x 696 um), the noise gain of the two lanes just east of it (x 874 and
+877 um), both recursions in the centre (x 1,225 and 1,252 um) and the
+smoother in the east (x 2,199 um).
 
 State line mapping
 ------------------
@@ -2255,7 +2284,7 @@ derivative sets, so the one-lane grades keep the tree of their release.
 A macro that keeps its clock can still hang on a leaf buffer far from its
 pins, because the tree builder places each leaf between its sinks and its
 parent. With the tree of the one-lane block the derivative's column
-profiles were clocked from 407 and 325 um away, and the two
+profiles were clocked from 407 and 404 um away, and the two
 scaled-difference memories, which share one leaf, from about 235 um. In the
 derivative a macro whose clock driver lies farther than
 ``MACRO_DRIVER_DISTANCE`` (100 um) from its clock pins therefore gets a
@@ -2266,7 +2295,7 @@ clocks are moved. The tree step's report ``4_macro_clocks.rpt`` gives the
 driver of every macro clock pin and its distance, the Manhattan distance
 from the driver's output to the pin.
 
-.. list-table:: Macro clock drivers of the first two-lane layout
+.. list-table:: Macro clock drivers of the two-lane layout
    :header-rows: 1
    :widths: 22 30 16 16 16
 
@@ -2277,42 +2306,43 @@ from the driver's output to the pin.
      - arrival, slow
    * - ``u_col_prof0``
      - ``macro_clock_driver_0``
-     - 76.4 um
+     - 78.8 um
      - 407.0 um
-     - 1.744 ns
+     - 2.006 ns
    * - ``u_col_prof1``
      - ``macro_clock_driver_1``
-     - 77.8 um
-     - 325.2 um
-     - 1.765 ns
+     - 76.4 um
+     - 403.5 um
+     - 2.009 ns
    * - ``u_row_prof``
-     - ``macro_clock_driver_2``
-     - 44.5 um
-     - 132.3 um
-     - 1.328 ns
+     - leaf buffer of the tree
+     - 59.5 um
+     - 59.5 um
+     - 1.459 ns
    * - ``u_sd_line0``
-     - ``macro_clock_driver_3``
-     - 48.7 um
-     - 231.7 um
-     - 1.783 ns
+     - ``macro_clock_driver_2``
+     - 47.5 um
+     - 235.4 um
+     - 2.144 ns
    * - ``u_sd_line1``
-     - ``macro_clock_driver_4``
-     - 48.4 um
-     - 234.9 um
-     - 1.783 ns
+     - ``macro_clock_driver_3``
+     - 48.5 um
+     - 233.4 um
+     - 2.144 ns
    * - ``u_st_line0``
      - leaf buffer of the tree
-     - 58.4 um
-     - 58.4 um
-     - 1.692 ns
+     - 59.2 um
+     - 59.2 um
+     - 1.833 ns
    * - ``u_st_line1``
      - leaf buffer of the tree
-     - 58.8 um
-     - 58.8 um
-     - 1.786 ns
+     - 59.3 um
+     - 59.3 um
+     - 2.030 ns
 
-Every read of that layout kept 1.53 to 2.30 ns of setup slack after the
+Every read of that layout kept 1.37 to 2.25 ns of setup slack after the
 tree, so no macro clock was moved ahead of its capture registers and no tap
-was taken (run record First layout at two lanes). The buffers make the five
-macro clocks about 0.1 ns later in the tree step's estimate. The trunk has
-two repeaters over 1,283 um to the root at (1,374.72, 910.98) um.
+was taken (run record First layout at two lanes). On the first layout, of
+the RTL with every frame locked, the buffers made the macro clocks about
+0.1 ns later in the tree step's estimate. The trunk has three repeaters
+over 1,478 um to the root at (1,377.60, 914.76) um.

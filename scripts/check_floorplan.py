@@ -18,11 +18,12 @@ CHAINS = 8
 EDGE_TOLERANCE_UM = 1.0
 
 # outlines by lane count, die and core, left, bottom, right and top in um
-# The one-lane outline was frozen with the RTL. The two-lane outline is the one derived from the
-# derivative's synthesis (scripts/derive_outline.py), held here so that it moves only on purpose.
+# The one-lane outline was frozen with the RTL. The two-lane outline is the one that
+# scripts/derive_outline.py derives from the synthesis of the derivative's RTL, held here so that it
+# moves only on purpose.
 OUTLINES = {
     1: ((0.0, 0.0, 2659.23, 1772.82), (19.20, 11.34, 2640.00, 1761.48)),
-    2: ((0.0, 0.0, 2749.95, 1833.30), (15.84, 11.34, 2734.08, 1821.96)),
+    2: ((0.0, 0.0, 2755.62, 1837.08), (16.32, 11.34, 2739.36, 1825.74)),
 }
 FROZEN_DIE, FROZEN_CORE = OUTLINES[1]
 # half the kit's manufacturing grid of 0.005 um
