@@ -1,10 +1,11 @@
 First layout at two lanes
 =========================
 
-Draft. The derivative ``maxixe_tnr_lanes2`` was built with ``make LANES=2`` from the RTL of
-release 2.0 with ``TNR_LANES`` = 2, in which every frame is locked, to try its outline, floorplan
-and clock tree before the RTL of the new state line mapping lands. Every run used six threads.
-The layout will be built again from that RTL, and the outline derived again from its synthesis.
+Draft. The derivative ``maxixe_tnr_lanes2`` was first built with ``make LANES=2`` from the RTL
+of release 2.0 with ``TNR_LANES`` = 2, in which every frame is locked, to try its outline,
+floorplan and clock tree before the RTL of the new state line mapping landed (commit 525d9e4). It
+was then built again from that RTL, with the outline derived again from its synthesis (section
+Layout of the two-lane RTL). Every run used six threads.
 
 Synthesis and outline
 ---------------------
@@ -198,9 +199,96 @@ CI
 floorplan and placement, the early run and the floorplan check), with six threads. In ``make ci`` it
 runs after the 125 MHz grade's placement, beside the simulations.
 
+Layout of the two-lane RTL
+--------------------------
+
+The RTL with the alternating state line mapping and the write queue synthesized to 42,337 cells
+(8,104 registers, 62 clock gates), 880 more than before, with 720,170 um2 of standard cells by the
+LEF sizes. The floorplan check would have put it at 52.2% of the first outline, which is within
+its tolerance, but the outline was derived again by the rule:
+
+.. code-block:: text
+
+   standard cells 720,169.834 um2, 7 macros 1,848,949.829 um2, 2,569,119.662 um2 in all
+   core at 52%: 4,940,615 um2, 3:2 at 480.12 rows
+
+     rows   sites              core (um)   ratio     used
+      480   5,673    2723.04 x  1814.40  1.5008  51.999%  kept, nearer 3:2
+      481   5,661    2717.28 x  1818.18  1.4945  52.001%
+
+   top and bottom margins 3 rows (11.34 um), die 2755.62 x 1837.08 um, 5,062,294 um2
+   side margins 32.58 um: west 34 sites (16.32 um), east 16.26 um
+
+The flow through the ECO took 3 min 57 s. Placement, worst setup paths by unit, ideal clocks:
+
+.. code-block:: text
+
+   unit                      slack/ns   failing under 0.5 endpoints  worst path
+   u_smoother                   1.386         0         0      3321  u_st_line1.u_macro/B_DOUT[0] -> u_smoother.g_port[3].capture[0]$_DFF_P_/D
+   u_matcher                    1.432         0         0      5134  u_col_prof1.u_macro/A_DOUT[4] -> u_matcher.capture_a1[4]$_DFF_P_/D
+   u_profile                    1.432         0         0       651  u_col_prof1.u_macro/A_DOUT[4] -> u_profile.capture1[4]$_DFF_P_/D
+   u_motion                     1.438         0         0       899  u_regs.motion_shift[3]$_DFFE_PP0P_/Q -> u_motion.weight[6]$_DFF_P_/D
+   u_raw_skid                   1.457         0         0       181  u_smoother.record_height[0][0]$_DFFE_PP0P_/Q -> u_raw_skid.s_ready$_DFF_PP0_/D
+
+The paths that the queue and ``smooth`` drive into the state macros keep +2.79 ns (``u_st_line1``
+B_MEN) and +3.19 ns (``u_st_line0`` B_WEN) there. The trunk now has three repeaters over 1,478 um,
+because the pin placer put ``clk`` at x 1,953.12 um in the south-east window, 195 um east of its
+place in the first layout. Four macros took a clock
+driver of their own (column profiles 407.0 and 403.5 um away before, scaled-difference memories
+235.4 and 233.4 um), and no macro clock was moved. Global routing started with 3,397 tracks of
+overflow and cleared it, with the tightest area at (2,117, 662) um at 93%, in the smoother's corner
+beside ``u_st_line1``. Detailed routing went from 303 violations to none, and the ECO put in 111 and
+47 hold buffers. Sign-off's timing checks passed every item:
+
+.. code-block:: text
+
+   setup, slow corner
+   1.4555 clk u_col_prof0.u_macro -> u_matcher.capture_a0[31]$_DFF_P_
+   1.4571 clk u_col_prof0.u_macro -> u_matcher.capture_b0[30]$_DFF_P_
+   1.4583 clk u_col_prof0.u_macro -> u_matcher.capture_a0[30]$_DFF_P_
+   1.4614 clk u_col_prof0.u_macro -> u_matcher.capture_a0[29]$_DFF_P_
+   1.4629 clk u_col_prof1.u_macro -> u_matcher.capture_a1[0]$_DFF_P_
+
+   hold, fast corner
+   0.0880 clk u_matcher.write_data[5]$_DFFE_PP0P_ -> u_row_prof.u_macro
+   0.0881 clk u_matcher.write_data[7]$_DFFE_PP0P_ -> u_row_prof.u_macro
+   0.0902 clk u_smoother.plan_a_c9[7]$_DFF_P_ -> u_st_line0.u_macro
+   0.0916 clk u_smoother.plan_a_c9[8]$_DFF_P_ -> u_st_line0.u_macro
+   0.0921 clk u_smoother.plan_b_c9[2]$_DFF_P_ -> u_st_line0.u_macro
+
+=============================  ========================  ========================
+figure                         locked RTL                two-lane RTL
+=============================  ========================  ========================
+cells, macros included         41,457                    42,337
+die                            2,749.95 x 1,833.30 um    2,755.62 x 1,837.08 um
+setup, slow (sign-off)         +1.500 ns                 +1.455 ns
+hold, fast (sign-off)          +0.081 ns                 +0.088 ns
+hold, slow (sign-off)          +0.227 ns                 +0.213 ns
+first-route overflow           4,716 tracks              3,397 tracks
+mean clk arrival, slow         1.872 ns                  1.958 ns
+register clock skew            0.211 ns                  0.212 ns
+standard-cell area, final      902,769 um2               907,126 um2
+=============================  ========================  ========================
+
+On this layout the floorplan check, the early run (52 s), the scan shift simulation (8,104 flops,
+2,282 shifts), the four-state simulation, the hand-off layout check and equivalence of the placed
+netlist with the RTL passed, each with its bad case failing as before. The hand-off timing check
+failed:
+
+.. code-block:: text
+
+   FAIL model in a top func slow: s_raw_tvalid hold: 0.5476 ns against 0.8073 (-0.2598, at most 0.001 more and 0.25 less)
+   FAIL model in a top scan_shift slow: s_raw_tvalid hold: 0.5476 ns against 0.8073 (-0.2598, at most 0.001 more and 0.25 less)
+
+The timing model reads the hold of ``s_raw_tvalid`` 0.26 ns below the flat block at the slow
+corner, against the 0.25 ns that the check allows. The same figure was 0.2205 ns in release 2.0
+and 0.2364 ns on the first two-lane layout. Its bad twin failed too, because its optimistic case
+then finds two failures where it expects one. Neither was mended, and the cause was not
+examined.
+
 The one-lane builds were made again with the changed scripts (``make synth``, ``make eco`` and
-``make GRADE=125 eco``). Both synthesized netlists and both final DEFs are byte for byte those of
-release 2.0. In the 125 MHz grade's tree step the taps stand 497 to 1,464 um from their macros, as
+``make GRADE=125 eco``), on the RTL of release 2.0 and again on the two-lane RTL. Both synthesized
+netlists and both final DEFs are byte for byte those of release 2.0 each time. In the 125 MHz grade's tree step the taps stand 497 to 1,464 um from their macros, as
 released.
 
 Not run: the whole sign-off, with its DRC, LVS, antenna, grid, IR drop, power, bench, gate-level,

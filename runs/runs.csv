@@ -41,3 +41,4 @@ release_2_0_125,whole sign-off from a clean checkout at 125 MHz (OPEN: mutants),
 lanes2_first_placement,detailed placement at two lanes (RTL of release 2.0 with TNR_LANES 2),1.176,0.00,,,,870280,062a761
 lanes2_first_route,global and detailed route at two lanes (tree without the macro clock drivers; layout program's slack),1.645,0.00,0.100,0,0,901566,062a761 without MACRO_DRIVER_DISTANCE
 lanes2_first_gds,GDS at two lanes (macro clock drivers; ECO; sign-off timing),1.500,0.00,0.081,0,0,902769,062a761
+lanes2_rtl_gds,GDS at two lanes (RTL of the alternating state line mapping; ECO; sign-off timing),1.455,0.00,0.088,0,0,907126,202787a
