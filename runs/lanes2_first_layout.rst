@@ -272,8 +272,8 @@ standard-cell area, final      902,769 um2               907,126 um2
 
 On this layout the floorplan check, the early run (52 s), the scan shift simulation (8,104 flops,
 2,282 shifts), the four-state simulation, the hand-off layout check and equivalence of the placed
-netlist with the RTL passed, each with its bad case failing as before. The hand-off timing check
-failed:
+netlist with the RTL passed, and the bad cases of the scan, four-state and hand-off layout checks
+failed as they must. The hand-off timing check failed:
 
 .. code-block:: text
 
