@@ -133,9 +133,10 @@ ci-grade-125: | $(PLACED_DB)
 	$(MAKE) GRADE=125 LANES=1 ci-early ci-floorplan
 
 # the two-lane derivative's placement, after the 125 MHz grade's for the same reason
-# CI holds its constraints and taps, its floorplan and its chains. Its bench runs at two lanes in
-# ci-sim. Its equivalence, every layout past placement and the whole sign-off are left to make
-# signoff, and its die area has no bound until the locked limits take the frozen outline.
+# CI holds its constraints and taps, its floorplan and its chains. Its bench, coverage and mutants
+# run in ci-bench and its long runs in ci-sim. Its equivalence, every layout past placement and the
+# whole sign-off are left to make signoff, and its die area has no bound until the locked limits
+# take the frozen outline.
 ci-lanes2: ci-grade-125
 	$(MAKE) GRADE=100 LANES=2 ci-early ci-floorplan
 
