@@ -273,7 +273,9 @@ standard-cell area, final      902,769 um2               907,126 um2
 On this layout the floorplan check, the early run (52 s), the scan shift simulation (8,104 flops,
 2,282 shifts), the four-state simulation, the hand-off layout check and equivalence of the placed
 netlist with the RTL passed, and the bad cases of the scan, four-state and hand-off layout checks
-failed as they must. The hand-off timing check failed:
+failed as they must. ``make LANES=2 views`` took 39 min and gave 12.15 mW of standard-cell power
+in the sustained run and 0.947 mW idle, 7.79% against the limit of 15%, and ``power-views-bad``
+refused both broken activity files. The hand-off timing check failed:
 
 .. code-block:: text
 
