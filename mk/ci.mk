@@ -1,7 +1,3 @@
-# survivors are listed apart from the one-lane ones, each explained in the testbench README. The
-# check's proofs do not run on that build, because its model keeps the write queue's waiting words
-# as a memory with two write clocks, so no survivor is replaced or set aside. 23 of 30 and 13 of 20
-# were caught. Survivor 23 of the draw over all modules is not explained and therefore not listed.
 ifndef FLOW_RESULTS
 include mk/flow.mk
 endif
@@ -19,15 +15,16 @@ PLACED_NETLIST := $(CI_DIR)/placed/maxixe_tnr.v
 PLACED_LIBERTY := $(SYNTH_LIBS)
 
 .PHONY: ci ci-bench ci-sim ci-placed ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-floorplan-die \
-	ci-mutant-survivors-bad ci-grade-125 ci-lanes2
+	ci-mutant-survivors-bad ci-grade-125 ci-lanes2 ci-bench-lanes2
 
 # the sign-off checks of the sources first, then the rest side by side
 # CI runs the bench, the simulations, equivalence and the floorplan cases with the 100 MHz grade,
-# and the early run and floorplan check on the placement of every build. The 125 MHz grade's
-# bench, mutants and equivalence, and every layout past placement, are left to make signoff.
+# the two-lane derivative's bench, coverage and mutants, and the early run and floorplan check on
+# the placement of every build. The 125 MHz grade's bench and mutants, the equivalence of the 125 MHz
+# and two-lane placements, and every layout past placement, are left to make signoff.
 ci:
 	$(MAKE) ci-bench
-	$(MAKE) ci-sim ci-placed ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-floorplan-die \
+	$(MAKE) ci-bench-lanes2 ci-sim ci-placed ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-floorplan-die \
 	  ci-mutant-survivors-bad check-grade-design check-grade-design-bad check-state-ports check-state-ports-bad \
 	  ci-grade-125 ci-lanes2
 
@@ -39,6 +36,10 @@ ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(CI_THREADS) --out $(CI_DIR)/signoff_mutants
 	$(MUTANT_SURVIVORS) --mutants $(CI_DIR)/signoff_mutants/mutants/mutants.csv
 	$(CONTROL_SURVIVORS) --mutants $(CI_DIR)/signoff_mutants/mutants/mutants.csv
+
+# the two-lane derivative's sources, testbench, coverage and mutants, beside the flow and the
+# simulations
+ci-bench-lanes2:
 	signoff run $(LANES2_SIGNOFF_CONFIG) --only design,bench,coverage -j $(CI_THREADS) --out $(CI_DIR)/signoff_bench_lanes2
 	signoff run $(LANES2_SIGNOFF_CONFIG) --only mutants -j $(CI_THREADS) --out $(CI_DIR)/signoff_mutants_lanes2
 	$(LANES2_MUTANT_SURVIVORS) --mutants $(CI_DIR)/signoff_mutants_lanes2/mutants/mutants.csv
@@ -59,13 +60,12 @@ CONTROL_SURVIVORS := python3 scripts/check_mutant_survivors.py --known tests/cas
 
 # draws of the two-lane derivative
 # The derivative's configuration draws its own mutants from the RTL built with two lanes, and its
-# survivors are listed apart from the one-lane ones, each explained in the testbench README. The
-# check's proofs do not run on that build, because its model keeps the write queue's waiting words
-# as a memory with two write clocks, so no survivor is replaced or set aside. 23 of 30 and 13 of 20 were
-# caught. Survivor 23 of the draw over all modules is not explained and therefore not listed.
+# survivors are listed apart from the one-lane ones, each explained in the testbench README. Its
+# draw over all modules has the same survivor 31, whose set-aside analysis the check sometimes
+# cuts, so at least 25 of 30 must be caught, and 13 of 20 in control logic.
 LANES2_SIGNOFF_CONFIG := signoff/maxixe_tnr_lanes2.toml
 LANES2_MUTANT_SURVIVORS := python3 scripts/check_mutant_survivors.py \
-	--known tests/cases/mutant_survivors/known_lanes2.txt --caught 23
+	--known tests/cases/mutant_survivors/known_lanes2.txt --caught 25
 LANES2_CONTROL_SURVIVORS := python3 scripts/check_mutant_survivors.py \
 	--known tests/cases/mutant_survivors/known_lanes2_control.txt --draw control --caught 13
 
@@ -82,7 +82,7 @@ ci-mutant-survivors-bad:
 	$(LANES2_MUTANT_SURVIVORS) --mutants tests/cases/mutant_survivors/extra_survivor_lanes2.csv \
 	  > $(CI_DIR)/lanes2_survivors_bad.log; test $$? -eq 1
 	grep -q '^MUTANTS FAIL: survivor 15 is not listed: rtl/maxixe_tnr.sv:666: ' $(CI_DIR)/lanes2_survivors_bad.log
-	grep -q '^MUTANTS FAIL: 1 of 3 caught, at least 23 wanted$$' $(CI_DIR)/lanes2_survivors_bad.log
+	grep -q '^MUTANTS FAIL: 1 of 3 caught, at least 25 wanted$$' $(CI_DIR)/lanes2_survivors_bad.log
 	$(LANES2_CONTROL_SURVIVORS) --mutants tests/cases/mutant_survivors/extra_survivor_lanes2.csv \
 	  > $(CI_DIR)/lanes2_control_survivors_bad.log; test $$? -eq 1
 	grep -q '^MUTANTS FAIL: survivor 107 is not listed: rtl/tnr_smoother.sv:256: ' $(CI_DIR)/lanes2_control_survivors_bad.log
