@@ -38,7 +38,7 @@ eco_corner_parasitics_100,GDS (ECO: corner parasitics and 0.03 ns hold margin; s
 read_slack_125,GDS (tree step by read slack; sign-off timing),0.261,0.00,0.087,0,0,741936,03f3dba
 release_2_0,whole sign-off from a clean checkout (OPEN: mutants),1.719,0.00,0.082,0,0,743608,81caeab
 release_2_0_125,whole sign-off from a clean checkout at 125 MHz (OPEN: mutants),0.261,0.00,0.087,0,0,741934,81caeab
-lanes2_first_placement,detailed placement at two lanes (RTL of release 2.0 with TNR_LANES 2),1.176,0.00,,,,870280,ab2fa9e on the RTL of 2bae672
-lanes2_first_route,global and detailed route at two lanes (tree without the macro clock drivers; layout program's slack),1.645,0.00,0.100,0,0,901566,ab2fa9e without MACRO_DRIVER_DISTANCE on the RTL of 2bae672
-lanes2_first_gds,GDS at two lanes (macro clock drivers; ECO; sign-off timing),1.500,0.00,0.081,0,0,902769,ab2fa9e on the RTL of 2bae672
-lanes2_rtl_gds,GDS at two lanes (RTL of the alternating state line mapping; ECO; sign-off timing),1.455,0.00,0.088,0,0,907126,202787a
+lanes2_first_placement,detailed placement at two lanes (RTL of release 2.0 with TNR_LANES 2),1.176,0.00,,,,870280,4aaffd1 on the RTL of 2bae672
+lanes2_first_route,global and detailed route at two lanes (tree without the macro clock drivers; layout program's slack),1.645,0.00,0.100,0,0,901566,4aaffd1 without MACRO_DRIVER_DISTANCE on the RTL of 2bae672
+lanes2_first_gds,GDS at two lanes (macro clock drivers; ECO; sign-off timing),1.500,0.00,0.081,0,0,902769,4aaffd1 on the RTL of 2bae672
+lanes2_rtl_gds,GDS at two lanes (RTL of the alternating state line mapping; ECO; sign-off timing),1.455,0.00,0.088,0,0,907126,d8933fe
