@@ -44,6 +44,9 @@ a reviewer with only the requirements and the plan, worked frame sequences,
 the queue's limits, resets, swaps and the budgets through it, and ran the
 port model, and gave findings 39 to 47. The plan and the RTL were corrected
 for each of them before the derivative's layout.
+The step that puts a buffer beside a macro's clock pins where the tree's
+driver lies farther than 100 um (section Clock tree of the derivative) was
+added with the layout, after this review, and has not been reviewed.
 
 Runs of the testbench are named by their plusargs and checked at the built
 ``LANES`` = 1. ``make sim-lanes2`` runs the listed runs of the two-lane
@@ -314,14 +317,14 @@ sim-widths`` run ``+test=matcher_long``, ``+test=widths_long`` and
        waits 948 cycles for the drain against the 50 allowed, and any
        decrease of 126 pixels or more misses the bound.
      - serious
-     - None implemented. With rows alternating between the state macros a
-       smoother behind the input at two lanes finds no write port on every
-       other input row. A mapping that alternates each row's words between
-       the macros passed the port model with a write queue of three words,
-       but it is not implemented (section Smoother and drain). The miss
-       stays listed for two lanes, and the testbench checks the exact wait.
-     - ``+test=widths`` and ``+test=widths_long`` at ``LANES`` = 2, which
-       check the exact wait
+     - With rows alternating between the state macros a smoother behind
+       the input at two lanes finds no write port on every other input row.
+       The two-lane derivative alternates each row's words between the
+       macros and writes from a queue of three words, so its smoother works
+       behind the input below 2,016 pixels and row 1 no longer waits for the
+       drain (section Two-lane derivative).
+     - the line bound on every line at ``LANES`` = 2, ``+test=state_lines``,
+       ``make sim-widths``
    * - 25
      - The specification said that a locked smoother releases a word two
        edges before the unit's write. It is at least four.

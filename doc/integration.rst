@@ -609,12 +609,11 @@ filtered stream of a frame ends later than its state stream by the lag. The
 filtered stream keeps its order, TUSER on each frame's first beat and TLAST
 on each line's last.
 
-At ``LANES`` = 2, which is tested in simulation outside the signed-off
-build, every frame is taken in step with the input, and after a width
-decrease the first beat of the narrower frame's row 1 waits
-(W_old - W_new)/2 + 1 cycles less the wait at the frame start, 948 from
-2,048 to 128. That misses the line bound, and a correction block feeding a
-two-lane block must hold the beats that it makes during the wait.
+The two-lane derivative behaves in the same way with units of two pixels.
+Its filtered stream lags the input by up to (2,048 - W)/2 cycles after a
+decrease to width W, 960 from 2,048 to 128, and the narrower frame's rows
+do not wait for the drain of the wider one, so the line bound holds after
+every change of size (section Two-lane derivative).
 
 The shift strobe of a frame pulses for one cycle, 3 cycles after the frame's
 last beat is taken at the profile stage, which is the skid head. With the
@@ -920,10 +919,5 @@ Not run and open points
   only.
 * The proof of the netlist against the RTL rests 214 of 23,740 compare
   points, bits of the noise-gain product, on 20,000 random cycles.
-* At ``LANES`` = 2, outside the signed-off build, the second row of the
-  narrower frame after a width decrease waits for the drain of the wider
-  row, and the narrower frame's row 0 misses the line bound of the
-  specification, 948 cycles beyond W/LANES from 2,048 to 128 (section
-  Changes of frame size). The built ``LANES`` = 1 meets the bound.
 * An output stall that holds a frame's last beat delays its strobe (section
   Streams at the ports), which the specification accepts.
