@@ -1987,12 +1987,14 @@ into 34 sites (16.32 um) on the west side and 16.26 um on the east side.
      - 16.32, 11.34
      - 2,739.36, 1,825.74
 
-The flow's settings take these boxes when ``LANES`` is 2, and the floorplan
-check (``--lanes 2``) holds the placed and routed layout of the derivative
-to them. If the RTL changes again before its freeze, the outline is derived
-again by the same rule. At the freeze it is fixed and its die area joins
-the derivative's locked limits. Until then the check reports the missing
-die-area bound as open (``signoff/pending``).
+The outline is frozen with the derivative's RTL of commit 0c10022, whose
+synthesis gives the same 42,337 cells and the same candidates. The flow's
+settings take these boxes when ``LANES`` is 2, and the floorplan check
+(``--lanes 2``) holds the placed and routed layout of the derivative to
+them, so a later change of the RTL moves the utilization and never the
+outline. The die area is to join the derivative's locked limits, and until
+it does the check reports the missing die-area bound as open
+(``signoff/pending``).
 
 Macros and pins
 ---------------
