@@ -42,3 +42,4 @@ lanes2_first_placement,detailed placement at two lanes (RTL of release 2.0 with 
 lanes2_first_route,global and detailed route at two lanes (tree without the macro clock drivers; layout program's slack),1.645,0.00,0.100,0,0,901566,4aaffd1 without MACRO_DRIVER_DISTANCE on the RTL of 2bae672
 lanes2_first_gds,GDS at two lanes (macro clock drivers; ECO; sign-off timing),1.500,0.00,0.081,0,0,902769,4aaffd1 on the RTL of 2bae672
 lanes2_rtl_gds,GDS at two lanes (RTL of the alternating state line mapping; ECO; sign-off timing),1.455,0.00,0.088,0,0,907126,d8933fe
+lanes2_whole_signoff,whole sign-off of the two-lane derivative from a clean clone (OPEN: mutants in control logic),1.309,0.00,0.082,0,0,903789,52d8466
