@@ -1,7 +1,7 @@
 First layout at two lanes
 =========================
 
-Draft. The derivative ``maxixe_tnr_lanes2`` was first built with ``make LANES=2`` from the RTL
+The derivative ``maxixe_tnr_lanes2`` was first built with ``make LANES=2`` from the RTL
 of release 2.0 with ``TNR_LANES`` = 2, in which every frame is locked, to try its outline,
 floorplan and clock tree before the RTL of the new state line mapping landed (commit 525d9e4). It
 was then built again from that RTL, with the outline derived again from its synthesis (section
@@ -293,6 +293,8 @@ The one-lane builds were made again with the changed scripts (``make synth``, ``
 netlists and both final DEFs are byte for byte those of release 2.0 each time. In the 125 MHz grade's tree step the taps stand 497 to 1,464 um from their macros, as
 released.
 
-Not run: the whole sign-off, with its DRC, LVS, antenna, grid, IR drop, power, bench, gate-level,
-mutant and equivalence checks, the kit's extra DRC rules and the whole ``make ci``. The layout was
-not carried further because its RTL will change.
+Not run on this layout: the whole sign-off, with its DRC, LVS, antenna, grid, IR drop, power,
+bench, gate-level, mutant and equivalence checks, the kit's extra DRC rules and the whole ``make
+ci``. The layout was not carried further, because the two waiting words of the write queue were
+then written as two registers (commit 0c10022). The whole sign-off of the RTL with that change is
+the run record First whole sign-off of the two-lane derivative.
