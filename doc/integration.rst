@@ -10,7 +10,8 @@ connects the four streams, the shift output, APB and the test ports, and
 feeds the block's TopMetal1 supply pins from a TopMetal2 grid.
 
 The block comes in two speed grades, ``clk`` at 100 MHz and at 125 MHz
-(section Speed grades). The figures in these notes belong to the routed
+(section Speed grades), and as a two-lane derivative (section Two-lane
+derivative). The figures in these notes belong to the routed
 layout of commit ef131bb, which signed off in the fourth whole sign-off run
 (run record Fourth whole sign-off run), and to the hand-off views built from
 it, unless the text names release 1.1 or release 2.0. Each table, or the
@@ -895,6 +896,84 @@ registers are clocked. A valid beat or an APB request wakes the block with
 no software action. The power check of the sign-off run, whose figure fed
 the IR drop above, came out higher on its separate simulation of the
 workload, and the difference was not analysed.
+
+
+Two-lane derivative
+===================
+
+``maxixe_tnr_lanes2`` is the same block with two pixel lanes at 100 MHz,
+for a detector read at a higher frame rate. It has the ports, streams,
+registers, modes, clocks, resets, port budgets and pin sides of the
+one-lane block, so a chip integrates it in the same way from its own
+hand-off views in ``build/lanes2/views/``. The ID register reads lane count
+2. The figures below come from its first whole sign-off run and the views
+of that build (run record First whole sign-off of the two-lane derivative),
+which is not a release.
+
+.. list-table:: The derivative against the 100 MHz grade
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - one lane, release 2.0
+     - two lanes
+   * - pixels a second
+     - 100 million
+     - 200 million
+   * - line of W pixels, every stream flowing
+     - W cycles
+     - W/2 cycles
+   * - state latency
+     - 13 cycles (130 ns)
+     - 12 cycles (120 ns)
+   * - die
+     - 2,659.23 x 1,772.82 um
+     - 2,755.62 x 1,837.08 um
+   * - synthesized cells
+     - 31,566
+     - 42,330
+   * - placed utilization
+     - 56.5%
+     - 55.7%
+   * - setup slack, slow corner
+     - +1.719 ns
+     - +1.309 ns
+   * - hold slack, fast corner
+     - +0.082 ns
+     - +0.082 ns
+   * - static IR drop, worst rail
+     - 0.037%
+     - 0.017%
+   * - power of the sustained run, typical corner (hand-off reports)
+     - 23.31 mW (15.64 standard cells)
+     - 15.74 mW (11.76 standard cells, 3.98 macros)
+   * - power of the idle run
+     - 1.05 mW, 6.71%
+     - 1.00 mW, 8.46% of the standard cells' sustained power
+
+The sustained run is the same eight frames of 128 x 128 pixels with random
+gaps and backpressure at both lane counts, in a window of 260,000 cycles.
+Two lanes take about half the cycles for those frames, so the window holds
+more idle time and the sustained figure is the energy of the work spread
+over the window, not the power of a two-lane block streaming without a
+break. A stream at full rate takes more. The idle ratio is the stricter for
+it.
+
+The outline is 3.6% wider and taller than the one-lane block's, derived by
+the same rule from the derivative's own synthesis, and the macros, pin
+windows, power grid and clock trunk follow the one-lane plan fitted to it
+(Maxixe-TNR specification, section Two-lane derivative). The pin windows
+keep their edges and order and grow with the gaps between the macros.
+
+After a width decrease the filtered stream lags the input by up to
+(2,048 - W)/2 cycles at width W, and the line bound of W/2 + 50 cycles
+holds after every change of frame size (section Changes of frame size).
+
+The derivative's Liberty models read the setup of ``s_raw_tvalid`` at the
+slow corner 0.052 ns below the flat block, where the project's hand-off
+check allows 0.05 ns, because that input's net is longer in the wider die.
+The models stay pessimistic for that input, and flat timing against the
+derivative's netlist and SPEF gives the exact figure (section Flat timing).
 
 
 Not run and open points
