@@ -2134,10 +2134,12 @@ read port B of that macro, so up to two words are written in a cycle, one in
 each macro, and the words of one macro are written in the order in which
 they entered. The data of each macro is chosen from the queue's registers
 alone, so the state macros' write data is a bus of 64 bits at two lanes,
-one word for each macro, and never waits for ``smooth``. Only the data and
-address fields of the waiting entries load through leaf gates of their
-own. Their valid and macro bits, the write and release counts and the row
-starts are on the smoother's branch clock and are reset by ``rst_n``.
+one word for each macro, and never waits for ``smooth``. A word's address
+is the write count of its macro when it is written, so an entry holds only
+the word, its macro and a valid bit, and only the words load through leaf
+gates of their own. The valid and macro bits, the write and release counts
+and the row starts are on the smoother's branch clock and are reset by
+``rst_n``.
 
 The free port changes macro every cycle, because the smoother's column and
 the input's column both advance by one, except where the smoother crosses
