@@ -59,3 +59,20 @@ core in this version of the command, and on neither layout had they ended after 
 (started at 14:39, still running at 19:11), when the working session had to end. No result of the
 extra rules exists for release 2.0: the check was not completed, and it is listed as open in the
 README. It must be run again from the start, on a machine left to it for at least six hours.
+
+Release 2.0, second attempt
+---------------------------
+
+The extra rules were started again on the same two layouts at the start of the next working
+session, at 19:36, each in a clean clone of 81caeab with a copy of the release build's final DEF,
+GDS and netlist (DEF sha256 039bc698... and c017b80e..., as above), with ``make signoff-extra`` and
+``make GRADE=125 signoff-extra`` at 2 jobs each. The rest of the machine's load stayed at 12 cores
+or fewer while they ran.
+
+The main deck's parts ended early and found no marker on either layout: wells at 19:51, front end
+at 19:58 and back end at 20:04, each report with 0 items. The extra rules, one process on one core
+for each layout, were still running at 01:09, after 5 hours 26 minutes and 326 minutes of processor
+time each, and had written nothing to their log, which the deck fills only at its end. The working
+session had to end then, which ends the runs. Release 2.0 therefore still has no result of the
+extra rules. They are to be started again at the start of the next session, with the derivative's
+final layout beside them.
