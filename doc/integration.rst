@@ -969,11 +969,10 @@ After a width decrease the filtered stream lags the input by up to
 (2,048 - W)/2 cycles at width W, and the line bound of W/2 + 50 cycles
 holds after every change of frame size (section Changes of frame size).
 
-The derivative's Liberty models read the setup of ``s_raw_tvalid`` at the
-slow corner 0.052 ns below the flat block, where the project's hand-off
-check allows 0.05 ns, because that input's net is longer in the wider die.
-The models stay pessimistic for that input, and flat timing against the
-derivative's netlist and SPEF gives the exact figure (section Flat timing).
+Each data port of the derivative drives one port buffer beside its pin
+(at most 100 um away), so the port's load in the Liberty models is that
+buffer and a short wire, and the models read every port within 0.024 ns of
+the flat block (run record Port buffers of the two-lane derivative).
 
 
 Not run and open points

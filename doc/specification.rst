@@ -2059,6 +2059,19 @@ place of their named registers, the motion unit lies in the west band
 877 um), both recursions in the centre (x 1,225 and 1,252 um) and the
 smoother in the east (x 2,199 um).
 
+Each data port has one port buffer, which global placement pulls towards
+the port's loads: in the layout of commit 52d8466 the buffer of
+``s_raw_tvalid`` stood 1,397 um from its pin, so the port itself drove that
+wire, and the hand-off timing model, which sees the port's wire as one
+lumped load, read the input's setup 52 ps below the flat layout at the slow
+corner, over the 50 ps that the hand-off check allows. The derivative
+therefore moves every port buffer that global placement leaves farther than
+``PORT_BUFFER_DISTANCE`` (100 um) from its pin back to the core's edge
+beside the pin, before the first repair, which then sizes the buffer for
+the wire behind it; clock ports keep the tree's root. The one-lane builds
+keep the placement of their release (run record Port buffers of the
+two-lane derivative).
+
 State line mapping
 ------------------
 

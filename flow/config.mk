@@ -49,6 +49,12 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)place.tcl
+# The two-lane derivative moves each port buffer that global placement left farther than
+# PORT_BUFFER_DISTANCE um from its pin back beside the pin, before the first repair. The one-lane
+# builds keep the placement of their release.
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)port_buffers.tcl
+PORT_BUFFER_DISTANCE_2 = 100
+export PORT_BUFFER_DISTANCE = $(PORT_BUFFER_DISTANCE_$(LANES))
 
 # clock tree
 # Clock nets keep the kit's fanout limit of 8, so leaf clusters hold eight sinks at most. No buffer
