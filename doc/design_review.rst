@@ -44,9 +44,14 @@ a reviewer with only the requirements and the plan, worked frame sequences,
 the queue's limits, resets, swaps and the budgets through it, and ran the
 port model, and gave findings 39 to 47. The plan and the RTL were corrected
 for each of them before the derivative's layout.
-The step that puts a buffer beside a macro's clock pins where the tree's
-driver lies farther than 100 um (section Clock tree of the derivative) was
-added with the layout, after this review, and has not been reviewed.
+Two layout steps of the derivative came after that review: a clock driver
+beside a macro's clock pins where the tree's driver lies farther than
+100 um, and the port buffers moved back beside their pins (sections Clock
+tree of the derivative and Macros and pins). A seventh review, by a reviewer
+with only the requirements, the plan, the flow scripts and the results of
+a derivative build with both steps, gave findings 48 to 53, all minor. It
+found both steps doing what the plan says in that build, and the one-lane
+final layouts unchanged.
 
 Runs of the testbench are named by their plusargs and checked at the built
 ``LANES`` = 1. ``make sim-lanes2`` runs the listed runs of the two-lane
@@ -518,3 +523,59 @@ sim-widths`` run ``+test=matcher_long``, ``+test=widths_long`` and
      - Only the waiting words' data loads through leaf gates. The valid and
        macro bits and all counts are on the branch clock, reset by ``rst_n``.
      - ``+test=reset_traffic`` at two lanes
+   * - 48
+     - The port buffer step bounds the distance only at placement. Later hold
+       repairs put delay cells in front of 20 port buffers and drive 30
+       outputs from hold buffers, the farthest 89.5 um from its pin
+       (``s_ref_tdata[24]``), and no check reads the final layout.
+     - minor
+     - The integration notes give the bound for a port's first cell. A
+       check of the pin to first cell distance on the final layout is not
+       written and is listed as open.
+     - none yet (listed in the README)
+   * - 49
+     - ``scan_en`` and ``test_mode`` get no port buffer, because they are
+       under case analysis, and the step passes over nets with several
+       loads without reporting them. ``scan_en``'s pin drives about 790 um
+       of wire, which its Liberty pin carries as a lumped load.
+     - minor
+     - Stated in section Macros and pins and in the integration notes. Both
+       ports are constant in both modes, so no timing figure depends on
+       them. The cause given in the run record was corrected.
+     - none needed (text)
+   * - 50
+     - The port registers stand with their units, up to 1,440 um from their
+       pins (``u_raw_skid.s_ready``), so the plan's "every port is
+       registered beside its pin" is not what any build does, and with the
+       buffer at the pin a register drives the long wire itself.
+     - minor
+     - The interface and section Timing budgets no longer claim the
+       registers beside the pins. The port slacks stay sign-off's figures
+       (input setup +1.705 ns, output setup +2.468 ns, port skew 0.068 ns
+       in the derivative build with the step).
+     - sign-off's slack and clock checks
+   * - 51
+     - The macro clock step raises an error when every tap of a macro lies
+       beyond ``MACRO_TAP_DISTANCE``, where the plan puts delay cells in. The
+       row profile has one tap within 500 um, at about 499 um. The tap
+       distance is measured to the first clock pin, the driver distance to
+       the farthest.
+     - minor
+     - Not fixed. The row profile's reads keep 2.015 ns against 0.25 ns, so
+       the step never tries a tap for it, and the latent stop is listed as
+       open.
+     - none yet (listed in the README)
+   * - 52
+     - The table of macro clock drivers of the two-lane layout named no run
+       and did not match the layout then built, which has two drivers.
+     - minor
+     - The table gives the drivers of the release run's layout and names
+       the run.
+     - the tree step's report of the release run
+   * - 53
+     - The run record of the port buffers showed the one-lane layout
+       unchanged only at 100 MHz.
+     - minor
+     - The 125 MHz final layout of the same rebuild is added, byte for byte
+       that of release 2.0.
+     - ``make signoff``'s netlist comparison and the final layouts' hashes

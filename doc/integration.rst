@@ -969,10 +969,14 @@ After a width decrease the filtered stream lags the input by up to
 (2,048 - W)/2 cycles at width W, and the line bound of W/2 + 50 cycles
 holds after every change of frame size (section Changes of frame size).
 
-Each data port of the derivative drives one port buffer beside its pin
-(at most 100 um away), so the port's load in the Liberty models is that
-buffer and a short wire, and the models read every port within 0.024 ns of
-the flat block (run record Port buffers of the two-lane derivative).
+In the derivative each data port's first cell, its port buffer or a hold
+cell in front of it, stands within 100 um of its pin (89.5 um at most in the
+build of run record Port buffers of the two-lane derivative), so the port's
+load in the Liberty models is a short wire and one cell, and the models
+read every port within 0.024 ns of the flat block. ``scan_en`` and
+``test_mode`` have no port buffer, because both are constant in both modes,
+and ``scan_en``'s pin drives about 0.8 mm of wire. The port registers stand
+with their units, not at the pins.
 
 
 Not run and open points

@@ -10,8 +10,8 @@ specified in the Maxixe-TNR specification.
 Ports
 =====
 
-Every input is registered beside its pin, every output comes from a
-register, and no path runs from an input port to an output port. Every
+Every input path ends at a register, every output comes from a register,
+and no path runs from an input port to an output port. Every
 TREADY comes straight from a skid-buffer register. The budget column gives
 the external delay of the port, the part of the period that belongs to the
 logic outside the block, with 0 ns as the minimum for hold.

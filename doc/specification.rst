@@ -1785,7 +1785,7 @@ bounded by one ``clk`` period, 10 or 8 ns. The two-lane derivative
      - at least 4.2 ns inside the block, at the DMA ports
      - at least 2.2 ns inside the block
      - at least 4.2 ns inside the block
-     - every port is registered beside its pin
+     - every port is registered, the registers placed with their units
    * - APB crossing and reset pins
      - 10 ns maximum delay
      - 8 ns maximum delay
@@ -2068,9 +2068,10 @@ corner, over the 50 ps that the hand-off check allows. The derivative
 therefore moves every port buffer that global placement leaves farther than
 ``PORT_BUFFER_DISTANCE`` (100 um) from its pin back to the core's edge
 beside the pin, before the first repair, which then sizes the buffer for
-the wire behind it; clock ports keep the tree's root. The one-lane builds
-keep the placement of their release (run record Port buffers of the
-two-lane derivative).
+the wire behind it. Clock ports keep the tree's root, and ``scan_en`` and
+``test_mode``, which are constant in both modes, get no port buffer. The
+one-lane builds keep the placement of their release (run record Port
+buffers of the two-lane derivative).
 
 State line mapping
 ------------------

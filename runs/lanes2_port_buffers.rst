@@ -87,14 +87,19 @@ keep more than 1 ns. The worst setup paths at the slow corner are now the column
    1.4621 u_col_prof0.u_macro -> u_matcher.capture_a0[29]
    1.4680 u_st_line1.u_macro -> u_smoother.g_port[3].capture[2]
 
-In the final DEF, no port's single buffer stands farther than 100 um from its pin. ``scan_en``
-keeps a repair inverter 796 um from its pin beside a hold buffer of the ECO (two loads on the
-port's net, so the step, which ran before both, does not apply to them); the check passed on
-``scan_shift`` at both corners.
+In the final DEF every data port's first cell stands within 100 um of its pin: the moved buffer,
+or a hold cell that a repair of the tree or route stage put in front of it (89.5 um at most, on
+``s_ref_tdata[24]``). ``scan_en`` and ``test_mode`` are under case analysis, so port buffering
+gives them no buffer. ``scan_en`` already fed a repair inverter 796 um away and both reset
+synchronizer stages at placement, so the step, which takes only nets with one port buffer, passed
+over it. Its pin now drives a hold buffer of the tree stage's repair at 787 um and that inverter.
+Both ports are constant in both modes, so no timing figure depends on them (design review,
+findings 48 and 49).
 
-The one-lane 100 MHz grade was rebuilt with the change (``make FLOW_THREADS=8 eco`` from
-synthesis): its netlist and final DEF are byte for byte those of release 2.0 (sha256 64f0dfb4...
-and 039bc698...).
+Both one-lane grades were rebuilt with the change from synthesis (``make FLOW_THREADS=8 eco`` and
+``make GRADE=125 FLOW_THREADS=8 eco``). The 100 MHz netlist and final DEF are byte for byte those
+of release 2.0 (sha256 64f0dfb4... and 039bc698...), and so is the 125 MHz final DEF (sha256
+c017b80e...).
 
 Not run here: the rest of the whole sign-off, the power views' checks, the kit's extra DRC rules
 and the release run, which builds all three builds again from one clean checkout.
