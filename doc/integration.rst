@@ -906,17 +906,16 @@ for a detector read at a higher frame rate. It has the ports, streams,
 registers, modes, clocks, resets, port budgets and pin sides of the
 one-lane block, so a chip integrates it in the same way from its own
 hand-off views in ``build/lanes2/views/``. The ID register reads lane count
-2. The figures below come from its first whole sign-off run and the views
-of that build (run record First whole sign-off of the two-lane derivative),
-which is not a release.
+2. The figures below come from the release run of release 2.1 and the
+views of that build (run record Release 2.1).
 
 .. list-table:: The derivative against the 100 MHz grade
    :header-rows: 1
    :widths: 40 30 30
 
    * - figure
-     - one lane, release 2.0
-     - two lanes
+     - one lane, release 2.1
+     - two lanes, release 2.1
    * - pixels a second
      - 100 million
      - 200 million
@@ -934,22 +933,22 @@ which is not a release.
      - 42,330
    * - placed utilization
      - 56.5%
-     - 55.7%
+     - 55.9%
    * - setup slack, slow corner
      - +1.719 ns
-     - +1.309 ns
+     - +1.447 ns
    * - hold slack, fast corner
      - +0.082 ns
-     - +0.082 ns
+     - +0.081 ns
    * - static IR drop, worst rail
      - 0.037%
-     - 0.017%
+     - 0.022%
    * - power of the sustained run, typical corner (hand-off reports)
      - 23.31 mW (15.64 standard cells)
-     - 15.74 mW (11.76 standard cells, 3.98 macros)
+     - 16.56 mW (12.58 standard cells, 3.98 macros)
    * - power of the idle run
      - 1.05 mW, 6.71%
-     - 1.00 mW, 8.46% of the standard cells' sustained power
+     - 1.04 mW, 8.28% of the standard cells' sustained power
 
 The sustained run is the same eight frames of 128 x 128 pixels with random
 gaps and backpressure at both lane counts, in a window of 260,000 cycles.

@@ -2313,7 +2313,7 @@ clocks are moved. The tree step's report ``4_macro_clocks.rpt`` gives the
 driver of every macro clock pin and its distance, the Manhattan distance
 from the driver's output to the pin.
 
-.. list-table:: Macro clock drivers of the two-lane layout
+.. list-table:: Macro clock drivers of release 2.1's two-lane layout
    :header-rows: 1
    :widths: 22 30 16 16 16
 
@@ -2323,44 +2323,47 @@ from the driver's output to the pin.
      - driver before
      - arrival, slow
    * - ``u_col_prof0``
-     - ``macro_clock_driver_0``
-     - 78.8 um
-     - 407.0 um
-     - 2.006 ns
+     - leaf buffer of the tree
+     - 60.5 um
+     - 60.5 um
+     - 2.017 ns
    * - ``u_col_prof1``
-     - ``macro_clock_driver_1``
-     - 76.4 um
-     - 403.5 um
-     - 2.009 ns
+     - leaf buffer of the tree
+     - 64.5 um
+     - 64.5 um
+     - 2.022 ns
    * - ``u_row_prof``
      - leaf buffer of the tree
-     - 59.5 um
-     - 59.5 um
-     - 1.459 ns
+     - 48.2 um
+     - 48.2 um
+     - 1.684 ns
    * - ``u_sd_line0``
-     - ``macro_clock_driver_2``
-     - 47.5 um
-     - 235.4 um
-     - 2.144 ns
+     - ``macro_clock_driver_0``
+     - 46.0 um
+     - 248.0 um
+     - 2.018 ns
    * - ``u_sd_line1``
-     - ``macro_clock_driver_3``
-     - 48.5 um
-     - 233.4 um
-     - 2.144 ns
+     - ``macro_clock_driver_1``
+     - 51.8 um
+     - 245.7 um
+     - 2.018 ns
    * - ``u_st_line0``
      - leaf buffer of the tree
-     - 59.2 um
-     - 59.2 um
-     - 1.833 ns
+     - 58.8 um
+     - 58.8 um
+     - 1.812 ns
    * - ``u_st_line1``
      - leaf buffer of the tree
-     - 59.3 um
-     - 59.3 um
-     - 2.030 ns
+     - 60.7 um
+     - 60.7 um
+     - 2.188 ns
 
-Every read of that layout kept 1.37 to 2.25 ns of setup slack after the
-tree, so no macro clock was moved ahead of its capture registers and no tap
-was taken (run record First layout at two lanes). On the first layout, of
-the RTL with every frame locked, the buffers made the macro clocks about
+The table comes from the tree step's report and log in the release run of
+release 2.1 (run ``release_2_1_lanes2``). How many macros get a driver
+depends on the tree: the first two-lane layouts gave the column profiles
+and both scaled-difference memories one each. Every read of the release
+layout kept 1.449 to 2.015 ns of setup slack after the tree, so no macro
+clock was moved ahead of its capture registers and no tap was taken.
+On the first layout, of the RTL with every frame locked, the buffers made the macro clocks about
 0.1 ns later in the tree step's estimate. The trunk has three repeaters
 over 1,478 um to the root at (1,377.60, 914.76) um.

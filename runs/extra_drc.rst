@@ -76,3 +76,31 @@ time each, and had written nothing to their log, which the deck fills only at it
 session had to end then, which ends the runs. Release 2.0 therefore still has no result of the
 extra rules. They are to be started again at the start of the next session, with the derivative's
 final layout beside them.
+
+Release 2.1
+-----------
+
+At the start of the next session, at 01:38, the extra rules were started again on release 2.0's
+two layouts, in the same clones of 81caeab (DEF sha256 039bc698... and c017b80e..., which the
+release run of 2.1 rebuilt byte for byte), with ``make signoff-extra`` and ``make GRADE=125
+signoff-extra`` at 2 jobs each. The derivative's final layout followed at 02:00 in a clone of
+73eca9c (``make LANES=2 signoff-extra``), from the build of run record Port buffers of the two-lane
+derivative, whose final DEF (sha256 7b3a937f...) the release run of 2.1 gave again byte for byte.
+A first start at 01:38 on the derivative's earlier layout of commit 52d8466 was stopped when that
+layout was replaced. The rest of the machine's load stayed at about 12 cores or fewer (the load
+average, the three DRC processes included, peaked at 13.0 while CI ran beside the release run).
+
+The main deck's parts (wells, front end and back end) again found no marker, by 02:08 on the
+one-lane layouts and by 02:36 on the derivative's. The extra rules, one process on one core for each
+layout, were still running at 06:40, after 5 hours 2 minutes on the one-lane layouts and 4 hours 45
+minutes on the derivative's, with nothing written to their logs. They were stopped then, because the
+working session had to end.
+
+In this version of the command the extra rules run as one process, on one core, over the whole
+die. Their six parts took 6 hours 52 minutes together on one core on release 1.0.1's layout (table
+above), more than the six hours that a working session leaves for a run that must end before its
+work lands, against the command's own guide of over an hour with the extra rules for a die of 3 x
+3 mm. The command therefore cannot give this result within a session, and the three configurations
+of the extra rules stand in ``signoff/pending`` with a 'tool:' row each. No stand-in of the extra
+rules has been run: the kit's deck run by the project in tiles would be that stand-in, and was not
+written.

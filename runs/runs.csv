@@ -43,3 +43,7 @@ lanes2_first_route,global and detailed route at two lanes (tree without the macr
 lanes2_first_gds,GDS at two lanes (macro clock drivers; ECO; sign-off timing),1.500,0.00,0.081,0,0,902769,4aaffd1 on the RTL of 2bae672
 lanes2_rtl_gds,GDS at two lanes (RTL of the alternating state line mapping; ECO; sign-off timing),1.455,0.00,0.088,0,0,907126,d8933fe
 lanes2_whole_signoff,whole sign-off of the two-lane derivative from a clean clone (OPEN: mutants in control logic),1.309,0.00,0.082,0,0,903789,52d8466
+lanes2_port_buffers,GDS at two lanes (port buffers beside their pins; ECO; sign-off parasitics and timing alone),1.447,0.00,0.081,0,0,914888,2602e29 with the change of 73eca9c
+release_2_1,whole sign-off from a clean checkout (OPEN: mutants),1.719,0.00,0.082,0,0,743608,73eca9c
+release_2_1_125,whole sign-off from a clean checkout at 125 MHz (OPEN: mutants),0.261,0.00,0.087,0,0,741934,73eca9c
+release_2_1_lanes2,whole sign-off from a clean checkout of the two-lane derivative (OPEN: mutants; floorplan check failed on the die-area goal),1.447,0.00,0.081,0,0,914888,73eca9c

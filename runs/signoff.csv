@@ -37,16 +37,16 @@ maxixe_tnr_lanes2,bench_line_overhead_cycles,13
 maxixe_tnr_lanes2,bench_shift_cycles_per_row_col,1
 maxixe_tnr_lanes2,bench_state_latency_cycles,12
 maxixe_tnr_lanes2,bench_width_decrease_wait_cycles,0
-maxixe_tnr_lanes2,cell_area_um2,903789
+maxixe_tnr_lanes2,cell_area_um2,914888
 maxixe_tnr_lanes2,core_area_um2,4.94068e+06
 maxixe_tnr_lanes2,die_area_um2,5.06229e+06
 maxixe_tnr_lanes2,excepted_endpoints,5462
 maxixe_tnr_lanes2,exceptions,14
-maxixe_tnr_lanes2,hold_slack_ns,0.082336
+maxixe_tnr_lanes2,hold_slack_ns,0.080707
 maxixe_tnr_lanes2,max_delays_ns,10
 maxixe_tnr_lanes2,period_ns,10
-maxixe_tnr_lanes2,power_mw,19.5842
-maxixe_tnr_lanes2,setup_slack_ns,1.30861
+maxixe_tnr_lanes2,power_mw,20.4135
+maxixe_tnr_lanes2,setup_slack_ns,1.44741
 maxixe_tnr_lanes2,synth_cells,42330
 maxixe_tnr_lanes2,timed_endpoints,39010
-maxixe_tnr_lanes2,wire_length_um,3.02057e+06
+maxixe_tnr_lanes2,wire_length_um,3.10159e+06
