@@ -49,7 +49,7 @@ listed in ``signoff/pending``:
 The project's own checks passed on all three builds, and each bad input failed as it must, but
 for the derivative's floorplan check, which fails on its die-area item alone because the
 derivative's locked limits hold no die-area goal yet (``check_floorplan_lanes2/die_area`` in
-``signoff/pending``). ``SCAN PASS`` (8 chains of 7,141 flops, and 8 chains of 8,104 in the
+``signoff/pending``). ``SCAN PASS`` (8 chains, 7,141 flops, and 8,104 in the
 derivative), ``XCHECK PASS`` at each lane count, ``POWER PASS`` (idle 6.71%, 6.57% and 8.28% of the
 sustained run, limit 15%), ``FLOORPLAN PASS`` on both one-lane grades, ``HANDOFF PASS`` for the
 slow, typical and fast SPEF of each build, and ``check-handoff-timing: passed`` on all three. The
@@ -60,8 +60,8 @@ target ended with an error, from the derivative's floorplan check alone.
 The one-lane grades came out as in release 2.0. Their synthesized netlists are those of release
 2.0 byte for byte and equivalent to them register by register (``check-release-netlist``, whose
 bad twin with one gate changed was found NOT-EQUIVALENT, as it must be), their final DEF files are
-byte-identical to release 2.0's (sha256 039bc698... and c017b80e...), and every figure of their
-sign-off runs equals release 2.0's. The derivative's final DEF (sha256 7b3a937f...) is the one
+byte-identical to release 2.0's (sha256 039bc698... and c017b80e...), and every figure that their
+sign-off runs write to ``runs/signoff.csv`` equals release 2.0's. The derivative's final DEF (sha256 7b3a937f...) is the one
 that the build of run record Port buffers of the two-lane derivative gave.
 
 ================================  ===============  ===============  ===============
