@@ -57,12 +57,12 @@ derivative's hand-off timing check, which failed in its first whole sign-off, pa
 buffers beside their pins (run record Port buffers of the two-lane derivative). The ``make``
 target ended with an error, from the derivative's floorplan check alone.
 
-The one-lane grades came out as in release 2.0. Their synthesized netlists are those of release
-2.0 byte for byte and equivalent to them register by register (``check-release-netlist``, whose
-bad twin with one gate changed was found NOT-EQUIVALENT, as it must be), their final DEF files are
+The one-lane grades came out as in release 2.0. Their synthesized netlists are those of release 2.0
+byte for byte and equivalent to them register by register (``check-release-netlist``, whose bad twin
+with one gate changed was found NOT-EQUIVALENT, as it must be), their final DEF files are
 byte-identical to release 2.0's (sha256 039bc698... and c017b80e...), and every figure that their
-sign-off runs write to ``runs/signoff.csv`` equals release 2.0's. The derivative's final DEF (sha256 7b3a937f...) is the one
-that the build of run record Port buffers of the two-lane derivative gave.
+sign-off runs write to ``runs/signoff.csv`` equals release 2.0's. The derivative's final DEF (sha256
+7b3a937f...) is the one that the build of run record Port buffers of the two-lane derivative gave.
 
 ================================  ===============  ===============  ===============
 Figure                            100 MHz          125 MHz          two lanes
