@@ -2360,10 +2360,10 @@ from the driver's output to the pin.
 
 The table comes from the tree step's report and log in the release run of
 release 2.1 (run ``release_2_1_lanes2``). How many macros get a driver
-depends on the tree: the first two-lane layouts gave the column profiles
-and both scaled-difference memories one each. Every read of the release
-layout kept 1.449 to 2.015 ns of setup slack after the tree, so no macro
-clock was moved ahead of its capture registers and no tap was taken.
-On the first layout, of the RTL with every frame locked, the buffers made the macro clocks about
-0.1 ns later in the tree step's estimate. The trunk has three repeaters
-over 1,478 um to the root at (1,377.60, 914.76) um.
+depends on the tree: the first two-lane layouts gave the column profiles and
+both scaled-difference memories one each. Every read of the release layout
+kept 1.449 to 2.015 ns of setup slack after the tree, so no macro clock was
+moved ahead of its capture registers and no tap was taken. On the first
+layout, of the RTL with every frame locked, the buffers made the macro
+clocks about 0.1 ns later in the tree step's estimate. The trunk has three
+repeaters over 1,478 um to the root at (1,377.60, 914.76) um.
