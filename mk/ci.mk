@@ -14,7 +14,7 @@ PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 PLACED_NETLIST := $(CI_DIR)/placed/maxixe_tnr.v
 PLACED_LIBERTY := $(SYNTH_LIBS)
 
-.PHONY: ci ci-bench ci-sim ci-placed ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-floorplan-die \
+.PHONY: ci ci-bench ci-sim ci-placed ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-floorplan-die ci-floorplan-goal-bad \
 	ci-mutant-survivors-bad ci-grade-125 ci-lanes2 ci-bench-lanes2
 
 # the sign-off checks of the sources first, then the rest side by side
@@ -125,7 +125,7 @@ ci-early: $(PLACED_DEF)
 # floorplan and scan targets
 ci-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk --stage place --lanes $(LANES) \
-	  --netlist $(FLOW_RESULTS)/1_2_yosys.v --limits $(SIGNOFF_LIMITS) --pending signoff/pending
+	  --netlist $(FLOW_RESULTS)/1_2_yosys.v --limits $(SIGNOFF_LIMITS) $(SIGNOFF_CONFIG) --pending signoff/pending
 
 # the 125 MHz grade's placement
 # It starts when the 100 MHz placement is done, so that two placements never share the machine.
@@ -135,10 +135,10 @@ ci-grade-125: | $(PLACED_DB)
 # the two-lane derivative's placement, after the 125 MHz grade's for the same reason
 # CI holds its constraints and taps, its floorplan and its chains. Its bench, coverage and mutants
 # run in ci-bench and its long runs in ci-sim. Its equivalence, every layout past placement and the
-# whole sign-off are left to make signoff, and its die area has no bound until the locked limits
-# take the frozen outline.
+# whole sign-off are left to make signoff. Its die area is bound by the goal in its sign-off
+# configuration, since its locked limits hold none yet.
 ci-lanes2: ci-grade-125
-	$(MAKE) GRADE=100 LANES=2 ci-early ci-floorplan
+	$(MAKE) GRADE=100 LANES=2 ci-early ci-floorplan ci-floorplan-goal-bad
 
 # The checker must fail on this floorplan, on the one pin that lies on the wrong edge and on nothing else.
 ci-floorplan-bad:
@@ -148,6 +148,17 @@ ci-floorplan-bad:
 	  test $$? -eq 1
 	grep -q '^FAIL  pins .*s_raw_tvalid (north, not west)' $(CI_DIR)/floorplan_bad.log
 	test $$(grep -c '^FAIL' $(CI_DIR)/floorplan_bad.log) -eq 1
+
+# The checker must fail on the derivative's placed layout when a third file holds a lower die-area
+# goal than its sign-off configuration, on the die area alone.
+ci-floorplan-goal-bad: $(PLACED_DEF)
+	mkdir -p $(CI_DIR)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk --stage place --lanes $(LANES) \
+	  --checks die --limits $(SIGNOFF_LIMITS) $(SIGNOFF_CONFIG) tests/cases/floorplan_die_goal/tight.toml \
+	  > $(CI_DIR)/floorplan_goal_bad.log; test $$? -eq 1
+	grep -q '^FAIL  die  *die area 5,062,294 um2 (at most 5,062,000, tests/cases/floorplan_die_goal/tight.toml)' \
+	  $(CI_DIR)/floorplan_goal_bad.log
+	test $$(grep -c '^FAIL' $(CI_DIR)/floorplan_goal_bad.log) -eq 1
 
 # The checker must fail on this floorplan, on its die, core and die area, which are those of an
 # earlier synthesis, and on nothing else. It is written by tests/gen_floorplan_case.py --side west,

@@ -40,7 +40,7 @@ signoff-checks: scan-sim scan-sim-bad $(SIGNOFF_XCHECK) power-estimate power-vie
 
 signoff-floorplan:
 	python3 scripts/check_floorplan.py --def $(FINAL_RESULTS)/6_final.def --config flow/config.mk \
-	  --stage route --lanes $(LANES) --netlist $(FLOW_RESULTS)/1_2_yosys.v --limits $(SIGNOFF_LIMITS)
+	  --stage route --lanes $(LANES) --netlist $(FLOW_RESULTS)/1_2_yosys.v --limits $(SIGNOFF_LIMITS) $(SIGNOFF_CONFIG)
 
 # the kit's extra DRC rules on the final layout of the build, apart from the whole run because they
 # take hours. Two jobs serve, since one part of the rules takes most of the run on one core.

@@ -508,19 +508,25 @@ def check_outline(report, design, settings):
             report.item("outline", abs(ratio / TARGET_RATIO - 1) <= RATIO_TOLERANCE, f"{key} width over height {ratio:.3f}")
 
 
-def read_die_limit(path):
-    """The upper bound on the die area, or None where the limits hold none yet."""
-    try:
-        with open(path, "rb") as handle:
-            limits = tomllib.load(handle)
-    except OSError as error:
-        raise CannotRun(f"cannot read {path}: {error.strerror}")
-    except tomllib.TOMLDecodeError as error:
-        raise CannotRun(f"cannot parse {path}: {error}")
-    bounds = [goal["max"] for goal in limits.get("goal", []) if goal.get("figure") == DIE_AREA_GOAL and "max" in goal]
-    if len(bounds) > 1:
-        raise CannotRun(f"{path} has {len(bounds)} upper bounds on {DIE_AREA_GOAL}, not one")
-    return float(bounds[0]) if bounds else None
+def read_die_limit(paths):
+    """The upper bound on the die area, with the file that sets it, or None where no file holds one.
+
+    The locked limits and the build's sign-off configuration are read alike; where both hold a bound
+    the lower one holds."""
+    found = []
+    for path in paths:
+        try:
+            with open(path, "rb") as handle:
+                limits = tomllib.load(handle)
+        except OSError as error:
+            raise CannotRun(f"cannot read {path}: {error.strerror}")
+        except tomllib.TOMLDecodeError as error:
+            raise CannotRun(f"cannot parse {path}: {error}")
+        bounds = [goal["max"] for goal in limits.get("goal", []) if goal.get("figure") == DIE_AREA_GOAL and "max" in goal]
+        if len(bounds) > 1:
+            raise CannotRun(f"{path} has {len(bounds)} upper bounds on {DIE_AREA_GOAL}, not one")
+        found += [(float(bound), path) for bound in bounds]
+    return min(found) if found else None
 
 
 def same_box(box, frozen):
@@ -543,7 +549,8 @@ def check_die(report, design, settings, limit, outline):
     if limit is None:
         report.item("die_area", False, f"die area {area(die):,.0f} um2, and the limits hold no {DIE_AREA_GOAL} goal")
     else:
-        report.item("die", area(die) <= limit, f"die area {area(die):,.0f} um2 (at most {limit:,.0f})")
+        bound, source = limit
+        report.item("die", area(die) <= bound, f"die area {area(die):,.0f} um2 (at most {bound:,.0f}, {source})")
     for key, frozen in (("DIE_AREA", frozen_die), ("CORE_AREA", frozen_core)):
         numbers = [float(word) for word in settings.get(key, "").split()]
         report.item("die", len(numbers) == 4 and same_box(numbers, frozen),
@@ -809,7 +816,8 @@ def main():
     parser.add_argument("--lanes", type=int, choices=sorted(OUTLINES), default=1, help="lane count of the build")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF files, after the kit's")
     parser.add_argument("--checks", default="outline,die,utilization,keepouts,pins,macros,layers,chains")
-    parser.add_argument("--limits", default=LIMITS, help="the locked limits, for the die area")
+    parser.add_argument("--limits", nargs="+", default=[LIMITS],
+                        help="the locked limits and the sign-off configuration, for the die area")
     parser.add_argument("--pending", help="open items, as rows keyed check_floorplan/CHECK")
     parser.add_argument("--sync-stage", default=r"u_\w*sync\w*[./]stage1\b",
                         help="regular expression for the first stage of a synchronizer")
