@@ -529,10 +529,15 @@ sim-widths`` run ``+test=matcher_long``, ``+test=widths_long`` and
        outputs from hold buffers, the farthest 89.5 um from its pin
        (``s_ref_tdata[24]``), and no check reads the final layout.
      - minor
-     - The integration notes give the bound for a port's first cell. A
-       check of the pin to first cell distance on the final layout is not
-       written and is listed as open.
-     - none yet (listed in the README)
+     - The integration notes give the bound for a port's first cell. The
+       floorplan check's item ``port_cells`` now holds every signal port but
+       the clocks, ``scan_en`` and ``test_mode`` to one first cell within
+       PORT_BUFFER_DISTANCE of its pin, at placement in CI and on the final
+       layout in ``make signoff``; its bad input moves one port buffer to the
+       middle of the die.
+     - ``make LANES=2 signoff-floorplan`` on the release layout: 265 ports,
+       the farthest 89.5 um (``s_ref_tdata[24]``); CI
+       ``ci-floorplan-port-bad``
    * - 49
      - ``scan_en`` and ``test_mode`` get no port buffer, because they are
        under case analysis, and the step passes over nets with several

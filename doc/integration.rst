@@ -970,7 +970,8 @@ holds after every change of frame size (section Changes of frame size).
 
 In the derivative each data port's first cell, its port buffer or a hold
 cell in front of it, stands within 100 um of its pin (89.5 um at most in the
-build of run record Port buffers of the two-lane derivative), so the port's
+build of run record Port buffers of the two-lane derivative, which the
+floorplan check holds on the final layout), so the port's
 load in the Liberty models is a short wire and one cell, and the models
 read every port within 0.024 ns of the flat block. ``scan_en`` and
 ``test_mode`` have no port buffer, because both are constant in both modes,

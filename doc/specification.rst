@@ -1992,9 +1992,11 @@ synthesis gives the same 42,337 cells and the same candidates. The flow's
 settings take these boxes when ``LANES`` is 2, and the floorplan check
 (``--lanes 2``) holds the placed and routed layout of the derivative to
 them, so a later change of the RTL moves the utilization and never the
-outline. The die area is to join the derivative's locked limits, and until
-it does the check reports the missing die-area bound as open
-(``signoff/pending``).
+outline. The derivative's locked limits hold no die-area goal, so the goal
+of 5,062,300 um2 stands in its sign-off configuration, where sign-off
+judges it with the other goals, and the floorplan check reads it beside the
+locked limits (the lower of two bounds holds). It is to move into the
+locked limits.
 
 Macros and pins
 ---------------

@@ -14,7 +14,7 @@ PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 PLACED_NETLIST := $(CI_DIR)/placed/maxixe_tnr.v
 PLACED_LIBERTY := $(SYNTH_LIBS)
 
-.PHONY: ci ci-bench ci-sim ci-placed ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-floorplan-die ci-floorplan-goal-bad \
+.PHONY: ci ci-bench ci-sim ci-placed ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-floorplan-die ci-floorplan-goal-bad ci-floorplan-port-bad \
 	ci-mutant-survivors-bad ci-grade-125 ci-lanes2 ci-bench-lanes2
 
 # the sign-off checks of the sources first, then the rest side by side
@@ -138,7 +138,7 @@ ci-grade-125: | $(PLACED_DB)
 # whole sign-off are left to make signoff. Its die area is bound by the goal in its sign-off
 # configuration, since its locked limits hold none yet.
 ci-lanes2: ci-grade-125
-	$(MAKE) GRADE=100 LANES=2 ci-early ci-floorplan ci-floorplan-goal-bad
+	$(MAKE) GRADE=100 LANES=2 ci-early ci-floorplan ci-floorplan-goal-bad ci-floorplan-port-bad
 
 # The checker must fail on this floorplan, on the one pin that lies on the wrong edge and on nothing else.
 ci-floorplan-bad:
@@ -159,6 +159,17 @@ ci-floorplan-goal-bad: $(PLACED_DEF)
 	grep -q '^FAIL  die  *die area 5,062,294 um2 (at most 5,062,000, tests/cases/floorplan_die_goal/tight.toml)' \
 	  $(CI_DIR)/floorplan_goal_bad.log
 	test $$(grep -c '^FAIL' $(CI_DIR)/floorplan_goal_bad.log) -eq 1
+
+# The checker must fail on the derivative's placed layout with the first cell of s_raw_tvalid moved
+# to the middle of the die, on that port alone.
+ci-floorplan-port-bad: $(PLACED_DEF)
+	mkdir -p $(CI_DIR)
+	python3 tests/cases/floorplan_port_cell/move_port_cell.py --def $(PLACED_DEF) --out $(CI_DIR)/port_cell_moved.def
+	python3 scripts/check_floorplan.py --def $(CI_DIR)/port_cell_moved.def --config flow/config.mk --stage place \
+	  --lanes $(LANES) --checks port_cells > $(CI_DIR)/floorplan_port_bad.log; test $$? -eq 1
+	grep -q '^FAIL  port_cells *s_raw_tvalid: its first cell .* lies [0-9.]* um from the pin, over 100 um' \
+	  $(CI_DIR)/floorplan_port_bad.log
+	test $$(grep -c '^FAIL' $(CI_DIR)/floorplan_port_bad.log) -eq 2
 
 # The checker must fail on this floorplan, on its die, core and die area, which are those of an
 # earlier synthesis, and on nothing else. It is written by tests/gen_floorplan_case.py --side west,

@@ -63,6 +63,13 @@ PORTS = [
     "clk", "rst_n", "test_mode", "scan_en", "scan_in", "scan_out",
 ]
 
+# The clock ports drive their trees' roots. scan_en and test_mode have no port buffer and fan out
+# to their loads directly (design review, finding 49). Every other read or driven signal port has
+# one first cell, its port buffer or a hold buffer in front of it, which the port buffer step of
+# the flow puts within PORT_BUFFER_DISTANCE um of the pin.
+CLOCK_PORTS = ("clk", "pclk")
+UNBUFFERED_PORTS = ("scan_en", "test_mode")
+
 # cells that a scan path may pass through between two scan flops
 PASS_THROUGH = r"sg13g2_(buf|inv|dlygate|dly|dll|dlh)\w*"
 
@@ -610,6 +617,65 @@ def check_keepouts(report, design, library, settings):
                     + (f" ({', '.join(found[:3])})" if found else ""))
 
 
+def check_port_cells(report, design, settings, stage):
+    """Each signal port's first cell lies within PORT_BUFFER_DISTANCE um of its pin (Manhattan, from
+    the middle of the pin to the middle of the cell), as the flow's port buffer step puts it."""
+    bound = settings.get("PORT_BUFFER_DISTANCE", "").strip()
+    if not bound:
+        report.note("port_cells", "not bound: PORT_BUFFER_DISTANCE is not set for this build")
+        return
+    if stage == "floorplan":
+        report.note("port_cells", "not judged before placement (--stage floorplan)")
+        return
+    try:
+        bound = float(bound)
+    except ValueError:
+        raise CannotRun(f"PORT_BUFFER_DISTANCE is not a number: {bound}")
+    port_nets = {}
+    for net, pins in design.nets.items():
+        for component, pin in pins:
+            if component == "PIN":
+                port_nets[pin] = net
+    judged, unread, farthest = 0, [], None
+    for port, entry in sorted(design.pins.items()):
+        if entry["use"] != "SIGNAL" or entry["special"] or port in CLOCK_PORTS:
+            continue
+        if not entry["boxes"]:
+            report.item("port_cells", False, f"{port} has no placed pin")
+            continue
+        cells = [component for component, _ in design.nets.get(port_nets.get(port), []) if component != "PIN"]
+        if port in UNBUFFERED_PORTS:
+            report.note("port_cells", f"{port} has no port buffer and reaches {len(cells)} cells")
+            continue
+        if not cells:
+            unread.append(port)
+            continue
+        if len(cells) != 1:
+            report.item("port_cells", False, f"{port} reaches {len(cells)} cells, not one first cell")
+            continue
+        cell = cells[0]
+        if design.components[cell]["at"] is None:
+            report.item("port_cells", False, f"{port}: its first cell {cell} is not placed")
+            continue
+        box, pin = design.box(cell), entry["boxes"][0]
+        distance = (abs((box[0] + box[2]) / 2 - (pin[0] + pin[2]) / 2)
+                    + abs((box[1] + box[3]) / 2 - (pin[1] + pin[3]) / 2))
+        judged += 1
+        if distance > bound:
+            report.item("port_cells", False, f"{port}: its first cell {cell} ({design.components[cell]['master']}) "
+                        f"lies {distance:.1f} um from the pin, over {bound:g} um")
+        if farthest is None or distance > farthest[0]:
+            farthest = (distance, port, cell, design.components[cell]["master"])
+    if unread:
+        report.note("port_cells", f"{len(unread)} ports reach no cell: {', '.join(unread)}")
+    if farthest is None:
+        report.item("port_cells", False, "no port with one first cell was found")
+        return
+    distance, port, cell, master = farthest
+    report.item("port_cells", distance <= bound, f"{judged} ports, the farthest first cell {distance:.1f} um from "
+                f"its pin ({port}, {cell}, {master}), at most {bound:g} um")
+
+
 def check_pins(report, design):
     x0, y0, x1, y1 = design.die
     signal = {name: entry for name, entry in design.pins.items()
@@ -815,7 +881,7 @@ def main():
     parser.add_argument("--top", default="maxixe_tnr")
     parser.add_argument("--lanes", type=int, choices=sorted(OUTLINES), default=1, help="lane count of the build")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF files, after the kit's")
-    parser.add_argument("--checks", default="outline,die,utilization,keepouts,pins,macros,layers,chains")
+    parser.add_argument("--checks", default="outline,die,utilization,keepouts,pins,port_cells,macros,layers,chains")
     parser.add_argument("--limits", nargs="+", default=[LIMITS],
                         help="the locked limits and the sign-off configuration, for the die area")
     parser.add_argument("--pending", help="open items, as rows keyed check_floorplan/CHECK")
@@ -839,7 +905,8 @@ def main():
         settings = read_settings(args.config, os.path.join(platform, "config.mk"), {"LANES": str(args.lanes)})
         design = Def(args.def_file, library)
         checks = args.checks.split(",")
-        unknown = set(checks) - {"outline", "die", "utilization", "keepouts", "pins", "macros", "layers", "chains"}
+        unknown = set(checks) - {"outline", "die", "utilization", "keepouts", "pins", "port_cells", "macros", "layers",
+                                 "chains"}
         if unknown:
             raise CannotRun(f"unknown checks: {', '.join(sorted(unknown))}")
         if "outline" in checks:
@@ -852,6 +919,8 @@ def main():
             check_keepouts(report, design, library, settings)
         if "pins" in checks:
             check_pins(report, design)
+        if "port_cells" in checks:
+            check_port_cells(report, design, settings, args.stage)
         if "macros" in checks:
             check_macros(report, design, library)
         if "layers" in checks:
