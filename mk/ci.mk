@@ -25,7 +25,7 @@ PLACED_LIBERTY := $(SYNTH_LIBS)
 ci:
 	$(MAKE) ci-bench
 	$(MAKE) ci-bench-lanes2 ci-sim ci-placed ci-equivalence ci-early ci-floorplan ci-floorplan-bad ci-floorplan-die \
-	  ci-mutant-survivors-bad check-grade-design check-grade-design-bad check-state-ports check-state-ports-bad \
+	  ci-mutant-survivors-bad check-grade-design check-grade-design-bad check-state-ports check-state-ports-bad extra-drc-bad \
 	  ci-grade-125 ci-lanes2
 
 # sources, testbench, coverage and mutants

@@ -48,6 +48,31 @@ SIGNOFF_EXTRA_OUT ?= build/signoff/maxixe_tnr$(BUILD_SUFFIX)_extra
 signoff-extra:
 	signoff run signoff/maxixe_tnr$(BUILD_SUFFIX)_extra.toml --only drc -j 2 --out $(SIGNOFF_EXTRA_OUT)
 
+# Stand-in for sign-off's run of the kit's extra DRC rules, which runs them in one process on one
+# core for longer than a working session on these dies ('tool:' rows *_extra:drc in signoff/pending):
+# the kit's whole deck on the final GDS, in tiles side by side (scripts/extra_drc.py). EXTRA_DRC_JOBS
+# pins the number of tile runs, each on one thread.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
+EXTRA_DRC_JOBS ?= 8
+EXTRA_DRC_DIR := $(BUILD_DIR)/extra_drc
+EXTRA_DRC_BAD_DIR := $(BUILD_DIR)/extra_drc_bad
+
+.PHONY: extra-drc extra-drc-bad
+extra-drc:
+	$(KLAYOUT_PYTHON) scripts/extra_drc.py --gds $(FINAL_RESULTS)/6_final.gds --jobs $(EXTRA_DRC_JOBS) --out $(EXTRA_DRC_DIR)
+
+# The stand-in must fail on this layout, on its one plate without a slit, counted once though it lies
+# in the borders of two tiles, and not on the narrow line inside the black box.
+extra-drc-bad:
+	mkdir -p $(EXTRA_DRC_BAD_DIR)
+	$(KLAYOUT_PYTHON) tests/cases/extra_drc/make_bad_layout.py --out $(EXTRA_DRC_BAD_DIR)/bad.gds
+	$(KLAYOUT_PYTHON) scripts/extra_drc.py --gds $(EXTRA_DRC_BAD_DIR)/bad.gds --jobs 2 --tile 700 \
+	  --out $(EXTRA_DRC_BAD_DIR) > $(EXTRA_DRC_BAD_DIR)/bad.log; test $$? -eq 1
+	grep -q '^black box: RM_IHPSG13_BAD, 1 instances taken out' $(EXTRA_DRC_BAD_DIR)/bad.log
+	grep -q '^  Slt.c.M1: 1 markers, the first at (480, 300; 520, 340)' $(EXTRA_DRC_BAD_DIR)/bad.log
+	grep -q '^markers counted: 1;' $(EXTRA_DRC_BAD_DIR)/bad.log
+	test $$(grep -c '^tile_' $(EXTRA_DRC_BAD_DIR)/bad.log) -eq 6
+
 # design description of the 125 MHz grade
 # design_125.json is design.json with the grade's clk period and target, written by make grade-design
 # and committed. The check fails when the committed file differs from what the script writes.

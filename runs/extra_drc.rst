@@ -104,3 +104,95 @@ work lands, against the command's own guide of over an hour with the extra rules
 of the extra rules stand in ``signoff/pending`` with a 'tool:' row each. No stand-in of the extra
 rules has been run: the kit's deck run by the project in tiles would be that stand-in, and was not
 written.
+
+Release 2.1, second attempt
+---------------------------
+
+At the start of the next session, at 07:08, the extra rules were started again on all three
+layouts, in the same clones and with the same commands as in section Release 2.1 (``make
+signoff-extra``, ``make GRADE=125 signoff-extra`` and ``make LANES=2 signoff-extra``, 2 jobs
+each). The main deck's parts again found no marker: wells, front end and back end ended by 07:41
+on the one-lane layouts and by 07:47 on the derivative's, each report with 0 items. The extra
+rules then ran on, one process on one core for each layout, with nothing written to their logs.
+At 08:50, after 1 hour 42 minutes, they were still running; their end is recorded below when
+it comes.
+
+A stand-in: the kit's deck in tiles
+-----------------------------------
+
+Since the command cannot give the extra rules' result within a session, ``make extra-drc`` (with
+``GRADE=125`` or ``LANES=2`` for the other builds) runs the smallest check that stands in for it,
+``scripts/extra_drc.py``:
+
+- the kit's whole deck, ``sg13g2_maximal.drc``, with the switches of the command's run of the
+  extra rules (recommended rules included, flat mode, one thread), so the main deck's rules run
+  again beside the extra ones;
+- on the build's final GDS, with the kit's seven macros taken out first, as the command takes
+  them as black boxes; spacing to their metal is left to the command's main deck, which passes;
+- cut into a grid of tiles of at most 700 um a side, each with a border of 40 um, wider than the
+  reach of any rule of the deck (20 um for the latch-up rules, 30 um for the metal slit rules);
+  each tile runs in a process of its own, ``EXTRA_DRC_JOBS`` (8) side by side;
+- a marker counts on the tile whose inner area holds the middle of its box, so a marker in the
+  borders of two tiles counts once, and the cut shapes at a border's outer edge, which give false
+  markers there, never count;
+- the check fails on any counted marker, on a tile whose run fails, times out or writes no report,
+  on a report item whose place it cannot read, and where a tile's report and its log disagree on
+  the number of markers.
+
+Its bad input (``make extra-drc-bad``, in CI) is a layout that the generator
+``tests/cases/extra_drc/make_bad_layout.py`` writes: a Metal1 plate of 40 x 40 um without a slit
+across the line between two tiles, and a cell named like a kit macro holding a Metal1 line of
+0.1 um. The check fails on it with exactly one marker, Slt.c.M1 at (480, 300; 520, 340), and
+none from the black box.
+
+It ran on the final GDS files of the release run of release 2.1 (commit 73eca9c; DEF sha256
+039bc698..., c017b80e... and 7b3a937f..., the layouts of release 2.0 and of the derivative), from
+the script of this commit's tree, at the times below:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 14 12 34
+
+   * - layout
+     - run
+     - side by side
+     - markers
+     - time
+   * - 100 MHz
+     - 07:32 to 08:09
+     - 8
+     - 0
+     - 36 min 28 s; tiles 9.2 to 36.3 min
+   * - 125 MHz
+     - 07:50 to 08:38
+     - 4
+     - 0
+     - 48 min 9 s; tiles 8.8 to 32.5 min
+   * - two-lane derivative
+     - 08:16 to 08:47
+     - 8
+     - 0
+     - 31 min 30 s; tiles 10.1 to 31.2 min
+
+Each run ended with the lines below (the 100 MHz run's report, cut; the others end alike)::
+
+   deck: .../rule_decks/sg13g2_maximal.drc (every rule, recommended rules included, flat mode, one thread a tile)
+   layout: .../eco/6_final.gds, top cell maxixe_tnr, die 2659.23 x 1772.82 um
+   black box: RM_IHPSG13_1P_1024x64_c2_bm_bist, 1 instances taken out
+   black box: RM_IHPSG13_2P_1024x32_c2_bm_bist, 6 instances taken out
+   tiles: 12 of at most 700 um a side, border 40 um, 8 side by side; cut in 11 s
+   tile_0_0: inner (0, 0) to (664, 590) um, 272 rules, 0 markers counted, 71 in the border left to a neighbour or outside the die, 11.9 min
+   ...
+   tile_3_1: inner (1994, 590) to (2659.23, 1181) um, 272 rules, 0 markers counted, 1553 in the border left to a neighbour or outside the die, 36.3 min
+   ...
+   markers counted: 0; 2188 s in all
+   PASS extra DRC rules (stand-in)
+
+The runs went beside the command's three runs above, whose main deck parts ran until 07:47, so
+their times are those of a loaded machine (a load average of 7 to 24). The three tiles of
+the middle row, which hold most of the logic, set each run's length.
+
+No marker counted on any layout. Every marker that the tiles' reports hold lies in a border, and
+a reading of the reports apart from the check found all of them (14,405 at 100 MHz, 14,328 at
+125 MHz, 24,786 on the derivative) within 2 um of a cut line, where the cut shapes give them. This is the project's stand-in, not the command's
+verdict: the three 'tool:' rows stay in ``signoff/pending``.
