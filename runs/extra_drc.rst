@@ -196,3 +196,16 @@ No marker counted on any layout. Every marker that the tiles' reports hold lies 
 a reading of the reports apart from the check found all of them (14,405 at 100 MHz, 14,328 at
 125 MHz, 24,786 on the derivative) within 2 um of a cut line, where the cut shapes give them. This is the project's stand-in, not the command's
 verdict: the three 'tool:' rows stay in ``signoff/pending``.
+
+What the stand-in does not cover as the command would:
+
+- spacing and shorts to the macros' metal, since the macros are taken out; the command's main
+  deck checks them and found no marker;
+- rules that reach further than the 40 um border: the pad rules (150 um), the MIM area rule and
+  the LBE rules (50 um and an area bound). A tile would cut their shapes. The three layouts hold
+  none of their layers (passivation, MIM, edge seal, pad opening, LBE), so they have nothing to
+  find here. Since commit @@FAR@@ the check refuses a layout that holds any of them, and its bad
+  input holds a passivation opening as well (``make extra-drc-bad``); the cut of the three layouts
+  by that commit's script, run alone, found none of them, while the tile runs above are those of
+  commit 3c0242f;
+- the density rules, which neither the command nor the stand-in ran.

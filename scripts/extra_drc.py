@@ -13,7 +13,8 @@ The kit's macros are taken out before the cut, as sign-off takes them as black b
 kit's, and spacing to their metal is left to sign-off's main deck.
 
 The check fails on any counted marker, on a tile whose deck run fails, times out or writes no report, on a
-report item that it cannot read, and where a tile's report and its log disagree on the number of markers.
+report item that it cannot read, where a tile's report and its log disagree on the number of markers, and
+on a layout that holds a layer of the rules that reach further than the border (pads, MIM, LBE).
 
 Run under a Python that has the klayout module (PYTHON_EXE of the kit's tools).
 """
@@ -32,6 +33,10 @@ DECK = "$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maxima
 BLACK_BOXES = ["RM_IHPSG13_*"]
 # the reach of the widest rule, with margin
 BORDER_UM = 40.0
+# layers of rules that reach further than the border: passivation (pads, 150 um), MIM (area), edge
+# seal, pad opening and LBE (50 um and an area bound); tiles would cut their shapes, so a layout
+# that holds any of them cannot be checked in tiles
+FAR_LAYERS = {"Passiv": (9, 0), "MIM": (36, 0), "EdgeSeal": (39, 0), "dfpad": (41, 0), "LBE": (157, 0)}
 TILE_UM = 700.0
 GEOMETRY = re.compile(r"^(polygon|box|edge|edge-pair|path|text|point): (.*)$")
 NUMBER = re.compile(r"-?\d+(?:\.\d+)?(?:e-?\d+)?")
@@ -85,6 +90,13 @@ def cut(gds, top_name, black_boxes, tile_um, border_um, out_dir):
         raise CannotRun(f"no instance of {black_boxes} in {top_name}")
     for name in boxes:
         layout.prune_cell(layout.cell(name).cell_index(), -1)
+    far = []
+    for name, (layer, datatype) in FAR_LAYERS.items():
+        index = layout.find_layer(layer, datatype)
+        if index is not None and not top.bbox_per_layer(index).empty():
+            far.append(f"{name} ({layer}/{datatype})")
+    if far:
+        raise CannotRun(f"{top_name} holds {', '.join(far)}, whose rules reach further than a tile's border")
     die = top.dbbox()
     tiles = grid((die.left, die.bottom, die.right, die.top), tile_um)
     for tile in tiles:
