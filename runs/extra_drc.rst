@@ -204,7 +204,7 @@ What the stand-in does not cover as the command would:
 - rules that reach further than the 40 um border: the pad rules (150 um), the MIM area rule and
   the LBE rules (50 um and an area bound). A tile would cut their shapes. The three layouts hold
   none of their layers (passivation, MIM, edge seal, pad opening, LBE), so they have nothing to
-  find here. Since commit @@FAR@@ the check refuses a layout that holds any of them, and its bad
+  find here. Since commit 01f63a3 the check refuses a layout that holds any of them, and its bad
   input holds a passivation opening as well (``make extra-drc-bad``); the cut of the three layouts
   by that commit's script, run alone, found none of them, while the tile runs above are those of
   commit 3c0242f;
