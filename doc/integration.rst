@@ -990,8 +990,12 @@ Not run and open points
 * The kit's extra DRC rules are not part of the whole sign-off run. They ran
   apart on the layout of commit 83ffe2d, whose DEF is the same file as the
   final one of that time, and found no marker in any of their six parts. On
-  the final layouts of both grades of release 2.0 they had not ended after
-  4.5 hours and have no result (run record The kit's extra DRC rules).
+  the final layouts of release 2.0 and of the derivative the sign-off
+  command's run of them does not end within a working session and has no
+  result. The project's stand-in, the kit's whole deck run in tiles, found no
+  marker on any of release 2.1's three layouts; it leaves the spacing to the
+  macros to the main deck, which passes (run record The kit's extra DRC
+  rules).
 * The SRAM macros are black boxes in DRC and LVS, which check them only at
   their edges.
 * The scan shift mode was not searched for clock-domain crossings, and no

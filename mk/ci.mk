@@ -149,27 +149,35 @@ ci-floorplan-bad:
 	grep -q '^FAIL  pins .*s_raw_tvalid (north, not west)' $(CI_DIR)/floorplan_bad.log
 	test $$(grep -c '^FAIL' $(CI_DIR)/floorplan_bad.log) -eq 1
 
-# The checker must fail on the derivative's placed layout when a third file holds a lower die-area
-# goal than its sign-off configuration, on the die area alone.
+# The checker must fail on the derivative's placed layout when another file, read before its sign-off
+# configuration, holds a lower die-area goal, on the die area alone.
 ci-floorplan-goal-bad: $(PLACED_DEF)
 	mkdir -p $(CI_DIR)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk --stage place --lanes $(LANES) \
-	  --checks die --limits $(SIGNOFF_LIMITS) $(SIGNOFF_CONFIG) tests/cases/floorplan_die_goal/tight.toml \
+	  --checks die --limits tests/cases/floorplan_die_goal/tight.toml $(SIGNOFF_LIMITS) $(SIGNOFF_CONFIG) \
 	  > $(CI_DIR)/floorplan_goal_bad.log; test $$? -eq 1
-	grep -q '^FAIL  die  *die area 5,062,294 um2 (at most 5,062,000, tests/cases/floorplan_die_goal/tight.toml)' \
+	grep -q '^FAIL  die_area *die area 5,062,294 um2 (at most 5,062,000, tests/cases/floorplan_die_goal/tight.toml)' \
 	  $(CI_DIR)/floorplan_goal_bad.log
 	test $$(grep -c '^FAIL' $(CI_DIR)/floorplan_goal_bad.log) -eq 1
 
 # The checker must fail on the derivative's placed layout with the first cell of s_raw_tvalid moved
-# to the middle of the die, on that port alone.
+# to the middle of the die, and with m_filt_tvalid's driver taken off its net, on that port alone.
 ci-floorplan-port-bad: $(PLACED_DEF)
 	mkdir -p $(CI_DIR)
 	python3 tests/cases/floorplan_port_cell/move_port_cell.py --def $(PLACED_DEF) --out $(CI_DIR)/port_cell_moved.def
 	python3 scripts/check_floorplan.py --def $(CI_DIR)/port_cell_moved.def --config flow/config.mk --stage place \
-	  --lanes $(LANES) --checks port_cells > $(CI_DIR)/floorplan_port_bad.log; test $$? -eq 1
+	  --lanes $(LANES) --checks port_cells --limits $(SIGNOFF_LIMITS) $(SIGNOFF_CONFIG) \
+	  > $(CI_DIR)/floorplan_port_bad.log; test $$? -eq 1
 	grep -q '^FAIL  port_cells *s_raw_tvalid: its first cell .* lies [0-9.]* um from the pin, over 100 um' \
 	  $(CI_DIR)/floorplan_port_bad.log
 	test $$(grep -c '^FAIL' $(CI_DIR)/floorplan_port_bad.log) -eq 2
+	python3 tests/cases/floorplan_port_cell/move_port_cell.py --def $(PLACED_DEF) --port m_filt_tvalid --unconnect \
+	  --out $(CI_DIR)/port_cell_undriven.def
+	python3 scripts/check_floorplan.py --def $(CI_DIR)/port_cell_undriven.def --config flow/config.mk --stage place \
+	  --lanes $(LANES) --checks port_cells --limits $(SIGNOFF_LIMITS) $(SIGNOFF_CONFIG) \
+	  > $(CI_DIR)/floorplan_undriven_bad.log; test $$? -eq 1
+	grep -q '^FAIL  port_cells *m_filt_tvalid is an output and reaches no cell' $(CI_DIR)/floorplan_undriven_bad.log
+	test $$(grep -c '^FAIL' $(CI_DIR)/floorplan_undriven_bad.log) -eq 1
 
 # The checker must fail on this floorplan, on its die, core and die area, which are those of an
 # earlier synthesis, and on nothing else. It is written by tests/gen_floorplan_case.py --side west,
@@ -181,5 +189,5 @@ ci-floorplan-die:
 	  test $$? -eq 1
 	grep -q '^FAIL  die  *die 0.00 0.00 2712.00 1808.00 um' $(CI_DIR)/floorplan_die.log
 	grep -q '^FAIL  die  *core rows ' $(CI_DIR)/floorplan_die.log
-	grep -q '^FAIL  die  *die area 4,903,296 um2' $(CI_DIR)/floorplan_die.log
+	grep -q '^FAIL  die_area *die area 4,903,296 um2' $(CI_DIR)/floorplan_die.log
 	test $$(grep -c '^FAIL' $(CI_DIR)/floorplan_die.log) -eq 3

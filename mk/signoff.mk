@@ -62,8 +62,9 @@ extra-drc:
 	$(KLAYOUT_PYTHON) scripts/extra_drc.py --gds $(FINAL_RESULTS)/6_final.gds --jobs $(EXTRA_DRC_JOBS) --out $(EXTRA_DRC_DIR)
 
 # The stand-in must fail on this layout, on its one plate without a slit, counted once though it lies
-# in the borders of two tiles, and not on the narrow line inside the black box; and refuse the same
-# layout with a passivation opening, whose rules reach further than a tile's border.
+# in the borders of two tiles, and not on the narrow line inside the black box; refuse the same
+# layout with a passivation opening, whose rules reach further than a tile's border; and fail on
+# every tile where the deck stops with an error.
 extra-drc-bad:
 	mkdir -p $(EXTRA_DRC_BAD_DIR)
 	$(KLAYOUT_PYTHON) tests/cases/extra_drc/make_bad_layout.py --out $(EXTRA_DRC_BAD_DIR)/bad.gds
@@ -77,6 +78,10 @@ extra-drc-bad:
 	$(KLAYOUT_PYTHON) scripts/extra_drc.py --gds $(EXTRA_DRC_BAD_DIR)/far.gds --jobs 2 --tile 700 \
 	  --out $(EXTRA_DRC_BAD_DIR)/far > $(EXTRA_DRC_BAD_DIR)/far.log; test $$? -eq 1
 	grep -q '^FAIL cannot run: maxixe_tnr holds Passiv (9/0), whose rules reach further' $(EXTRA_DRC_BAD_DIR)/far.log
+	$(KLAYOUT_PYTHON) scripts/extra_drc.py --gds $(EXTRA_DRC_BAD_DIR)/bad.gds --jobs 2 --tile 700 \
+	  --deck tests/cases/extra_drc/stopping.drc --out $(EXTRA_DRC_BAD_DIR)/stopping > $(EXTRA_DRC_BAD_DIR)/stopping.log; \
+	  test $$? -eq 1
+	test $$(grep -c '^FAIL tile_._.: the deck ended with 1 after' $(EXTRA_DRC_BAD_DIR)/stopping.log) -eq 6
 
 # design description of the 125 MHz grade
 # design_125.json is design.json with the grade's clk period and target, written by make grade-design

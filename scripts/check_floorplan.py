@@ -536,6 +536,23 @@ def read_die_limit(paths):
     return min(found) if found else None
 
 
+def read_unread_inputs(paths):
+    """Inputs that the sign-off configuration lists as unread ([[allow]] of what unread_input)."""
+    names = set()
+    for path in paths:
+        try:
+            with open(path, "rb") as handle:
+                limits = tomllib.load(handle)
+        except OSError as error:
+            raise CannotRun(f"cannot read {path}: {error.strerror}")
+        except tomllib.TOMLDecodeError as error:
+            raise CannotRun(f"cannot parse {path}: {error}")
+        for allow in limits.get("allow", []):
+            if allow.get("what") == "unread_input":
+                names |= set(allow.get("names", []))
+    return names
+
+
 def same_box(box, frozen):
     return all(abs(value - wanted) <= GRID_TOLERANCE_UM for value, wanted in zip(box, frozen))
 
@@ -557,7 +574,7 @@ def check_die(report, design, settings, limit, outline):
         report.item("die_area", False, f"die area {area(die):,.0f} um2, and the limits hold no {DIE_AREA_GOAL} goal")
     else:
         bound, source = limit
-        report.item("die", area(die) <= bound, f"die area {area(die):,.0f} um2 (at most {bound:,.0f}, {source})")
+        report.item("die_area", area(die) <= bound, f"die area {area(die):,.0f} um2 (at most {bound:,.0f}, {source})")
     for key, frozen in (("DIE_AREA", frozen_die), ("CORE_AREA", frozen_core)):
         numbers = [float(word) for word in settings.get(key, "").split()]
         report.item("die", len(numbers) == 4 and same_box(numbers, frozen),
@@ -617,7 +634,7 @@ def check_keepouts(report, design, library, settings):
                     + (f" ({', '.join(found[:3])})" if found else ""))
 
 
-def check_port_cells(report, design, settings, stage):
+def check_port_cells(report, design, settings, stage, unread_inputs):
     """Each signal port's first cell lies within PORT_BUFFER_DISTANCE um of its pin (Manhattan, from
     the middle of the pin to the middle of the cell), as the flow's port buffer step puts it."""
     bound = settings.get("PORT_BUFFER_DISTANCE", "").strip()
@@ -648,7 +665,12 @@ def check_port_cells(report, design, settings, stage):
             report.note("port_cells", f"{port} has no port buffer and reaches {len(cells)} cells")
             continue
         if not cells:
-            unread.append(port)
+            if entry["direction"] != "INPUT":
+                report.item("port_cells", False, f"{port} is an {entry['direction'].lower()} and reaches no cell")
+            elif port not in unread_inputs:
+                report.item("port_cells", False, f"{port} reaches no cell and is not listed as an unread input")
+            else:
+                unread.append(port)
             continue
         if len(cells) != 1:
             report.item("port_cells", False, f"{port} reaches {len(cells)} cells, not one first cell")
@@ -667,7 +689,7 @@ def check_port_cells(report, design, settings, stage):
         if farthest is None or distance > farthest[0]:
             farthest = (distance, port, cell, design.components[cell]["master"])
     if unread:
-        report.note("port_cells", f"{len(unread)} ports reach no cell: {', '.join(unread)}")
+        report.note("port_cells", f"{len(unread)} inputs listed as unread reach no cell: {', '.join(unread)}")
     if farthest is None:
         report.item("port_cells", False, "no port with one first cell was found")
         return
@@ -920,7 +942,7 @@ def main():
         if "pins" in checks:
             check_pins(report, design)
         if "port_cells" in checks:
-            check_port_cells(report, design, settings, args.stage)
+            check_port_cells(report, design, settings, args.stage, read_unread_inputs(args.limits))
         if "macros" in checks:
             check_macros(report, design, library)
         if "layers" in checks:

@@ -5,16 +5,19 @@ recommended rules included, flat mode) on the final GDS, cut into tiles that run
 Sign-off runs these rules in one process on one core over the whole die, which takes longer than a working
 session on this die. This check cuts the die into a grid of tiles, each with a border, runs the kit's deck on
 every tile in a process of its own, and counts a marker on the tile whose inner area holds the centre of the
-marker's box, so that a marker in two borders is counted once. The border must be wider than the reach of any
-rule (the latch-up rules reach 20 um, the metal slit rules 30 um), so that cut shapes at the outer edge of a
-border, which can give false markers there, never reach an inner area.
+marker's box. A marker that fits in the borders of two tiles is counted once, and a longer one is counted on
+each tile whose inner area holds the middle of its part there, so it is counted at least once. The border must
+be wider than the reach of every rule whose layers the layout holds (the latch-up rules reach 20 um, the metal
+slit rules 30 um), so that cut shapes at the outer edge of a border, which give false markers there, never
+reach an inner area. A layout that holds a layer of the rules that reach further (pads, MIM, LBE) is refused.
 
 The kit's macros are taken out before the cut, as sign-off takes them as black boxes: their contents are the
 kit's, and spacing to their metal is left to sign-off's main deck.
 
 The check fails on any counted marker, on a tile whose deck run fails, times out or writes no report, on a
-report item that it cannot read, where a tile's report and its log disagree on the number of markers, and
-on a layout that holds a layer of the rules that reach further than the border (pads, MIM, LBE).
+report item that it cannot read, where a tile's report and its log disagree on the number of markers, where a
+tile's log does not name exactly the rules that the deck outputs, and on a layout that holds a layer of the
+rules that reach further than the border.
 
 Run under a Python that has the klayout module (PYTHON_EXE of the kit's tools).
 """
@@ -130,7 +133,18 @@ def run_tile(tile, deck, timeout_s, options):
             code = result.returncode
         except subprocess.TimeoutExpired:
             code = "time-out"
+        except OSError as error:
+            code = f"no start ({error})"
     return {"report": report, "log": log, "code": code, "seconds": time.time() - started}
+
+
+def deck_rules(deck):
+    """The rule names that the deck outputs."""
+    try:
+        text = open(deck).read()
+    except OSError as error:
+        raise CannotRun(f"cannot read {deck}: {error.strerror}")
+    return set(re.findall(r'\.output\("([^"]+)"', text))
 
 
 def geometry_box(value):
@@ -227,7 +241,10 @@ def main():
             say(f"black box: {name}, {len(places)} instances taken out")
         say(f"tiles: {len(tiles)} of at most {args.tile:g} um a side, border {args.border:g} um, "
             f"{args.jobs} side by side; cut in {time.time() - started:.0f} s")
-        options = [("no_recommended", "false")]
+        rules = deck_rules(deck)
+        if not rules:
+            raise CannotRun(f"{deck} outputs no rule")
+        options = [("no_recommended", "false"), ("latchUpRules", "true"), ("fillerRules", "true")]
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
             runs = dict(zip([tile["name"] for tile in tiles],
                             pool.map(lambda tile: run_tile(tile, deck, args.timeout, options), tiles)))
@@ -247,6 +264,10 @@ def main():
             logged, logged_total = read_logged(run["log"])
             if not logged or logged_total is None:
                 raise CannotRun(f"{run['log']} names no rule or gives no total: the deck did not end")
+            if set(logged) != rules:
+                raise CannotRun(f"{tile['name']}: the log names {len(logged)} rules, the deck outputs {len(rules)} "
+                                f"(missing {', '.join(sorted(rules - set(logged))[:5]) or 'none'}, "
+                                f"unknown {', '.join(sorted(set(logged) - rules)[:5]) or 'none'})")
             if sum(logged.values()) != len(markers) or logged_total != len(markers):
                 raise CannotRun(f"{tile['name']}: the log gives {sum(logged.values())} markers, the report "
                                 f"{len(markers)}")
@@ -255,8 +276,8 @@ def main():
             for rule, box in own:
                 counted.setdefault(rule, []).append(box)
             say(f"{tile['name']}: inner ({left:g}, {bottom:g}) to ({right:g}, {upper:g}) um, {len(logged)} rules, "
-                f"{len(own)} markers counted, {len(markers) - len(own)} in the border left to a neighbour or "
-                f"outside the die, {run['seconds'] / 60:.1f} min")
+                f"{len(own)} markers counted, {len(markers) - len(own)} in the border left to a neighbour, "
+                f"{run['seconds'] / 60:.1f} min")
         for rule, places in sorted(counted.items()):
             say(f"  {rule}: {len(places)} markers, the first at " +
                 ", ".join(f"({b[0]:g}, {b[1]:g}; {b[2]:g}, {b[3]:g})" for b in places[:5]))
