@@ -533,8 +533,10 @@ sim-widths`` run ``+test=matcher_long``, ``+test=widths_long`` and
        floorplan check's item ``port_cells`` now holds every signal port but
        the clocks, ``scan_en`` and ``test_mode`` to one first cell within
        PORT_BUFFER_DISTANCE of its pin, at placement in CI and on the final
-       layout in ``make signoff``; its bad input moves one port buffer to the
-       middle of the die.
+       layout in ``make signoff``. An output that reaches no cell fails, as
+       does an input that the sign-off configuration does not list as
+       unread. Its bad inputs move one port buffer to the middle of the die
+       and take one output's driver off its net.
      - ``make LANES=2 signoff-floorplan`` on the release layout: 265 ports,
        the farthest 89.5 um (``s_ref_tdata[24]``); CI
        ``ci-floorplan-port-bad``

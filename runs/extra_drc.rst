@@ -124,88 +124,98 @@ Since the command cannot give the extra rules' result within a session, ``make e
 ``GRADE=125`` or ``LANES=2`` for the other builds) runs the smallest check that stands in for it,
 ``scripts/extra_drc.py``:
 
-- the kit's whole deck, ``sg13g2_maximal.drc``, with the switches of the command's run of the
-  extra rules (recommended rules included, flat mode, one thread), so the main deck's rules run
-  again beside the extra ones;
+- the kit's whole deck, ``sg13g2_maximal.drc``, with the switches that the command's run of the
+  extra rules passes (recommended rules included, flat mode, one thread) and the latch-up and
+  filler rules switched on by name, so the main deck's rules run again beside the extra ones;
 - on the build's final GDS, with the kit's seven macros taken out first, as the command takes
-  them as black boxes; spacing to their metal is left to the command's main deck, which passes;
+  them as black boxes;
 - cut into a grid of tiles of at most 700 um a side, each with a border of 40 um, wider than the
-  reach of any rule of the deck (20 um for the latch-up rules, 30 um for the metal slit rules);
-  each tile runs in a process of its own, ``EXTRA_DRC_JOBS`` (8) side by side;
-- a marker counts on the tile whose inner area holds the middle of its box, so a marker in the
-  borders of two tiles counts once, and the cut shapes at a border's outer edge, which give false
-  markers there, never count;
+  reach of every rule whose layers the layout holds (20 um for the latch-up rules, 30 um for the
+  metal slit rules); each tile runs in a process of its own, ``EXTRA_DRC_JOBS`` (8) side by side;
+- a marker counts on the tile whose inner area holds the middle of its box. A marker that fits in
+  the borders of two tiles counts once, a longer one on each tile that holds the middle of its
+  part there, and the cut shapes at a border's outer edge, which give false markers there, never
+  count;
 - the check fails on any counted marker, on a tile whose run fails, times out or writes no report,
-  on a report item whose place it cannot read, and where a tile's report and its log disagree on
-  the number of markers.
+  on a report item whose place it cannot read, where a tile's report and its log disagree on the
+  number of markers, where a tile's log does not name exactly the 272 rules that the deck
+  outputs, and on a layout that holds a layer of the rules that reach further than the border
+  (passivation, MIM, edge seal, pad opening, LBE).
 
-Its bad input (``make extra-drc-bad``, in CI) is a layout that the generator
-``tests/cases/extra_drc/make_bad_layout.py`` writes: a Metal1 plate of 40 x 40 um without a slit
-across the line between two tiles, and a cell named like a kit macro holding a Metal1 line of
-0.1 um. The check fails on it with exactly one marker, Slt.c.M1 at (480, 300; 520, 340), and
-none from the black box.
+Its bad inputs (``make extra-drc-bad``, in CI) come from the generator
+``tests/cases/extra_drc/make_bad_layout.py`` and a deck written for the purpose:
 
-It ran on the final GDS files of the release run of release 2.1 (commit 73eca9c; DEF sha256
-039bc698..., c017b80e... and 7b3a937f..., the layouts of release 2.0 and of the derivative), from
-the script of this commit's tree, at the times below:
+- a Metal1 plate of 40 x 40 um without a slit across the line between two tiles, and a cell
+  named like a kit macro holding a Metal1 line of 0.1 um. The check fails with exactly one marker,
+  Slt.c.M1 at (480, 300; 520, 340), and none from the black box;
+- the same layout with a passivation opening, which the check refuses;
+- the same layout with ``tests/cases/extra_drc/stopping.drc``, a deck that stops with an error,
+  on which every tile fails.
+
+A time-out, a missing report, a report that its log contradicts and a missing rule have no bad
+input of their own.
+
+The check ran on the final GDS files of the release run of release 2.1 (commit 73eca9c; DEF
+sha256 039bc698..., c017b80e... and 7b3a937f..., the layouts of release 2.0 and of the
+derivative), by ``make EXTRA_DRC_JOBS=4 extra-drc`` and its ``GRADE=125`` and ``LANES=2``
+forms, side by side, from a clone of commit f3e16ea whose ``build/`` was the release run's:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 14 12 34
+   :widths: 22 18 12 48
 
    * - layout
      - run
-     - side by side
      - markers
      - time
    * - 100 MHz
-     - 07:32 to 08:09
-     - 8
+     - 10:19 to 11:07
      - 0
-     - 36 min 28 s; tiles 9.2 to 36.3 min
+     - 47 min 17 s; tiles 8.3 to 31.1 min
    * - 125 MHz
-     - 07:50 to 08:38
-     - 4
+     - 10:19 to 11:07
      - 0
-     - 48 min 9 s; tiles 8.8 to 32.5 min
+     - 48 min 2 s; tiles 8.6 to 30.3 min
    * - two-lane derivative
-     - 08:16 to 08:47
-     - 8
+     - 10:19 to 11:14
      - 0
-     - 31 min 30 s; tiles 10.1 to 31.2 min
+     - 54 min 29 s; tiles 10.2 to 29.2 min
 
-Each run ended with the lines below (the 100 MHz run's report, cut; the others end alike)::
+The three ran beside each other, 12 tile runs in all, and beside the command's three runs above,
+at a load average of about 15. The tiles of the middle row that hold most of the logic (1_1, 2_1
+and 3_1) set each run's length. The 100 MHz run's report, cut::
 
    deck: .../rule_decks/sg13g2_maximal.drc (every rule, recommended rules included, flat mode, one thread a tile)
-   layout: .../eco/6_final.gds, top cell maxixe_tnr, die 2659.23 x 1772.82 um
+   layout: .../build/flow/results/ihp-sg13g2/maxixe_tnr/eco/6_final.gds, top cell maxixe_tnr, die 2659.23 x 1772.82 um
    black box: RM_IHPSG13_1P_1024x64_c2_bm_bist, 1 instances taken out
    black box: RM_IHPSG13_2P_1024x32_c2_bm_bist, 6 instances taken out
-   tiles: 12 of at most 700 um a side, border 40 um, 8 side by side; cut in 11 s
-   tile_0_0: inner (0, 0) to (664, 590) um, 272 rules, 0 markers counted, 71 in the border left to a neighbour or outside the die, 11.9 min
+   tiles: 12 of at most 700 um a side, border 40 um, 4 side by side; cut in 13 s
+   tile_0_0: inner (0, 0) to (664, 590) um, 272 rules, 0 markers counted, 71 in the border left to a neighbour, 8.3 min
    ...
-   tile_3_1: inner (1994, 590) to (2659.23, 1181) um, 272 rules, 0 markers counted, 1553 in the border left to a neighbour or outside the die, 36.3 min
+   tile_3_1: inner (1994, 590) to (2659.23, 1181) um, 272 rules, 0 markers counted, 1553 in the border left to a neighbour, 31.1 min
    ...
-   markers counted: 0; 2188 s in all
+   markers counted: 0; 2837 s in all
    PASS extra DRC rules (stand-in)
 
-The runs went beside the command's three runs above, whose main deck parts ran until 07:47, so
-their times are those of a loaded machine (a load average of 7 to 24). The three tiles of
-the middle row, which hold most of the logic, set each run's length.
+No marker counted on any layout. Every marker that the tiles' reports hold lies in a border.
 
-No marker counted on any layout. Every marker that the tiles' reports hold lies in a border, and
-a reading of the reports apart from the check found all of them (14,405 at 100 MHz, 14,328 at
-125 MHz, 24,786 on the derivative) within 2 um of a cut line, where the cut shapes give them. This is the project's stand-in, not the command's
-verdict: the three 'tool:' rows stay in ``signoff/pending``.
+Runs of commit 3c0242f, the first form of the script, without the rule-set and layer checks and
+with the latch-up and filler switches left at the deck's defaults (which switch them on), had
+given the same verdict on the same layouts at 8, 4 and 8 tiles side by side: 0 markers in 36, 48
+and 32 minutes. A reading of their reports apart from the check found every marker (14,405 at 100
+MHz, 14,328 at 125 MHz, 24,786 on the derivative) within 2 um of a cut line, where the cut shapes
+give them, and every tile's log named 272 rules.
 
-What the stand-in does not cover as the command would:
+This is the project's stand-in, not the command's verdict: the three 'tool:' rows stay in
+``signoff/pending``. What it does not cover as the command would:
 
-- spacing and shorts to the macros' metal, since the macros are taken out; the command's main
-  deck checks them and found no marker;
-- rules that reach further than the 40 um border: the pad rules (150 um), the MIM area rule and
-  the LBE rules (50 um and an area bound). A tile would cut their shapes. The three layouts hold
-  none of their layers (passivation, MIM, edge seal, pad opening, LBE), so they have nothing to
-  find here. Since commit 01f63a3 the check refuses a layout that holds any of them, and its bad
-  input holds a passivation opening as well (``make extra-drc-bad``); the cut of the three layouts
-  by that commit's script, run alone, found none of them, while the tile runs above are those of
-  commit 3c0242f;
+- the macros' metal and what merges with it. Spacing and shorts to it are checked by the
+  command's main deck, which found no marker, but the extra and recommended rules on shapes that
+  touch the macros' pins or lie over their outlines are not checked by either;
+- rules that reach further than the border: the pad rules (150 um), the MIM area rule and the
+  LBE rules (50 um and an area bound). The three layouts hold none of their layers, and the check
+  refuses a layout that does;
+- the deck's operations on whole polygons larger than a border (extents, interaction), which a
+  cut can change. The one traced (the extents ``X2_Extent``, into LU.a) can only add markers;
+  the others were not traced;
 - the density rules, which neither the command nor the stand-in ran.

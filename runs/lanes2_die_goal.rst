@@ -18,34 +18,37 @@ locked files has changed since, so commit 6f37b07 puts the goal where the projec
 Commit 520d357 adds the item ``port_cells`` to the floorplan check (design review, finding 48):
 every signal port but ``clk``, ``pclk``, ``scan_en`` and ``test_mode`` must reach one first cell,
 within ``PORT_BUFFER_DISTANCE`` of its pin (Manhattan, middle of pin to middle of cell), where
-the flow's port buffer step sets that distance (100 um, the derivative only). Unread inputs are
-named in a note. Its bad input in CI (``ci-floorplan-port-bad``) moves the first cell of
-``s_raw_tvalid`` to the middle of the derivative's placed die, and the check then fails on that
-port alone.
+the flow's port buffer step sets that distance (100 um, the derivative only). Since commit
+f3e16ea an output that reaches no cell fails, and so does an input that reaches none unless the
+sign-off configuration lists it as unread; the over-bound die area is reported as item
+``die_area``, as a missing bound is. Its bad inputs in CI (``ci-floorplan-port-bad``) move the
+first cell of ``s_raw_tvalid`` to the middle of the derivative's placed die, and take the driver
+of ``m_filt_tvalid`` off its net, and the check then fails on that port alone.
 
 Neither commit changes an input of the flow: the RTL, constraints, flow settings and scripts are
-those of 73eca9c, so the release run's layouts stand. The checks ran on them, in a clone of
-520d357 whose ``build/`` was the release run's build folder.
+those of 73eca9c, so the release run's layouts stand. The checks ran on them, in a clone whose
+``build/`` was the release run's build folder: the floorplan check from 520d357 and again from
+f3e16ea, the whole sign-off from 520d357.
 
 The floorplan check
 -------------------
 
 ``make signoff-floorplan``, ``make GRADE=125 signoff-floorplan`` and ``make LANES=2
 signoff-floorplan``, each on its build's final DEF (sha256 039bc698..., c017b80e... and
-7b3a937f...), passed every item. The lines that changed::
+7b3a937f...), passed every item from both commits. The lines that changed, from f3e16ea::
 
-   100 MHz   PASS  die          die area 4,714,336 um2 (at most 4,714,400, signoff/maxixe_tnr.limits.toml)
+   100 MHz   PASS  die_area     die area 4,714,336 um2 (at most 4,714,400, signoff/maxixe_tnr.limits.toml)
              note  port_cells   not bound: PORT_BUFFER_DISTANCE is not set for this build
-   125 MHz   PASS  die          die area 4,714,336 um2 (at most 4,714,400, signoff/maxixe_tnr_125.limits.toml)
+   125 MHz   PASS  die_area     die area 4,714,336 um2 (at most 4,714,400, signoff/maxixe_tnr_125.limits.toml)
              note  port_cells   not bound: PORT_BUFFER_DISTANCE is not set for this build
-   LANES=2   PASS  die          die area 5,062,294 um2 (at most 5,062,300, signoff/maxixe_tnr_lanes2.toml)
+   LANES=2   PASS  die_area     die area 5,062,294 um2 (at most 5,062,300, signoff/maxixe_tnr_lanes2.toml)
              note  port_cells   scan_en has no port buffer and reaches 2 cells
              note  port_cells   test_mode has no port buffer and reaches 9 cells
-             note  port_cells   25 ports reach no cell: paddr[0], paddr[1], penable, pwdata[16], ...
+             note  port_cells   25 inputs listed as unread reach no cell: paddr[0], paddr[1], penable, pwdata[16], ...
              PASS  port_cells   265 ports, the farthest first cell 89.5 um from its pin (s_ref_tdata[24], hold16241, sg13g2_dlygate4sd2_1), at most 100 um
              FLOORPLAN PASS
 
-The 25 ports that reach no cell are the unread inputs that the sign-off configuration lists. On
+The 25 inputs that reach no cell are those that the sign-off configuration lists as unread. On
 the derivative's placed DEF of the same build the farthest first cell is the port buffer of
 ``s_ref_tdata[24]``, 92.4 um from its pin.
 

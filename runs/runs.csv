@@ -48,6 +48,6 @@ release_2_1,whole sign-off from a clean checkout (OPEN: mutants),1.719,0.00,0.08
 release_2_1_125,whole sign-off from a clean checkout at 125 MHz (OPEN: mutants),0.261,0.00,0.087,0,0,741934,73eca9c
 release_2_1_lanes2,whole sign-off from a clean checkout of the two-lane derivative (OPEN: mutants; floorplan check failed on the die-area goal),1.447,0.00,0.081,0,0,914888,73eca9c
 lanes2_die_goal,whole sign-off of the derivative's release layout with the die-area goal in its configuration (OPEN: mutants; floorplan check passed),1.447,0.00,0.081,0,0,914888,520d357 on the layout of 73eca9c
-extra_drc_standin,the kit's whole DRC deck in tiles on the 100 MHz release layout (stand-in; PASS),,,,,0,,3c0242f on the layout of 73eca9c
-extra_drc_standin_125,the kit's whole DRC deck in tiles on the 125 MHz release layout (stand-in; PASS),,,,,0,,3c0242f on the layout of 73eca9c
-extra_drc_standin_lanes2,the kit's whole DRC deck in tiles on the derivative's release layout (stand-in; PASS),,,,,0,,3c0242f on the layout of 73eca9c
+extra_drc_standin,make extra-drc: the kit's whole DRC deck in tiles on the 100 MHz release layout (stand-in; PASS),,,,,0,,f3e16ea on the layout of 73eca9c
+extra_drc_standin_125,make GRADE=125 extra-drc on the 125 MHz release layout (stand-in; PASS),,,,,0,,f3e16ea on the layout of 73eca9c
+extra_drc_standin_lanes2,make LANES=2 extra-drc on the derivative's release layout (stand-in; PASS),,,,,0,,f3e16ea on the layout of 73eca9c
