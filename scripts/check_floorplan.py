@@ -515,6 +515,16 @@ def check_outline(report, design, settings):
             report.item("outline", abs(ratio / TARGET_RATIO - 1) <= RATIO_TOLERANCE, f"{key} width over height {ratio:.3f}")
 
 
+def read_toml(path):
+    try:
+        with open(path, "rb") as handle:
+            return tomllib.load(handle)
+    except OSError as error:
+        raise CannotRun(f"cannot read {path}: {error.strerror}")
+    except tomllib.TOMLDecodeError as error:
+        raise CannotRun(f"cannot parse {path}: {error}")
+
+
 def read_die_limit(paths):
     """The upper bound on the die area, with the file that sets it, or None where no file holds one.
 
@@ -522,13 +532,7 @@ def read_die_limit(paths):
     the lower one holds."""
     found = []
     for path in paths:
-        try:
-            with open(path, "rb") as handle:
-                limits = tomllib.load(handle)
-        except OSError as error:
-            raise CannotRun(f"cannot read {path}: {error.strerror}")
-        except tomllib.TOMLDecodeError as error:
-            raise CannotRun(f"cannot parse {path}: {error}")
+        limits = read_toml(path)
         bounds = [goal["max"] for goal in limits.get("goal", []) if goal.get("figure") == DIE_AREA_GOAL and "max" in goal]
         if len(bounds) > 1:
             raise CannotRun(f"{path} has {len(bounds)} upper bounds on {DIE_AREA_GOAL}, not one")
@@ -540,14 +544,7 @@ def read_unread_inputs(paths):
     """Inputs that the sign-off configuration lists as unread ([[allow]] of what unread_input)."""
     names = set()
     for path in paths:
-        try:
-            with open(path, "rb") as handle:
-                limits = tomllib.load(handle)
-        except OSError as error:
-            raise CannotRun(f"cannot read {path}: {error.strerror}")
-        except tomllib.TOMLDecodeError as error:
-            raise CannotRun(f"cannot parse {path}: {error}")
-        for allow in limits.get("allow", []):
+        for allow in read_toml(path).get("allow", []):
             if allow.get("what") == "unread_input":
                 names |= set(allow.get("names", []))
     return names
