@@ -114,8 +114,12 @@ signoff-extra``, ``make GRADE=125 signoff-extra`` and ``make LANES=2 signoff-ext
 each). The main deck's parts again found no marker: wells, front end and back end ended by 07:41
 on the one-lane layouts and by 07:47 on the derivative's, each report with 0 items. The extra
 rules then ran on, one process on one core for each layout, with nothing written to their logs.
-At 08:50, after 1 hour 42 minutes, they were still running; their end is recorded below when
-it comes.
+Their processes had started at 07:16 and 07:17, after the GDS was prepared. At 12:03, after 4
+hours 46 minutes of processor time each at one full core, they were still running and had written
+nothing, and they were stopped so that the work could land within the session. Release 2.0 and
+the derivative therefore still have no result of the command's extra rules. At this rate, and by
+the 6 hours 52 minutes that the parts took together on release 1.0.1's layout, a run needs about
+seven hours on one core.
 
 A stand-in: the kit's deck in tiles
 -----------------------------------
