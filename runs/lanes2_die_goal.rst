@@ -25,6 +25,10 @@ sign-off configuration lists it as unread; the over-bound die area is reported a
 first cell of ``s_raw_tvalid`` to the middle of the derivative's placed die, and take the driver
 of ``m_filt_tvalid`` off its net, and the check then fails on that port alone.
 
+The check reads only the files that ``--limits`` names, not the files that they include, so the
+make targets name the locked limits and the configuration both. It passes over a die-area goal
+that has no upper bound, and fails on a file that it cannot read or parse.
+
 Neither commit changes an input of the flow: the RTL, constraints, flow settings and scripts are
 those of 73eca9c, so the release run's layouts stand. The checks ran on them, in a clone whose
 ``build/`` was the release run's build folder: the floorplan check from 520d357 and again from
