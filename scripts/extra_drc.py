@@ -23,6 +23,7 @@ Run under a Python that has the klayout module (PYTHON_EXE of the kit's tools).
 """
 import argparse
 import concurrent.futures
+import fnmatch
 import math
 import os
 import re
@@ -49,10 +50,6 @@ TOTAL = re.compile(r"^Number of DRC errors for maximum rule set: (\d+)")
 
 class CannotRun(Exception):
     pass
-
-
-def wildcard(pattern):
-    return re.compile("^" + re.escape(pattern).replace(r"\*", ".*") + "$")
 
 
 def grid(box, tile_um):
@@ -83,11 +80,10 @@ def cut(gds, top_name, black_boxes, tile_um, border_um, out_dir):
         raise CannotRun(f"{gds} has no cell {top_name}")
     if len(tops) != 1 or tops[0].name != top_name:
         raise CannotRun(f"{gds} has the top cells {[cell.name for cell in tops]}, {top_name} alone was expected")
-    patterns = [wildcard(pattern) for pattern in black_boxes]
     boxes = {}
     for instance in list(top.each_inst()):
         name = instance.cell.name
-        if any(pattern.match(name) for pattern in patterns):
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in black_boxes):
             boxes.setdefault(name, []).append(instance.dbbox())
     if not boxes:
         raise CannotRun(f"no instance of {black_boxes} in {top_name}")
