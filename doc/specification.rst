@@ -1992,11 +1992,8 @@ synthesis gives the same 42,337 cells and the same candidates. The flow's
 settings take these boxes when ``LANES`` is 2, and the floorplan check
 (``--lanes 2``) holds the placed and routed layout of the derivative to
 them, so a later change of the RTL moves the utilization and never the
-outline. The derivative's locked limits hold no die-area goal, so the goal
-of 5,062,300 um2 stands in its sign-off configuration, where sign-off
-judges it with the other goals, and the floorplan check reads it beside the
-locked limits (the lower of two bounds holds). It is to move into the
-locked limits.
+outline. The derivative's locked limits hold its die-area goal of
+5,062,300 um2.
 
 Macros and pins
 ---------------

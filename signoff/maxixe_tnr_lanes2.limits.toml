@@ -1,6 +1,6 @@
 # Maxixe-TNR with two pixel lanes (LANES = 2), flat on IHP SG13G2 at 100 MHz: a derivative of the
 # block in an outline of its own, derived as the requirements ask (3:2, 52% at floorplan); every
-# other limit as for the one-lane block. The die-area goal joins when the derivative's outline is frozen.
+# other limit as for the one-lane block.
 
 kind = "block"
 kit = "ihp-sg13g2"
@@ -100,3 +100,7 @@ max = 13
 [[goal]]
 figure = "bench_shift_cycles_per_row_col"   # last pixel to shift strobe, over width + height
 max = 70
+
+[[goal]]
+figure = "die_area_um2"        # outline at the derivative's RTL freeze: 2,755.62 x 1,837.08 um, 3:2, 52.0% at floorplan
+max = 5062300

@@ -74,9 +74,3 @@ workload = "test=workload"
 # so they are left out here as a release leaves them out above 10,000 cells.
 extra_rules = false
 
-# The derivative's outline was frozen with its RTL (specification, section Two-lane derivative,
-# Size and outline): 2,755.62 x 1,837.08 um, 5,062,294 um2. The locked limits hold no die-area goal
-# for it yet, so the goal stands here, as the one-lane limits state theirs, until they do.
-[[goal]]
-figure = "die_area_um2"
-max = 5062300
