@@ -516,8 +516,13 @@ which is read last as the middle row of the drain. Each macro keeps a
 release count of 11 bits, the position after the last released word, so a
 word at position p of macro m is free when p minus the release count of m,
 modulo 2,048, is below 1,024. A pair-ending unit of a row that is not
-locked leaves S11 only when its macro's next word and the one after it are
-free (``write_hold``, judged from registers one cycle early).
+locked leaves S11 only when its own word is free (``write_hold``). That
+word's position is its macro's write count plus the words of that macro
+taken from S11 and not yet written. The room is registered one cycle early
+for this position and for the next one, and the edge's ``advance`` chooses
+the next one when a word of that macro leaves S11 at that edge, so the room
+is exact and a word that fits is never held, the last word of a row that
+fills its ring included.
 
 The state words are written from a write register. It loads on the
 advancing edge that moves a pair-ending unit from S11 into the state skid,
@@ -2169,10 +2174,9 @@ read port B of that macro, which frees the port for the oldest of them. It
 is judged from registers alone. An assertion reports a word that would find
 no place in the queue. Where a row that is not locked would write onto a
 word that is not free, ``write_hold`` stops the pipeline as at one lane. It
-judges the room of the macro of the word in S11 one cycle early, from that
-macro's write count plus the words of that macro still in the queue plus
-one, so two consecutive words for one macro at an even row end are both
-covered.
+judges the room of the word in S11 exactly, as at one lane (section Line
+memories), with the words of that macro still in the queue counted, so two
+consecutive words for one macro at an even row end are both covered.
 
 The synthesis of the two-lane RTL gave 42,337 cells and 8,104 registers
 against 41,457 and 8,013 with every frame locked, so the mapping, the
@@ -2268,7 +2272,7 @@ Departures from the port model
      - at issue, a cycle before the read, from the registered write count
    * - room for a word
      - at the input, exact
-     - at S11, a cycle early, counting the queued words
+     - at S11, exact, registered a cycle early, counting the queued words
    * - distance
      - in words, at the input
      - in units, at S9

@@ -99,6 +99,7 @@ module tnr_smoother #(
   logic              register_written;
   logic              write_stop;
   logic              words_waiting;
+  logic [1:0]        queued [2];
 
   // frame records, entry 0 is the smoother's frame
   logic [1:0]        record_valid;
@@ -616,7 +617,6 @@ module tnr_smoother #(
     logic        register_first;
     logic [1:0]  wait_keep;
     logic        displace;
-    logic [1:0]  queued [2];
     logic        clk_wait0;
     logic        clk_wait1;
 
@@ -686,21 +686,9 @@ module tnr_smoother #(
       wait_newer <= write_word;
     end
 
-    // Words taken from S11 and not yet written count against the room, so that the room is
-    // judged at the word's own position.
     for (genvar m = 0; m < 2; m++) begin : g_queued
       assign queued[m] = 2'(wait_valid[0] && wait_macro[0] == m) + 2'(wait_valid[1] && wait_macro[1] == m) +
                          2'(write_valid && write_slot == m);
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        write_room <= 2'b11;
-      end else begin
-        for (int m = 0; m < 2; m++) begin
-          write_room[m] <= (11'(write_count[m] + 11'(queued[m]) + 11'd1 - release_count[m]) < 11'd1024);
-        end
-      end
     end
 
     // a word always finds a place
@@ -712,16 +700,31 @@ module tnr_smoother #(
     assign register_written = (write_enable != 2'b00);
     assign write_stop = 1'b0;
     assign words_waiting = write_valid;
+    assign queued[0] = 2'(write_valid && !write_slot);
+    assign queued[1] = 2'(write_valid && write_slot);
+  end
 
-    // A word of a row that is not locked is taken from S11 only onto a released word. The room
-    // is judged a cycle early for the next word of each macro and one after it.
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        write_room <= 2'b11;
-      end else begin
-        for (int m = 0; m < 2; m++) begin
-          write_room[m] <= (11'(write_count[m] + 11'd1 - release_count[m]) < 11'd1024);
-        end
+  // A word of a row that is not locked is taken from S11 only onto a released word. Its position
+  // is the macro's write count plus the words of that macro taken from S11 and not yet written,
+  // so the room is registered for that sum, one more where a word of the macro leaves S11 at
+  // this edge, and the late advance only selects between the two.
+  logic [1:0] room_same;
+  logic [1:0] room_after;
+
+  for (genvar m = 0; m < 2; m++) begin : g_room
+    logic [10:0] taken;
+
+    assign taken = 11'(write_count[m] + 11'(queued[m]) - release_count[m]);
+    assign room_same[m] = taken < 11'd1024;
+    assign room_after[m] = 11'(taken + 11'd1) < 11'd1024;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_room <= 2'b11;
+    end else begin
+      for (int m = 0; m < 2; m++) begin
+        write_room[m] <= (write_load && state_tag[11][S_SLOT] == 1'(m)) ? room_after[m] : room_same[m];
       end
     end
   end
