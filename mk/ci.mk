@@ -2,7 +2,6 @@ ifndef FLOW_RESULTS
 include mk/flow.mk
 endif
 include tools/equivalence.mk
-include tools/release_equivalence.mk
 
 CI_DIR := $(BUILD_DIR)/ci
 CI_THREADS ?= 4

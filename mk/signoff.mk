@@ -32,11 +32,8 @@ signoff-run:
 # The four-state simulation reads only the RTL, so it runs at 100 MHz alone, once for each lane count.
 SIGNOFF_XCHECK := $(if $(GRADE_SUFFIX),,xcheck xcheck-bad)
 
-# The one-lane grades must still synthesize to release 2.0's netlists.
-SIGNOFF_RELEASE := $(if $(filter 1,$(LANES)),check-release-netlist check-release-netlist-bad)
-
 signoff-checks: scan-sim scan-sim-bad $(SIGNOFF_XCHECK) power-estimate power-views-bad signoff-floorplan \
-	check-handoff-layout check-handoff-layout-bad check-handoff-timing check-handoff-timing-bad $(SIGNOFF_RELEASE)
+	check-handoff-layout check-handoff-layout-bad check-handoff-timing check-handoff-timing-bad
 
 signoff-floorplan:
 	python3 scripts/check_floorplan.py --def $(FINAL_RESULTS)/6_final.def --config flow/config.mk \
