@@ -555,11 +555,12 @@ comparable previous profiles and reports 0, 0 with the normal strobe. The
 block ignores the reference of a first frame.
 
 The DMA takes the state back. While the outputs are ready, the state beat of
-each raw beat leaves within 13 cycles of the raw beat's acceptance, in every
-case, so the DMA can pair returned state with the reference address in a
-short queue. At most 14 reference beats are inside the block at any time:
-two in the reference skid, one in each of the ten stages up to the state
-skid, and two in the state skid. When the DMA holds ``m_state_tready`` low
+each raw beat leaves within 13 cycles of the raw beat's acceptance, later by
+the length of any gap of either input inside the line, so the DMA can pair
+returned state with the reference address in a short queue. At most 14
+reference beats are inside the block at any time: two in the reference skid,
+one in each of the ten stages up to the state skid, and two in the state
+skid. When the DMA holds ``m_state_tready`` low
 the block stops, and no state beat is lost.
 
 Changes of frame size
@@ -924,7 +925,7 @@ views of that build (run record Release 2.1).
      - W/2 cycles
    * - state latency
      - 13 cycles (130 ns)
-     - 12 cycles (120 ns)
+     - 12 cycles (120 ns), at most 13
    * - die
      - 2,659.23 x 1,772.82 um
      - 2,755.62 x 1,837.08 um
@@ -1005,5 +1006,6 @@ Not run and open points
   only.
 * The proof of the netlist against the RTL rests 214 of 23,740 compare
   points, bits of the noise-gain product, on 20,000 random cycles.
-* An output stall that holds a frame's last beat delays its strobe (section
-  Streams at the ports), which the specification accepts.
+* An output stall that holds a frame's last beat delays its strobe by the
+  stall's length (section Streams at the ports), and the requirement's bound
+  of 70 cycles per row and column after the last pixel is then missed.

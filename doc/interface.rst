@@ -264,7 +264,7 @@ input stream and the outputs. An input TREADY is low:
 * between frames while CTRL.ENABLE is 0,
 * for the first beat of a frame while the smoother is still taking the
   previous frame in step with the input, about 13 cycles after a frame
-  2,016 pixels wide or wider (every frame at ``LANES`` = 2),
+  2,016 pixels wide or wider,
 * for the first beat of row 1 of such a frame while the smoother still
   owes more than 7 units of earlier frames,
 * for the first beat of any other line while the smoother is further
@@ -273,17 +273,23 @@ input stream and the outputs. An input TREADY is low:
 * while its skid holds two beats.
 
 Except for the last, these waits fall on a line's first beat, so an
-accepted beat never waits inside the block for a beat that is refused.
+accepted beat never waits inside the block for a beat that is refused. At
+``LANES`` = 2 a frame's first beat accepted in the cycle in which the
+pipeline clocks stop is the exception. The wait after idle until the
+pipeline clocks run then falls on the frame's second beat, and the first
+beat's state leaves after 13 cycles (Maxixe-TNR specification, section
+Clock gating).
 
 ENABLE is sampled only where a frame would start. A frame in progress always
 completes, with its state and filtered beats, its drain and its strobe, and
 with ENABLE at 0 no further frame start is accepted and no beat is dropped.
 A beat that was accepted between frames before ENABLE fell waits in its skid
-until ENABLE is set again. A frame that starts after ENABLE has been 0 since
-the previous frame start is a first frame. Within a line an input gap on
-either stream stops the whole pipeline and the state stream. It stops the
-filtered stream too where the smoother takes the rows in step with the
-input, and elsewhere the filtered stream uses the gap to catch up.
+until ENABLE is set again. A frame that starts after ENABLE has been 0 in
+any cycle since the previous frame start, or since the reset, is a first
+frame. Within a line an input gap on either stream stops the whole pipeline
+and the state stream. It stops the filtered stream too where the smoother
+takes the rows in step with the input, and elsewhere the filtered stream
+uses the gap to catch up.
 
 The block follows its own counters from the active width and height. A frame
 starts at a pair whose raw TUSER is 1. While no frame is open and ENABLE is
@@ -301,7 +307,7 @@ behind a stall sets no bit until it is taken.
    * - condition
      - result
    * - pair without raw TUSER while no frame is open
-     - dropped, STATUS.RAW_FRAMING set
+     - dropped, STATUS.RAW_FRAMING set; the reference checks do not judge it
    * - raw TUSER or TLAST inside a frame that disagrees with the counters
      - STATUS.RAW_FRAMING set, processing continues on the counters
    * - reference TUSER or TLAST that disagrees with the counters
@@ -318,8 +324,7 @@ while row y+1 enters. After a width decrease, or while it was held, the
 filtered stream lags the input by up to the storage of the state line
 memories, 2,048 pixels less the frame's width at ``LANES`` = 1, and catches
 up in the input's gaps. A held filtered output then stops the input only when
-that storage is full, and for frames 2,016 pixels wide or wider (every frame
-at ``LANES`` = 2) at once.
+that storage is full, and for frames 2,016 pixels wide or wider at once.
 
 ``shift_valid`` pulses once for every frame, in frame order, and
 ``shift_x`` and ``shift_y`` change only together with it. They hold their

@@ -355,16 +355,17 @@ the right column is its own last column, which is the edge replication.
      - edge 13
      - edge 14
    * - state latency
-     - 12 cycles
+     - 12 cycles, 13 for a frame start as the gates close
      - 13 cycles
 
 At ``LANES`` = 1 the second pixel of a beat trails the first by one cycle at
 every stage, and the state beat is complete with it. The input skids then
 accept a beat only when it goes straight into the head, because a beat that
 waited a cycle in the spare entry would leave after 14 cycles. A pixel's
-state leaves at most 13 cycles after its raw beat is accepted, for both lane
-counts. The latency counts from a running pipeline, because the input
-TREADYs stay low until the pipeline clocks run (section Clock gating).
+state leaves at most 13 cycles after its raw beat is accepted with every
+stream flowing, for both lane counts. The latency counts from a running
+pipeline, because the input TREADYs stay low until the pipeline clocks run
+(section Clock gating).
 
 Advance enable
 --------------
@@ -439,7 +440,8 @@ Input permission
 Once a unit at the skid head is part of a frame it waits there only for the
 other input skid and for room at the outputs. Every other wait is taken at
 the input ports, before the beat is accepted, so the state latency of an
-accepted beat never grows.
+accepted beat never grows, except for a frame start as the gates close
+(section Clock gating).
 
 The input TREADYs are registers, so a refusal is decided one edge ahead,
 for the beat that would arrive after the edge. Its position follows from the
@@ -742,8 +744,7 @@ smoother like any other, and functional operation resumes after a reset.
 
 The state stream does not change. S9 to S11 and the state skid move on
 ``advance``, which waits only for the state skid and, for locked rows, the
-filtered skid. The state latency stays 13 cycles at ``LANES`` = 1 and 12
-at ``LANES`` = 2.
+filtered skid. The state latency stays as given in section Stages.
 
 Two lanes. At ``LANES`` = 2 a smoother behind the input makes three reads
 and one write in every cycle of rows 1 to H-2, which takes all four ports
@@ -810,7 +811,7 @@ accepted beat to the next line's, frame boundaries included.
      - at most (2,048 - W)/2 + 7, which is 23
    * - largest state latency
      - 13
-     - 12
+     - 12, 13 for a frame start as the gates close
 
 The measured figures are those of the testbench runs ``+test=widths``,
 ``+test=widths_long``, ``+test=matcher_long``, ``+test=state_lines`` and
@@ -1057,10 +1058,11 @@ The profile stage is the skid head, so one cycle (two at ``LANES`` = 1) is
 added from the acceptance of the last beat, and a stall of the outputs
 between that acceptance and the profile stage adds its length. With the
 outputs ready, ``shift_valid`` comes 4 cycles (``LANES`` = 2) or 5 cycles
-(``LANES`` = 1) after the frame's last pixel is accepted, against the bound
-of 70 x (W + H), at least 17,920 cycles. That includes the frames after a
-height or width change, such as 128 x 128 frames back to back after a
-2,048 x 2,048 frame.
+(``LANES`` = 1) after the frame's last pixel is accepted, counted, like the
+state latency, from the edge that accepts the last beat to the edge at which
+``shift_valid`` is sampled high. The bound is 70 x (W + H), at least 17,920
+cycles. That includes the frames after a height or width change, such as
+128 x 128 frames back to back after a 2,048 x 2,048 frame.
 
 
 Configuration
@@ -1203,7 +1205,8 @@ Both resets must be asserted after power-up with both clocks running.
 During ``rst_n`` the root-gate enables are held open and ``pipe_open``
 closed, and after the release the gates close on the first edge at which
 nothing is active. Every control register of the domain resets
-asynchronously, and no register with a reset sits behind a leaf gate. Data
+asynchronously, and no register with a reset sits behind a leaf gate except
+the skid head data, which resets asynchronously behind its gate. Other data
 registers have no reset, and no output depends on them before a valid unit
 has passed. Both resets together follow the longer of the two. A shorter
 ``presetn`` is still safe, and only the first access after it waits longer.
@@ -1371,7 +1374,9 @@ accepted at edge 3. No beat and no configuration load meets a stopped
 branch, and the first beat after idle has the same latency as any other.
 When nothing is active the enables fall at the next edge. A beat accepted in
 the cycle in which the gates close stays in its skid, which is always
-clocked, and opens them again.
+clocked, and opens them again. At ``LANES`` = 2 a frame's first beat
+accepted in the cycle in which the gates close is followed by one refused
+beat, and its state leaves after 13 cycles.
 
 During reset the enable registers are held open (reset value 1) and
 ``pipe_open`` closed, so every branch register with a reset sees clock edges
@@ -2205,7 +2210,8 @@ Figures at two lanes
 --------------------
 
 S9 to S11 and the state skid move on ``advance``, and the queue takes words
-after them, so the state latency stays 12 cycles against the bound of 13.
+after them, so the state latency stays 12 cycles, and 13 for a frame start
+as the gates close (section Clock gating), within the bound of 13.
 
 With every stream flowing, a line start waits only where the distance
 exceeds its limit, after a frame of 2,016 pixels or more for the tail
