@@ -62,7 +62,7 @@
       "+test=backpressure,smoother_lag",
       "+test=framing",
       "+test=reset_traffic",
-      "+test=reset_min",
+      "+test=reset_min,join_pause",
       "+test=apb",
       "+test=matcher",
       "+test=workload",

@@ -190,6 +190,17 @@ module maxixe_tnr_tb;
   bit random_idle_data = 0;
   bit hold_enable = 0;
 
+  // one stream paused in cycles placed from the edge that accepts a frame's row 1 first raw beat
+  localparam int PAUSE_RAW = 1;
+  localparam int PAUSE_REF = 2;
+  localparam int PAUSE_STATE = 3;
+  tnr_frame pause_frame;
+  int pause_stream = 0;
+  int pause_from = 0;
+  int pause_to = 0;
+  longint pause_first = -1;
+  longint pause_last = -1;
+
   // measurements
   longint raw_accept_cycles[$];
   longint line_start_cycle = 0;
@@ -343,6 +354,10 @@ module maxixe_tnr_tb;
       fr.first_accept_cycle = cycle;
       frame_started(fr);
     end
+    if (fr == pause_frame && beat.beat == beats_per_line) begin
+      pause_first = cycle + pause_from;
+      pause_last = cycle + pause_to;
+    end
     if (beat.beat == fr.width * fr.height / 2 - 1) begin
       fr.last_accept_cycle = cycle;
       last_pixel_taken(fr);
@@ -357,7 +372,20 @@ module maxixe_tnr_tb;
     end
   endfunction
 
+  // the cycle after this edge lies in the stream's pause, which never withdraws a beat on offer
+  function automatic bit pausing(int stream, bit offered);
+    if (pause_stream != stream || cycle + 1 < pause_first || cycle + 1 > pause_last)
+      return 0;
+    if (offered) begin
+      fail($sformatf("the pause of cycle %0d falls on a beat already offered", cycle + 1));
+      return 0;
+    end
+    return 1;
+  endfunction
+
   always @(posedge clk) begin
+    bit offered;
+    offered = s_raw_tvalid === 1'b1 && s_raw_tready !== 1'b1;
     if (!rst_n) begin
       raw_loaded = 0;
       raw_mid_line <= 1'b0;
@@ -374,7 +402,7 @@ module maxixe_tnr_tb;
       raw_loaded = 1;
       raw_wait = raw_current.gap + random_gap(raw_gap_pct, raw_gap_max);
     end
-    if (raw_loaded && raw_wait == 0) begin
+    if (raw_loaded && raw_wait == 0 && !pausing(PAUSE_RAW, offered)) begin
       s_raw_tvalid <= 1'b1;
       raw_offer_frame <= !raw_current.junk;
       s_raw_tdata <= raw_current.data[31:0];
@@ -422,6 +450,8 @@ module maxixe_tnr_tb;
   endfunction
 
   always @(posedge clk) begin
+    bit offered;
+    offered = s_ref_tvalid === 1'b1 && s_ref_tready !== 1'b1;
     if (!rst_n) begin
       ref_loaded = 0;
       ref_mid_line <= 1'b0;
@@ -446,7 +476,7 @@ module maxixe_tnr_tb;
     end
     if (ref_loaded && ref_wait == 0 && !ref_formed)
       ref_formed = form_reference(ref_current);
-    if (ref_loaded && ref_wait == 0 && ref_formed) begin
+    if (ref_loaded && ref_wait == 0 && ref_formed && !pausing(PAUSE_REF, offered)) begin
       s_ref_tvalid <= 1'b1;
       ref_offer_frame <= !ref_current.junk;
       s_ref_tdata <= ref_current.data;
@@ -597,7 +627,9 @@ module maxixe_tnr_tb;
       state_accepted();
     if (state_hold > 0)
       state_hold--;
-    if (stall_row())
+    if (pausing(PAUSE_STATE, 0))
+      m_state_tready <= 1'b0;
+    else if (stall_row())
       m_state_tready <= sink_ready(state_stall, state_hold, row_stall_pct, row_stall_max);
     else
       m_state_tready <= sink_ready(state_stall, state_hold, state_stall_pct, state_stall_max);
@@ -1234,6 +1266,10 @@ module maxixe_tnr_tb;
       line_start_cycle = -1;
       raw_pixels_taken = 0;
       filt_pixels_taken = 0;
+      pause_frame = null;
+      pause_stream = 0;
+      pause_first = -1;
+      pause_last = -1;
     endfunction
 
     // resets, at their minimum length unless held longer
@@ -1892,6 +1928,75 @@ module maxixe_tnr_tb;
       send_frame_with(fr, raw_beats, ref_beats);
       wait_idle();
       expect_flags(3'b001, "pairs between frames");
+    endtask
+
+    // A frame of 2,048 pixels from both resets at their minimum length, with one stream paused in
+    // the cycles sampled by the 7th and 8th edge after the one that accepts row 1's first raw
+    // beat, where the smoother joins the locked frame. The frame runs to its end where rows is 0,
+    // else the next reset stops it once that many filtered rows have been taken.
+    static task automatic pause_at_join(string what, int stream, int height, int rows);
+      tnr_frame fr;
+      stream_beat raw_beats[$];
+      stream_beat ref_beats[$];
+      logic [31:0] status;
+      int beats_per_line;
+      int filtered;
+      longint limit;
+      longint idle;
+      both_resets();
+      fr = new_frame(2048, height);
+      fr.flags[FLAG_COMMIT] = height != model_active.height;
+      prepare_frame(fr, 0);
+      expect_frame(fr);
+      beats_per_line = fr.width / 2;
+      pause_frame = fr;
+      pause_stream = stream;
+      pause_from = 7;
+      pause_to = 8;
+      whole_frame(fr, raw_beats, ref_beats);
+      push_frame(fr, raw_beats, ref_beats);
+
+      // no beat on any stream for ten line periods is a hang
+      limit = 10 * (fr.width / lanes + LINE_BOUND);
+      forever begin
+        if (fr.filt_done && fr.shift_done && fr.state_done)
+          break;
+        filtered = (filt_queue.size() > 0 && filt_queue[0] == fr) ? filt_beat : 0;
+        if (rows > 0 && filtered >= rows * beats_per_line)
+          break;
+        if (cycle - last_progress_cycle > limit) begin
+          idle = cycle - last_progress_cycle;
+          read_status(status);
+          fail($sformatf("%s: frame %0d (%0d x %0d) stuck after %0d raw beats of its row %0d, no beat on any stream for %0d cycles, %0d state and %0d filtered beats taken, s_raw_tready %b s_ref_tready %b, STATUS.FRAME_ACTIVE %b",
+                         what, fr.index, fr.width, fr.height, fr.raw_taken % beats_per_line,
+                         fr.raw_taken / beats_per_line, idle, fr.state_done ? fr.width * fr.height / 2 : state_beat,
+                         filtered, s_raw_tready, s_ref_tready, status[STATUS_FRAME_ACTIVE]));
+          both_resets();
+          return;
+        end
+        @(posedge clk);
+      end
+      if (pause_first < 0)
+        fail($sformatf("%s: frame %0d ended before its row 1", what, fr.index));
+      if (rows == 0) begin
+        read_status(status);
+        if (status[STATUS_FRAME_ACTIVE])
+          fail($sformatf("%s: STATUS.FRAME_ACTIVE still 1 after frame %0d ended", what, fr.index));
+      end
+      $display("%s: frame %0d (%0d x %0d), row 1 from cycle %0d, paused in cycles %0d to %0d, %s", what, fr.index,
+               fr.width, fr.height, pause_first - pause_from, pause_first, pause_last,
+               (rows > 0) ? $sformatf("stopped after %0d filtered rows", rows) : "ended");
+    endtask
+
+    // The first frame keeps the reset configuration of 2,048 lines. The first two stop after the
+    // rows around the join, and the last runs to its end, to keep the run short.
+    static task automatic run_join_pause();
+      strobe_exact = 1;
+      latency_bound = latency_limit();
+      pause_at_join("raw pause", PAUSE_RAW, 2048, 4);
+      pause_at_join("reference pause", PAUSE_REF, 128, 4);
+      pause_at_join("state pause", PAUSE_STATE, 128, 0);
+      latency_bound = 0;
     endtask
 
     // each reset alone in mid traffic
@@ -2947,6 +3052,7 @@ module maxixe_tnr_tb;
         "backpressure": run_backpressure();
         "smoother_lag": run_smoother_lag();
         "framing": run_framing();
+        "join_pause": run_join_pause();
         "reset_traffic": run_reset_traffic();
         "reset_min": run_reset_min();
         "apb": run_apb();
