@@ -53,20 +53,24 @@ MUTANT_SURVIVORS := python3 scripts/check_mutant_survivors.py --known tests/case
 # survivors of the draw in control logic
 # The control figure is a listed miss: 12 of 20 are caught, and the eight survivors change no output
 # that an allowed input reaches (run record Mutant runs). The draw may not lose a caught mutant, and
-# every survivor must be one that the testbench README explains.
+# every survivor must be one that the testbench README explains. The check proves the frame height
+# mutant equivalent in some calls and replaces it, and leaves it a survivor in others, so each
+# listed undecided survivor lowers the count by one.
+MUTANT_UNDECIDED := --undecided tests/cases/mutant_survivors/undecided.txt
 CONTROL_SURVIVORS := python3 scripts/check_mutant_survivors.py --known tests/cases/mutant_survivors/known_control.txt \
-	--draw control --caught 12
+	--draw control --caught 12 $(MUTANT_UNDECIDED)
 
 # draws of the two-lane derivative
 # The derivative's configuration draws its own mutants from the RTL built with two lanes, and its
 # survivors are listed apart from the one-lane ones, each explained in the testbench README. Its
 # draw over all modules has the same survivor 31, whose set-aside analysis the check sometimes
-# cuts, so at least 25 of 30 must be caught, and 13 of 20 in control logic.
+# cuts, so at least 25 of 30 must be caught, and 14 of 20 in control logic, 13 where the frame height
+# mutant stays undecided.
 LANES2_SIGNOFF_CONFIG := signoff/maxixe_tnr_lanes2.toml
 LANES2_MUTANT_SURVIVORS := python3 scripts/check_mutant_survivors.py \
 	--known tests/cases/mutant_survivors/known_lanes2.txt --caught 25
 LANES2_CONTROL_SURVIVORS := python3 scripts/check_mutant_survivors.py \
-	--known tests/cases/mutant_survivors/known_lanes2_control.txt --draw control --caught 13
+	--known tests/cases/mutant_survivors/known_lanes2_control.txt --draw control --caught 14 $(MUTANT_UNDECIDED)
 
 ci-mutant-survivors-bad:
 	mkdir -p $(CI_DIR)
@@ -85,7 +89,10 @@ ci-mutant-survivors-bad:
 	$(LANES2_CONTROL_SURVIVORS) --mutants tests/cases/mutant_survivors/extra_survivor_lanes2.csv \
 	  > $(CI_DIR)/lanes2_control_survivors_bad.log; test $$? -eq 1
 	grep -q '^MUTANTS FAIL: survivor 107 is not listed: rtl/tnr_smoother.sv:256: ' $(CI_DIR)/lanes2_control_survivors_bad.log
-	grep -q '^MUTANTS FAIL: 0 of 2 caught, at least 13 wanted$$' $(CI_DIR)/lanes2_control_survivors_bad.log
+	grep -q '^MUTANTS FAIL: 0 of 2 caught, at least 14 wanted$$' $(CI_DIR)/lanes2_control_survivors_bad.log
+	$(CONTROL_SURVIVORS) --mutants tests/cases/mutant_survivors/undecided_lost.csv > $(CI_DIR)/undecided_lost.log; \
+	  test $$? -eq 1
+	grep -q '^MUTANTS FAIL: 10 of 11 caught, at least 11 wanted (12 less 1 undecided)$$' $(CI_DIR)/undecided_lost.log
 
 # two lanes, the full-height search and the width sequences, one after the other because all build
 # the two-lane copy

@@ -203,3 +203,32 @@ clone of 938c1fc, whose RTL is release 1.1's), beside one layout run. It ended a
 caught over all modules, with the set-aside analysis of survivor 31 (``u_profile.write_valid``
 without reset) cut, and 12 of 20 in control logic with the same eight survivors. The 'tool:' row
 therefore stays. The release run of both grades repeats the check (run record Release 2.0).
+
+Undecided proofs
+----------------
+
+The RTL with the exact state line room (commit aec26ce, with the ``join_pause`` test of e776be7)
+was put through the bench and mutant checks of both lane counts side by side, 5 jobs each (calls
+``--only bench,mutants``). The draws are those of release 2.1, with the smoother's lines below the
+room check moved down by three and those below its declarations by one, so the survivor lists
+follow the new line numbers and no mutant was added or lost.
+
+.. code-block:: text
+
+   one lane   fail control: 55 %, 11 of 20 caught (0 others proved equivalent)
+   two lanes  control passed: 14 of 20 caught, 1 proved equivalent
+
+The difference is one mutant, the frame height loaded in every cycle (``u_profile.frame_height``,
+testbench README, section Surviving mutants). The check proves it equivalent in some calls,
+replaces it by a further draw and catches that one, and in others leaves it undecided after about
+a minute, so it stays a survivor. The one-lane release runs proved it (12 of 20, 1 proved) and this
+call did not. The derivative's release run and CI left it undecided (13 of 20) and this call
+proved it (14 of 20, which meets the bar). The same input gives either verdict, so the derivative's
+control row in ``signoff/pending`` is now a 'tool:' row, and the one-lane rows give both figures.
+``scripts/check_mutant_survivors.py --undecided`` takes the listed undecided survivors: each one
+that survives lowers the wanted count by one, so CI still fails on a lost catch. It was seen
+failing on a table with that mutant undecided and 10 caught (``undecided_lost.csv``):
+
+.. code-block:: text
+
+   MUTANTS FAIL: 10 of 11 caught, at least 11 wanted (12 less 1 undecided)

@@ -23,10 +23,13 @@ def main():
     parser.add_argument('--known', required=True, help='changes of the listed survivors, one a line')
     parser.add_argument('--draw', default='all')
     parser.add_argument('--caught', type=int, default=25, help='fewest caught of the draw')
+    parser.add_argument('--undecided', help='listed survivors whose proof of equivalence the check cuts in '
+                        'some calls; each that survives lowers --caught by one')
     args = parser.parse_args()
 
     try:
         known = read_known(args.known)
+        undecided = read_known(args.undecided) if args.undecided else []
         with open(args.mutants, newline='') as handle:
             rows = list(csv.DictReader(handle))
     except (OSError, ValueError, csv.Error) as error:
@@ -40,10 +43,18 @@ def main():
         print(f'MUTANTS FAIL: cannot run: {len(drawn)} rows of draw {args.draw}, {len(odd)} unparsed')
         return 2
 
+    # A mutant proved equivalent is replaced by a further draw, which the bench may catch, so one
+    # that stays undecided takes that catch away.
     failures = []
+    unlisted = [change for change in undecided if change not in known]
+    if unlisted:
+        failures.append(f'undecided survivor not listed as known: {unlisted[0]}')
+    cut = sum(row['verdict'] == 'survived' and row['change'] in undecided for row in drawn)
+    wanted = args.caught - cut
     caught = sum(row['verdict'] == 'caught' for row in drawn)
-    if caught < args.caught:
-        failures.append(f'{caught} of {len(drawn)} caught, at least {args.caught} wanted')
+    if caught < wanted:
+        reason = f' ({args.caught} less {cut} undecided)' if cut else ''
+        failures.append(f'{caught} of {len(drawn)} caught, at least {wanted} wanted{reason}')
     for row in drawn:
         if row['verdict'] == 'survived' and row['change'] not in known:
             failures.append(f"survivor {row['number']} is not listed: {row['change']}")
