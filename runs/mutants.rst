@@ -209,9 +209,10 @@ Undecided proofs
 
 The RTL with the exact state line room (commit aec26ce, with the ``join_pause`` test of e776be7)
 was put through the bench and mutant checks of both lane counts side by side, 5 jobs each (calls
-``--only bench,mutants``). The draws are those of release 2.1, with the smoother's lines below the
-room check moved down by three and those below its declarations by one, so the survivor lists
-follow the new line numbers and no mutant was added or lost.
+``--only bench,mutants``). Every survivor is one listed for release 2.1, with the smoother's lines
+below the room check moved down by three and those below its declarations by one, so the survivor
+lists follow the new line numbers. The caught mutants were not compared with release 2.1's, whose
+tables are not kept.
 
 .. code-block:: text
 
