@@ -59,7 +59,7 @@ set corner_name "[lindex $voltages 0], [lindex $temperatures 0]"
 
 # length of each run
 # Both runs must cover the same time, or the ratio of their mean powers says nothing about idling.
-# They may differ by 0.1%, because the idle run ends with a status read over APB.
+# The bench ends both at the same cycle, and a difference of up to 0.1% is let pass.
 set durations {}
 dict for {run path} $runs {
   set channel [open $path r]

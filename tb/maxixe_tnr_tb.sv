@@ -952,6 +952,14 @@ module maxixe_tnr_tb;
 
   localparam longint WORKLOAD_CYCLES = 260000;
 
+  // Longest stretch of the workload's window without an accepted raw beat, the stretches before the
+  // first beat and after the last included. The traffic pauses for about 20 cycles at most, and the
+  // first beat follows reset and configuration by about 120 cycles.
+  localparam longint WORKLOAD_PAUSE_LIMIT = 500;
+
+  // frames of the workload, in order of issue
+  tnr_frame workload_frames[$];
+
   // the tasks are static methods so that each is compiled once, since module tasks are expanded
   // at every call and the bench then takes minutes to build
   class bench;
@@ -2978,8 +2986,37 @@ module maxixe_tnr_tb;
 
     // sustained random traffic and its idle twin
 
-    static task automatic run_workload();
+    // one 128 x 128 frame queued behind the one being sent, new tables every third frame
+    static task automatic issue_workload_frames(int limit);
       tnr_frame fr;
+      for (int n = 0; limit == 0 || n < limit; n++) begin
+        fr = moving_frame(128, 128);
+        if (n % 3 == 2) begin
+          fr.shadow = model_shadow.copy();
+          random_tables(fr.shadow);
+          fr.flags[FLAG_COMMIT] = 1;
+        end
+        run_frame(fr);
+        workload_frames.push_back(fr);
+        while (raw_queue.size() > 1)
+          @(posedge clk);
+      end
+    endtask
+
+    static task automatic run_workload();
+      int limit;
+      int completed;
+      int started;
+      longint first_beat;
+      longint last_beat;
+      longint longest_pause;
+      longint longest_pause_end;
+
+      // The window counts from power-on, and checking ends with it, so no other test may share the run.
+      if (test_name != "workload") begin
+        fail($sformatf("the workload runs alone, not in %s", test_name));
+        return;
+      end
 
       // the sign-off takes the line figure from the workload's run if it prints one, and nearly
       // every line here has a gap or backpressure
@@ -2994,27 +3031,74 @@ module maxixe_tnr_tb;
       filt_stall_max = 6;
       motion_x = 3;
       motion_y = -2;
-      for (int n = 0; n < 8; n++) begin
-        fr = moving_frame(128, 128);
-        if (n % 3 == 2) begin
-          fr.shadow = model_shadow.copy();
-          random_tables(fr.shadow);
-          fr.flags[FLAG_COMMIT] = 1;
-        end
-        run_frame(fr);
-      end
-      wait_idle();
-      if (cycle > WORKLOAD_CYCLES)
-        fail($sformatf("the workload took %0d cycles, over its window of %0d", cycle, WORKLOAD_CYCLES));
-      while (cycle < WORKLOAD_CYCLES)
+
+      // +workload_frames=N stops issuing after N frames, to show that the pause check fails
+      if (!$value$plusargs("workload_frames=%d", limit))
+        limit = 0;
+      workload_frames.delete();
+      fork
+        issue_workload_frames(limit);
+      join_none
+
+      // raw beats over the window
+      first_beat = -1;
+      last_beat = 0;
+      longest_pause = 0;
+      longest_pause_end = 0;
+      while (cycle < WORKLOAD_CYCLES) begin
         @(posedge clk);
+        if (s_raw_tvalid === 1'b1 && s_raw_tready === 1'b1 && raw_offer_frame) begin
+          if (first_beat < 0)
+            first_beat = cycle;
+          if (cycle - last_beat > longest_pause) begin
+            longest_pause = cycle - last_beat;
+            longest_pause_end = cycle;
+          end
+          last_beat = cycle;
+        end
+      end
+      if (WORKLOAD_CYCLES - last_beat > longest_pause) begin
+        longest_pause = WORKLOAD_CYCLES - last_beat;
+        longest_pause_end = WORKLOAD_CYCLES;
+      end
+
+      // The window ends with a frame in flight, so checking stops here and the bench drops that
+      // frame. Its beats so far were checked as they came, and only its completeness is not judged.
+      // The raw beat on offer is replaced by junk, which an acceptance in the last cycles ignores.
+      disable fork;
+      judging = 0;
+      abort_traffic();
+      raw_current = junk_beat();
+      raw_loaded = 0;
+      ref_loaded = 0;
+
+      completed = 0;
+      started = 0;
+      foreach (workload_frames[k]) begin
+        if (workload_frames[k].state_done && workload_frames[k].filt_done && workload_frames[k].shift_done)
+          completed++;
+        if (workload_frames[k].first_accept_cycle >= 0)
+          started++;
+      end
+      $display("workload: %0d frames completed of %0d started, raw beats accepted from cycle %0d to %0d of %0d (%.2f%%)",
+               completed, started, first_beat, last_beat, WORKLOAD_CYCLES,
+               100.0 * (last_beat - first_beat) / WORKLOAD_CYCLES);
+      $display("workload: longest stretch without a raw beat %0d cycles, ending at cycle %0d", longest_pause,
+               longest_pause_end);
+      if (longest_pause > WORKLOAD_PAUSE_LIMIT)
+        fail($sformatf("the workload accepted no raw beat for %0d cycles up to cycle %0d, over %0d", longest_pause,
+                       longest_pause_end, WORKLOAD_PAUSE_LIMIT));
     endtask
 
+    // The status read ends inside the window, so that both runs end at the same cycle. It starts
+    // 2,000 cycles before the end, longer than its timeout of 400 pclk cycles.
     static task automatic run_idle();
       set_enable(1);
-      while (cycle < WORKLOAD_CYCLES)
+      while (cycle < WORKLOAD_CYCLES - 2000)
         @(posedge clk);
       read_expect(ADDR_STATUS, 0, 32'h703);
+      while (cycle < WORKLOAD_CYCLES)
+        @(posedge clk);
     endtask
 
     // every stream flowing, from idle
