@@ -26,6 +26,9 @@ source $::env(FLOW_SCRIPTS)/macro_clock_lead.tcl
 # macro clocks against their capture registers
 source $::env(FLOW_SCRIPTS)/macro_clocks.tcl
 
+# port buffers beside their pins stay, in the builds that set a distance
+source $::env(FLOW_SCRIPTS)/port_buffers_keep.tcl
+
 # setup and hold at both corners
 repair_timing_helper
 detailed_placement

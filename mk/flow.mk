@@ -49,7 +49,7 @@ FLOW_SUMS := $(FLOW_DIR)/sums
 FLOORPLAN_FILES := flow/config.mk flow/floorplan.tcl flow/tracks.tcl flow/scan.tcl flow/pdn.tcl
 PLACE_FILES := flow/config.mk flow/clock_root.tcl flow/scan_chains.tcl flow/place.tcl flow/port_buffers.tcl
 CTS_FILES := flow/config.mk flow/clock_trunk.tcl flow/clock_repair.tcl flow/clock_match.tcl flow/macro_clocks.tcl \
-	flow/macro_clock_lead.tcl flow/macro_clock_drivers.tcl
+	flow/macro_clock_lead.tcl flow/macro_clock_drivers.tcl flow/port_buffers_keep.tcl
 ROUTE_FILES := flow/config.mk $(wildcard flow/route*.tcl)
 FINISH_FILES := flow/config.mk
 
