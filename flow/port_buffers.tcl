@@ -16,34 +16,14 @@ set dbu [$block getDbUnitsPerMicron]
 set limit [expr { round($::env(PORT_BUFFER_DISTANCE) * $dbu) }]
 set core [$block getCoreArea]
 
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
+source $::env(FLOW_SCRIPTS)/port_buffer_list.tcl
 
 set moved 0
 set report [open $::env(REPORTS_DIR)/3_port_buffers.rpt w]
 puts $report [format "%-20s %-16s %10s  %s" port buffer "from/um" "to (x, y)/um"]
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
-    continue
-  }
+foreach {bterm inst} [port_buffer_pairs $block] {
   set port [$bterm getName]
-  if { $port in $clock_ports } {
-    continue
-  }
-  set iterms [$net getITerms]
-  if { [llength $iterms] != 1 } {
-    continue
-  }
-  set inst [[lindex $iterms 0] getInst]
   set master [$inst getMaster]
-  if { ![string match sg13g2_buf_* [$master getName]] } {
-    continue
-  }
   lassign [$bterm getFirstPinLocation] valid pin_x pin_y
   if { !$valid } {
     utl::error FLW 970 "Port $port has no placed pin."

@@ -7,28 +7,10 @@ if { ![info exists ::env(PORT_BUFFER_DISTANCE)] || $::env(PORT_BUFFER_DISTANCE) 
   return
 }
 
-set block [ord::get_db_block]
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
+source $::env(FLOW_SCRIPTS)/port_buffer_list.tcl
 
 set kept 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports } {
-    continue
-  }
-  set iterms [$net getITerms]
-  if { [llength $iterms] != 1 } {
-    continue
-  }
-  set inst [[lindex $iterms 0] getInst]
-  if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
-    continue
-  }
+foreach {bterm inst} [port_buffer_pairs [ord::get_db_block]] {
   set_dont_touch [get_cells [$inst getName]]
   incr kept
 }

@@ -47,9 +47,10 @@ FLOW_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/$(DESIGN)/base
 FLOW_REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN)/base
 FLOW_SUMS := $(FLOW_DIR)/sums
 FLOORPLAN_FILES := flow/config.mk flow/floorplan.tcl flow/tracks.tcl flow/scan.tcl flow/pdn.tcl
-PLACE_FILES := flow/config.mk flow/clock_root.tcl flow/scan_chains.tcl flow/place.tcl flow/port_buffers.tcl
+PLACE_FILES := flow/config.mk flow/clock_root.tcl flow/scan_chains.tcl flow/place.tcl flow/port_buffers.tcl flow/port_buffer_list.tcl
 CTS_FILES := flow/config.mk flow/clock_trunk.tcl flow/clock_repair.tcl flow/clock_match.tcl flow/macro_clocks.tcl \
-	flow/macro_clock_lead.tcl flow/macro_clock_drivers.tcl flow/port_buffers_keep.tcl
+	flow/macro_clock_lead.tcl flow/macro_clock_drivers.tcl flow/port_buffers_keep.tcl \
+	flow/port_buffer_list.tcl
 ROUTE_FILES := flow/config.mk $(wildcard flow/route*.tcl)
 FINISH_FILES := flow/config.mk
 
