@@ -14,7 +14,7 @@ The block comes in two speed grades, ``clk`` at 100 MHz and at 125 MHz
 derivative). The figures in these notes belong to the routed
 layout of commit ef131bb, which signed off in the fourth whole sign-off run
 (run record Fourth whole sign-off run), and to the hand-off views built from
-it, unless the text names release 1.1 or release 2.0. Each table, or the
+it, unless the text names a release. Each table, or the
 text beside it, says where its figures come from. What is seen at the ports and registers is
 specified in the Maxixe-TNR interface document.
 
@@ -301,10 +301,10 @@ supply to the pins and along the TopMetal1 pins between its vias.
      - 1.8%
      - 23.56 mV (1.963%)
 
-The whole run of release 2.0 gave the same worst drop at 100 MHz, 0.443 mV
-(0.037%) on VSS with 28.29 mW, and 0.519 mV (0.043%) at 125 MHz with the
-sign-off run's 34.26 mW, which leaves the chip 23.48 mV (run record Release
-2.0).
+The release run of release 2.2, whose workload carries traffic over its
+whole window, gave a worst drop of 0.539 mV (0.045%) at 100 MHz with the
+sign-off run's 46.61 mW, and 0.761 mV (0.063%) at 125 MHz with 58.43 mW,
+which leaves the chip 23.24 mV (run record Release 2.2).
 
 
 Clocks
@@ -345,9 +345,9 @@ them by its hand-off views: ``build/views/`` for 100 MHz and
 ``build/grade_125/views/`` for 125 MHz, each with its own GDS, LEF, netlist,
 SPEF, Liberty models, constraints and power reports. The LEF views of the
 two grades give the same outline, pins and obstructions. The figures below
-come from the whole run of release 2.0 (run record Release 2.0).
+come from the release run of release 2.2 (run record Release 2.2).
 
-.. list-table:: The grades in release 2.0
+.. list-table:: The grades in release 2.2
    :header-rows: 1
    :widths: 40 30 30
 
@@ -364,30 +364,30 @@ come from the whole run of release 2.0 (run record Release 2.0).
      - 130 ns
      - 104 ns
    * - setup slack, slow corner
-     - +1.719 ns
-     - +0.261 ns
+     - +1.753 ns
+     - +0.117 ns
    * - hold slack, fast corner
+     - +0.084 ns
      - +0.082 ns
-     - +0.087 ns
    * - power of the sustained run, typical corner (hand-off reports)
-     - 23.31 mW (15.64 standard cells, 7.67 macros)
-     - 28.16 mW (18.59 standard cells, 9.57 macros)
+     - 39.78 mW (22.85 standard cells, 16.93 macros)
+     - 49.84 mW (28.65 standard cells, 21.19 macros)
    * - power of the idle run
-     - 1.05 mW, 6.71% of the standard cells' sustained power
-     - 1.22 mW, 6.57% of the standard cells' sustained power
+     - 1.08 mW, 4.70% of the standard cells' sustained power
+     - 1.43 mW, 4.99% of the standard cells' sustained power
    * - static IR drop, worst rail
-     - 0.037%
-     - 0.043%
+     - 0.045%
+     - 0.063%
    * - mean ``clk`` register arrival, slow corner
-     - 1.869 ns
-     - 1.874 ns
-   * - macro clocks, slow corner
+     - 1.835 ns
+     - 1.979 ns
+   * - macro clocks, slow corner (flow's estimate)
      - on the tree with their registers
-     - 1.28 to 1.60 ns, ahead of their capture registers
+     - 1.40 to 1.51 ns, ahead of their capture registers
 
 What the chip gains at 125 MHz is a quarter more pixel rate and a state
 latency of 104 ns instead of 130 ns. What it pays is power: the sustained
-run at typical takes 1.21 times the 100 MHz grade's power, because the same
+run at typical takes 1.25 times the 100 MHz grade's power, because the same
 work is done in less time, while the idle power rises with the clock of the
 branches that stay on. The port budgets of the interface document are the
 same nanoseconds in both grades, so at 125 MHz the block keeps 2 ns less of
@@ -401,11 +401,14 @@ its reads, from a buffer high up its gated branch, and the capture
 registers of the column profiles and of the motion and smoother ports take
 their clock through one to three delay cells (Maxixe-TNR specification,
 section Timing budgets). This stays inside the block: the port registers
-keep their place on the tree, and the clock arrival that the port budgets
-count from moves by less than 0.01 ns. The port registers lie within
-0.152 ns of that mean (0.080 ns at 100 MHz), and the spread over all
-registers is 0.905 ns at the slow corner against 0.179 ns at 100 MHz. In scan shift the
-``pclk`` registers follow the ``clk`` mean by 0.41 ns at the slow corner,
+keep their place on the tree. The clock arrival that the port budgets count
+from is the mean over each build's own registers, 1.979 ns at 125 MHz
+against 1.835 ns at 100 MHz at the slow corner in release 2.2, and each
+build's hand-off SDC states its own (section Liberty models). In release 2.2 the port registers lie
+within 0.107 ns of that mean (0.131 ns at 100 MHz). In release 2.0 the spread
+over all registers was 0.905 ns at the slow corner against 0.179 ns at
+100 MHz. In scan shift the ``pclk`` registers follow the ``clk`` mean by
+0.44 ns at the slow corner,
 where three delay cells at the ``pclk`` port overshoot, which the lockup
 latch of chain 0 absorbs (section Scan shift).
 
@@ -846,16 +849,17 @@ Power
 
 The power reports are estimates at the typical corner with the flow's
 extraction and the kit's typical SRAM models. The figures below are those of
-the hand-off reports of release 2.0's layouts of both grades, built by its
-whole run (run record Release 2.0), measured as in run record Idle and
+the hand-off reports of release 2.2's layouts of both grades, built by its
+release run (run record Release 2.2), measured as in run record Idle and
 full-load power reports. The clock network is the timer's clock group of tree
 buffers, delay cells and clock gates with the nets that they drive, and is
-counted in the standard cells. The sustained run applies random gaps and
-backpressure on all four streams for 260,000 cycles, and the idle run has
-the same length with no frame and APB quiet. The activity comes from a
-simulation without delays, so glitches are not counted.
+counted in the standard cells. The sustained run sends 128 x 128 frames with
+random gaps and backpressure on all four streams over its whole window of
+260,000 cycles, and the idle run has the same length with no frame and APB
+quiet. The activity comes from a simulation without delays, so glitches are
+not counted.
 
-.. list-table:: Power at the typical corner, release 2.0
+.. list-table:: Power at the typical corner, release 2.2
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
@@ -867,36 +871,38 @@ simulation without delays, so glitches are not counted.
      - total
    * - 100 MHz
      - sustained
-     - 15.639 mW
-     - 5.871 mW
-     - 7.668 mW
-     - 23.307 mW
+     - 22.852 mW
+     - 8.402 mW
+     - 16.927 mW
+     - 39.779 mW
    * - 100 MHz
      - idle
-     - 1.050 mW
-     - 0.573 mW
+     - 1.073 mW
+     - 0.583 mW
      - 0.005 mW
-     - 1.055 mW
+     - 1.078 mW
    * - 125 MHz
      - sustained
-     - 18.591 mW
-     - 6.486 mW
-     - 9.569 mW
-     - 28.160 mW
+     - 28.650 mW
+     - 10.664 mW
+     - 21.187 mW
+     - 49.837 mW
    * - 125 MHz
      - idle
-     - 1.221 mW
-     - 0.696 mW
+     - 1.430 mW
+     - 0.853 mW
      - 0.005 mW
-     - 1.226 mW
+     - 1.434 mW
 
-Standard-cell power in idle is 6.71% of the sustained run's at 100 MHz and
-6.57% at 125 MHz, against the limit of 15%. In idle the root clock gates stop every branch, and only the
+Standard-cell power in idle is 4.70% of the sustained run's at 100 MHz and
+4.99% at 125 MHz, against the limit of 15%. In idle the root clock gates stop every branch, and only the
 skid control, the wake-up logic, the synchronizers and the root-gate
 registers are clocked. A valid beat or an APB request wakes the block with
-no software action. The power check of the sign-off run, whose figure fed
-the IR drop above, came out higher on its separate simulation of the
-workload, and the difference was not analysed.
+no software action. The power check of the sign-off run, whose figure feeds
+the IR drop above, simulates the same workload and reads the registers'
+internal power differently, which gives 46.61 mW at 100 MHz and
+58.43 mW at 125 MHz (run record Idle and full-load power reports, section
+Comparison with the sign-off power figure).
 
 
 Two-lane derivative
@@ -907,16 +913,16 @@ for a detector read at a higher frame rate. It has the ports, streams,
 registers, modes, clocks, resets, port budgets and pin sides of the
 one-lane block, so a chip integrates it in the same way from its own
 hand-off views in ``build/lanes2/views/``. The ID register reads lane count
-2. The figures below come from the release run of release 2.1 and the
-views of that build (run record Release 2.1).
+2. The figures below come from the release run of release 2.2 and the
+views of that build (run record Release 2.2).
 
 .. list-table:: The derivative against the 100 MHz grade
    :header-rows: 1
    :widths: 40 30 30
 
    * - figure
-     - one lane, release 2.1
-     - two lanes, release 2.1
+     - one lane, release 2.2
+     - two lanes, release 2.2
    * - pixels a second
      - 100 million
      - 200 million
@@ -930,34 +936,31 @@ views of that build (run record Release 2.1).
      - 2,659.23 x 1,772.82 um
      - 2,755.62 x 1,837.08 um
    * - synthesized cells
-     - 31,566
-     - 42,330
+     - 31,542
+     - 42,395
    * - placed utilization
      - 56.5%
-     - 55.9%
+     - 55.8%
    * - setup slack, slow corner
-     - +1.719 ns
-     - +1.447 ns
+     - +1.753 ns
+     - +1.567 ns
    * - hold slack, fast corner
-     - +0.082 ns
-     - +0.081 ns
+     - +0.084 ns
+     - +0.078 ns
    * - static IR drop, worst rail
-     - 0.037%
-     - 0.022%
+     - 0.045%
+     - 0.043%
    * - power of the sustained run, typical corner (hand-off reports)
-     - 23.31 mW (15.64 standard cells)
-     - 16.56 mW (12.58 standard cells, 3.98 macros)
+     - 39.78 mW (22.85 standard cells, 16.93 macros)
+     - 47.25 mW (27.17 standard cells, 20.07 macros)
    * - power of the idle run
-     - 1.05 mW, 6.71%
-     - 1.04 mW, 8.28% of the standard cells' sustained power
+     - 1.08 mW, 4.70%
+     - 1.23 mW, 4.52% of the standard cells' sustained power
 
-The sustained run is the same eight frames of 128 x 128 pixels with random
-gaps and backpressure at both lane counts, in a window of 260,000 cycles.
-Two lanes take about half the cycles for those frames, so the window holds
-more idle time and the sustained figure is the energy of the work spread
-over the window, not the power of a two-lane block streaming without a
-break. A stream at full rate takes more. The idle ratio is the stricter for
-it.
+The sustained run sends 128 x 128 frames over its whole window at each lane
+count's own rate, 12 frames completed at one lane and 18 at two in 260,000
+cycles, so the derivative's figure is the power of a two-lane block at the
+workload's mix of gaps and backpressure.
 
 The outline is 3.6% wider and taller than the one-lane block's, derived by
 the same rule from the derivative's own synthesis, and the macros, pin
@@ -994,7 +997,7 @@ Not run and open points
   the final layouts of release 2.0 and of the derivative the sign-off
   command's run of them does not end within a working session and has no
   result. The project's stand-in, the kit's whole deck run in tiles, found no
-  marker on any of release 2.1's three layouts; it leaves the spacing to the
+  marker on any of release 2.1's three layouts, and was not run on release 2.2's; it leaves the spacing to the
   macros to the main deck, which passes (run record The kit's extra DRC
   rules).
 * The SRAM macros are black boxes in DRC and LVS, which check them only at

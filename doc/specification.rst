@@ -1429,18 +1429,22 @@ at most 15% of the standard-cell power of the sustained run. The sustained
 run clocks little during its gaps, so the always-on part is kept small and
 the ratio is measured from the first placement on. ``make power-estimate``
 simulates the testbench's workload and idle runs, each 260,000 cycles long,
-on the routed netlist and compares the standard-cell power of the two.
+on the routed netlist and compares the standard-cell power of the two. The
+workload sends 128 x 128 frames with random gaps and backpressure on all
+four streams over the whole window, at the build's own rate, and the idle
+run has no frame.
 
-The layout of release 1.1 gives 1.088 mW in idle against 15.698 mW in the
-workload, 6.93% (run record Release 1.1, measured as in run record Idle and
-full-load power reports). This is an estimate at the typical corner with the
-flow's extraction, and the clock network, which keeps switching above the
-closed root and skid gates, takes 0.573 mW of the idle figure. The sign-off
-command's own power check counts the internal power of the registers
-differently and gives 28.34 mW in all for the workload, against 23.37 mW in
-the reports. The idle limit is met by either
-reading (same run record, section Comparison with the sign-off power
-figure).
+The layouts of release 2.2 give 1.073 mW in idle against 22.852 mW in the
+workload at 100 MHz (4.70%), 1.430 mW against 28.650 mW at 125 MHz (4.99%)
+and 1.229 mW against 27.174 mW at two lanes (4.52%), measured as in run
+record Idle and full-load power reports. These are estimates at the typical
+corner with the flow's extraction, and the clock network, which keeps
+switching above the closed root and skid gates, takes 0.583 mW of the idle
+figure at 100 MHz. The sign-off command's own power check counts the
+internal power of the registers differently and gives more for the
+workload. On the layout of the fourth whole sign-off run the idle limit was
+met by either reading (same run record, section Comparison with the
+sign-off power figure).
 
 
 Floorplan
@@ -1649,10 +1653,10 @@ TopMetal1. Their pitch puts at least two VDD straps over the 47 um band of
 ``VDD!``.
 
 Static IR drop must stay within 2% of the supply on each rail, measured from
-the TopMetal1 pins. The fourth whole sign-off run gives 0.021% (0.25 mV) on
-VDD and 0.039% (0.46 mV) on VSS, from the power of each instance in the
-workload at the typical corner, with ideal supplies at the 34 VDD and 35
-VSS pin shapes.
+the TopMetal1 pins. The release run of release 2.2 gives at worst 0.045%
+(0.54 mV) at 100 MHz, 0.063% (0.76 mV) at 125 MHz and 0.043% (0.52 mV) at two lanes,
+from the power of each instance in the workload at the typical corner, with
+ideal supplies at the 34 VDD and 35 VSS pin shapes.
 
 Clock tree
 ----------

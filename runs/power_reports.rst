@@ -128,3 +128,57 @@ The middle column is the last step above: the timer with the sign-off check's ac
 extraction, and the tables without a condition counted in full. The sign-off check sorts its
 instances itself, registers into the sequential group and cells that drive a clock into the clock
 network, and its groups agree with the timer's to 0.04 mW.
+
+Traffic over the whole window
+-----------------------------
+
+Up to release 2.1 the workload run sent eight frames of 128 x 128 pixels, waited until the block
+was idle and then until cycle 260,000. At one lane the traffic ended at cycle 173,485, so a third
+of the window had no frame, and at two lanes it ended at cycle 113,049 (57% idle). The full-load
+reports, and the sign-off power check that simulates the same run, gave the energy of eight frames
+spread over the window, not the power of traffic.
+
+Since commit f758d47 the workload keeps 128 x 128 frames going back to back, with the same random
+gaps and backpressure on all four streams and new tables every third frame, until cycle 260,000,
+at each build's own rate, and the run ends there with a frame in flight. Every beat that came out
+before the end is checked, and only that frame's completeness is not judged. The run fails when no
+raw beat is accepted for more than 500 cycles anywhere in the window, which ``+workload_frames=8``
+showed once:
+
+.. code-block:: text
+
+   BENCH FAIL: the workload accepted no raw beat for 86697 cycles up to cycle 260000, over 500
+
+The idle run now reads STATUS 2,000 cycles before the end, so both runs end at cycle 260,004.
+In release 2.2's release run the power benches of the three builds printed:
+
+.. code-block:: text
+
+   100 MHz    workload: 12 frames completed of 13 started, raw beats accepted from cycle 114 to 259999 of 260000 (99.96%)
+   125 MHz    workload: 12 frames completed of 13 started, raw beats accepted from cycle 127 to 259998 of 260000 (99.95%)
+   two lanes  workload: 18 frames completed of 19 started, raw beats accepted from cycle 114 to 259999 of 260000 (99.96%)
+
+========================================  ==============  ==============  ==============
+Hand-off report, typical corner            100 MHz         125 MHz         two lanes
+========================================  ==============  ==============  ==============
+sustained, release 2.1 (eight frames)      23.31 mW        28.16 mW        16.56 mW
+sustained, release 2.2 (whole window)      39.78 mW        49.84 mW        47.25 mW
+of which standard cells, release 2.2       22.85 mW        28.65 mW        27.17 mW
+of which macros, release 2.2               16.93 mW        21.19 mW        20.07 mW
+idle over sustained, release 2.1           6.71%           6.57%           8.28%
+idle over sustained, release 2.2           4.70%           4.99%           4.52%
+sign-off power check, release 2.1          28.29 mW        34.26 mW        20.41 mW
+sign-off power check, release 2.2          46.61 mW        58.43 mW        55.01 mW
+========================================  ==============  ==============  ==============
+
+The standard cells rose by about the share of the window that the traffic now fills (15.64 to
+22.85 mW at 100 MHz). The macros rose more than that, 7.67 to 16.93 mW. Each macro's internal power
+is read from the kit's tables under their enable conditions, and the timer multiplies the toggle
+rate of the macro's clock pin by the probability of the condition, as if the two were independent.
+The line memories' clocks run only while their stage moves and their enables are high in the same
+cycles, so an idle third of the window scaled the old figure down twice. That explanation was
+reasoned from the reports and was not checked by a separate analysis; with traffic over the whole
+window both factors are near one and the error is small. The layouts differ from release 2.1's by
+the room mend, so part of each change comes from the new layout. The idle figure at 125 MHz rose
+from 1.22 to 1.43 mW with its new clock tree (clock network 0.70 to 0.85 mW), which was not
+analysed.

@@ -51,3 +51,7 @@ lanes2_die_goal,whole sign-off of the derivative's release layout with the die-a
 extra_drc_standin,make extra-drc: the kit's whole DRC deck in tiles on the 100 MHz release layout (stand-in; PASS),,,,,0,,f3e16ea on the layout of 73eca9c
 extra_drc_standin_125,make GRADE=125 extra-drc on the 125 MHz release layout (stand-in; PASS),,,,,0,,f3e16ea on the layout of 73eca9c
 extra_drc_standin_lanes2,make LANES=2 extra-drc on the derivative's release layout (stand-in; PASS),,,,,0,,f3e16ea on the layout of 73eca9c
+release_2_2,release run of the 100 MHz grade (OPEN: mutants),1.753,0.00,0.084,0,0,742351,f758d47
+release_2_2_125,release run of the 125 MHz grade (OPEN: mutants),0.117,0.00,0.082,0,0,746865,f758d47
+release_2_2_lanes2_port_cells,release run of the derivative before the port buffers were kept (OPEN: mutants; floorplan check failed on port_cells),1.535,0.00,0.080,0,0,909092,f758d47
+release_2_2_lanes2,release run of the derivative with its port buffers kept (OPEN: mutants),1.567,0.00,0.078,0,0,906674,f5f8d85
