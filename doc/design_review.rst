@@ -480,8 +480,8 @@ sim-widths`` run ``+test=matcher_long``, ``+test=widths_long`` and
        even row end two consecutive words go to one macro, and the second
        could overwrite an unread word under a filtered hold.
      - minor
-     - The room of the word's macro counts its queued words and the one after
-       the next.
+     - The room of the word's macro counts its queued words and a word of
+       that macro leaving S11 at the same edge.
      - the RTL's assertion on writes of unreleased words,
        ``+test=state_lines_long`` (holds of up to 4,000 cycles)
    * - 43
