@@ -223,3 +223,22 @@ This is the project's stand-in, not the command's verdict: the three 'tool:' row
   cut can change. The one traced (the extents ``X2_Extent``, into LU.a) can only add markers;
   the others were not traced;
 - the density rules, which neither the command nor the stand-in ran.
+
+Release 2.2
+-----------
+
+The command's extra rules were not started on release 2.2's layouts, because at about seven hours
+on one core they take longer than a working session. The stand-in ran in the release clone on the
+final GDS of each build, with 2 tiles side by side for the one-lane grades and 3 for the
+derivative, beside the release run's sign-off and simulations:
+
+.. code-block:: text
+
+   100 MHz   markers counted: 0; 7364 s in all
+             PASS extra DRC rules (stand-in)
+   125 MHz   markers counted: 0; 7400 s in all
+             PASS extra DRC rules (stand-in)
+
+On the derivative's layout 6 of the 12 tiles had finished when the work had to land. The stand-in
+counts markers only once every tile has ended, so that layout has no stand-in result. The three
+'tool:' rows stay.

@@ -55,3 +55,5 @@ release_2_2,release run of the 100 MHz grade (OPEN: mutants),1.753,0.00,0.084,0,
 release_2_2_125,release run of the 125 MHz grade (OPEN: mutants),0.117,0.00,0.082,0,0,746865,f758d47
 release_2_2_lanes2_port_cells,release run of the derivative before the port buffers were kept (OPEN: mutants; floorplan check failed on port_cells),1.535,0.00,0.080,0,0,909092,f758d47
 release_2_2_lanes2,release run of the derivative with its port buffers kept (OPEN: mutants),1.567,0.00,0.078,0,0,906674,f5f8d85
+extra_drc_standin_2_2,make EXTRA_DRC_JOBS=2 extra-drc on the 100 MHz layout of release 2.2 (stand-in; PASS),,,,,0,,f758d47
+extra_drc_standin_2_2_125,make GRADE=125 EXTRA_DRC_JOBS=2 extra-drc on the 125 MHz layout of release 2.2 (stand-in; PASS),,,,,0,,f758d47
