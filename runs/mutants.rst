@@ -233,3 +233,9 @@ failing on a table with that mutant undecided and 10 caught (``undecided_lost.cs
 .. code-block:: text
 
    MUTANTS FAIL: 10 of 11 caught, at least 11 wanted (12 less 1 undecided)
+
+Release 2.2's release runs and CI on commit 2f8bcfc gave the same verdicts at each lane count:
+the frame height mutant stayed undecided in both one-lane release runs and in CI's one-lane call
+(11 of 20), and was proved in both release runs of the derivative and in CI's two-lane call (14 of
+20). The derivative's row stays, because a call that leaves the proof undecided would fail
+without it.
