@@ -997,8 +997,7 @@ Not run and open points
   the final layouts of release 2.0 and of the derivative the sign-off
   command's run of them does not end within a working session and has no
   result. The project's stand-in, the kit's whole deck run in tiles, found no
-  marker on any of release 2.1's three layouts or on release 2.2's one-lane
-  layouts, and had not finished on the derivative's layout of release 2.2; it leaves the spacing to the
+  marker on any of release 2.1's or release 2.2's three layouts; it leaves the spacing to the
   macros to the main deck, which passes (run record The kit's extra DRC
   rules).
 * The SRAM macros are black boxes in DRC and LVS, which check them only at

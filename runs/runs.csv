@@ -57,3 +57,4 @@ release_2_2_lanes2_port_cells,release run of the derivative before the port buff
 release_2_2_lanes2,release run of the derivative with its port buffers kept (OPEN: mutants),1.567,0.00,0.078,0,0,906674,f5f8d85
 extra_drc_standin_2_2,make EXTRA_DRC_JOBS=2 extra-drc on the 100 MHz layout of release 2.2 (stand-in; PASS),,,,,0,,f758d47
 extra_drc_standin_2_2_125,make GRADE=125 EXTRA_DRC_JOBS=2 extra-drc on the 125 MHz layout of release 2.2 (stand-in; PASS),,,,,0,,f758d47
+extra_drc_standin_2_2_lanes2,make LANES=2 EXTRA_DRC_JOBS=3 extra-drc on the derivative's layout of release 2.2 (stand-in; PASS),,,,,0,,f5f8d85
